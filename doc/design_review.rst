@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives the failing case that was shown, its severity, the
+fix that the specification now carries, and the test or run that covers it.
+Rows R1 to R13 come from the first review of the plan. Rows S1 to S5 come
+from a second review, which also changed the elastic-buffer depth and the
+deskew's rejoin rules, so they were reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Lane 3 lags by 12 lane cycles and alignment starts 5 words after lane
+       0's mark of frame F. Lanes 0 to 2 hunt to F+1 while lane 3 holds F,
+       overflows and the lanes leave one frame apart (9.4% of starts at 12
+       cycles of skew).
+     - serious
+     - Pairing window of 20 cycles from the first report. An unpaired mark
+       times out after 40 cycles and the lane hunts the next one.
+     - bench ``test=deskew`` (start swept over 128 word positions at 12
+       cycles of skew, random phases and skews)
+   * - R2
+     - Pops at 115 M/s against 100 M words/s empty the latest lane in about
+       23 cycles, so it slips a word and raises an alignment error each
+       frame.
+     - serious
+     - Registered ``dsk_avail`` at 4 words from each partition. A pop only
+       when every member asserts it.
+     - bench ``test=workload`` (``ALIGN_ERRORS`` read over the ring, must be
+       0)
+   * - R3
+     - After its reset, a lane 12 cycles behind the others always reports
+       its mark after the common boundary, so it never rejoins.
+     - serious
+     - The set holds at the next frame boundary for at most 20 cycles while
+       a lane is joining.
+     - bench ``test=rejoin`` (latest lane reset alone in mid-traffic)
+   * - R4
+     - Lane 2's clock stops with the lane enabled. The pops stop for every
+       lane and the other buffers overflow without an error.
+     - serious
+     - Dropout watchdog takes the lane out of the set and aborts its
+       windows.
+     - bench ``test=lane_stop``
+   * - R5
+     - A lane reset clears the Gray write pointer by five bits at once, so
+       the core can see a false pointer and deliver 10 stale words. A core
+       reset alone leaves the lane side seeing a full buffer.
+     - serious
+     - Each side's reset is synchronized into the other domain and the
+       buffer clears as a unit on their OR. Nothing is accepted or counted
+       while either side is in reset.
+     - bench ``test=resets`` (each reset alone at its minimum length, swept
+       over the pointer update, and all together)
+   * - R6
+     - A core reset clears the slot descriptors but the pixel state keeps
+       slot pointer 5, so a later word of tone 90 is written into the
+       window of tone 12, which has taken slot 5.
+     - serious
+     - Sweep of the dynamic fields after every core or lane reset and on
+       every exit from ``RUN``. Aborted windows enter the ready queue marked
+       aborted.
+     - bench ``test=capture_resets`` (``SLOTS_FREE`` is 0xFFFF at the end)
+   * - R7
+     - A ring reset alone after an odd number of transfers flips the request
+       toggle, so the core's unreset end performs a phantom write.
+     - serious
+     - Both ends of every ring-to-core handshake are cleared by either
+       reset. The ring side resends its whole configuration after the
+       handshake's reset. Memory writes are applied only while processing is
+       disabled.
+     - bench ``test=resets`` (ring reset in each cycle of a transfer:
+       exactly zero or one write of the intended data)
+   * - R8
+     - Two retrigger jobs granted four cycles apart read the single-port
+       template macro at the same time and get wrong energies.
+     - serious
+     - Each retrigger job copies its 6 or 7 template words in its first 7
+       cycles, and retrigger jobs start at least 7 cycles apart.
+     - bench ``test=retrig_collision`` (two jobs one cycle apart, checked
+       bit-exact)
+   * - R9
+     - With independent random phases 11 to 16% of lanes need more than 16
+       windows somewhere in the period, and Poisson arrivals lose about 0.2%
+       of pulses.
+     - serious
+     - The rate target is defined for pulses spread evenly, and the
+       specification states the limit of 16 windows. A pair's first slot is
+       released after its own job.
+     - bench ``test=workload`` (``rate_cps`` and ``pulses_dropped``) and
+       ``test=stress`` (drop rates reported)
+   * - R10
+     - A pair needs 72 products, at least 36 cycles on two single-product
+       units, where 32 are allowed.
+     - serious
+     - A two-sample template scaler in each fitter, so a retrigger job
+       takes 16 cycles.
+     - bench ``test=workload`` (``pair_cycles``, at most 32)
+   * - R11
+     - All 372 signal pins of the two-port SRAM are on one edge. With R0 or
+       MY only, the south macro faces the core edge and about 150 nets have
+       no way out.
+     - serious
+     - R0, MX, MY and R180 are allowed. The south pixel-state macro is MX and
+       the coefficient macros stand in face-to-face pairs.
+     - floorplan check in CI (pin edges face the core, no 90-degree
+       rotation) and global route without overflow
+   * - R12
+     - The first outline gives the top 44.5% utilization, not 50%.
+     - moderate
+     - The top's figure is its own cells and macros over the notched core
+       less partitions and channels, and the outline is derived from the
+       first synthesis.
+     - floorplan check in CI (both levels' utilization)
+   * - R13
+     - The 512x64 macro's read data arrives 6.4 to 6.6 ns after the clock,
+       which leaves about 1.5 ns of the cycle.
+     - minor
+     - Coefficient and template read data are registered beside each macro.
+     - placed timing at the slow corner
+   * - S1
+     - All lanes are aligned and lane 3's clock stops with 2 words in its
+       buffer and no pop in flight. ``dsk_avail`` stays low, the buffer
+       never empties, so a watchdog that waits for an empty buffer never
+       fires and every lane stalls.
+     - serious
+     - The watchdog fires when fewer than 4 words are buffered and the
+       synchronized write pointer has not moved for 16 cycles.
+     - bench ``test=lane_stop`` (stop with 1 and 2 words left)
+   * - S2
+     - ``core_rst_n`` falls just before a clock edge while the pipeline
+       accesses the pixel state. Address and enable flops clear between
+       edges, inside the macro's setup window, and a row that the reset must
+       keep can be damaged. A lane reset likewise clears the core-side read
+       pointer between edges.
+     - serious
+     - Core-domain resets, the lane-reset copy among them, are asserted and
+       released on clock edges, so every change at an SRAM pin is timed.
+     - recovery and removal timing at sign-off, and bench ``test=resets``
+   * - S3
+     - A joining lane misses its mark by a few words, so the set holds the
+       full 20 cycles. Lane 0, 12 words ahead, then holds 36 words in a
+       32-word buffer and loses its alignment. If a lane's marks never come,
+       each frame takes 148 cycles against 147.2, so the backlog never
+       drains.
+     - serious
+     - The elastic buffer is 64 words deep, and after a failed attempt the
+       next boundary is not held.
+     - bench ``test=rejoin`` (failed attempt, no word lost on the healthy
+       lanes)
+   * - S4
+     - After a dropout the tone keeps its capture flag and slot pointer, so
+       a later word of tone 5 is written into the window that tone 9 has
+       taken. A kept last sample can also fire a false trigger after a gap.
+     - serious
+     - Every exit from ``RUN`` aborts the lane's windows and sweeps its
+       pixel state. The sweep clears ``last_valid``, which blocks a trigger
+       on each tone's first word.
+     - bench ``test=lane_stop`` and ``test=capture_resets``
+   * - S5
+     - A rejoining lane finds its mark n just after the set passed boundary
+       n, holds it for a whole frame, overflows and joins at n+1 with tones
+       shifted.
+     - serious
+     - A mark held for 40 cycles without a join is dropped and the lane
+       hunts again.
+     - bench ``test=rejoin`` (late mark)

@@ -1,0 +1,544 @@
+Dipper-PEP specification
+========================
+
+Dipper-PEP is the photon event processor of an MKID spectrometer readout
+chip. It takes the tone phases of four feedlines, finds photon pulses in
+them, fits each pulse's energy with the pixel's optimal filter and sends one
+64-bit event per pulse to the host-link block. One chip serves 512 pixels,
+128 tones on each of four lanes. Each lane's channelizer board sends one
+16-bit phase word per lane clock, tone by tone, so every tone is sampled at
+781 kS/s (one sample per 1.28 us frame).
+
+The block is built in IHP SG13G2 as the top level ``dipper_pep`` with four
+copies of the hardened partition ``pep_lane`` (``u_lane0`` to ``u_lane3``).
+Ports, registers, the ring protocol and the outcome of every conflict are
+given in the interface description. This document gives the behaviour and
+the arithmetic. The Python reference model (``model/pep_model.py``) follows
+it bit for bit.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Reaches
+   * - ``core_clk``
+     - 8.695 ns (115 MHz)
+     - chip pad
+     - every level
+   * - ``laneK_clk``
+     - 10 ns (100 MHz)
+     - forwarded with lane K's data, locked to the instrument reference,
+       phase unknown
+     - capture and elastic-buffer write side of ``u_laneK``
+   * - ``ring_clk``
+     - 50 ns (20 MHz)
+     - chip pad
+     - the five ring nodes
+
+The lane clocks are asynchronous to the core clock, to the ring clock and to
+each other. The functional mode holds ``scan_en`` and ``test_mode`` at 0.
+The scan shift mode runs every clock pin at 25 MHz from the tester, with
+``scan_en`` and ``test_mode`` at 1. Every flip-flop is a scan flip-flop, and
+clock gates (``sg13g2_slgcp_1``) take their test enable from ``scan_en`` or
+``test_mode``.
+
+Resets
+------
+
+Each domain has its own active-low reset pin. Each level synchronizes the
+resets that it uses itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Assertion
+     - Release
+     - Minimum low time
+   * - ``core_rst_n``
+     - two core edges after the pin falls
+     - two core edges after the pin rises
+     - 200 ns (four ring cycles)
+   * - ``laneK_rst_n``
+     - at once in the lane domain, two core edges later in the core domain
+     - two edges of each clock after the pin rises
+     - 40 ns (four lane cycles)
+   * - ``ring_rst_n``
+     - at once in the ring domain, two core edges later in the core domain
+     - two edges of each clock after the pin rises
+     - 200 ns (four ring cycles)
+
+In the core domain a reset is asserted and released on clock edges, because
+core registers drive SRAM pins and a reset that changed them between edges
+could corrupt a row that the reset must keep. Lane and ring registers drive
+no SRAM and take their reset at once. In ``test_mode`` every synchronizer is
+bypassed and the pins drive the resets directly.
+
+Every crossing resets as a unit. Each side's reset is synchronized into the
+other domain, and the OR of the two clears both ends of the crossing (both
+pointers, both synchronizer chains and the flags of an elastic buffer, or
+both ends of a handshake). While either side is in reset nothing is accepted
+and nothing is counted.
+
+.. list-table:: What a reset of one domain alone does
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - core
+     - Clears every core pipeline, slot descriptor, ready queue, fitter,
+       event queue and counter of both levels, and the core copy of the
+       configuration. The ring side then sends the whole configuration
+       again, so each enabled lane sweeps its pixel state and the deskew
+       aligns the lanes again. SRAM contents are kept.
+   * - lane K
+     - Flushes lane K's elastic buffer and takes the lane out of the aligned
+       set. Its capturing windows are aborted. After the release the lane
+       sweeps and rejoins the set while the other lanes run on.
+   * - ring
+     - Returns every ring-side register to its reset value, and with it the
+       core copy, so every lane is disabled. A memory write or snapshot that
+       has not been applied is cancelled.
+
+A reset must stay low for at least its minimum low time, which covers the
+synchronizer of the slowest clock that it reaches. The first word of a lane
+is taken into the set only after the sweep (128 core cycles) that follows a
+core or lane reset. The ring accepts a packet whose header arrives at the
+third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, or later. A
+byte that arrives earlier is ignored. At power-up the pixel state is
+undefined, and the host must write every pixel's baseline and threshold
+before it enables a lane.
+
+Lane partition
+--------------
+
+Capture and elastic buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lane_data`` and ``lane_frame`` are registered on the rising edge of
+``lane_clk``. A 64-word by 17-bit elastic buffer carries each word and its
+frame mark into the core clock, with 7-bit Gray-coded write and read
+pointers through two-flop synchronizers. A word that finds the buffer full
+is dropped and counted in ``OVERFLOWS``. The lane side counts overflows in a
+16-bit Gray-coded counter, which the core side synchronizes.
+
+The depth follows from the deskew. In steady state the earliest lane holds
+up to 12 words of board skew plus about 8 of synchronizer latency and pops
+in flight. A boundary hold for a joining lane (below) adds at most 18 words
+(20 core cycles at 100 MHz in), so the earliest lane holds about 38 words at
+worst. A lane in ``AT_FRAME`` holds at most 40 core cycles, or 35 words.
+
+Deskew handshake
+~~~~~~~~~~~~~~~~
+
+The core side of each partition is in one of five states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - State
+     - Behaviour
+   * - ``OFF``
+     - The lane is disabled or a reset holds it. Words are discarded
+       without being counted. Pixel-state writes from the ring are applied
+       only in this state.
+   * - ``SWEEP``
+     - Entered when the lane is enabled and no reset holds it. Writes the
+       dynamic fields of all 128 pixel-state entries to their cleared
+       values, one entry a cycle, and discards words.
+   * - ``HUNT``
+     - Discards words until the head of the buffer is a frame mark, then
+       goes to ``AT_FRAME``.
+   * - ``AT_FRAME``
+     - Holds the mark at the head. A pop with ``dsk_tone`` 0 takes the mark
+       as tone 0 of frame ``dsk_frame_index`` and the lane goes to ``RUN``.
+       After 40 cycles in this state without such a pop the mark is
+       discarded and the lane goes back to ``HUNT``.
+   * - ``RUN``
+     - Each pop takes one word, with the tone and frame index that the pop
+       carries, into the trigger pipeline.
+
+``dsk_lane_up`` is high in ``RUN``, ``dsk_joining`` in ``HUNT`` and
+``AT_FRAME``, ``dsk_at_frame`` in ``AT_FRAME``, and ``dsk_avail`` when at
+least 4 words are buffered. Four words cover the pops in flight, because a
+pop reaches the partition four cycles after the ``dsk_avail`` that allowed
+it left.
+
+A lane leaves ``RUN`` for ``OFF`` when it is disabled or reset, and for
+``SWEEP`` on one of these faults:
+
+* alignment error: a popped word whose frame mark differs from
+  (``dsk_tone`` = 0), or a pop that finds the buffer empty. Counted in
+  ``ALIGN_ERRORS``.
+* dropout: fewer than 4 words buffered and no change of the synchronized
+  write pointer for 16 consecutive core cycles, for example when the lane
+  clock stops. Counted in ``DROPOUTS``. The rule does not wait for an empty
+  buffer, because a lane whose clock stops with 1 to 3 words left would
+  otherwise hold ``dsk_avail`` low and stall every lane.
+
+Whenever a lane leaves ``RUN`` its capturing windows are aborted. Because
+every exit from ``RUN`` passes through ``SWEEP`` before the lane can rejoin,
+no stale slot pointer or last sample survives into the next run.
+
+Trigger pipeline
+~~~~~~~~~~~~~~~~
+
+The pipeline takes one word per core cycle. For each word it reads the
+tone's pixel state on port A of the two pixel-state macros, computes the
+rules below and writes the state back on port B four or five cycles later.
+Consecutive words of one tone are at least 128 cycles apart, so a read never
+meets the write of the same tone.
+
+.. list-table:: Pixel state, per tone
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+     - Cleared by the sweep
+   * - ``baseline``
+     - s24 (16.8 fixed point)
+     - running baseline of the phase
+     - no
+   * - ``threshold``
+     - s16
+     - trigger threshold on the baseline-subtracted phase
+     - no
+   * - ``last``
+     - s16
+     - previous phase word
+     - no
+   * - ``last_valid``
+     - 1
+     - ``last`` holds a word of the current run
+     - yes
+   * - ``holdoff``
+     - u6
+     - samples left in the holdoff
+     - yes
+   * - ``capturing``
+     - u2
+     - windows of this tone still capturing (0 to 2)
+     - yes
+   * - ``slot_a``, ``slot_b``
+     - u4 each
+     - their slots, oldest first
+     - yes
+
+The lane's configuration supplies ``shift`` (baseline time constant, 1 to
+15), ``slope_threshold`` (s16) and ``holdoff_length`` (u6). For a word
+``p`` (s16) of tone ``t`` the pipeline computes, with ``>>>`` an arithmetic
+shift right and ``sat16`` saturation to the signed 16-bit range:
+
+.. code-block:: text
+
+   x      = sat16(p - (baseline >>> 8))
+   x0     = sat16(last - (baseline >>> 8))
+   slope  = p - last                                  (17 bits)
+   armed  = last_valid and holdoff == 0
+   fire   = armed and x > threshold and slope > slope_threshold
+
+   holdoff'  = holdoff_length     if fire
+               holdoff - 1        if holdoff > 0
+               holdoff            otherwise
+   baseline' = baseline + (((p << 8) - baseline) >>> shift)
+                                  if not fire and capturing == 0 and holdoff == 0
+               baseline           otherwise             (25-bit intermediate)
+   last'       = p
+   last_valid' = 1
+
+A shift of 0 in the configuration register is taken as 1. Because the
+baseline is frozen while a tone captures, every sample of a window is
+subtracted from the same baseline.
+
+Slot manager
+~~~~~~~~~~~~
+
+The partition has 16 window slots, each with a descriptor in flip-flops
+(state, tone, trigger frame index, fill count, retrigger flag, offset,
+partner slot) and 24 samples of 16 bits in the window macro. Slot ``s``
+occupies macro words ``{s, w}`` for ``w`` = 0 to 11, and word ``w`` holds
+sample ``2w`` in bits 15:0 and sample ``2w+1`` in bits 31:16.
+
+For each word the slot manager first appends ``x`` to every window of the
+tone that is still capturing (``capturing`` before this word), as sample
+``fill`` with a 16-bit masked write, and increments ``fill``. A window whose
+sample 23 is written is complete. It leaves the tone's ``slot_a``/``slot_b``
+and enters the ready queue once its last write has reached the macro.
+
+If ``fire`` is set the trigger is then handled as follows.
+
+* With two windows capturing before this word, the trigger is a third window
+  on one tone and is dropped.
+* With no free slot the trigger is dropped.
+* Otherwise the lowest-numbered free slot is taken. Samples 0 (``x0``) and 1
+  (``x``) are written as one 32-bit word, ``fill`` becomes 2, and the
+  descriptor records the tone, the word's frame index (the trigger frame
+  index) and, if one window was capturing before this word, the retrigger
+  flag and the offset ``d = F - 1``, where ``F`` is the fill count of that
+  window before this word. That window records the new slot as its
+  partner. ``d`` lies between 1 and 22.
+
+Every ``fire`` counts in ``TRIGGERS``. A ``fire`` with a window capturing
+before the word counts in ``RETRIGGERS``. A dropped trigger counts in
+``PULSES_DROPPED``. A word makes at most two window writes, because a
+trigger's own write is a single 32-bit word and a tone with two windows
+capturing takes no new slot. A write queue of 8 entries absorbs the second
+write. The queue cannot overflow, because at most 8 tones can have two
+windows capturing at once.
+
+When a lane leaves ``RUN`` every capturing window is aborted. Aborted
+windows enter the ready queue in slot order, marked aborted, and each counts
+in ``PULSES_DROPPED``. The ready queue holds 16 slots in order of
+completion, so a first pulse is always served before its retrigger.
+
+.. list-table:: Slot states
+   :header-rows: 1
+
+   * - State
+     - Entered when
+     - Left when
+   * - free
+     - reset, or ``slot_free`` for a taken slot
+     - a trigger takes it
+   * - capturing
+     - a trigger takes it
+     - sample 23 is written, or the window is aborted
+   * - ready
+     - it enters the ready queue
+     - ``win_take`` removes it from the queue head
+   * - taken
+     - ``win_take``
+     - ``slot_free`` names it
+
+A ``slot_free`` for a slot that is not taken, and a ``win_take`` with an
+empty queue, are ignored.
+
+Slot read port
+~~~~~~~~~~~~~~
+
+The top reads a window as 12 words of 32 bits on port A of the window
+macro. A request registered at the partition's input on edge ``n`` returns
+its word on ``slot_rd_data`` after edge ``n + 2``, and the data stays there
+until the next request's word replaces it.
+
+Lane counters
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Counts
+   * - ``WORDS``
+     - words popped in ``RUN``
+   * - ``FRAMES``
+     - frame marks popped in ``RUN``, including the join
+   * - ``TRIGGERS``
+     - ``fire`` events
+   * - ``RETRIGGERS``
+     - ``fire`` events with a window capturing before the word
+   * - ``PULSES_DROPPED``
+     - dropped triggers and aborted windows
+   * - ``OVERFLOWS``
+     - words dropped at a full elastic buffer (16 bits)
+   * - ``ALIGN_ERRORS``
+     - alignment errors
+   * - ``DROPOUTS``
+     - dropouts
+
+Every counter is 32 bits wide unless stated and wraps. A counter does not
+count while its domain or the other side of its crossing is in reset.
+
+Top
+---
+
+Deskew
+~~~~~~
+
+The deskew keeps the set of aligned lanes and issues ``dsk_pop`` to all four
+partitions with the tone and frame index of the word that each pop takes.
+Only lanes in ``RUN`` pop, so every lane in the set leaves with the same
+frame index. All rules below use the partitions' outputs as registered at
+the top. A lane is *ready to join* when its ``dsk_joining``,
+``dsk_at_frame`` and ``dsk_avail`` are all high.
+
+With no lane in the set the deskew aligns:
+
+1. It waits until some joining lane is ready to join, and opens a pairing
+   window of 20 cycles.
+2. As soon as every joining lane is ready to join, or at the end of the
+   window if they all are then, it issues a pop with tone 0 and the next
+   frame index. Every lane in ``AT_FRAME`` joins on it.
+3. Otherwise the attempt fails and counts in ``ALIGN_FAILS``. The deskew
+   waits 48 cycles, by which time every partition has dropped its mark, and
+   starts again at step 1. After two failed attempts in a row it starts the
+   set with the lanes that are ready to join.
+
+All marks of one frame lie within 12 lane words (13.8 core cycles) of each
+other, so a window of 20 cycles pairs them, and a lane that found its mark
+first in a failed window finds the next mark in step with the others.
+
+While the set runs, a pop is issued in every cycle in which every lane in
+the set asserts ``dsk_avail``. A lane that joined is counted as a member for
+8 cycles before its ``dsk_lane_up`` is seen, so its ``dsk_avail`` paces the
+pops from its join. At each frame boundary (the next pop would take tone 0)
+the deskew holds the pops, if a lane is joining, until every joining lane is
+ready to join, for at most 20 cycles. It then issues the tone-0 pop, which
+joins every lane in ``AT_FRAME``. If a joining lane was not ready, the
+attempt counts in ``ALIGN_FAILS`` and the next boundary is not held, so the
+backlog of the running lanes drains before the next attempt. The set is
+empty again when no member asserts ``dsk_lane_up`` and no join is pending.
+
+The frame index is 20 bits. It is 0 for the first frame after a core reset
+and counts every frame of the set, so a realignment continues the count.
+
+Arbiter
+~~~~~~~
+
+The arbiter serves the four ready queues round robin. In each cycle it
+grants at most one window. A window is granted when these hold:
+
+* its lane's head is valid and was not taken in the last 4 cycles (the
+  head's update takes that long to arrive),
+* no fitter is reading that partition,
+* a fitter is free (the lowest-numbered free fitter takes it),
+* for a retrigger window, no other retrigger job started in the last 7
+  cycles, and the first pulse's energy is not still being computed.
+
+An aborted window needs no fitter. The arbiter takes it, frees its slot and
+counts it in ``WINDOWS_ABORTED``. For an aborted retrigger window it first
+waits, as for a fitted one, until its partner's energy is filed, and then
+drops that energy.
+
+Fitters
+~~~~~~~
+
+``N_FITTERS`` fitters (parameter, 1 to 3) each hold two 16 x 16
+multiply-accumulate units and a two-sample template scaler. A job streams
+its window's 12 words, two samples a cycle, one sample on each unit,
+against the pixel's 24 coefficients. The coefficients ``c_0`` to ``c_23``
+(s16) come from the six coefficient macros at address ``{lane, tone}``
+(macro ``m`` bits ``16k+15:16k`` hold ``c_{4m+k}``), read once at the start
+of the job. Lane templates ``tau_0`` to ``tau_63`` (s16) come from the
+template macro at address ``{lane, w}`` (bits ``16k+15:16k`` hold
+``tau_{4w+k}``).
+
+For window samples ``x_0`` to ``x_23``:
+
+.. code-block:: text
+
+   isolated window:   y_i = x_i
+   retrigger window:  y_i = sat16(x_i - ((g * tau_{i+d}) >>> 7))
+                      where g is the partner's filed scale (below)
+   acc    = sum over i of c_i * y_i                   (exact, 40 bits)
+   energy = sat24(acc >>> 15)
+   g      = sat16(energy >>> 8)                       (filed for a partner)
+
+The job of a first window with a partner files ``g`` under the partner's
+slot and releases its own slot at once. A retrigger job whose partner's
+``g`` was filed uses it and clears the entry. A retrigger job whose partner
+was aborted or dropped finds no entry, uses ``y_i = x_i`` and sets the
+*partner dropped* flag. The *saturated* flag is set when the energy, ``g``
+or any ``y_i`` saturated. ``tau_{i+d}`` has an index of at most
+``23 + 22 = 45``.
+
+A retrigger job copies the 6 or 7 template words that it needs into its
+fitter during its first 7 cycles, and no other retrigger job starts within 7
+cycles of it, so template reads never collide.
+
+A job's length counts from 1 in the cycle in which its grant is registered
+to the cycle in which its last product is registered in a
+multiply-accumulate unit. An isolated job takes at most 16 cycles: 4 for the
+window fetch (request leg, macro access, partition output register, return
+leg) and 12 for the stream. A retrigger job takes the same, since the
+template scaling runs ahead of the stream. A piled-up pair takes at most 32
+cycles over both jobs. Two single-product units alone would need 36 cycles
+for the 72 products of a pair, which is why each fitter has the scaler.
+
+Event queue and formatter
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fitter results are merged into a 256-entry queue in the event macro, which
+is read by the formatter. The macro makes one access per cycle, and a write
+from the merge goes before a read. A result that finds the queue full is
+dropped and counted in ``EVENTS_DROPPED``.
+
+.. list-table:: Event word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:62
+     - lane
+   * - 61:55
+     - tone
+   * - 54:35
+     - trigger frame index
+   * - 34:11
+     - energy (s24)
+   * - 10
+     - retrigger
+   * - 9
+     - partner dropped
+   * - 8
+     - saturated
+   * - 7:0
+     - zero
+
+The order of events is the order in which their jobs end. Events of
+different pixels can leave in any order relative to their trigger times.
+
+Fitter statistics
+~~~~~~~~~~~~~~~~~
+
+The top counts isolated and retrigger jobs and keeps the longest isolated
+job, the longest retrigger job and the longest pair (a retrigger job plus
+its partner's job), in cycles.
+
+Configuration
+~~~~~~~~~~~~~
+
+Processing is *disabled* when every lane is out of the set and not joining,
+no lane shows a ready window, and every fitter and the arbiter are idle.
+Coefficient and template writes are applied only in that state, and refused
+otherwise. A lane's pixel-state writes are applied only while that lane is
+in ``OFF``. A refused write counts in ``MEM_REFUSED`` of its node, so it
+never meets a fitter's or the pipeline's access.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - words per lane
+     - 100 M/s against 115 M core cycles/s (13% spare)
+   * - pulses per lane at 2,000 counts/s per pixel
+     - 256,000/s
+   * - slot occupancy, pulses spread evenly
+     - 29.4 us of capture plus wait and fit, 7.6 of 16 slots on average
+   * - fitter load
+     - 1.02 M pulses/s x 16 cycles against N_FITTERS x 115 M cycles/s
+   * - isolated job
+     - at most 16 cycles
+   * - piled-up pair
+     - at most 32 cycles over both jobs
+   * - event stream
+     - one word a core cycle while the host link is ready
+
+The rate of 2,000 counts/s per pixel is met for pulses spread evenly, with
+each pixel's phase staggered across the 500 us period and a small random
+jitter. Sixteen windows hold that with margin. They do not hold every
+arrival pattern: with independent random phases, 11 to 16% of lanes need
+more than 16 windows at some point in the period, and Poisson arrivals on 16
+slots lose about 0.2% of pulses. Such pulses are dropped and counted.
