@@ -5,8 +5,9 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case that was shown, its severity, the
 fix that the specification now carries, and the test or run that covers it.
 Rows R1 to R13 come from the first review of the plan. Rows S1 to S5 come
-from a second review, which also changed the elastic-buffer depth and the
-deskew's rejoin rules, so they were reviewed in the same way.
+from a second review. Its fixes changed the elastic-buffer depth, the
+deskew's rejoin rules and the pixel-state fields, and row S6 records the
+field budget that the last change had to meet.
 
 .. list-table::
    :header-rows: 1
@@ -65,9 +66,10 @@ deskew's rejoin rules, so they were reviewed in the same way.
        slot pointer 5, so a later word of tone 90 is written into the
        window of tone 12, which has taken slot 5.
      - serious
-     - Sweep of the dynamic fields after every core or lane reset and on
-       every exit from ``RUN``. Aborted windows enter the ready queue marked
-       aborted.
+     - The pixel state holds no slot reference: the slot manager finds a
+       tone's capturing windows by comparing its descriptors. Aborted
+       windows enter the ready queue marked aborted, and the dynamic fields
+       are swept after every reset and on every exit from ``RUN``.
      - bench ``test=capture_resets`` (``SLOTS_FREE`` is 0xFFFF at the end)
    * - R7
      - A ring reset alone after an odd number of transfers flips the request
@@ -162,8 +164,8 @@ deskew's rejoin rules, so they were reviewed in the same way.
        taken. A kept last sample can also fire a false trigger after a gap.
      - serious
      - Every exit from ``RUN`` aborts the lane's windows and sweeps its
-       pixel state. The sweep clears ``last_valid``, which blocks a trigger
-       on each tone's first word.
+       pixel state, which keeps no slot reference. The sweep clears
+       ``last_valid``, which blocks a trigger on each tone's first word.
      - bench ``test=lane_stop`` and ``test=capture_resets``
    * - S5
      - A rejoining lane finds its mark n just after the set passed boundary
@@ -173,3 +175,15 @@ deskew's rejoin rules, so they were reviewed in the same way.
      - A mark held for 40 cycles without a join is dropped and the lane
        hunts again.
      - bench ``test=rejoin`` (late mark)
+   * - S6
+     - The plan's pixel state (baseline, threshold, last sample, holdoff,
+       capture count and two slot pointers) needs 73 bits where the two
+       macros give 64, and a flag for a pulse whose first trigger was
+       dropped needs more.
+     - serious
+     - Capturing windows are found by tone in the descriptors, and the
+       holdoff counter is replaced by ``since`` (words since the last fire)
+       and ``dropped``, which together give the holdoff and the dropped
+       pulse's window. The fields fill exactly 64 bits.
+     - bench ``test=workload`` and ``test=model`` (events match the model
+       bit for bit)

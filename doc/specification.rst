@@ -185,7 +185,8 @@ A lane leaves ``RUN`` for ``OFF`` when it is disabled or reset, and for
 
 Whenever a lane leaves ``RUN`` its capturing windows are aborted. Because
 every exit from ``RUN`` passes through ``SWEEP`` before the lane can rejoin,
-no stale slot pointer or last sample survives into the next run.
+no last sample or holdoff of the old run survives into the next one, and the
+first word of each tone after a sweep never fires.
 
 Trigger pipeline
 ~~~~~~~~~~~~~~~~
@@ -219,18 +220,19 @@ meets the write of the same tone.
      - 1
      - ``last`` holds a word of the current run
      - yes
-   * - ``holdoff``
+   * - ``since``
      - u6
-     - samples left in the holdoff
+     - words of this tone since its last ``fire``, held at 63
+     - set to 63
+   * - ``dropped``
+     - 1
+     - the last ``fire`` of this tone was dropped
      - yes
-   * - ``capturing``
-     - u2
-     - windows of this tone still capturing (0 to 2)
-     - yes
-   * - ``slot_a``, ``slot_b``
-     - u4 each
-     - their slots, oldest first
-     - yes
+
+The 64 bits of the two macros hold exactly these fields. Which windows of a
+tone are capturing is not kept in the pixel state. The slot manager finds
+them by comparing the tone with its descriptors, so a reset can leave no
+stale slot reference in the SRAM.
 
 The lane's configuration supplies ``shift`` (baseline time constant, 1 to
 15), ``slope_threshold`` (s16) and ``holdoff_length`` (u6). For a word
@@ -242,18 +244,22 @@ shift right and ``sat16`` saturation to the signed 16-bit range:
    x      = sat16(p - (baseline >>> 8))
    x0     = sat16(last - (baseline >>> 8))
    slope  = p - last                                  (17 bits)
-   armed  = last_valid and holdoff == 0
+   quiet  = since >= holdoff_length
+   armed  = last_valid and quiet
    fire   = armed and x > threshold and slope > slope_threshold
 
-   holdoff'  = holdoff_length     if fire
-               holdoff - 1        if holdoff > 0
-               holdoff            otherwise
+   since'    = 0                  if fire
+               min(since + 1, 63) otherwise
+   dropped'  = 1 if fire and the trigger is dropped, 0 if fire and it is
+               not, dropped otherwise
    baseline' = baseline + (((p << 8) - baseline) >>> shift)
-                                  if not fire and capturing == 0 and holdoff == 0
+                                  if not fire and quiet and no window of
+                                  the tone is capturing
                baseline           otherwise             (25-bit intermediate)
    last'       = p
    last_valid' = 1
 
+A ``fire`` therefore blocks the next ``holdoff_length`` words of its tone.
 A shift of 0 in the configuration register is taken as 1. Because the
 baseline is frozen while a tone captures, every sample of a window is
 subtracted from the same baseline.
@@ -268,10 +274,10 @@ occupies macro words ``{s, w}`` for ``w`` = 0 to 11, and word ``w`` holds
 sample ``2w`` in bits 15:0 and sample ``2w+1`` in bits 31:16.
 
 For each word the slot manager first appends ``x`` to every window of the
-tone that is still capturing (``capturing`` before this word), as sample
-``fill`` with a 16-bit masked write, and increments ``fill``. A window whose
-sample 23 is written is complete. It leaves the tone's ``slot_a``/``slot_b``
-and enters the ready queue once its last write has reached the macro.
+tone that is still capturing before this word, as sample ``fill`` with a
+16-bit masked write, and increments ``fill``. A window whose sample 23 is
+written is complete, and it enters the ready queue once its last write has
+reached the macro.
 
 If ``fire`` is set the trigger is then handled as follows.
 
@@ -280,14 +286,18 @@ If ``fire`` is set the trigger is then handled as follows.
 * With no free slot the trigger is dropped.
 * Otherwise the lowest-numbered free slot is taken. Samples 0 (``x0``) and 1
   (``x``) are written as one 32-bit word, ``fill`` becomes 2, and the
-  descriptor records the tone, the word's frame index (the trigger frame
-  index) and, if one window was capturing before this word, the retrigger
-  flag and the offset ``d = F - 1``, where ``F`` is the fill count of that
-  window before this word. That window records the new slot as its
-  partner. ``d`` lies between 1 and 22.
+  descriptor records the tone and the word's frame index (the trigger frame
+  index). If one window was capturing before this word, the new window is a
+  retrigger with the offset ``d = F - 1``, where ``F`` is the fill count of
+  that window before this word, and that window records the new slot as its
+  partner. If no window was capturing but ``dropped`` is set and ``since``
+  is at most 21, the dropped pulse's window would still be capturing, so the
+  new window is a retrigger with ``d = since + 1`` and no partner. The top
+  then fits it alone and flags it. ``d`` lies between 1 and 22.
 
 Every ``fire`` counts in ``TRIGGERS``. A ``fire`` with a window capturing
-before the word counts in ``RETRIGGERS``. A dropped trigger counts in
+before the word, or with a dropped pulse's window still capturing, counts in
+``RETRIGGERS``. A dropped trigger counts in
 ``PULSES_DROPPED``. A word makes at most two window writes, because a
 trigger's own write is a single 32-bit word and a tone with two windows
 capturing takes no new slot. A write queue of 8 entries absorbs the second
@@ -415,8 +425,10 @@ grants at most one window. A window is granted when these hold:
 
 An aborted window needs no fitter. The arbiter takes it, frees its slot and
 counts it in ``WINDOWS_ABORTED``. For an aborted retrigger window it first
-waits, as for a fitted one, until its partner's energy is filed, and then
-drops that energy.
+waits while its partner's energy is still being computed, and then drops any
+energy filed for it. Aborted windows enter the ready queue in slot order, so
+an aborted retrigger window can come before its aborted partner, whose job
+never runs.
 
 Fitters
 ~~~~~~~
@@ -439,15 +451,21 @@ For window samples ``x_0`` to ``x_23``:
    retrigger window:  y_i = sat16(x_i - ((g * tau_{i+d}) >>> 7))
                       where g is the partner's filed scale (below)
    acc    = sum over i of c_i * y_i                   (exact, 40 bits)
-   energy = sat24(acc >>> 15)
-   g      = sat16(energy >>> 8)                       (filed for a partner)
+   energy = acc >>> 15                                (s24)
+   g      = energy >>> 8                              (s16, filed for a partner)
+
+Because ``|acc|`` is at most 24 x 2^30, the energy lies within 20 bits and
+``g`` within 13, so neither needs saturation. With the template normalized to
+a peak of 2^15, the energy is the pulse's peak phase and ``sum c_i tau_i``
+is 2^30.
 
 The job of a first window with a partner files ``g`` under the partner's
 slot and releases its own slot at once. A retrigger job whose partner's
 ``g`` was filed uses it and clears the entry. A retrigger job whose partner
 was aborted or dropped finds no entry, uses ``y_i = x_i`` and sets the
-*partner dropped* flag. The *saturated* flag is set when the energy, ``g``
-or any ``y_i`` saturated. ``tau_{i+d}`` has an index of at most
+*partner dropped* flag. This happens when the first pulse's trigger was
+dropped (see the slot manager). The *saturated* flag is set when any ``y_i``
+saturated. A sample that saturated at capture is not flagged. ``tau_{i+d}`` has an index of at most
 ``23 + 22 = 45``.
 
 A retrigger job copies the 6 or 7 template words that it needs into its
@@ -526,7 +544,8 @@ Throughput
    * - pulses per lane at 2,000 counts/s per pixel
      - 256,000/s
    * - slot occupancy, pulses spread evenly
-     - 29.4 us of capture plus wait and fit, 7.6 of 16 slots on average
+     - 28.2 us from trigger to sample 23, plus wait and fit, 7.3 of 16
+       slots on average
    * - fitter load
      - 1.02 M pulses/s x 16 cycles against N_FITTERS x 115 M cycles/s
    * - isolated job
@@ -538,7 +557,114 @@ Throughput
 
 The rate of 2,000 counts/s per pixel is met for pulses spread evenly, with
 each pixel's phase staggered across the 500 us period and a small random
-jitter. Sixteen windows hold that with margin. They do not hold every
-arrival pattern: with independent random phases, 11 to 16% of lanes need
-more than 16 windows at some point in the period, and Poisson arrivals on 16
-slots lose about 0.2% of pulses. Such pulses are dropped and counted.
+jitter. Sixteen windows hold that with margin (at most 8 in use at once).
+They do not hold every arrival pattern: with independent random phases
+about 11% of lanes need more than 16 windows at some point in the period,
+and Poisson arrivals on 16 slots lose about 0.2% of pulses. Such pulses are
+dropped and counted. The figures come from ``model/throughput.py`` (seed
+2000, 20,000 lanes per case, with 32 cycles allowed for the wait and the
+fit).
+
+Floorplan
+---------
+
+The outline is a rectangle with its northeast quarter notched out for the
+host-link block. ``u_lane1`` sits in the southwest corner, ``u_lane2`` and
+``u_lane3`` are stacked above it on the west edge, and ``u_lane0`` (mirrored
+about the vertical axis) sits in the southeast corner. Plain channels
+between partitions are at most 30 um wide. The top's own logic fills the
+region between the partitions and the notch. The coefficient macros and the
+fitters sit in the south arm between ``u_lane1`` and ``u_lane0``, near the
+notch's inner corner, so the longest fetch legs (to ``u_lane3`` and
+``u_lane0``) are about 1.5 mm. The event queue, the formatter and the ring
+top node sit at the notch's south-facing edge near the corner, and
+``evt_*``, ``ring_*`` and ``core_clk`` are on the notch's inner edges. Lanes
+2 and 3 enter on the west edge beside their partitions. Lanes 0 and 1 enter
+on the south edge beside their partitions' lane corners.
+
+Macros and partitions are placed in R0, MX, MY or R180 only. A 90-degree
+rotation would turn the Metal5, TopMetal1 and TopMetal2 directions, so that
+a partition's TopMetal1 straps would no longer cross the top's TopMetal2
+straps. Every SRAM has all its signal pins on one long edge (372 on the
+256x32 two-port macro), and each is oriented so that this edge faces logic
+and never a core edge.
+
+Inside the partition data flows west to east. Capture and the elastic buffer
+sit at the lane pins on the west edge near the south end. The pixel-state
+macros lie along the north edge (R0) and the south edge (MX) with their pins
+facing the trigger pipeline between them. The window macro sits at the east
+end near the interface pins, which are on the east edge. At the top the
+coefficient macros stand in face-to-face pairs (MX under R0) with one
+channel of logic between the two pin edges of each pair.
+
+.. list-table:: Sizes
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - 256x32 two-port macro
+     - 702.83 x 136.97 um (96,268 um2), three per partition
+   * - 512x64, 64x64 and 256x64 single-port macros
+     - 784.48 um wide, 191.34, 64.36 and 118.78 um high
+   * - partition macros
+     - 288,800 um2
+   * - top macros
+     - 1,044,300 um2 (six coefficient, one template, one event macro)
+
+The partition's utilization is its cells and macros over its core, and it
+starts at 52%. The top's utilization is its own cells and macros over the
+notched core less the partition outlines and the channels between them, and
+it starts at 50%. Both outlines are derived from the first synthesis and are
+fixed at RTL freeze.
+
+Partitions route signals on Metal1 to Metal5 and have their grid on Metal5
+and TopMetal1. The top routes signals up to TopMetal1, and TopMetal2 is the
+chip's power.
+
+Clock structure
+---------------
+
+``core_clk`` enters at the notch's inner corner. The top builds a balanced
+trunk to the four partitions' ``core_clk`` pins (each 1.3 to 1.5 mm away),
+its own registers and its eight macros, and allows for the latency that the
+partition's timing views give. Insertion delay must not exceed 5.1 ns and
+skew must not exceed 0.8 ns over every core register and macro clock pin of
+both levels, measured flat. Each lane clock reaches only its partition's
+capture registers and the write side of the elastic buffer (about 1,150
+sinks), with at most 2.7 ns of insertion delay and 0.5 ns of skew. The ring
+clock reaches the five ring nodes.
+
+Every crossing is bounded in both directions by a maximum data-path delay of
+5.0 ns, which covers the two-flop synchronizers, the held data of the
+handshakes and the elastic-buffer words. Across each Gray-coded pointer bus
+the arrival spread between bits must not exceed 1.0 ns in the functional
+mode, so that a synchronizer never samples a mix of two pointer values.
+
+Timing targets are met at the slow corner (1.08 V, 125 C) with 5% on-chip
+variation, and hold also at the fast corner. Setup uncertainty is 0.25 ns
+on the core clock, 0.3 ns on the lane clocks and 1.5 ns on the ring clock,
+and hold uncertainty is 50 ps.
+
+Power grid
+----------
+
+Partitions have Metal1 rails, Metal5 straps (which also cross their SRAMs'
+Metal4 supply pins) and TopMetal1 straps, which are the partition's supply
+pins. The top adds its own Metal5 and TopMetal1 straps in its regions, and
+TopMetal2 straps, the chip's power, across everything. The chip grid joins at
+the TopMetal2 strap ends on the outline. The static IR-drop limit of 3% per
+rail is shared as 1.0% in the partition and 2.0% at the top, because the two
+drops add. Current density in the grid must stay within the DC limits of the
+technology LEF.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. Chains stay within one clock domain and
+one level, hold at most 1,600 flip-flops, are stitched by location and never
+end on a synchronizer's first stage. The partition has four chains (0 and 1
+on ``core_clk``, 2 on ``lane_clk``, 3 on ``ring_clk``), and the top connects
+them to ``scan_in[4K+i]`` and ``scan_out[4K+i]``. The top's own chains are
+16 to 20 on ``core_clk`` and 21 on ``ring_clk``. ``scan_en`` has its own
+buffer tree. Clock gates take ``scan_en`` or ``test_mode`` as their test
+enable, so every register shifts in the scan shift mode.
