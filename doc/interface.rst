@@ -466,7 +466,8 @@ Lane node registers (nodes 1 to 4)
      - W
      - bits 31:16 baseline (integer phase), bits 15:0 threshold (s16). Writes
        the tone at ``PIXEL_ADDR`` with ``baseline = data[31:16] << 8``, the
-       threshold, ``last`` 0 and every dynamic field cleared, then advances
+       threshold, ``last`` 0 and the dynamic fields as the sweep leaves
+       them (``since`` 63), then advances
        ``PIXEL_ADDR`` (127 wraps to 0)
    * - 0x0010
      - ``WORDS``

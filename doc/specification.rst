@@ -354,7 +354,8 @@ Lane counters
    * - ``TRIGGERS``
      - ``fire`` events
    * - ``RETRIGGERS``
-     - ``fire`` events with a window capturing before the word
+     - ``fire`` events with a window capturing before the word, or with a
+       dropped pulse's window still capturing, kept or dropped
    * - ``PULSES_DROPPED``
      - dropped triggers and aborted windows
    * - ``OVERFLOWS``
