@@ -1,0 +1,161 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+BUILD := build
+
+include tools/tools.mk
+
+# kit
+PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF   := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF   := $(PLATFORM)/lef/sg13g2_stdcell.lef
+SLOW_LIB   := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CLOCK_GATE := sg13g2_slgcp_1
+TIE_CELLS  := sg13g2_tiehi sg13g2_tielo
+SIGNOFF_SDC_DIR := /opt/signoff
+
+# pads, probe and hold cells, the second clock gate and decaps are never mapped; scan flops
+# come in only by the scan swap after the floorplan
+DONT_USE := sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* \
+	sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp
+
+LANE_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist
+TOP_MACROS  := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# macro views: the platform's copy where it has one, else the kit's
+macro_view = $(firstword $(wildcard $(PLATFORM)/$(2)/$(1)$(3) $(SRAM_DIR)/$(2)/$(1)$(3)))
+macro_lefs = $(foreach macro,$(1),$(call macro_view,$(macro),lef,.lef))
+macro_slow_libs = $(foreach macro,$(1),$(call macro_view,$(macro),lib,_slow_1p08V_125C.lib))
+
+# sources
+RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
+LANE_RTL   ?= $(sort $(wildcard rtl/lane/*.sv))
+TOP_RTL    ?= $(sort $(wildcard rtl/top/*.sv))
+LANE_SDC   ?= constraints/pep_lane.func.sdc
+TOP_SDC    ?= constraints/dipper_pep.func.sdc
+
+LANE_DIR := $(BUILD)/pep_lane
+TOP_DIR  := $(BUILD)/dipper_pep
+STAMP    := python3 scripts/stage_stamp.py
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl)) $(LAYOUT_HOOKS)
+
+.PHONY: all synth place synth-lane floorplan-lane place-lane clock-lane abstract-lane equiv-lane \
+	synth-top floorplan-top place-top clean-lane clean-top
+all: place
+synth: synth-lane synth-top
+place: place-lane place-top
+
+# file lists; the top reads the partition's text only for its ports
+$(LANE_DIR)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf "%s\n" $(RTL_COMMON) $(LANE_RTL) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(TOP_DIR)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf "%s\n" $(RTL_COMMON) $(LANE_RTL) $(TOP_RTL) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# partition
+synth-lane: SYNTH_LIBS = $(SLOW_LIB) $(call macro_slow_libs,$(LANE_MACROS))
+synth-lane: SYNTH_LEFS = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(LANE_MACROS))
+synth-lane: $(LANE_DIR)/files.f
+	@$(STAMP) $(LANE_DIR)/1_synth.stamp --log $(LANE_DIR)/logs/1_synth.log \
+		--inputs tools/synth.tcl $(LANE_DIR)/files.f $(RTL_COMMON) $(LANE_RTL) $(LANE_SDC) \
+		--settings "$(TOOL_VERSIONS)" "$(SYNTH_LIBS)" "$(SYNTH_LEFS)" "$(DONT_USE)" \
+		--outputs $(LANE_DIR)/1_synth.v $(LANE_DIR)/synth.stats -- \
+		$(call synthesize,$(LANE_DIR),pep_lane,$(LANE_DIR)/files.f,$(LANE_SDC))
+	@cat $(LANE_DIR)/synth.stats
+
+LANE_LAYOUT_ENV = LEVEL_DIR=$(LANE_DIR) SDC_FILE=$(LANE_SDC) MACROS="$(LANE_MACROS)"
+
+floorplan-lane: synth-lane
+	@$(STAMP) $(LANE_DIR)/2_floorplan.stamp --log $(LANE_DIR)/logs/2_floorplan.log \
+		--inputs $(LANE_DIR)/1_synth.v $(LANE_SDC) $(FLOW_LIB) flow/pep_lane/setup.tcl \
+		flow/pep_lane/floorplan.tcl flow/pep_lane/pdn.tcl \
+		--settings "$(TOOL_VERSIONS)" "$(LANE_LAYOUT_ENV)" \
+		--outputs $(LANE_DIR)/2_floorplan.odb $(LANE_DIR)/2_floorplan.def -- \
+		env $(LANE_LAYOUT_ENV) $(call layout,flow/pep_lane/floorplan.tcl)
+
+place-lane: floorplan-lane
+	@$(STAMP) $(LANE_DIR)/3_place.stamp --log $(LANE_DIR)/logs/3_place.log \
+		--inputs $(LANE_DIR)/2_floorplan.odb $(LANE_SDC) $(FLOW_LIB) flow/pep_lane/setup.tcl \
+		flow/pep_lane/place.tcl \
+		--settings "$(TOOL_VERSIONS)" "$(LANE_LAYOUT_ENV)" \
+		--outputs $(LANE_DIR)/3_place.odb $(LANE_DIR)/3_place.def $(LANE_DIR)/3_place.v -- \
+		env $(LANE_LAYOUT_ENV) $(call layout,flow/pep_lane/place.tcl)
+	@$(STAMP) $(LANE_DIR)/3_place_picture.stamp --log $(LANE_DIR)/logs/3_place_picture.log \
+		--inputs $(LANE_DIR)/3_place.def flow/lib/picture.tcl --settings "$(LANE_MACROS)" \
+		--outputs $(LANE_DIR)/3_place.png -- \
+		env $(LANE_LAYOUT_ENV) DEF_FILE=$(LANE_DIR)/3_place.def PICTURE=$(LANE_DIR)/3_place.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl
+	@cat $(LANE_DIR)/reports/3_place.summary
+
+clock-lane: place-lane
+	@$(STAMP) $(LANE_DIR)/4_cts.stamp --log $(LANE_DIR)/logs/4_cts.log \
+		--inputs $(LANE_DIR)/3_place.odb $(LANE_SDC) $(FLOW_LIB) flow/pep_lane/setup.tcl \
+		flow/pep_lane/clock.tcl \
+		--settings "$(TOOL_VERSIONS)" "$(LANE_LAYOUT_ENV)" \
+		--outputs $(LANE_DIR)/4_cts.odb $(LANE_DIR)/4_cts.def -- \
+		env $(LANE_LAYOUT_ENV) $(call layout,flow/pep_lane/clock.tcl)
+	@cat $(LANE_DIR)/reports/4_cts.summary
+
+# views of the placed partition for the top, one corner a session
+abstract-lane: place-lane
+	@for corner in slow fast typ; do \
+		$(STAMP) $(LANE_DIR)/4_abstract_$$corner.stamp --log $(LANE_DIR)/logs/4_abstract_$$corner.log \
+			--inputs $(LANE_DIR)/3_place.odb $(LANE_SDC) $(FLOW_LIB) flow/pep_lane/setup.tcl flow/pep_lane/abstract.tcl \
+			--settings "$(TOOL_VERSIONS)" "$(LANE_LAYOUT_ENV)" \
+			--outputs $(LANE_DIR)/pep_lane_$$corner.lib $(LANE_DIR)/pep_lane.lef -- \
+			env $(LANE_LAYOUT_ENV) CORNER=$$corner $(call layout,flow/pep_lane/abstract.tcl) || exit 1; \
+	done
+
+# the placed partition against its RTL, scan enable held low and scan outputs left out
+equiv-lane: SYNTH_LIBS = $(SLOW_LIB) $(call macro_slow_libs,$(LANE_MACROS))
+equiv-lane: place-lane
+	$(call equivalence,pep_lane,pep_lane,$(LANE_DIR)/files.f,scan_out)
+
+# top, with the partition as a black box in synthesis and as its abstract in layout
+synth-top: SYNTH_LIBS = $(SLOW_LIB) $(call macro_slow_libs,$(TOP_MACROS))
+synth-top: SYNTH_LEFS = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS))
+synth-top: $(TOP_DIR)/files.f
+	@$(STAMP) $(TOP_DIR)/1_synth.stamp --log $(TOP_DIR)/logs/1_synth.log \
+		--inputs tools/synth.tcl $(TOP_DIR)/files.f $(RTL_COMMON) $(LANE_RTL) $(TOP_RTL) $(TOP_SDC) \
+		--settings "$(TOOL_VERSIONS)" "$(SYNTH_LIBS)" "$(SYNTH_LEFS)" "$(DONT_USE)" \
+		--outputs $(TOP_DIR)/1_synth.v $(TOP_DIR)/synth.stats -- \
+		$(call synthesize,$(TOP_DIR),dipper_pep,$(TOP_DIR)/files.f,$(TOP_SDC),pep_lane)
+	@cat $(TOP_DIR)/synth.stats
+
+LANE_VIEWS := $(LANE_DIR)/pep_lane.lef $(LANE_DIR)/pep_lane_slow.lib $(LANE_DIR)/pep_lane_fast.lib
+TOP_LAYOUT_ENV = LEVEL_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) MACROS="$(TOP_MACROS)" \
+	BLOCK_VIEWS="pep_lane $(LANE_VIEWS)"
+
+floorplan-top: synth-top abstract-lane
+	@$(STAMP) $(TOP_DIR)/2_floorplan.stamp --log $(TOP_DIR)/logs/2_floorplan.log \
+		--inputs $(TOP_DIR)/1_synth.v $(LANE_VIEWS) $(TOP_SDC) $(FLOW_LIB) flow/dipper_pep/setup.tcl \
+		flow/dipper_pep/floorplan.tcl flow/dipper_pep/pdn.tcl \
+		--settings "$(TOOL_VERSIONS)" "$(TOP_LAYOUT_ENV)" \
+		--outputs $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/2_floorplan.def -- \
+		env $(TOP_LAYOUT_ENV) $(call layout,flow/dipper_pep/floorplan.tcl)
+
+place-top: floorplan-top
+	@$(STAMP) $(TOP_DIR)/3_place.stamp --log $(TOP_DIR)/logs/3_place.log \
+		--inputs $(TOP_DIR)/2_floorplan.odb $(LANE_VIEWS) $(TOP_SDC) $(FLOW_LIB) flow/dipper_pep/setup.tcl \
+		flow/dipper_pep/place.tcl \
+		--settings "$(TOOL_VERSIONS)" "$(TOP_LAYOUT_ENV)" \
+		--outputs $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def $(TOP_DIR)/3_place.v -- \
+		env $(TOP_LAYOUT_ENV) $(call layout,flow/dipper_pep/place.tcl)
+	@$(STAMP) $(TOP_DIR)/3_place_picture.stamp --log $(TOP_DIR)/logs/3_place_picture.log \
+		--inputs $(TOP_DIR)/3_place.def $(LANE_DIR)/pep_lane.lef flow/lib/picture.tcl --settings "$(TOP_MACROS)" \
+		--outputs $(TOP_DIR)/3_place.png -- \
+		env $(TOP_LAYOUT_ENV) BLOCK_LEFS=$(LANE_DIR)/pep_lane.lef DEF_FILE=$(TOP_DIR)/3_place.def \
+		PICTURE=$(TOP_DIR)/3_place.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl
+	@cat $(TOP_DIR)/reports/3_place.summary
+
+clean-lane:
+	rm -rf $(LANE_DIR)
+
+clean-top:
+	rm -rf $(TOP_DIR)
+
+FORCE:

@@ -1,0 +1,193 @@
+source flow/dipper_pep/setup.tcl
+open_stage $design "" $signal_layers
+
+set lanes [find_macros $partition u_lane* 4]
+lassign $lanes lane0 lane1 lane2 lane3
+lassign [macro_size $lane0] partition_width partition_height
+set coefficients [find_macros $coefficient_sram $coefficient_pattern 6]
+set template [find_macros $template_sram $template_pattern 1]
+set events [find_macros $event_sram $event_pattern 1]
+lassign [macro_size [lindex $coefficients 0]] sram_width coefficient_height
+set template_height [lindex [macro_size $template] 1]
+set event_height [lindex [macro_size $events] 1]
+
+set margin_x [expr {42 * $site_width}]
+set margin_y [expr {5 * $row_height}]
+set channel [expr {7 * $row_height}]
+set clearance 30.24
+set halo 10.0
+set face_channel 60.48
+set back_gap 20.16
+
+# macro plan for an outline: coefficient pairs (MX under R0, pins face to face) up the south
+# arm between u_lane1 and u_lane0, then the template (MX) facing the event memory (R0), which
+# sits under the notch's south-facing edge; pairs that do not fit go to the bay above u_lane0
+proc plan_macros {width height} {
+    global margin_x margin_y partition_width partition_height clearance halo face_channel back_gap
+    global sram_width coefficient_height template_height event_height
+    set arm_x0 [expr {$margin_x + $partition_width + $clearance}]
+    set arm_x1 [expr {$width - $margin_x - $partition_width - $clearance}]
+    if {$arm_x1 - $arm_x0 < $sram_width} { return "" }
+    set column_x [expr {floor(($arm_x0 + $arm_x1 - $sram_width) / 2 / 0.48) * 0.48}]
+    set notch_y [expr {$height / 2 - $margin_y}]
+    set column_top [expr {$notch_y - $halo}]
+    set pair_height [expr {2 * $coefficient_height + $face_channel}]
+    set top_height [expr {$template_height + $face_channel + $event_height}]
+
+    set plan {}
+    set y [expr {$margin_y + $halo}]
+    set pairs 0
+    while {$pairs < 3 && $y + $pair_height + $back_gap + $top_height <= $column_top} {
+        lappend plan [list coefficient [expr {2 * $pairs}] $column_x $y MX]
+        lappend plan [list coefficient [expr {2 * $pairs + 1}] $column_x [expr {$y + $coefficient_height + $face_channel}] R0]
+        set y [expr {$y + $pair_height + $back_gap}]
+        incr pairs
+    }
+    if {$y + $top_height > $column_top} { return "" }
+    lappend plan [list event 0 $column_x [expr {$column_top - $event_height}] R0]
+    lappend plan [list template 0 $column_x [expr {$column_top - $event_height - $face_channel - $template_height}] MX]
+
+    set bay_x [expr {$column_x + $sram_width + $clearance}]
+    set bay_y [expr {$margin_y + $partition_height + $clearance}]
+    while {$pairs < 3} {
+        if {$bay_x + $sram_width > $width - $margin_x - $halo} { return "" }
+        if {$bay_y + $pair_height > $column_top} { return "" }
+        lappend plan [list coefficient [expr {2 * $pairs}] $bay_x $bay_y MX]
+        lappend plan [list coefficient [expr {2 * $pairs + 1}] $bay_x [expr {$bay_y + $coefficient_height + $face_channel}] R0]
+        set bay_x [expr {$bay_x + $sram_width + $clearance}]
+        incr pairs
+    }
+    return $plan
+}
+
+proc notched_outline {width height inset_x inset_y} {
+    set x0 $inset_x
+    set y0 $inset_y
+    set x1 [expr {$width - $inset_x}]
+    set y1 [expr {$height - $inset_y}]
+    set notch_x [expr {$width / 2 - $inset_x}]
+    set notch_y [expr {$height / 2 - $inset_y}]
+    return [list $x0 $y0 $x1 $y0 $x1 $notch_y $notch_x $notch_y $notch_x $y1 $x0 $y1]
+}
+
+proc polygon_area {points} {
+    set sum 0.0
+    set count [expr {[llength $points] / 2}]
+    for {set i 0} {$i < $count} {incr i} {
+        set j [expr {($i + 1) % $count}]
+        set sum [expr {$sum + [lindex $points [expr {2 * $i}]] * [lindex $points [expr {2 * $j + 1}]] \
+            - [lindex $points [expr {2 * $j}]] * [lindex $points [expr {2 * $i + 1}]]}]
+    }
+    return [expr {abs($sum) / 2}]
+}
+
+# outline: notched rectangle of the architecture's proportions, its own cells and macros at 50%
+# of the core left over by the partitions and their channels, grown until the macro plan fits
+set utilization 0.50
+set area [netlist_area]
+set partition_area [expr {4 * $partition_width * $partition_height}]
+set own_area [expr {[dict get $area cells] + [dict get $area blocks] - $partition_area}]
+set channel_area [expr {2 * $channel * $partition_width}]
+set scale 0.5
+while 1 {
+    set die_width [snap_up [expr {3950.0 * $scale}] 9.6]
+    set die_height [snap_up [expr {2600.0 * $scale}] [expr {4 * $row_height}]]
+    set core [notched_outline $die_width $die_height $margin_x $margin_y]
+    set free [expr {[polygon_area $core] - $partition_area - $channel_area}]
+    set stack [expr {2 * $margin_y + 3 * $partition_height + 2 * $channel}]
+    if {$free * $utilization >= $own_area && $die_height >= $stack \
+        && [set plan [plan_macros $die_width $die_height]] ne ""} break
+    set scale [expr {$scale + 0.005}]
+}
+puts [format "outline: own cells %.0f um2, own macros %.0f um2, partitions %.0f um2, die %.2f x %.2f um, notch %.2f x %.2f um, own utilization %.3f" \
+    [dict get $area cells] [expr {[dict get $area blocks] - $partition_area}] $partition_area \
+    $die_width $die_height [expr {$die_width / 2}] [expr {$die_height / 2}] [expr {$own_area / $free}]]
+
+initialize_floorplan -site $site -die_area [notched_outline $die_width $die_height 0 0] -core_area $core
+make_level_tracks
+set_routing_layers -signal $signal_layers
+odb::dbDoubleProperty_create [ord::get_db_block] core_area_um2 [polygon_area $core]
+odb::dbDoubleProperty_create [ord::get_db_block] channel_area_um2 $channel_area
+
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$die_width - $margin_x}]
+
+# partitions: u_lane1 in the southwest corner, u_lane2 and u_lane3 above it, u_lane0 mirrored in
+# the southeast corner so that its interface edge faces the arm
+place_fixed $lane1 $core_x0 $core_y0 R0
+place_fixed $lane2 $core_x0 [expr {$core_y0 + $partition_height + $channel}] R0
+place_fixed $lane3 $core_x0 [expr {$core_y0 + 2 * ($partition_height + $channel)}] R0
+place_fixed $lane0 [expr {$core_x1 - $partition_width}] $core_y0 MY
+
+foreach item $plan {
+    lassign $item role index x y orient
+    switch $role {
+        coefficient { set inst [lindex $coefficients $index] }
+        template { set inst $template }
+        event { set inst $events }
+    }
+    place_fixed $inst $x $y $orient
+}
+
+# rows stop short of partitions and memories; memories also keep a placement halo
+cut_rows -halo_width_x $halo -halo_width_y $halo
+set block [ord::get_db_block]
+foreach macro [concat $coefficients $template $events] {
+    set box [$macro getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - [dbu $halo]}] [expr {[$box yMin] - [dbu $halo]}] \
+        [expr {[$box xMax] + [dbu $halo]}] [expr {[$box yMax] + [dbu $halo]}]
+}
+
+# pins: each lane beside its partition's lane corner (west edge for lanes 2 and 3, south edge
+# for lanes 0 and 1), the core clock at the notch's inner corner, the event stream along the
+# notch's south-facing edge and the ring and test ports up its west-facing edge
+set die_x1 $die_width
+set notch_x [expr {$die_width / 2}]
+set notch_y [expr {$die_height / 2}]
+proc lane_ports {lane} { return [ports_in_order [list lane${lane}_clk lane${lane}_rst_n lane${lane}_frame lane${lane}_data*]] }
+
+foreach lane {2 3} {
+    set inst [set lane$lane]
+    set origin_y [microns [[$inst getBBox] yMin]]
+    foreach name [lane_ports $lane] {
+        set partition_pin [string map [list lane${lane}_ lane_] $name]
+        set pin_box [[[$inst getMaster] findMTerm $partition_pin] getBBox]
+        set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+        place_pin -pin_name $name -layer Metal3 -location [list 0 [expr {$origin_y + $pin_y}]] -force_to_die_boundary
+    }
+}
+set lane_pin_pitch [expr {2 * $site_width}]
+foreach lane {1 0} start [list [expr {4 * $site_width}] [expr {$die_x1 - 4 * $site_width}]] step [list 1 -1] {
+    set position $start
+    foreach name [lane_ports $lane] {
+        place_pin -pin_name $name -layer Metal2 -location [list $position 0] -force_to_die_boundary
+        set position [expr {$position + $step * $lane_pin_pitch}]
+    }
+}
+
+set pitch [expr {4 * $site_width}]
+place_pin -pin_name core_clk -layer Metal2 -location [list [expr {$notch_x + 10 * $site_width}] $notch_y]
+place_pin -pin_name core_rst_n -layer Metal2 -location [list [expr {$notch_x + 20 * $site_width}] $notch_y]
+set position [expr {$notch_x + 40 * $site_width}]
+foreach name [ports_in_order {evt_valid evt_ready evt_data*}] {
+    place_pin -pin_name $name -layer Metal2 -location [list $position $notch_y]
+    set position [expr {$position + $pitch}]
+}
+set position [expr {$notch_y + 20 * 0.42}]
+foreach name [ports_in_order {ring_clk ring_rst_n ring_din* ring_dout* scan_en test_mode scan_in* scan_out*}] {
+    place_pin -pin_name $name -layer Metal3 -location [list $notch_x $position]
+    set position [expr {$position + 6 * 0.42}]
+}
+check_all_pins_placed
+
+swap_scan_flops scan_en
+
+source flow/dipper_pep/pdn.tcl
+
+check_macros [dict create $coefficient_sram south $template_sram south $event_sram south] \
+    $::env(LEVEL_DIR)/reports/2_floorplan.macros
+write_stage_summary 2_floorplan $::env(LEVEL_DIR)/reports/2_floorplan.summary \
+    [dict create die_width [format %.2f $die_width] die_height [format %.2f $die_height] planned_utilization [format %.3f [expr {$own_area / $free}]]] \
+    $partition
+close_stage 2_floorplan
