@@ -1,0 +1,150 @@
+#!/usr/bin/env python3
+"""Write the design JSON of both levels from the rtl/ and tb/ trees."""
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+SCRIPT = "scripts/gen_design_json.py"
+
+# folders in dependency order; in each, packages come first and the folder's level top last
+RTL_FOLDERS = {
+    "pep_lane": ["rtl/common", "rtl/lane"],
+    "dipper_pep": ["rtl/common", "rtl/lane", "rtl/top"],
+}
+FOLDER_TOPS = {"rtl/lane": "pep_lane", "rtl/top": "dipper_pep"}
+
+BENCH_TOP = "tb_dipper_pep"
+BENCH_FOLDER = "tb"
+BENCH_PLUSARGS = ["+test=workload"]
+BENCH_SECONDS = 30
+
+CORE_CLOCK = {"port": "core_clk", "period_ns": 8.695, "target_ns": 8.695}
+RING_CLOCK = {"port": "ring_clk", "period_ns": 50.0, "target_ns": 50.0}
+
+
+def lane_clock(port):
+    return {"port": port, "period_ns": 10.0, "target_ns": 10.0}
+
+
+def reset(port):
+    return {"port": port, "active": "low", "sync": False}
+
+
+# the bench's +period_ns is the first clock's, so core_clk leads
+CLOCKS = {
+    "pep_lane": [CORE_CLOCK, lane_clock("lane_clk"), RING_CLOCK],
+    "dipper_pep": [CORE_CLOCK] + [lane_clock(f"lane{lane}_clk") for lane in range(4)] + [RING_CLOCK],
+}
+MORE_RESETS = {
+    "pep_lane": [reset("lane_rst_n"), reset("ring_rst_n")],
+    "dipper_pep": [reset(f"lane{lane}_rst_n") for lane in range(4)] + [reset("ring_rst_n")],
+}
+
+KIT_MACRO = re.compile(r"^RM_IHPSG13_\w+$")
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s*(?:#\s*\(|[A-Za-z_]\w*\s*\()", re.MULTILINE)
+
+
+def folder_files(folder, top=None):
+    files = sorted((ROOT / folder).glob("*.sv"))
+    packages = [path for path in files if path.stem.endswith("_pkg")]
+    last = [path for path in files if path.stem == top]
+    middle = [path for path in files if path not in packages and path not in last]
+    return [str(path.relative_to(ROOT)) for path in packages + middle + last]
+
+
+def rtl_files(level):
+    files = []
+    for folder in RTL_FOLDERS[level]:
+        files += folder_files(folder, FOLDER_TOPS.get(folder))
+    return files
+
+
+def macros(level, files):
+    # kit macros reached from the level's top, so that unused wrappers add none
+    children = {}
+    for name in files:
+        text = re.sub(r"//.*", "", (ROOT / name).read_text())
+        children[Path(name).stem] = set(INSTANCE.findall(text))
+    found = set()
+    pending = [level]
+    seen = set()
+    while pending:
+        module = pending.pop()
+        if module in seen:
+            continue
+        seen.add(module)
+        for child in children.get(module, ()):
+            if KIT_MACRO.match(child):
+                found.add(child)
+            elif child in children:
+                pending.append(child)
+    return sorted(found)
+
+
+def bench(level):
+    files = folder_files(BENCH_FOLDER, BENCH_TOP)
+    entry = {"top": BENCH_TOP, "files": files, "inc": [], "data": [], "seconds": BENCH_SECONDS,
+             "plusargs": BENCH_PLUSARGS}
+    if level == "pep_lane":
+        # the partition is tested where it stands in the top's bench
+        own = set(rtl_files("pep_lane"))
+        rest = [name for name in rtl_files("dipper_pep") if name not in own]
+        entry["files"] = rest + files
+        entry["instance"] = "dut.u_lane0"
+    return entry
+
+
+def design(level):
+    files = rtl_files(level)
+    level_macros = macros(level, files)
+    if level == "dipper_pep":
+        level_macros.append("pep_lane")
+    return {
+        "generated_by": SCRIPT,
+        "top": level,
+        "files": files,
+        "inc": [],
+        "clocks": CLOCKS[level],
+        "reset": reset("core_rst_n"),
+        "more_resets": MORE_RESETS[level],
+        "bench": bench(level),
+        "spec": "doc/specification.rst",
+        "model": "model/pep_model.py",
+        "macros": level_macros,
+        "platform": "ihp-sg13g2",
+        "flow": {"config": "Makefile", "sdc": [f"constraints/{level}.func.sdc"]},
+        "goal": None,
+        "lineage": {"kind": "own", "documents": []},
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--check", action="store_true", help="write nothing, and fail if a committed file differs")
+    args = parser.parse_args()
+
+    stale = []
+    for level in RTL_FOLDERS:
+        path = ROOT / "designs" / f"{level}.json"
+        content = design(level)
+        if not any(Path(name).stem == level for name in content["files"]):
+            sys.exit(f"{level}: no {level}.sv under {', '.join(RTL_FOLDERS[level])}")
+        text = json.dumps(content, indent=2) + "\n"
+        if args.check:
+            if not path.is_file() or path.read_text() != text:
+                stale.append(str(path.relative_to(ROOT)))
+            continue
+        path.parent.mkdir(exist_ok=True)
+        path.write_text(text)
+        print(f"wrote {path.relative_to(ROOT)}")
+
+    if stale:
+        sys.exit(f"out of date, run {SCRIPT}: {' '.join(stale)}")
+
+
+if __name__ == "__main__":
+    main()
