@@ -1,0 +1,142 @@
+module pep_ring_bridge #(
+    parameter int REQUEST_WIDTH = 82
+) (
+    input  logic                     ring_clk,
+    input  logic                     ring_rst_n,
+    input  logic                     core_clk,
+    input  logic                     core_rst_n,
+    input  logic                     test_mode,
+    output logic                     ring_side_rst_n,
+    output logic                     core_side_rst_n,
+    input  logic                     request_valid,
+    input  logic [REQUEST_WIDTH-1:0] request_data,
+    output logic                     request_busy,
+    output logic                     restarted,
+    output logic                     core_valid,
+    output logic [REQUEST_WIDTH-1:0] core_data
+);
+
+    logic                     both_pins_n;
+    logic                     ring_end_rst_n;
+    logic                     request_toggle_q;
+    logic [REQUEST_WIDTH-1:0] request_hold_q;
+    logic                     acknowledge_sync;
+    logic                     running_q;
+    logic                     restarted_q;
+    logic                     accept;
+    logic                     ring_hold_clk;
+
+    logic                     request_sync;
+    logic                     request_seen_q;
+    logic                     acknowledge_toggle_q;
+    logic                     core_valid_q;
+    logic [REQUEST_WIDTH-1:0] core_data_q;
+    logic                     take;
+    logic                     core_hold_clk;
+
+    // resets
+    assign both_pins_n = ring_rst_n & core_rst_n;
+
+    pep_reset_sync #(.ASYNC_ASSERT(1'b1)) u_ring_reset (
+        .clk      (ring_clk),
+        .rst_n_in (ring_rst_n),
+        .test_mode(test_mode),
+        .rst_n_out(ring_side_rst_n)
+    );
+
+    pep_reset_sync #(.ASYNC_ASSERT(1'b1)) u_ring_end_reset (
+        .clk      (ring_clk),
+        .rst_n_in (both_pins_n),
+        .test_mode(test_mode),
+        .rst_n_out(ring_end_rst_n)
+    );
+
+    pep_reset_sync #(.ASYNC_ASSERT(1'b0)) u_core_end_reset (
+        .clk      (core_clk),
+        .rst_n_in (both_pins_n),
+        .test_mode(test_mode),
+        .rst_n_out(core_side_rst_n)
+    );
+
+    // ring end
+    assign request_busy = request_toggle_q ^ acknowledge_sync;
+    assign accept       = request_valid && !request_busy;
+
+    always_ff @(posedge ring_clk or negedge ring_end_rst_n) begin
+        if (!ring_end_rst_n) begin
+            request_toggle_q <= 1'b0;
+            running_q        <= 1'b0;
+            restarted_q      <= 1'b0;
+        end else begin
+            running_q   <= 1'b1;
+            restarted_q <= !running_q;
+            if (accept) begin
+                request_toggle_q <= !request_toggle_q;
+            end
+        end
+    end
+
+    assign restarted = restarted_q;
+
+    pep_clock_gate u_ring_hold_gate (
+        .clk        (ring_clk),
+        .enable     (accept),
+        .test_enable(test_mode),
+        .gated_clk  (ring_hold_clk)
+    );
+
+    // the held word has no reset, because clearing it while the core end samples it could pass a mixed word
+    always_ff @(posedge ring_hold_clk) begin
+        request_hold_q <= request_data;
+    end
+
+    pep_sync2 u_acknowledge_sync (
+        .clk  (ring_clk),
+        .rst_n(ring_end_rst_n),
+        .d    (acknowledge_toggle_q),
+        .q    (acknowledge_sync)
+    );
+
+    // core end
+    pep_sync2 u_request_sync (
+        .clk  (core_clk),
+        .rst_n(core_side_rst_n),
+        .d    (request_toggle_q),
+        .q    (request_sync)
+    );
+
+    // one stage past the synchronizer, so that a reset of the ring side always reaches this end before its toggle
+    assign take = request_seen_q ^ acknowledge_toggle_q;
+
+    always_ff @(posedge core_clk or negedge core_side_rst_n) begin
+        if (!core_side_rst_n) begin
+            request_seen_q       <= 1'b0;
+            acknowledge_toggle_q <= 1'b0;
+            core_valid_q         <= 1'b0;
+        end else begin
+            request_seen_q       <= request_sync;
+            acknowledge_toggle_q <= request_seen_q;
+            core_valid_q         <= take;
+        end
+    end
+
+    // the gate is held open in reset, so that its registers clear even in a simulation that starts in reset
+    pep_clock_gate u_core_hold_gate (
+        .clk        (core_clk),
+        .enable     (take || !core_side_rst_n),
+        .test_enable(test_mode),
+        .gated_clk  (core_hold_clk)
+    );
+
+    always_ff @(posedge core_hold_clk or negedge core_side_rst_n) begin
+        if (!core_side_rst_n) begin
+            core_data_q <= '0;
+        end else begin
+            core_data_q <= request_hold_q;
+        end
+    end
+
+    assign core_valid = core_valid_q;
+    assign core_data  = core_data_q;
+
+endmodule

@@ -1,0 +1,61 @@
+module pep_ring_snapshot #(
+    parameter int WIDTH = 32
+) (
+    input  logic             core_clk,
+    input  logic             core_rst_n,
+    input  logic             test_enable,
+    input  logic             take,
+    input  logic [WIDTH-1:0] live,
+    output logic [WIDTH-1:0] bank,
+    input  logic             ring_clk,
+    input  logic             ring_rst_n,
+    input  logic             sent,
+    input  logic             request_busy,
+    input  logic             restarted,
+    output logic             bank_valid
+);
+
+    logic             bank_clk;
+    logic [WIDTH-1:0] bank_q;
+    logic             pending_q;
+    logic             valid_q;
+
+    // core bank
+    // the gate is held open in reset, so that its registers clear even in a simulation that starts in reset
+    pep_clock_gate u_bank_gate (
+        .clk        (core_clk),
+        .enable     (take || !core_rst_n),
+        .test_enable(test_enable),
+        .gated_clk  (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            bank_q <= '0;
+        end else begin
+            bank_q <= live;
+        end
+    end
+
+    assign bank = bank_q;
+
+    // the ring side reads the bank only after the acknowledge of its snapshot has come back
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            pending_q <= 1'b0;
+            valid_q   <= 1'b0;
+        end else if (sent) begin
+            pending_q <= 1'b1;
+            valid_q   <= 1'b0;
+        end else if (restarted) begin
+            pending_q <= 1'b0;
+            valid_q   <= 1'b0;
+        end else if (pending_q && !request_busy) begin
+            pending_q <= 1'b0;
+            valid_q   <= 1'b1;
+        end
+    end
+
+    assign bank_valid = valid_q;
+
+endmodule
