@@ -1,0 +1,174 @@
+module pep_event_queue #(
+    parameter int N_FITTERS = 2
+) (
+    input  logic                      clk,
+    input  logic                      rst_n,
+    input  logic [N_FITTERS-1:0]      result_valid,
+    input  logic [N_FITTERS-1:0][63:0] result_word,
+    output logic [63:0]               evt_data,
+    output logic                      evt_valid,
+    input  logic                      evt_ready,
+    output logic [31:0]               events_sent,
+    output logic [31:0]               events_dropped
+);
+
+    // a fitter delivers at most one result in 12 cycles, so the buffer holds at most N_FITTERS results
+    localparam int MERGE_DEPTH = N_FITTERS > 2 ? 4 : 2;
+    localparam int MERGE_BITS = $clog2(MERGE_DEPTH);
+    localparam int SKID_DEPTH = 2;
+
+    // merge buffer
+    logic [MERGE_DEPTH-1:0][63:0]       merge_q;
+    logic [MERGE_BITS-1:0]              merge_head_q;
+    logic [MERGE_BITS-1:0]              merge_tail_q;
+    logic [MERGE_BITS:0]                merge_count_q;
+    logic [N_FITTERS-1:0][MERGE_BITS-1:0] merge_slot;
+    logic [MERGE_BITS:0]                arrivals;
+    logic                               merge_take;
+
+    always_comb begin
+        arrivals = '0;
+        for (int i = 0; i < N_FITTERS; i++) begin
+            merge_slot[i] = merge_tail_q + arrivals[MERGE_BITS-1:0];
+            arrivals      = arrivals + (MERGE_BITS + 1)'(result_valid[i]);
+        end
+    end
+
+    // the head leaves in every cycle, into the queue or dropped
+    assign merge_take = merge_count_q != '0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            merge_q       <= '0;
+            merge_head_q  <= '0;
+            merge_tail_q  <= '0;
+            merge_count_q <= '0;
+        end else begin
+            for (int i = 0; i < N_FITTERS; i++) begin
+                if (result_valid[i]) begin
+                    merge_q[merge_slot[i]] <= result_word[i];
+                end
+            end
+            merge_tail_q  <= merge_tail_q + arrivals[MERGE_BITS-1:0];
+            merge_head_q  <= merge_head_q + MERGE_BITS'(merge_take);
+            merge_count_q <= merge_count_q + arrivals - (MERGE_BITS + 1)'(merge_take);
+            merge_no_overflow: assert (int'(merge_count_q) - int'(merge_take) + int'(arrivals) <= MERGE_DEPTH);
+        end
+    end
+
+    // queue in the event macro, writes first
+    logic [8:0]  head_q;
+    logic [8:0]  tail_q;
+    logic        queue_full;
+    logic        queue_empty;
+    logic        write_now;
+    logic        read_now;
+    logic        drop;
+    logic        read_allowed;
+    logic [63:0] sram_read_data;
+
+    assign queue_empty = head_q == tail_q;
+    assign queue_full  = head_q == {~tail_q[8], tail_q[7:0]};
+    assign write_now   = merge_take && !queue_full;
+    assign drop        = merge_take && queue_full;
+    assign read_now    = !write_now && !queue_empty && read_allowed;
+
+    pep_sram_1p_256x64 u_events (
+        .clk       (clk),
+        .enable    (write_now || read_now),
+        .write     (write_now),
+        .addr      (write_now ? tail_q[7:0] : head_q[7:0]),
+        .write_data(merge_q[merge_head_q]),
+        .read_data (sram_read_data)
+    );
+
+    // formatter pipeline
+    logic              read_pending_q;
+    logic              data_valid_q;
+    logic [63:0]       data_q;
+    logic [SKID_DEPTH-1:0][63:0] skid_q;
+    logic [1:0]        skid_count_q;
+    logic [1:0]        skid_left;
+    logic [1:0]        outstanding_q;
+    logic              ready_q;
+    logic              evt_valid_q;
+    logic [63:0]       evt_data_q;
+    logic              load;
+    logic              skid_pop;
+    logic              skid_push;
+    logic              transfer;
+
+    // a read is issued only while every word in flight has a skid entry to land in
+    assign load         = ready_q && (skid_count_q != 2'd0 || data_valid_q);
+    assign read_allowed = outstanding_q - 2'(load) < 2'(SKID_DEPTH);
+    assign skid_pop     = load && skid_count_q != 2'd0;
+    assign skid_push    = data_valid_q && !(load && skid_count_q == 2'd0);
+    assign skid_left    = skid_count_q - 2'(skid_pop);
+    assign transfer     = evt_valid_q && ready_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_q         <= 9'd0;
+            tail_q         <= 9'd0;
+            read_pending_q <= 1'b0;
+            data_valid_q   <= 1'b0;
+            data_q         <= 64'd0;
+            skid_q         <= '0;
+            skid_count_q   <= 2'd0;
+            outstanding_q  <= 2'd0;
+            ready_q        <= 1'b0;
+            evt_valid_q    <= 1'b0;
+            evt_data_q     <= 64'd0;
+        end else begin
+            tail_q         <= tail_q + 9'(write_now);
+            head_q         <= head_q + 9'(read_now);
+            read_pending_q <= read_now;
+            data_valid_q   <= read_pending_q;
+            if (read_pending_q) begin
+                data_q <= sram_read_data;
+            end
+
+            if (skid_pop) begin
+                skid_q[0] <= skid_q[1];
+            end
+            if (skid_push) begin
+                skid_q[skid_left[0]] <= data_q;
+            end
+            skid_count_q  <= skid_left + 2'(skid_push);
+            skid_no_overflow: assert (int'(skid_left) + int'(skid_push) <= SKID_DEPTH);
+            outstanding_q <= outstanding_q + 2'(read_now) - 2'(load);
+
+            // the port moves only after an edge with evt_ready high
+            ready_q <= evt_ready;
+            if (ready_q) begin
+                evt_valid_q <= load;
+                if (load) begin
+                    evt_data_q <= skid_count_q != 2'd0 ? skid_q[0] : data_q;
+                end
+            end
+        end
+    end
+
+    // stream counters, the drop a cycle late to keep its carry chain off the queue compare
+    logic        drop_q;
+    logic [31:0] sent_q;
+    logic [31:0] dropped_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drop_q    <= 1'b0;
+            sent_q    <= 32'd0;
+            dropped_q <= 32'd0;
+        end else begin
+            drop_q    <= drop;
+            sent_q    <= sent_q + 32'(transfer);
+            dropped_q <= dropped_q + 32'(drop_q);
+        end
+    end
+
+    assign evt_valid      = evt_valid_q;
+    assign evt_data       = evt_data_q;
+    assign events_sent    = sent_q;
+    assign events_dropped = dropped_q;
+
+endmodule
