@@ -287,7 +287,10 @@ A packet is 8 bytes long.
      - node: 0 the top, 1 to 4 ``u_lane0`` to ``u_lane3``
    * - 0
      - 2:0
-     - 0
+     - 0 from the host. Inside the chip these bits carry the number of the
+       next node: the top node sends 1, each lane node takes its own number
+       from them and sends the next, and ``u_lane3`` puts 0 back. The four
+       partitions are identical and have no other way to know their number
    * - 1, 2
      - \-
      - register address, high byte first

@@ -159,8 +159,11 @@ The core side of each partition is in one of five states.
    * - ``AT_FRAME``
      - Holds the mark at the head. A pop with ``dsk_tone`` 0 takes the mark
        as tone 0 of frame ``dsk_frame_index`` and the lane goes to ``RUN``.
-       After 40 cycles in this state without such a pop the mark is
-       discarded and the lane goes back to ``HUNT``.
+       After 40 cycles in this state without such a pop the buffer is
+       flushed, mark and all, and the lane goes back to ``HUNT``. No mark is
+       lost by the flush, because the next one is 128 words behind the
+       dropped one. Without the flush the lane would keep up to 35 words of
+       backlog and report its next mark too late for the pairing window.
    * - ``RUN``
      - Each pop takes one word, with the tone and frame index that the pop
        carries, into the trigger pipeline.
@@ -182,6 +185,13 @@ A lane leaves ``RUN`` for ``OFF`` when it is disabled or reset, and for
   clock stops. Counted in ``DROPOUTS``. The rule does not wait for an empty
   buffer, because a lane whose clock stops with 1 to 3 words left would
   otherwise hold ``dsk_avail`` low and stall every lane.
+
+A reset reaches the core side of a lane two or three core cycles after its
+pin falls, and in that time the buffer's pointers may already have been
+cleared on the lane side. When a lane reset reaches the core domain, every
+word of that lane still in the trigger pipeline is therefore cancelled
+before its write-back, so no word popped while the reset was crossing ever
+updates the pixel state. A core reset clears the pipeline in the same way.
 
 Whenever a lane leaves ``RUN`` its capturing windows are aborted. Because
 every exit from ``RUN`` passes through ``SWEEP`` before the lane can rejoin,
