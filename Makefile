@@ -152,6 +152,47 @@ place-top: floorplan-top
 		PICTURE=$(TOP_DIR)/3_place.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl
 	@cat $(TOP_DIR)/reports/3_place.summary
 
+# project checks and sign-off
+SIGNOFF    := signoff
+CHECK_DIR  := $(BUILD)/checks
+KEEPOUT_UM := 10
+LANE_LEFS   = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(LANE_MACROS))
+TOP_LEFS    = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS)) $(LANE_DIR)/pep_lane.lef
+
+.PHONY: check-floorplan-lane check-floorplan-top early-lane early-top function-lane function-top \
+	ci signoff
+check-floorplan-lane: place-lane
+	python3 scripts/check_floorplan.py --level pep_lane --def $(LANE_DIR)/3_place.def \
+		--netlist $(LANE_DIR)/1_synth.v $(foreach lef,$(LANE_LEFS),--lef $(lef)) \
+		--settings flow/pep_lane/setup.tcl --settings flow/pep_lane/floorplan.tcl --keepout $(KEEPOUT_UM)
+
+check-floorplan-top: place-top
+	python3 scripts/check_floorplan.py --level dipper_pep --def $(TOP_DIR)/3_place.def \
+		--netlist $(TOP_DIR)/1_synth.v $(foreach lef,$(TOP_LEFS),--lef $(lef)) \
+		--settings flow/dipper_pep/setup.tcl --settings flow/dipper_pep/floorplan.tcl --keepout $(KEEPOUT_UM)
+
+# constraints and taps of each placed level, in every mode and corner
+early-lane: place-lane abstract-lane
+	$(SIGNOFF) run signoff/pep_lane.toml --early $(LANE_DIR)/3_place.def --out $(CHECK_DIR)/pep_lane.early
+
+early-top: place-top
+	$(SIGNOFF) run signoff/dipper_pep.toml --early $(TOP_DIR)/3_place.def --out $(CHECK_DIR)/dipper_pep.early
+
+# the testbench on the RTL, with coverage and mutants as each level's configuration enables them
+FUNCTION_CHECKS ?= lock,design,bench
+function-lane:
+	$(SIGNOFF) run signoff/pep_lane.toml --only $(FUNCTION_CHECKS) --out $(CHECK_DIR)/pep_lane.function
+
+function-top:
+	$(SIGNOFF) run signoff/dipper_pep.toml --only $(FUNCTION_CHECKS) --out $(CHECK_DIR)/dipper_pep.function
+
+ci: function-lane function-top place equiv-lane early-lane early-top check-floorplan-lane check-floorplan-top
+
+# every level from a clean checkout, then the sign-off of each, partition first
+signoff: place abstract-lane
+	$(SIGNOFF) run signoff/pep_lane.toml
+	$(SIGNOFF) run signoff/dipper_pep.toml
+
 clean-lane:
 	rm -rf $(LANE_DIR)
 
