@@ -254,10 +254,13 @@ def check(level, design, masters, settings_text, keepout, start):
         return errors
     row_x = min(x for x, _, _ in design["rows"])
     row_y = min(y for _, y, _ in design["rows"])
-    margin = min(row_x - min(p[0] for p in die), row_y - min(p[1] for p in die))
-    perimeter = sum(abs(die[i][0] - die[i - 1][0]) + abs(die[i][1] - die[i - 1][1]) for i in range(len(die)))
+    margin_x = row_x - min(p[0] for p in die)
+    margin_y = row_y - min(p[1] for p in die)
+    horizontal = sum(abs(die[i][0] - die[i - 1][0]) for i in range(len(die)))
+    vertical = sum(abs(die[i][1] - die[i - 1][1]) for i in range(len(die)))
     die_area = abs(sum(die[i - 1][0] * die[i][1] - die[i][0] * die[i - 1][1] for i in range(len(die)))) / 2
-    core_area = die_area - perimeter * margin + 4 * margin * margin
+    # a rectilinear outline inset by its margins: every edge moves in, and the corners add back
+    core_area = die_area - horizontal * margin_y - vertical * margin_x + 4 * margin_x * margin_y
     logic_area = 0.0
     macro_area = 0.0
     partitions = []
