@@ -100,7 +100,8 @@ def bench(level):
 
 def design(level):
     files = rtl_files(level)
-    level_macros = macros(level, files)
+    # the partition's bench runs the whole top, so its memories count as the partition's too
+    level_macros = macros("dipper_pep", rtl_files("dipper_pep"))
     if level == "dipper_pep":
         level_macros.append("pep_lane")
     return {

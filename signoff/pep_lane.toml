@@ -16,6 +16,16 @@ sdc = ["constraints/pep_lane.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the top's memories, which the partition's bench simulates around it
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # port budgets of the partition, derived in its constraints
 [[timing.port]]
 name = ["*"]

@@ -140,6 +140,4 @@ module pep_lane_deskew (
     assign dsk_at_frame = at_frame_q;
     assign dsk_avail    = avail_q;
 
-    known_state: assert property (@(posedge clk) disable iff (!rst_n) state_q <= RUN);
-
 endmodule

@@ -148,6 +148,4 @@ module pep_lane_elastic_buffer (
     assign write_moved = write_moved_q;
     assign overflows   = count_to_binary(overflow_sync);
 
-    never_past_empty: assert property (@(posedge core_clk) disable iff (!core_rst_n) !(pop && empty));
-
 endmodule

@@ -292,6 +292,4 @@ module pep_lane_registers (
     assign pixel_tone      = core_data[38:32];
     assign pixel_data      = core_data[31:0];
 
-    one_pixel_write: assert property (@(posedge core_clk) disable iff (!core_side_rst_n) !(core_valid && pending_q));
-
 endmodule

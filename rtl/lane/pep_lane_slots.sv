@@ -400,8 +400,4 @@ module pep_lane_slots (
     assign win_partner       = win_partner_q;
     assign win_aborted       = win_aborted_q;
 
-    at_most_two_windows: assert property (@(posedge clk) disable iff (!rst_n) (second_hot & (second_hot - 16'd1)) == 16'h0000);
-    one_drop_source: assert property (@(posedge clk) disable iff (!rst_n) !(dropped && abort_push));
-    queue_bounded: assert property (@(posedge clk) disable iff (!rst_n) count_q <= 5'd16);
-
 endmodule

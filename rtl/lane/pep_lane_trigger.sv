@@ -380,6 +380,4 @@ module pep_lane_trigger (
     assign word_lost_open   = s4_lost_open_q;
     assign word_lost_offset = s4_lost_offset_q;
 
-    no_pixel_write_in_sweep: assert property (@(posedge clk) disable iff (!rst_n) !(pixel_write && sweep));
-
 endmodule

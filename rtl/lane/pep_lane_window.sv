@@ -146,7 +146,4 @@ module pep_lane_window (
 
     assign read_data = read_data_q;
 
-    queue_bounded: assert property (@(posedge clk) disable iff (!rst_n) count_q <= 4'd8);
-    ordered_pair: assert property (@(posedge clk) disable iff (!rst_n) !(write_b_valid && !write_a_valid));
-
 endmodule

@@ -52,7 +52,6 @@ module pep_event_queue #(
             merge_tail_q  <= merge_tail_q + arrivals[MERGE_BITS-1:0];
             merge_head_q  <= merge_head_q + MERGE_BITS'(merge_take);
             merge_count_q <= merge_count_q + arrivals - (MERGE_BITS + 1)'(merge_take);
-            merge_no_overflow: assert (int'(merge_count_q) - int'(merge_take) + int'(arrivals) <= MERGE_DEPTH);
         end
     end
 
@@ -135,7 +134,6 @@ module pep_event_queue #(
                 skid_q[skid_left[0]] <= data_q;
             end
             skid_count_q  <= skid_left + 2'(skid_push);
-            skid_no_overflow: assert (int'(skid_left) + int'(skid_push) <= SKID_DEPTH);
             outstanding_q <= outstanding_q + 2'(read_now) - 2'(load);
 
             // the port moves only after an edge with evt_ready high

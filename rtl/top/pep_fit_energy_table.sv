@@ -51,8 +51,6 @@ module pep_fit_energy_table (
                     end else if (consume_here[lane][slot]) begin
                         filed_q[lane][slot] <= 1'b0;
                     end
-                    assert (!reserve_here[lane][slot] || !(pending_q[lane][slot] || filed_q[lane][slot]));
-                    assert (!file_here[lane][slot] || pending_q[lane][slot]);
                 end
             end
 

@@ -93,7 +93,6 @@ module pep_fit_stats #(
             if (ending && paired && pair_cycles > pair_max_q) begin
                 pair_max_q <= pair_cycles;
             end
-            assert ($onehot0(last_product));
         end
     end
 

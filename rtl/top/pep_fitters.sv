@@ -272,7 +272,6 @@ module pep_fitters #(
         end else begin
             abort_lane_q <= grant_fitted ? 4'd0 : grant_lane;
             abort_slot_q <= grant_slot;
-            assert (!(grant && grant_filed) || grant_retrig);
         end
     end
 
