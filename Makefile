@@ -26,6 +26,8 @@ TOP_MACROS  := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM
 macro_view = $(firstword $(wildcard $(PLATFORM)/$(2)/$(1)$(3) $(SRAM_DIR)/$(2)/$(1)$(3)))
 macro_lefs = $(foreach macro,$(1),$(call macro_view,$(macro),lef,.lef))
 macro_slow_libs = $(foreach macro,$(1),$(call macro_view,$(macro),lib,_slow_1p08V_125C.lib))
+comma := ,
+space := $(subst ,, )
 
 # sources
 RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
@@ -39,7 +41,8 @@ TOP_DIR  := $(BUILD)/dipper_pep
 STAMP    := python3 scripts/stage_stamp.py
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl)) $(LAYOUT_HOOKS)
 
-.PHONY: all synth place synth-lane floorplan-lane place-lane clock-lane abstract-lane equiv-lane \
+.PHONY: all synth place synth-lane floorplan-lane place-lane clock-lane global-route-lane route-lane \
+	finish-lane views-lane abstract-lane equiv-lane \
 	synth-top floorplan-top place-top clean-lane clean-top
 all: place
 synth: synth-lane synth-top
@@ -99,6 +102,57 @@ clock-lane: place-lane
 		--outputs $(LANE_DIR)/4_cts.odb $(LANE_DIR)/4_cts.def -- \
 		env $(LANE_LAYOUT_ENV) $(call layout,flow/pep_lane/clock.tcl)
 	@cat $(LANE_DIR)/reports/4_cts.summary
+
+global-route-lane: clock-lane
+	@$(STAMP) $(LANE_DIR)/5_1_grt.stamp --log $(LANE_DIR)/logs/5_1_grt.log \
+		--inputs $(LANE_DIR)/4_cts.odb $(LANE_SDC) $(FLOW_LIB) flow/pep_lane/setup.tcl \
+		flow/pep_lane/global_route.tcl \
+		--settings "$(TOOL_VERSIONS)" "$(LANE_LAYOUT_ENV)" \
+		--outputs $(LANE_DIR)/5_1_grt.odb $(LANE_DIR)/5_1_grt.def -- \
+		env $(LANE_LAYOUT_ENV) $(call layout,flow/pep_lane/global_route.tcl)
+	@cat $(LANE_DIR)/reports/5_1_grt.summary
+
+route-lane: global-route-lane
+	@$(STAMP) $(LANE_DIR)/5_2_route.stamp --log $(LANE_DIR)/logs/5_2_route.log \
+		--inputs $(LANE_DIR)/5_1_grt.odb $(LANE_SDC) $(FLOW_LIB) flow/pep_lane/setup.tcl \
+		flow/pep_lane/route.tcl \
+		--settings "$(TOOL_VERSIONS)" "$(LANE_LAYOUT_ENV)" \
+		--outputs $(LANE_DIR)/5_2_route.odb $(LANE_DIR)/5_2_route.def -- \
+		env $(LANE_LAYOUT_ENV) $(call layout,flow/pep_lane/route.tcl)
+
+# final database and netlist, then the GDS: cells and memories from their own layouts,
+# with pins on the drawing layer as well, so that the kit's rules see them as metal
+LANE_GDS_CELLS = $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(LANE_MACROS),$(call macro_view,$(macro),gds,.gds))
+finish-lane: route-lane
+	@$(STAMP) $(LANE_DIR)/6_final.stamp --log $(LANE_DIR)/logs/6_final.log \
+		--inputs $(LANE_DIR)/5_2_route.odb $(LANE_SDC) $(FLOW_LIB) flow/pep_lane/setup.tcl \
+		flow/pep_lane/finish.tcl \
+		--settings "$(TOOL_VERSIONS)" "$(LANE_LAYOUT_ENV)" \
+		--outputs $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.v -- \
+		env $(LANE_LAYOUT_ENV) $(call layout,flow/pep_lane/finish.tcl)
+	@$(STAMP) $(LANE_DIR)/6_gds.stamp --log $(LANE_DIR)/logs/6_gds.log \
+		--inputs $(LANE_DIR)/6_final.def $(LANE_LEFS) $(LANE_GDS_CELLS) $(PLATFORM)/sg13g2.map \
+		--outputs $(LANE_DIR)/final.gds -- \
+		strm2gds $(LANE_DIR)/6_final.def $(LANE_DIR)/final.gds --lefdef-no-implicit-lef \
+		--lefdef-lefs $(subst $(space),$(comma),$(strip $(LANE_LEFS))) \
+		--lefdef-map $(PLATFORM)/sg13g2.map --lefdef-macro-resolution-mode 2 \
+		--lefdef-lef-layouts $(subst $(space),$(comma),$(strip $(LANE_GDS_CELLS)))
+	@$(STAMP) $(LANE_DIR)/6_final_picture.stamp --log $(LANE_DIR)/logs/6_final_picture.log \
+		--inputs $(LANE_DIR)/6_final.def flow/lib/picture.tcl --settings "$(LANE_MACROS)" \
+		--outputs $(LANE_DIR)/6_final.png -- \
+		env $(LANE_LAYOUT_ENV) DEF_FILE=$(LANE_DIR)/6_final.def PICTURE=$(LANE_DIR)/6_final.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl
+	@cat $(LANE_DIR)/reports/6_final.summary
+
+# views of the routed partition under the names that the top reads, one corner a session
+views-lane: finish-lane
+	@for corner in slow fast typ; do \
+		$(STAMP) $(LANE_DIR)/7_views_$$corner.stamp --log $(LANE_DIR)/logs/7_views_$$corner.log \
+			--inputs $(LANE_DIR)/6_final.odb $(LANE_SDC) $(FLOW_LIB) flow/pep_lane/setup.tcl flow/pep_lane/abstract.tcl \
+			--settings "$(TOOL_VERSIONS)" "$(LANE_LAYOUT_ENV)" \
+			--outputs $(LANE_DIR)/pep_lane_$$corner.lib $(LANE_DIR)/pep_lane.lef -- \
+			env $(LANE_LAYOUT_ENV) CORNER=$$corner VIEW_SOURCE=6_final $(call layout,flow/pep_lane/abstract.tcl) || exit 1; \
+	done
 
 # views of the placed partition for the top, one corner a session
 abstract-lane: place-lane
@@ -189,7 +243,7 @@ function-top:
 ci: function-lane function-top place equiv-lane early-lane early-top check-floorplan-lane check-floorplan-top
 
 # every level from a clean checkout, then the sign-off of each, partition first
-signoff: place abstract-lane
+signoff: place views-lane
 	$(SIGNOFF) run signoff/pep_lane.toml
 	$(SIGNOFF) run signoff/dipper_pep.toml
 

@@ -3,7 +3,8 @@ design = "designs/pep_lane.json"
 
 [files]
 synth = "build/pep_lane/1_synth.v"
-def = "build/pep_lane/3_place.def"
+def = "build/pep_lane/6_final.def"
+gds = "build/pep_lane/final.gds"
 
 [[mode]]
 name = "func"

@@ -45,6 +45,7 @@ proc core_utilization {{partitions {}}} {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
         set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
         if {[$master getName] in $partitions} {
             set blocks [expr {$blocks + $area}]

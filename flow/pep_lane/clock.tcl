@@ -23,6 +23,7 @@ check_constraints $reports/4_cts.constraints
 check_supplies $reports/4_cts.supplies
 report_clock_latency -digits 3 > $reports/4_cts.latency.rpt
 report_clock_skew -digits 3 > $reports/4_cts.skew.rpt
+write_clock_arrivals $reports/4_cts.clocks
 write_stage_reports 4_cts $reports
 write_stage_summary 4_cts $reports/4_cts.summary
 

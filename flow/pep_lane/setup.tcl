@@ -1,4 +1,4 @@
-foreach part {kit checks stage floorplan scan reports} { source flow/lib/$part.tcl }
+foreach part {kit checks stage floorplan scan reports route} { source flow/lib/$part.tcl }
 
 set design pep_lane
 set signal_layers Metal2-Metal5
