@@ -1,0 +1,82 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are the worst over
+the stated clocks at the slow corner (setup) and the fast corner (hold), in
+ns. Figures before routing use estimated parasitics and ideal clocks before
+the clock tree. Area is the standard-cell area without fill, in um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 12 9 9 9 9 8 14 12
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 1
+     - pep_lane
+     - floorplan (failed)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `power grid <01-partition-grid.rst>`_
+   * - 2
+     - pep_lane
+     - placement
+     - +1.321
+     - 0
+     - -0.266
+     - \-
+     - \-
+     - stand-in netlist
+     - `power grid <01-partition-grid.rst>`_
+   * - 3
+     - dipper_pep
+     - placement
+     - -0.914
+     - -16.67
+     - \-
+     - \-
+     - \-
+     - \-
+     - `top repair <02-top-placement-repair.rst>`_
+   * - 4
+     - dipper_pep
+     - placement
+     - +0.285
+     - 0
+     - -0.26
+     - \-
+     - \-
+     - 446,500
+     - `top repair <02-top-placement-repair.rst>`_
+   * - 5
+     - dipper_pep
+     - placement
+     - +0.333
+     - 0
+     - -0.277
+     - \-
+     - \-
+     - 468,400
+     - `top outline <03-top-outline.rst>`_
+   * - 6
+     - pep_lane
+     - sign-off (GDS)
+     - +1.260
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 399,000
+     - `partition to GDS <04-partition-gds.rst>`_
