@@ -42,8 +42,8 @@ STAMP    := python3 scripts/stage_stamp.py
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl)) $(LAYOUT_HOOKS)
 
 .PHONY: all synth place synth-lane floorplan-lane place-lane clock-lane global-route-lane route-lane \
-	finish-lane views-lane abstract-lane equiv-lane \
-	synth-top floorplan-top place-top clean-lane clean-top
+	finish-lane views-lane equiv-lane \
+	synth-top floorplan-top place-top clock-top global-route-top route-top finish-top clean-lane clean-top
 all: place
 synth: synth-lane synth-top
 place: place-lane place-top
@@ -154,22 +154,12 @@ views-lane: finish-lane
 			env $(LANE_LAYOUT_ENV) CORNER=$$corner VIEW_SOURCE=6_final $(call layout,flow/pep_lane/abstract.tcl) || exit 1; \
 	done
 
-# views of the placed partition for the top, one corner a session
-abstract-lane: place-lane
-	@for corner in slow fast typ; do \
-		$(STAMP) $(LANE_DIR)/4_abstract_$$corner.stamp --log $(LANE_DIR)/logs/4_abstract_$$corner.log \
-			--inputs $(LANE_DIR)/3_place.odb $(LANE_SDC) $(FLOW_LIB) flow/pep_lane/setup.tcl flow/pep_lane/abstract.tcl \
-			--settings "$(TOOL_VERSIONS)" "$(LANE_LAYOUT_ENV)" \
-			--outputs $(LANE_DIR)/pep_lane_$$corner.lib $(LANE_DIR)/pep_lane.lef -- \
-			env $(LANE_LAYOUT_ENV) CORNER=$$corner $(call layout,flow/pep_lane/abstract.tcl) || exit 1; \
-	done
-
 # the placed partition against its RTL, scan enable held low and scan outputs left out
 equiv-lane: SYNTH_LIBS = $(SLOW_LIB) $(call macro_slow_libs,$(LANE_MACROS))
 equiv-lane: place-lane
 	$(call equivalence,pep_lane,pep_lane,$(LANE_DIR)/files.f,scan_out)
 
-# top, with the partition as a black box in synthesis and as its abstract in layout
+# top, with the partition as a black box in synthesis and as its routed views in layout
 synth-top: SYNTH_LIBS = $(SLOW_LIB) $(call macro_slow_libs,$(TOP_MACROS))
 synth-top: SYNTH_LEFS = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS))
 synth-top: $(TOP_DIR)/files.f
@@ -184,7 +174,7 @@ LANE_VIEWS := $(LANE_DIR)/pep_lane.lef $(LANE_DIR)/pep_lane_slow.lib $(LANE_DIR)
 TOP_LAYOUT_ENV = LEVEL_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) MACROS="$(TOP_MACROS)" \
 	BLOCK_VIEWS="pep_lane $(LANE_VIEWS)"
 
-floorplan-top: synth-top abstract-lane
+floorplan-top: synth-top views-lane
 	@$(STAMP) $(TOP_DIR)/2_floorplan.stamp --log $(TOP_DIR)/logs/2_floorplan.log \
 		--inputs $(TOP_DIR)/1_synth.v $(LANE_VIEWS) $(TOP_SDC) $(FLOW_LIB) flow/dipper_pep/setup.tcl \
 		flow/dipper_pep/floorplan.tcl flow/dipper_pep/pdn.tcl \
@@ -206,6 +196,56 @@ place-top: floorplan-top
 		PICTURE=$(TOP_DIR)/3_place.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl
 	@cat $(TOP_DIR)/reports/3_place.summary
 
+clock-top: place-top
+	@$(STAMP) $(TOP_DIR)/4_cts.stamp --log $(TOP_DIR)/logs/4_cts.log \
+		--inputs $(TOP_DIR)/3_place.odb $(LANE_VIEWS) $(TOP_SDC) $(FLOW_LIB) flow/dipper_pep/setup.tcl \
+		flow/dipper_pep/clock.tcl \
+		--settings "$(TOOL_VERSIONS)" "$(TOP_LAYOUT_ENV)" \
+		--outputs $(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.def -- \
+		env $(TOP_LAYOUT_ENV) $(call layout,flow/dipper_pep/clock.tcl)
+	@cat $(TOP_DIR)/reports/4_cts.summary
+
+global-route-top: clock-top
+	@$(STAMP) $(TOP_DIR)/5_1_grt.stamp --log $(TOP_DIR)/logs/5_1_grt.log \
+		--inputs $(TOP_DIR)/4_cts.odb $(LANE_VIEWS) $(TOP_SDC) $(FLOW_LIB) flow/dipper_pep/setup.tcl \
+		flow/dipper_pep/global_route.tcl \
+		--settings "$(TOOL_VERSIONS)" "$(TOP_LAYOUT_ENV)" \
+		--outputs $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_1_grt.def -- \
+		env $(TOP_LAYOUT_ENV) $(call layout,flow/dipper_pep/global_route.tcl)
+	@cat $(TOP_DIR)/reports/5_1_grt.summary
+
+route-top: global-route-top
+	@$(STAMP) $(TOP_DIR)/5_2_route.stamp --log $(TOP_DIR)/logs/5_2_route.log \
+		--inputs $(TOP_DIR)/5_1_grt.odb $(LANE_VIEWS) $(TOP_SDC) $(FLOW_LIB) flow/dipper_pep/setup.tcl \
+		flow/dipper_pep/route.tcl \
+		--settings "$(TOOL_VERSIONS)" "$(TOP_LAYOUT_ENV)" \
+		--outputs $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_2_route.def -- \
+		env $(TOP_LAYOUT_ENV) $(call layout,flow/dipper_pep/route.tcl)
+
+# the partitions come into the GDS as the layout of their own routed run
+TOP_GDS_CELLS = $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(TOP_MACROS),$(call macro_view,$(macro),gds,.gds)) \
+	$(LANE_DIR)/final.gds
+finish-top: route-top
+	@$(STAMP) $(TOP_DIR)/6_final.stamp --log $(TOP_DIR)/logs/6_final.log \
+		--inputs $(TOP_DIR)/5_2_route.odb $(LANE_VIEWS) $(TOP_SDC) $(FLOW_LIB) flow/dipper_pep/setup.tcl \
+		flow/dipper_pep/finish.tcl \
+		--settings "$(TOOL_VERSIONS)" "$(TOP_LAYOUT_ENV)" \
+		--outputs $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v -- \
+		env $(TOP_LAYOUT_ENV) $(call layout,flow/dipper_pep/finish.tcl)
+	@$(STAMP) $(TOP_DIR)/6_gds.stamp --log $(TOP_DIR)/logs/6_gds.log \
+		--inputs $(TOP_DIR)/6_final.def $(TOP_LEFS) $(TOP_GDS_CELLS) $(PLATFORM)/sg13g2.map \
+		--outputs $(TOP_DIR)/final.gds -- \
+		strm2gds $(TOP_DIR)/6_final.def $(TOP_DIR)/final.gds --lefdef-no-implicit-lef \
+		--lefdef-lefs $(subst $(space),$(comma),$(strip $(TOP_LEFS))) \
+		--lefdef-map $(PLATFORM)/sg13g2.map --lefdef-macro-resolution-mode 2 \
+		--lefdef-lef-layouts $(subst $(space),$(comma),$(strip $(TOP_GDS_CELLS)))
+	@$(STAMP) $(TOP_DIR)/6_final_picture.stamp --log $(TOP_DIR)/logs/6_final_picture.log \
+		--inputs $(TOP_DIR)/6_final.def $(LANE_DIR)/pep_lane.lef flow/lib/picture.tcl --settings "$(TOP_MACROS)" \
+		--outputs $(TOP_DIR)/6_final.png -- \
+		env $(TOP_LAYOUT_ENV) BLOCK_LEFS=$(LANE_DIR)/pep_lane.lef DEF_FILE=$(TOP_DIR)/6_final.def \
+		PICTURE=$(TOP_DIR)/6_final.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl
+	@cat $(TOP_DIR)/reports/6_final.summary
+
 # project checks and sign-off
 SIGNOFF    := signoff
 CHECK_DIR  := $(BUILD)/checks
@@ -225,8 +265,15 @@ check-floorplan-top: place-top
 		--netlist $(TOP_DIR)/1_synth.v $(foreach lef,$(TOP_LEFS),--lef $(lef)) \
 		--settings flow/dipper_pep/setup.tcl --settings flow/dipper_pep/floorplan.tcl --keepout $(KEEPOUT_UM)
 
+# gray-coded pointer buses of the routed partition: datapath delay and arrival spread per bus
+.PHONY: gray-report-lane
+gray-report-lane: finish-lane
+	@mkdir -p $(CHECK_DIR)
+	GRAY_DEF=$(LANE_DIR)/6_final.def GRAY_SPEF=$(LANE_DIR)/6_final.spef GRAY_SDC=$(LANE_SDC) \
+		GRAY_REPORT=$(CHECK_DIR)/gray_buses.rpt openroad -no_init -exit scripts/gray_bus_report.tcl
+
 # constraints and taps of each placed level, in every mode and corner
-early-lane: place-lane abstract-lane
+early-lane: place-lane
 	$(SIGNOFF) run signoff/pep_lane.toml --early $(LANE_DIR)/3_place.def --out $(CHECK_DIR)/pep_lane.early
 
 early-top: place-top
@@ -243,7 +290,7 @@ function-top:
 ci: function-lane function-top place equiv-lane early-lane early-top check-floorplan-lane check-floorplan-top
 
 # every level from a clean checkout, then the sign-off of each, partition first
-signoff: place views-lane
+signoff: finish-lane views-lane finish-top
 	$(SIGNOFF) run signoff/pep_lane.toml
 	$(SIGNOFF) run signoff/dipper_pep.toml
 
