@@ -31,3 +31,7 @@ define equivalence
 	sed "s|@LIBERTY@|$(foreach lib,$(SYNTH_LIBS),'$(lib)',)|; s|,]|]|" tools/eqcheck_$(2).yaml > $(LEC_DIR)/job.yaml
 	cd $(LEC_DIR) && $(LEC_TOOL) --config job.yaml
 endef
+
+# four-state simulation of the top from reset: $(call four_state,file list,top)
+SIM_TOOL := poppy
+four_state = $(SIM_TOOL) sim -f $(1) -DFUNCTIONAL --top $(2) --timescale 1ns/1ps
