@@ -198,8 +198,8 @@ place-top: floorplan-top
 
 clock-top: place-top
 	@$(STAMP) $(TOP_DIR)/4_cts.stamp --log $(TOP_DIR)/logs/4_cts.log \
-		--inputs $(TOP_DIR)/3_place.odb $(LANE_VIEWS) $(TOP_SDC) $(FLOW_LIB) flow/dipper_pep/setup.tcl \
-		flow/dipper_pep/clock.tcl \
+		--inputs $(TOP_DIR)/3_place.odb $(LANE_VIEWS) $(LANE_DIR)/reports/6_final.clocks $(TOP_SDC) $(FLOW_LIB) \
+		flow/dipper_pep/setup.tcl flow/dipper_pep/clock.tcl \
 		--settings "$(TOOL_VERSIONS)" "$(TOP_LAYOUT_ENV)" \
 		--outputs $(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.def -- \
 		env $(TOP_LAYOUT_ENV) $(call layout,flow/dipper_pep/clock.tcl)
@@ -272,6 +272,19 @@ gray-report-lane: finish-lane
 	GRAY_DEF=$(LANE_DIR)/6_final.def GRAY_SPEF=$(LANE_DIR)/6_final.spef GRAY_SDC=$(LANE_SDC) \
 		GRAY_REPORT=$(CHECK_DIR)/gray_buses.rpt openroad -no_init -exit scripts/gray_bus_report.tcl
 
+# four-state simulation: no control output of the top is unknown once its resets have acted
+SIM_MODELS = $(wildcard $(SRAM_DIR)/verilog/RM_IHPSG13_*_bm_bist.v) \
+	$(wildcard $(SRAM_DIR)/verilog/*core_behavioral_bm_bist*.v) \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+.PHONY: xcheck
+xcheck:
+	@mkdir -p $(CHECK_DIR)/xcheck
+	@printf '%s\n' $(abspath $(RTL_COMMON) $(LANE_RTL) $(TOP_RTL)) $(SIM_MODELS) \
+		$(abspath tb/xcheck/tb_dipper_pep_xcheck.sv) > $(CHECK_DIR)/xcheck/files.f
+	cd $(CHECK_DIR)/xcheck && $(call four_state,files.f,tb_dipper_pep_xcheck) | tee sim.log
+	grep -q "XCHECK PASS" $(CHECK_DIR)/xcheck/sim.log
+
 # constraints and taps of each placed level, in every mode and corner
 early-lane: place-lane
 	$(SIGNOFF) run signoff/pep_lane.toml --early $(LANE_DIR)/3_place.def --out $(CHECK_DIR)/pep_lane.early
@@ -287,7 +300,7 @@ function-lane:
 function-top:
 	$(SIGNOFF) run signoff/dipper_pep.toml --only $(FUNCTION_CHECKS) --out $(CHECK_DIR)/dipper_pep.function
 
-ci: function-lane function-top place equiv-lane early-lane early-top check-floorplan-lane check-floorplan-top
+ci: function-lane function-top xcheck place equiv-lane early-lane early-top check-floorplan-lane check-floorplan-top
 
 # every level from a clean checkout, then the sign-off of each, partition first
 signoff: finish-lane views-lane finish-top
