@@ -319,10 +319,16 @@ is never refused. The ring side copies its whole configuration to the core
 domain after every such write and after the end of any reset of the
 handshake.
 
+``MEM_ADDR``, ``MEM_DATA_LO``, ``PIXEL_ADDR`` and the configuration registers
+are ring-side registers and are never refused. ``RING_REFUSED`` is cleared by
+a ring reset and by a core reset.
+
 Counters and status are read from a snapshot. A write to ``SNAPSHOT`` makes
 the core domain copy every counter and status word of that node into a held
-bank, and a read returns the bank's value. A counter reads 0 before the
-first snapshot after a core or ring reset.
+bank, and a read returns the bank's value. A read returns 0 while a snapshot
+is pending, and the bank is readable once the ``SNAPSHOT`` packet has come
+back round the ring and 16 more ring cycles have passed. A counter reads 0
+before the first snapshot after a core or ring reset.
 
 Top node registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

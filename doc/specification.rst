@@ -564,7 +564,8 @@ Throughput
    * - piled-up pair
      - at most 32 cycles over both jobs
    * - event stream
-     - one word a core cycle while the host link is ready
+     - one word a core cycle while the host link is ready, less one cycle for
+       each result written into the queue
 
 The rate of 2,000 counts/s per pixel is met for pulses spread evenly, with
 each pixel's phase staggered across the 500 us period and a small random

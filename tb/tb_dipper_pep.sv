@@ -1,0 +1,2247 @@
+`timescale 1ns/1ps
+
+module tb_dipper_pep;
+  import pep_tb_pkg::*;
+
+  // pins
+
+  logic        core_clk = 0;
+  logic        core_rst_n = 0;
+  logic        ring_clk = 0;
+  logic        ring_rst_n = 0;
+  logic [3:0]  lane_clk;
+  logic [3:0]  lane_rst_n = 4'h0;
+  logic [15:0] lane_data [LANES];
+  logic [3:0]  lane_frame;
+  logic [63:0] evt_data;
+  logic        evt_valid;
+  logic        evt_ready;
+  logic [7:0]  ring_din;
+  logic [7:0]  ring_dout;
+  logic        scan_en = 0;
+  logic        test_mode = 0;
+  logic [21:0] scan_in = '0;
+  logic [21:0] scan_out;
+
+  dipper_pep dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .lane0_clk   (lane_clk[0]),
+    .lane0_rst_n (lane_rst_n[0]),
+    .lane0_data  (lane_data[0]),
+    .lane0_frame (lane_frame[0]),
+    .lane1_clk   (lane_clk[1]),
+    .lane1_rst_n (lane_rst_n[1]),
+    .lane1_data  (lane_data[1]),
+    .lane1_frame (lane_frame[1]),
+    .lane2_clk   (lane_clk[2]),
+    .lane2_rst_n (lane_rst_n[2]),
+    .lane2_data  (lane_data[2]),
+    .lane2_frame (lane_frame[2]),
+    .lane3_clk   (lane_clk[3]),
+    .lane3_rst_n (lane_rst_n[3]),
+    .lane3_data  (lane_data[3]),
+    .lane3_frame (lane_frame[3]),
+    .evt_data    (evt_data),
+    .evt_valid   (evt_valid),
+    .evt_ready   (evt_ready),
+    .ring_clk    (ring_clk),
+    .ring_rst_n  (ring_rst_n),
+    .ring_din    (ring_din),
+    .ring_dout   (ring_dout),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  pep_lane_source #(.LANE(0)) u_source0 (.clk(lane_clk[0]), .data(lane_data[0]), .frame(lane_frame[0]));
+  pep_lane_source #(.LANE(1)) u_source1 (.clk(lane_clk[1]), .data(lane_data[1]), .frame(lane_frame[1]));
+  pep_lane_source #(.LANE(2)) u_source2 (.clk(lane_clk[2]), .data(lane_data[2]), .frame(lane_frame[2]));
+  pep_lane_source #(.LANE(3)) u_source3 (.clk(lane_clk[3]), .data(lane_data[3]), .frame(lane_frame[3]));
+
+  pep_event_sink u_sink (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .data  (evt_data),
+    .valid (evt_valid),
+    .ready (evt_ready)
+  );
+
+  pep_ring_host u_ring (
+    .clk  (ring_clk),
+    .rst_n(ring_rst_n),
+    .din  (ring_din),
+    .dout (ring_dout)
+  );
+
+  // clocks
+
+  real core_period = 8.695;
+  real ring_period = 50.0;
+  bit ring_clock_on = 1;
+
+  initial begin
+    longint edge_count = 0;
+    if ($value$plusargs("period_ns=%f", core_period))
+      ;
+    forever begin
+      edge_count++;
+      #(real'(edge_count) * core_period / 2.0 - $realtime);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(ring_period / 2.0);
+      if (ring_clock_on)
+        ring_clk = 1;
+      #(ring_period / 2.0);
+      ring_clk = 0;
+    end
+  end
+
+  // run bookkeeping
+
+  string test_name = "workload";
+  bit selected = 0;
+  bit board_verbose = 0;
+  int unsigned seed = 1;
+  real watchdog_ns = 5.0e6;
+  int expected_ring_refused[5];
+  int expected_mem_writes[5];
+  int expected_mem_refused[5];
+  int dropouts_expected[LANES];
+  bit ring_refused_known = 1;
+  bit mem_writes_known = 1;
+  bit frames_check[LANES] = '{1, 1, 1, 1};
+
+  initial begin
+    for (int node = 0; node < 5; node++) begin
+      expected_ring_refused[node] = 0;
+      expected_mem_writes[node] = 0;
+      expected_mem_refused[node] = 0;
+    end
+    for (int k = 0; k < LANES; k++)
+      dropouts_expected[k] = 0;
+  end
+
+  // +dump=LANE,TONE lists the model's windows and the planned pulses of one pixel
+  task automatic dump_tone();
+    int lane;
+    int tone;
+    string text;
+    if (!$value$plusargs("dump=%s", text))
+      return;
+    void'($sscanf(text, "%d,%d", lane, tone));
+    foreach (board.episodes[i])
+      foreach (board.episodes[i].windows[j]) begin
+        window win = board.episodes[i].windows[j];
+        if (win.lane == lane && win.tone == tone)
+          note($sformatf("episode %0d window frame %0d retrig %0d offset %0d aborted %0d fitted %0d received %0d",
+                         i, win.frame, win.retrigger, win.offset, win.aborted, win.fitted, win.received_index));
+      end
+    foreach (board.episodes[i])
+      if (board.episodes[i].lane == lane)
+        note($sformatf("episode %0d (%s) first %0d exit %0d..%0d fires %0d", i, board.episodes[i].label,
+                       board.episodes[i].first, board.episodes[i].exit_lo / TONES, board.episodes[i].exit_hi / TONES,
+                       board.episodes[i].fires.size()));
+    foreach (plan[lane].pulses[tone][i])
+      note($sformatf("pulse frame %0d amplitude %0d", plan[lane].pulses[tone][i].frame, plan[lane].pulses[tone][i].amplitude));
+  endtask
+
+  task automatic finish_run();
+    if (!board.evaluated) begin
+      board.finish($realtime);
+      board.evaluate();
+    end
+    board.check_readings();
+    dump_tone();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("checks failed: %0d", error_count);
+      $display("BENCH FAIL %s", first_error);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #1;
+    while ($realtime < watchdog_ns)
+      #(1000.0);
+    fail($sformatf("watchdog: %s still running at %0t", test_name, $realtime));
+    $display("BENCH FAIL watchdog in %s", test_name);
+    $finish;
+  end
+
+  // waits
+
+  task automatic core_cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic ring_cycles(int n);
+    repeat (n) @(posedge ring_clk);
+  endtask
+
+  task automatic wait_ns(real t);
+    #(t);
+  endtask
+
+  task automatic wait_until(real t);
+    if (t > $realtime)
+      #(t - $realtime);
+  endtask
+
+  function automatic int current_frame(int lane);
+    return int'(plan[lane].word_at($realtime) / TONES);
+  endfunction
+
+  // time at which lane K samples tone t of frame n
+  function automatic real tone_time(int lane, int frame, int tone);
+    return plan[lane].sample_time(longint'(frame) * TONES + tone);
+  endfunction
+
+  // ring access
+
+  real last_sent_time = 0.0;
+
+  task automatic ring_write(int node, int address, int value, bit expect_unknown = 0);
+    int status;
+    int tries = 0;
+    forever begin
+      int id = u_ring.send(1, node, address, value);
+      int ignored;
+      u_ring.wait_packet(id, status, ignored);
+      if (u_ring.sent_time.exists(id))
+        last_sent_time = u_ring.sent_time[id];
+      tries++;
+      if (status < 0)
+        return;
+      if (status[2]) begin
+        expected_ring_refused[node]++;
+        if (tries < 20)
+          continue;
+        fail($sformatf("ring write to node %0d 0x%04h refused %0d times", node, address, tries));
+        return;
+      end
+      if (!status[0])
+        fail($sformatf("ring write to node %0d 0x%04h not done (status 0x%02h)", node, address, status));
+      if (status[1] != expect_unknown)
+        fail($sformatf("ring write to node %0d 0x%04h unknown bit %0d", node, address, status[1]));
+      return;
+    end
+  endtask
+
+  task automatic ring_read(int node, int address, output int value, input bit expect_unknown = 0);
+    int status;
+    u_ring.read(node, address, value, status);
+    if (status < 0)
+      return;
+    if (!status[0])
+      fail($sformatf("ring read of node %0d 0x%04h not done (status 0x%02h)", node, address, status));
+    if (status[1] != expect_unknown)
+      fail($sformatf("ring read of node %0d 0x%04h unknown bit %0d", node, address, status[1]));
+    if (status[2])
+      fail($sformatf("ring read of node %0d 0x%04h flagged refused", node, address));
+    if (expect_unknown && value != 0)
+      fail($sformatf("read of missing register node %0d 0x%04h returned 0x%08h", node, address, value));
+  endtask
+
+  task automatic snapshot(int node);
+    ring_write(node, REG_SNAPSHOT, 0);
+    ring_cycles(16);
+  endtask
+
+  // a snapshot read of several registers, recorded for the model check
+  task automatic read_bank(int node, int addresses[$], output int values[$]);
+    real taken;
+    snapshot(node);
+    taken = $realtime;
+    values.delete();
+    foreach (addresses[i]) begin
+      int value;
+      ring_read(node, addresses[i], value);
+      values.push_back(value);
+      board.record_reading(node, addresses[i], value, taken);
+    end
+  endtask
+
+  task automatic read_one(int node, int address, output int value);
+    int values[$];
+    int addresses[$];
+    addresses.push_back(address);
+    read_bank(node, addresses, values);
+    value = values[0];
+  endtask
+
+  // lane configuration
+
+  lane_config_t run_config[LANES];
+  bit lane_enabled[LANES];
+
+  function automatic int control_word(int lane, bit enable);
+    return (run_config[lane].shift << 8) | enable;
+  endfunction
+
+  task automatic write_lane_config(int lane, bit enable);
+    ring_write(lane + 1, REG_SLOPE, run_config[lane].slope_threshold & 32'hffff);
+    ring_write(lane + 1, REG_HOLDOFF, run_config[lane].holdoff);
+    ring_write(lane + 1, REG_CONTROL, control_word(lane, enable));
+    board.config_now[lane] = run_config[lane];
+  endtask
+
+  // the enables go out back to back, so the caller can plan pulses before the lanes join
+  int enable_ids[$];
+
+  task automatic enable_lanes_begin(bit [3:0] lanes, string label);
+    real now = $realtime;
+    enable_ids.delete();
+    for (int k = 0; k < LANES; k++)
+      if (lanes[k]) begin
+        enable_ids.push_back(u_ring.send(1, k + 1, REG_CONTROL, control_word(k, 1)));
+        lane_enabled[k] = 1;
+        void'(board.open_episode(k, now, label));
+      end
+  endtask
+
+  task automatic enable_lanes_end();
+    foreach (enable_ids[i]) begin
+      int status;
+      int ignored;
+      u_ring.wait_packet(enable_ids[i], status, ignored);
+      if (status < 0 || !status[0] || status[2:1] != 0)
+        fail($sformatf("lane enable packet status %0d", status));
+    end
+  endtask
+
+  task automatic disable_lane(int lane);
+    ring_write(lane + 1, REG_CONTROL, control_word(lane, 0));
+    lane_enabled[lane] = 0;
+    board.close_episode(lane, last_sent_time, last_sent_time + 24.0 * ring_period + 100.0);
+  endtask
+
+  // bulk memory and pixel loads
+
+  typedef struct {
+    int node;
+    int kind;
+    int address;
+    int low;
+    int high;
+  } load_item_t;
+
+  localparam int LOAD_COEF = 0;
+  localparam int LOAD_TEMPLATE = 1;
+  localparam int LOAD_PIXEL = 2;
+
+  typedef struct {
+    int id;
+    int node;
+    int kind;
+    int role;
+    int item;
+    int value;
+  } load_packet_t;
+
+  localparam int ROLE_ADDRESS = 0;
+  localparam int ROLE_LOW = 1;
+  localparam int ROLE_DATA = 2;
+
+  function automatic int advance_address(int kind, int address);
+    if (kind == LOAD_COEF)
+      return (address[2:0] == 5) ? (((address >> 3) + 1) << 3) : address + 1;
+    if (kind == LOAD_TEMPLATE)
+      return address + 1;
+    return (address + 1) & 8'h7f;
+  endfunction
+
+  // applies one accepted data write to the bench's image of the chip
+  task automatic apply_load(int node, int kind, int address, int low, int high);
+    if (kind == LOAD_COEF) begin
+      int pixel = (address >> 3) & 9'h1ff;
+      int macro = address & 7;
+      if (macro < 6) begin
+        board.memory.apply_coef_word(pixel, macro, {high, low});
+        board.memory.loaded[pixel] = 1;
+        board.memory_changed();
+      end
+    end else if (kind == LOAD_TEMPLATE) begin
+      int lane = (address >> 4) & 3;
+      int index = address & 15;
+      for (int k = 0; k < 4; k++)
+        board.memory.tau[lane][4 * index + k] = sign16(({high, low} >> (16 * k)));
+      board.memory_changed();
+    end else begin
+      int lane = node - 1;
+      board.pixels[lane][address].baseline = sign16(high >> 16);
+      board.pixels[lane][address].threshold = sign16(high);
+      board.pixels_dirty[lane] = 1;
+    end
+  endtask
+
+  // sends every item, and after a refusal goes back to the refused item
+  task automatic bulk_load(load_item_t items[$]);
+    int next = 0;
+    int sender_address[5];
+    bit sender_address_known[5];
+    int sender_low[5];
+    bit sender_low_known[5];
+    int chip_address[5];
+    int chip_low[5];
+    load_packet_t flight[$];
+    bit rewinding = 0;
+    int rewind_to = 0;
+    for (int node = 0; node < 5; node++) begin
+      sender_address_known[node] = 0;
+      sender_low_known[node] = 0;
+      chip_address[node] = -1;
+      chip_low[node] = 0;
+    end
+    while (next < items.size() || flight.size() > 0) begin
+      if (!rewinding && next < items.size() && flight.size() < 6) begin
+        load_item_t item = items[next];
+        int node = item.node;
+        load_packet_t packet;
+        packet.node = node;
+        packet.kind = item.kind;
+        packet.item = next;
+        if (!sender_address_known[node] || sender_address[node] != item.address) begin
+          int value = item.address | (item.kind == LOAD_TEMPLATE ? 32'h8000_0000 : 0);
+          packet.role = ROLE_ADDRESS;
+          packet.value = value;
+          packet.id = u_ring.send(1, node, REG_MEM_ADDR, value);
+          flight.push_back(packet);
+          sender_address[node] = item.address;
+          sender_address_known[node] = 1;
+        end
+        if (item.kind != LOAD_PIXEL && (!sender_low_known[node] || sender_low[node] != item.low)) begin
+          packet.role = ROLE_LOW;
+          packet.value = item.low;
+          packet.id = u_ring.send(1, node, REG_MEM_DATA_LO, item.low);
+          flight.push_back(packet);
+          sender_low[node] = item.low;
+          sender_low_known[node] = 1;
+        end
+        packet.role = ROLE_DATA;
+        packet.value = item.high;
+        packet.id = u_ring.send(1, node, item.kind == LOAD_PIXEL ? REG_PIXEL_DATA : REG_MEM_DATA_HI, item.high);
+        flight.push_back(packet);
+        sender_address[node] = advance_address(item.kind, item.address);
+        next++;
+      end else begin
+        load_packet_t packet = flight.pop_front();
+        int status;
+        int ignored;
+        u_ring.wait_packet(packet.id, status, ignored);
+        if (status < 0 || !status[0]) begin
+          fail($sformatf("load packet to node %0d not done (status %0d)", packet.node, status));
+          continue;
+        end
+        if (status[2]) begin
+          expected_ring_refused[packet.node]++;
+          if (!rewinding || packet.item < rewind_to)
+            rewind_to = packet.item;
+          rewinding = 1;
+          continue;
+        end
+        case (packet.role)
+          ROLE_ADDRESS: chip_address[packet.node] = packet.value & 32'h7fff_ffff;
+          ROLE_LOW: chip_low[packet.node] = packet.value;
+          default: begin
+            if (chip_address[packet.node] < 0) begin
+              fail("load data sent before its address");
+            end else begin
+              apply_load(packet.node, packet.kind, chip_address[packet.node], chip_low[packet.node], packet.value);
+              expected_mem_writes[packet.node]++;
+              chip_address[packet.node] = advance_address(packet.kind, chip_address[packet.node]);
+            end
+          end
+        endcase
+        if (rewinding && flight.size() == 0) begin
+          rewinding = 0;
+          next = rewind_to;
+          for (int node = 0; node < 5; node++) begin
+            sender_address_known[node] = 0;
+            sender_low_known[node] = 0;
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic load_pixels(bit [3:0] lanes);
+    load_item_t items[$];
+    for (int t = 0; t < TONES; t++)
+      for (int k = 0; k < LANES; k++)
+        if (lanes[k]) begin
+          load_item_t item;
+          item.node = k + 1;
+          item.kind = LOAD_PIXEL;
+          item.address = t;
+          item.low = 0;
+          item.high = (board.pixels[k][t].baseline << 16) | (board.pixels[k][t].threshold & 16'hffff);
+          items.push_back(item);
+        end
+    bulk_load(items);
+    for (int k = 0; k < LANES; k++)
+      if (lanes[k])
+        board.pixels_dirty[k] = 1;
+  endtask
+
+  // coefficients of the listed pixels from the table in coef_source
+  int coef_source[PIXELS][SAMPLES];
+  int tau_source[LANES][TEMPLATE_TAPS];
+
+  task automatic load_coefficients(int pixel_list[$]);
+    load_item_t items[$];
+    foreach (pixel_list[i])
+      for (int m = 0; m < 6; m++) begin
+        load_item_t item;
+        longint unsigned value = 0;
+        for (int k = 0; k < 4; k++)
+          value |= longint'(coef_source[pixel_list[i]][4 * m + k] & 32'hffff) << (16 * k);
+        item.node = 0;
+        item.kind = LOAD_COEF;
+        item.address = (pixel_list[i] << 3) | m;
+        item.low = value[31:0];
+        item.high = value[63:32];
+        items.push_back(item);
+      end
+    bulk_load(items);
+  endtask
+
+  task automatic load_templates(bit [3:0] lanes);
+    load_item_t items[$];
+    for (int k = 0; k < LANES; k++)
+      if (lanes[k]) begin
+        for (int w = 0; w < 16; w++) begin
+          load_item_t item;
+          longint unsigned value = 0;
+          for (int j = 0; j < 4; j++)
+            value |= longint'(tau_source[k][4 * w + j] & 32'hffff) << (16 * j);
+          item.node = 0;
+          item.kind = LOAD_TEMPLATE;
+          item.address = (k << 4) | w;
+          item.low = value[31:0];
+          item.high = value[63:32];
+          items.push_back(item);
+        end
+        board.memory.tau_loaded[k] = 1;
+      end
+    bulk_load(items);
+  endtask
+
+  // stimulus tables
+
+  function automatic void random_coefficients(int pixel, int magnitude);
+    for (int i = 0; i < SAMPLES; i++)
+      coef_source[pixel][i] = random_range(-magnitude, magnitude);
+  endfunction
+
+  // pairs of taps repeat across the six macros, so one low word serves a pixel
+  function automatic void paired_coefficients(int pixel, int magnitude);
+    int a = random_range(-magnitude, magnitude);
+    int b = random_range(-magnitude, magnitude);
+    for (int m = 0; m < 6; m++) begin
+      coef_source[pixel][4 * m] = a;
+      coef_source[pixel][4 * m + 1] = b;
+      coef_source[pixel][4 * m + 2] = random_range(-magnitude, magnitude);
+      coef_source[pixel][4 * m + 3] = random_range(-magnitude, magnitude);
+    end
+  endfunction
+
+  function automatic void random_template(int lane, int peak);
+    for (int i = 0; i < TEMPLATE_TAPS; i++)
+      tau_source[lane][i] = sat16(longint'(real'(peak) * $exp(-real'(i) / 9.0)) + random_range(-300, 300));
+  endfunction
+
+  function automatic void random_pixels(int lane, int spread, int threshold_low, int threshold_high);
+    for (int t = 0; t < TONES; t++) begin
+      board.pixels[lane][t].baseline = random_range(-spread, spread);
+      board.pixels[lane][t].threshold = random_range(threshold_low, threshold_high);
+      plan[lane].base[t] = board.pixels[lane][t].baseline;
+    end
+  endfunction
+
+  function automatic void random_delays(real spread);
+    for (int k = 0; k < LANES; k++)
+      plan[k].delay = random_real(0.0, spread);
+  endfunction
+
+  // reset pins
+
+  task automatic power_up();
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    lane_rst_n = 4'h0;
+    evt_ready_mode(0);
+    wait_ns(400.0);
+    ring_rst_n = 1;
+    lane_rst_n = 4'hf;
+    wait_ns(50.0);
+    core_rst_n = 1;
+    board.epoch_start[0] = $realtime;
+    ring_cycles(4);
+    u_sink.armed = 1;
+  endtask
+
+  task automatic evt_ready_mode(int mode);
+    u_sink.mode = mode;
+  endtask
+
+  task automatic start_lanes();
+    u_source0.started = 1;
+    u_source1.started = 1;
+    u_source2.started = 1;
+    u_source3.started = 1;
+  endtask
+
+  task automatic hold_lane_clocks(bit hold);
+    for (int k = 0; k < LANES; k++)
+      set_lane_running(k, !hold);
+  endtask
+
+  task automatic set_lane_running(int lane, bit running);
+    case (lane)
+      0: u_source0.running = running;
+      1: u_source1.running = running;
+      2: u_source2.running = running;
+      default: u_source3.running = running;
+    endcase
+  endtask
+
+  // pulse planning
+
+  // one pulse, or a piled-up pair when second is not zero
+  function automatic void add_pulse(int lane, int tone, int frame, int amplitude, int gap = 0,
+                                    int second = 0, int shape = 0);
+    plan[lane].add_pulse(tone, frame, amplitude, shape);
+    if (second != 0)
+      plan[lane].add_pulse(tone, frame + gap, second, shape);
+  endfunction
+
+  // probes on tones 1 to 5 show which frame a lane joined on
+  function automatic void add_probes(int lane, int first_lo, int amplitude);
+    for (int i = 1; i <= 5; i++)
+      add_pulse(lane, i, first_lo + i, amplitude);
+  endfunction
+
+  // counter checks at a quiet point
+
+  int last_lane_counters[LANES][int];
+
+  task automatic check_lane_counters(int lane, bit expect_run, bit all_slots_free);
+    int addresses[$];
+    int values[$];
+    for (int a = LANE_WORDS; a <= LANE_RING_REFUSED; a++)
+      addresses.push_back(a);
+    read_bank(lane + 1, addresses, values);
+    foreach (addresses[i])
+      last_lane_counters[lane][addresses[i]] = values[i];
+    if (values[LANE_OVERFLOWS - LANE_WORDS] != 0)
+      fail($sformatf("lane %0d OVERFLOWS %0d", lane, values[LANE_OVERFLOWS - LANE_WORDS]));
+    if (values[LANE_ALIGN_ERRORS - LANE_WORDS] != 0)
+      fail($sformatf("lane %0d ALIGN_ERRORS %0d", lane, values[LANE_ALIGN_ERRORS - LANE_WORDS]));
+    if (values[LANE_DROPOUTS - LANE_WORDS] != dropouts_expected[lane])
+      fail($sformatf("lane %0d DROPOUTS %0d, expected %0d", lane, values[LANE_DROPOUTS - LANE_WORDS],
+                     dropouts_expected[lane]));
+    if (expect_run && values[LANE_STATE - LANE_WORDS] != STATE_RUN)
+      fail($sformatf("lane %0d STATE %0d, expected RUN", lane, values[LANE_STATE - LANE_WORDS]));
+    if (all_slots_free && values[LANE_SLOTS_FREE - LANE_WORDS] != 32'hffff)
+      fail($sformatf("lane %0d SLOTS_FREE 0x%04h", lane, values[LANE_SLOTS_FREE - LANE_WORDS]));
+    if (values[LANE_MEM_REFUSED - LANE_WORDS] != expected_mem_refused[lane + 1])
+      fail($sformatf("lane %0d MEM_REFUSED %0d, expected %0d", lane, values[LANE_MEM_REFUSED - LANE_WORDS],
+                     expected_mem_refused[lane + 1]));
+    if (mem_writes_known && values[LANE_MEM_WRITES - LANE_WORDS] != expected_mem_writes[lane + 1])
+      fail($sformatf("lane %0d MEM_WRITES %0d, expected %0d", lane, values[LANE_MEM_WRITES - LANE_WORDS],
+                     expected_mem_writes[lane + 1]));
+    if (ring_refused_known && values[LANE_RING_REFUSED - LANE_WORDS] != expected_ring_refused[lane + 1])
+      fail($sformatf("lane %0d RING_REFUSED %0d, expected %0d", lane, values[LANE_RING_REFUSED - LANE_WORDS],
+                     expected_ring_refused[lane + 1]));
+    if (frames_check[lane] && values[1] != (values[0] + 127) / 128 && board_single_episode(lane))
+      fail($sformatf("lane %0d FRAMES %0d does not fit WORDS %0d", lane, values[1], values[0]));
+  endtask
+
+  function automatic bit board_single_episode(int lane);
+    int n = 0;
+    foreach (board.episodes[i])
+      if (board.episodes[i].lane == lane && board.episodes[i].core_epoch == board.core_epoch)
+        n++;
+    return n == 1;
+  endfunction
+
+  int last_top_counters[int];
+
+  task automatic check_top_counters(bit expect_enabled, int lanes_in_set);
+    int addresses[$];
+    int values[$];
+    int status;
+    for (int a = TOP_JOBS_ISOLATED; a <= TOP_RING_REFUSED; a++)
+      addresses.push_back(a);
+    read_bank(0, addresses, values);
+    foreach (addresses[i])
+      last_top_counters[addresses[i]] = values[i];
+    status = values[TOP_STATUS - TOP_JOBS_ISOLATED];
+    if (lanes_in_set >= 0 && status[7:4] != lanes_in_set[3:0])
+      fail($sformatf("STATUS lanes in set 0x%1h, expected 0x%1h", status[7:4], lanes_in_set[3:0]));
+    if (expect_enabled && status[0])
+      fail("STATUS shows processing disabled while lanes run");
+    if (values[TOP_MEM_REFUSED - TOP_JOBS_ISOLATED] != expected_mem_refused[0])
+      fail($sformatf("top MEM_REFUSED %0d, expected %0d", values[TOP_MEM_REFUSED - TOP_JOBS_ISOLATED],
+                     expected_mem_refused[0]));
+    if (mem_writes_known && values[TOP_MEM_WRITES - TOP_JOBS_ISOLATED] != expected_mem_writes[0])
+      fail($sformatf("top MEM_WRITES %0d, expected %0d", values[TOP_MEM_WRITES - TOP_JOBS_ISOLATED],
+                     expected_mem_writes[0]));
+    if (ring_refused_known && values[TOP_RING_REFUSED - TOP_JOBS_ISOLATED] != expected_ring_refused[0])
+      fail($sformatf("top RING_REFUSED %0d, expected %0d", values[TOP_RING_REFUSED - TOP_JOBS_ISOLATED],
+                     expected_ring_refused[0]));
+    if (values[TOP_EVENTS_DROPPED - TOP_JOBS_ISOLATED] != 0)
+      fail($sformatf("EVENTS_DROPPED %0d", values[TOP_EVENTS_DROPPED - TOP_JOBS_ISOLATED]));
+  endtask
+
+  // fitter statistics against the specification's job lengths
+  task automatic check_fit_lengths(bit expect_pairs);
+    int fit_max = last_top_counters[TOP_FIT_CYCLES_MAX];
+    int retrig_max = last_top_counters[TOP_RETRIG_CYCLES_MAX];
+    int pair_max = last_top_counters[TOP_PAIR_CYCLES_MAX];
+    if (fit_max < 12 || fit_max > 16)
+      fail($sformatf("FIT_CYCLES_MAX %0d, outside 12 to 16", fit_max));
+    if (expect_pairs) begin
+      if (retrig_max < 12 || retrig_max > 16)
+        fail($sformatf("RETRIG_CYCLES_MAX %0d, outside 12 to 16", retrig_max));
+      if (pair_max < 24 || pair_max > 32)
+        fail($sformatf("PAIR_CYCLES_MAX %0d, outside 24 to 32", pair_max));
+    end
+  endtask
+
+  // first frame in which lane K samples tone t at or after time t_ns
+  function automatic int frame_for(int lane, int tone, real t_ns);
+    real offset = (t_ns - start_time - plan[lane].delay) / LANE_PERIOD;
+    longint w = longint'($ceil(offset));
+    longint n = (w - tone + TONES - 1);
+    if (n < 0)
+      return 0;
+    return int'(n / TONES);
+  endfunction
+
+  function automatic int missing_events();
+    int n = 0;
+    foreach (board.episodes[i])
+      foreach (board.episodes[i].windows[j])
+        if (board.episodes[i].windows[j].fitted && !board.episodes[i].windows[j].optional &&
+            board.episodes[i].windows[j].received_index < 0)
+          n++;
+    return n;
+  endfunction
+
+  function automatic int sum_lane_counter(int address);
+    int n = 0;
+    for (int k = 0; k < LANES; k++)
+      n += last_lane_counters[k][address];
+    return n;
+  endfunction
+
+  function automatic int latest_first_lo();
+    int first = 0;
+    for (int k = 0; k < LANES; k++)
+      if (board.open[k] != null && board.open[k].first_lo > first)
+        first = board.open[k].first_lo;
+    return first;
+  endfunction
+
+  // every pixel once per period, phases staggered across it with a small jitter
+  task automatic plan_even_rate(real window_start, int periods, real period_ns, real jitter_ns,
+                                int pair_percent, int pair_gap_low, int amplitude_low, int amplitude_high,
+                                output int offered);
+    offered = 0;
+    for (int k = 0; k < LANES; k++)
+      for (int t = 0; t < TONES; t++)
+        for (int rep = 0; rep < periods; rep++) begin
+          real slot_start = window_start + real'(rep) * period_ns;
+          real t_pulse = slot_start + real'(t * LANES + k) * period_ns / PIXELS + random_real(-jitter_ns, jitter_ns);
+          int frame;
+          int amplitude = random_range(amplitude_low, amplitude_high);
+          if (t_pulse < slot_start)
+            t_pulse = slot_start;
+          if (t_pulse > slot_start + period_ns - FRAME_PERIOD)
+            t_pulse = slot_start + period_ns - FRAME_PERIOD;
+          frame = frame_for(k, t, t_pulse);
+          if (random_range(0, 99) < pair_percent) begin
+            int gap = random_range(pair_gap_low, 22);
+            int second = random_range(amplitude / 2 + 1000, amplitude);
+            add_pulse(k, t, frame, amplitude, gap, second);
+            offered += 2;
+          end else begin
+            add_pulse(k, t, frame, amplitude);
+            offered += 1;
+          end
+        end
+  endtask
+
+  task automatic test_workload();
+    int shifts[LANES] = '{4, 6, 8, 10};
+    int pixel_list[$];
+    int offered;
+    int periods = 1;
+    real period_ns = 500000.0;
+    real window_start;
+    real window_end;
+    int first;
+    real rate;
+
+    watchdog_ns = 4.0e6;
+    random_delays(120.0);
+    for (int k = 0; k < LANES; k++) begin
+      plan[k].noise_low = -60;
+      plan[k].noise_high = 60;
+      random_pixels(k, 8000, 400, 600);
+      run_config[k].shift = shifts[k];
+      run_config[k].slope_threshold = 300;
+      run_config[k].holdoff = 3;
+      random_template(k, 12000);
+    end
+    for (int p = 0; p < PIXELS; p++) begin
+      paired_coefficients(p, 9000);
+      pixel_list.push_back(p);
+    end
+
+    start_lanes();
+    power_up();
+    for (int k = 0; k < LANES; k++)
+      write_lane_config(k, 0);
+    hold_lane_clocks(1);
+    ring_period = 20.0;
+    load_pixels(4'hf);
+    load_coefficients(pixel_list);
+    load_templates(4'hf);
+    ring_period = 50.0;
+    hold_lane_clocks(0);
+    note("memories loaded");
+    enable_lanes_begin(4'hf, "workload");
+    first = latest_first_lo();
+    for (int k = 0; k < LANES; k++)
+      add_probes(k, board.open[k].first_lo, 5000);
+    enable_lanes_end();
+    window_start = tone_time(0, first + 12, 0);
+    window_end = window_start + real'(periods) * period_ns;
+    plan_even_rate(window_start, periods, period_ns, 500.0, 6, run_config[0].holdoff + 1, 3000, 15000, offered);
+    wait_until(window_end + 40.0 * FRAME_PERIOD);
+
+    for (int k = 0; k < LANES; k++)
+      check_lane_counters(k, 1, 1);
+    check_top_counters(1, 4'hf);
+    check_fit_lengths(1);
+    board.finish($realtime);
+    board.evaluate();
+
+    rate = real'(offered) / PIXELS / ((window_end - window_start) * 1.0e-9);
+    $display("FIGURE rate_cps %0.1f", rate);
+    $display("FIGURE pulses_dropped %0d", sum_lane_counter(LANE_PULSES_DROPPED) + last_top_counters[TOP_EVENTS_DROPPED]);
+    $display("FIGURE words_lost %0d", sum_lane_counter(LANE_OVERFLOWS) + missing_events());
+    $display("FIGURE fit_cycles %0d", last_top_counters[TOP_FIT_CYCLES_MAX]);
+    $display("FIGURE pair_cycles %0d", last_top_counters[TOP_PAIR_CYCLES_MAX]);
+    note($sformatf("events %0d, triggers %0d, retriggers %0d, largest occupancy %0d",
+                   board.received.size(), sum_lane_counter(LANE_TRIGGERS), sum_lane_counter(LANE_RETRIGGERS),
+                   max_occupancy()));
+  endtask
+
+  function automatic int max_occupancy();
+    int n = 0;
+    foreach (board.episodes[i])
+      if (board.episodes[i].max_occupancy > n)
+        n = board.episodes[i].max_occupancy;
+    return n;
+  endfunction
+  // common setup
+
+  int pulse_tones[$];
+  int probe_amplitude = 6000;
+
+  function automatic void default_lane_setup(int lane, int shift, int noise, int spread);
+    plan[lane].noise_low = -noise;
+    plan[lane].noise_high = noise;
+    random_pixels(lane, spread, 350, 500);
+    run_config[lane].shift = shift;
+    run_config[lane].slope_threshold = 300;
+    run_config[lane].holdoff = 3;
+    random_template(lane, 12000);
+  endfunction
+
+  // tones away from the word positions at which the runs reset or stop a lane
+  function automatic bit safe_tone(int tone);
+    return tone < 8 || tone >= 120;
+  endfunction
+
+  function automatic void default_pulse_tones();
+    pulse_tones.delete();
+    pulse_tones.push_back(0);
+    pulse_tones.push_back(6);
+    pulse_tones.push_back(7);
+    for (int t = 120; t < TONES; t++)
+      pulse_tones.push_back(t);
+  endfunction
+
+  function automatic void add_safe_pixels(bit [3:0] lanes, ref int pixel_list[$]);
+    for (int k = 0; k < LANES; k++)
+      if (lanes[k])
+        for (int t = 0; t < TONES; t++)
+          if (safe_tone(t)) begin
+            random_coefficients(k * TONES + t, 9000);
+            pixel_list.push_back(k * TONES + t);
+          end
+  endfunction
+
+  // pipelined ring writes, checked once they are back
+  task automatic write_all(int nodes[$], int addresses[$], int values[$]);
+    int ids[$];
+    foreach (nodes[i])
+      ids.push_back(u_ring.send(1, nodes[i], addresses[i], values[i]));
+    foreach (ids[i]) begin
+      int status;
+      int ignored;
+      u_ring.wait_packet(ids[i], status, ignored);
+      if (status < 0 || !status[0] || status[1])
+        fail($sformatf("ring write to node %0d 0x%04h status %0d", nodes[i], addresses[i], status));
+      else if (status[2]) begin
+        expected_ring_refused[nodes[i]]++;
+        ring_write(nodes[i], addresses[i], values[i]);
+      end
+    end
+  endtask
+
+  task automatic configure_lanes(bit [3:0] lanes);
+    int nodes[$];
+    int addresses[$];
+    int values[$];
+    for (int k = 0; k < LANES; k++)
+      if (lanes[k]) begin
+        nodes.push_back(k + 1);
+        addresses.push_back(REG_SLOPE);
+        values.push_back(run_config[k].slope_threshold & 32'hffff);
+        nodes.push_back(k + 1);
+        addresses.push_back(REG_HOLDOFF);
+        values.push_back(run_config[k].holdoff);
+        nodes.push_back(k + 1);
+        addresses.push_back(REG_CONTROL);
+        values.push_back(control_word(k, 0));
+        board.config_now[k] = run_config[k];
+      end
+    write_all(nodes, addresses, values);
+  endtask
+
+  // power-up, configuration and memory loads with the lane clocks held
+  task automatic setup_run(bit [3:0] lanes, int pixel_list[$], bit [3:0] template_lanes);
+    start_lanes();
+    power_up();
+    hold_lane_clocks(1);
+    ring_period = 20.0;
+    configure_lanes(4'hf);
+    load_pixels(lanes);
+    if (pixel_list.size() > 0)
+      load_coefficients(pixel_list);
+    if (template_lanes != 0)
+      load_templates(template_lanes);
+    ring_period = 50.0;
+    for (int k = 0; k < LANES; k++)
+      set_lane_running(k, lanes[k]);
+    note("setup done");
+  endtask
+
+  task automatic open_with_probes(int lane, real time_ns, string label, real lead = 1000.0);
+    episode e = board.open_episode(lane, time_ns, label, lead);
+    add_probes(lane, e.first_lo, probe_amplitude);
+  endtask
+
+  task automatic enable_with_probes(bit [3:0] lanes, string label);
+    enable_lanes_begin(lanes, label);
+    for (int k = 0; k < LANES; k++)
+      if (lanes[k])
+        add_probes(k, board.open[k].first_lo, probe_amplitude);
+    enable_lanes_end();
+  endtask
+
+  // pulses on the given tones, one every interval frames with a random start
+  task automatic plan_traffic(bit [3:0] lanes, int tones[$], int from_frame, int to_frame, int interval,
+                              int pair_percent, int amplitude_low = 3000, int amplitude_high = 15000);
+    for (int k = 0; k < LANES; k++)
+      if (lanes[k])
+        foreach (tones[i]) begin
+          int frame = from_frame + random_range(0, interval - 1);
+          while (frame < to_frame) begin
+            int amplitude = random_range(amplitude_low, amplitude_high);
+            if (random_range(0, 99) < pair_percent) begin
+              int gap = random_range(run_config[k].holdoff + 1, 22);
+              add_pulse(k, tones[i], frame, amplitude, gap, random_range(amplitude / 2 + 1000, amplitude));
+            end else begin
+              add_pulse(k, tones[i], frame, amplitude);
+            end
+            frame += interval + random_range(-interval / 4, interval / 4);
+          end
+        end
+  endtask
+
+  // a time at which lane 0 samples word 100 of a frame, so every lane's recent words are
+  // quiet tones
+  function automatic real quiet_time(real after);
+    int frame = frame_for(0, 100, after);
+    return tone_time(0, frame, 100) + 1.0;
+  endfunction
+
+  task automatic wait_quiet(real after);
+    wait_until(quiet_time(after));
+  endtask
+
+  task automatic zero_expected_counters();
+    for (int node = 0; node < 5; node++) begin
+      expected_ring_refused[node] = 0;
+      expected_mem_writes[node] = 0;
+      expected_mem_refused[node] = 0;
+    end
+    for (int k = 0; k < LANES; k++)
+      dropouts_expected[k] = 0;
+    ring_refused_known = 1;
+  endtask
+
+  // the event sink moves to the new epoch once the reset has reached the core
+  task automatic core_reset_begin();
+    real t = $realtime;
+    core_rst_n = 0;
+    core_cycles(3);
+    board.begin_core_epoch(t);
+  endtask
+
+  task automatic core_reset_end();
+    core_rst_n = 1;
+    zero_expected_counters();
+  endtask
+
+  task automatic core_reset_and_rejoin(real low_ns, string label);
+    real t = $realtime;
+    core_reset_begin();
+    wait_until(t + low_ns);
+    core_reset_end();
+    for (int k = 0; k < LANES; k++)
+      if (lane_enabled[k])
+        open_with_probes(k, $realtime, label);
+  endtask
+
+  task automatic lane_reset_and_rejoin(int lane, real low_ns, string label, bit probes = 1);
+    real t = $realtime;
+    lane_rst_n[lane] = 0;
+    board.close_episode(lane, t, t + 60.0);
+    wait_until(t + low_ns);
+    lane_rst_n[lane] = 1;
+    if (lane_enabled[lane]) begin
+      if (probes)
+        open_with_probes(lane, $realtime, label);
+      else
+        void'(board.open_episode(lane, $realtime, label));
+    end
+  endtask
+
+  task automatic final_checks(bit [3:0] lanes, bit expect_pairs);
+    for (int k = 0; k < LANES; k++)
+      if (lanes[k])
+        check_lane_counters(k, lane_enabled[k], 1);
+    check_top_counters(lanes != 0, lanes);
+    check_fit_lengths(expect_pairs);
+  endtask
+
+  // each reset alone in mid-traffic and all together
+
+  task automatic ring_reset_then_packet(int edge_number, int node, int address, int value,
+                                        output int status);
+    int id;
+    int ignored;
+    real t;
+    @(posedge ring_clk);
+    #(5.0);
+    t = $realtime;
+    ring_rst_n = 0;
+    u_ring.flush();
+    for (int k = 0; k < LANES; k++)
+      if (lane_enabled[k]) begin
+        board.close_episode(k, t, t + 100.0);
+        lane_enabled[k] = 0;
+      end
+    board.begin_set_epoch();
+    ring_refused_known = 0;
+    repeat (4)
+      @(posedge ring_clk);
+    #(5.0);
+    ring_rst_n = 1;
+    repeat (edge_number - 1)
+      @(posedge ring_clk);
+    id = u_ring.send(1, node, address, value, -1, 1);
+    u_ring.wait_packet(id, status, ignored);
+  endtask
+
+  task automatic check_reset_values();
+    int value;
+    for (int k = 0; k < LANES; k++) begin
+      ring_read(k + 1, REG_CONTROL, value);
+      if (value != 32'h400)
+        fail($sformatf("lane %0d CONTROL 0x%08h after ring reset", k, value));
+      ring_read(k + 1, REG_SLOPE, value);
+      if (value[15:0] != 0)
+        fail($sformatf("lane %0d SLOPE_THRESHOLD 0x%08h after ring reset", k, value));
+      ring_read(k + 1, REG_HOLDOFF, value);
+      if (value[5:0] != 0)
+        fail($sformatf("lane %0d HOLDOFF 0x%08h after ring reset", k, value));
+      ring_read(k + 1, REG_PIXEL_ADDR, value);
+      if (value[6:0] != 0)
+        fail($sformatf("lane %0d PIXEL_ADDR 0x%08h after ring reset", k, value));
+    end
+    ring_read(0, REG_MEM_ADDR, value);
+    if (value != 0)
+      fail($sformatf("MEM_ADDR 0x%08h after ring reset", value));
+    ring_read(0, REG_MEM_DATA_LO, value);
+    if (value != 0)
+      fail($sformatf("MEM_DATA_LO 0x%08h after ring reset", value));
+  endtask
+
+  task automatic check_counters_cleared(string after);
+    int value;
+    ring_read(1, LANE_WORDS, value);
+    if (value != 0)
+      fail($sformatf("lane 0 WORDS reads %0d before a snapshot after %s", value, after));
+    ring_read(0, TOP_EVENTS_SENT, value);
+    if (value != 0)
+      fail($sformatf("EVENTS_SENT reads %0d before a snapshot after %s", value, after));
+  endtask
+
+  task automatic expect_lanes_off();
+    int value;
+    for (int k = 0; k < LANES; k++) begin
+      read_one(k + 1, LANE_STATE, value);
+      if (value[2:0] != STATE_OFF)
+        fail($sformatf("lane %0d STATE %0d after ring reset", k, value[2:0]));
+    end
+    read_one(0, TOP_STATUS, value);
+    if (value[7:4] != 0)
+      fail($sformatf("STATUS 0x%03h after ring reset, lanes still in the set", value));
+  endtask
+
+  task automatic test_resets();
+    int pixel_list[$];
+    int status;
+    int value;
+    int traffic_end;
+    real t;
+
+    watchdog_ns = 2.0e6;
+    random_delays(120.0);
+    for (int k = 0; k < LANES; k++)
+      default_lane_setup(k, 8, 40, 6000);
+    default_pulse_tones();
+    add_safe_pixels(4'hf, pixel_list);
+    setup_run(4'hf, pixel_list, 4'hf);
+
+    traffic_end = current_frame(0) + 190;
+    plan_traffic(4'hf, pulse_tones, current_frame(0) + 8, traffic_end, 36, 10);
+    enable_with_probes(4'hf, "resets start");
+    wait_ns(28.0 * FRAME_PERIOD);
+
+    // core reset alone
+    wait_quiet($realtime);
+    core_reset_and_rejoin(200.0, "after core reset");
+    check_counters_cleared("a core reset");
+    wait_ns(26.0 * FRAME_PERIOD);
+
+    // each lane alone; lane 0 rises just ahead of a frame mark
+    for (int k = 0; k < LANES; k++) begin
+      if (k == 0) begin
+        wait_quiet($realtime);
+        t = tone_time(0, current_frame(0) + 1, 0);
+        lane_reset_and_rejoin(0, t - 2.0 - $realtime, "after lane 0 reset");
+      end else begin
+        wait_quiet($realtime);
+        lane_reset_and_rejoin(k, 40.0, $sformatf("after lane %0d reset", k));
+      end
+      wait_ns(7.0 * FRAME_PERIOD);
+    end
+    wait_ns(22.0 * FRAME_PERIOD);
+
+    // ring reset alone, then packets on the first, second and third edge after it
+    wait_quiet($realtime);
+    ring_reset_then_packet(1, 1, REG_SLOPE, 32'h0000_1111, status);
+    if (status >= 0 && status[0])
+      fail("packet on the first ring edge after reset was taken");
+    ring_reset_then_packet(2, 1, REG_HOLDOFF, 32'h0000_0022, status);
+    if (status >= 0 && status[0])
+      fail("packet on the second ring edge after reset was taken");
+    check_counters_cleared("a ring reset");
+    check_reset_values();
+    ring_reset_then_packet(3, 2, REG_SLOPE, 32'h0000_0333, status);
+    if (status < 0 || !status[0])
+      fail($sformatf("packet on the third ring edge after reset not done (status %0d)", status));
+    ring_read(2, REG_SLOPE, value);
+    if (value[15:0] != 16'h0333)
+      fail($sformatf("write on the third ring edge after reset did not apply: 0x%08h", value));
+    expect_lanes_off();
+    configure_lanes(4'hf);
+    enable_with_probes(4'hf, "after ring reset");
+    wait_ns(28.0 * FRAME_PERIOD);
+
+    // every reset together
+    wait_quiet($realtime);
+    t = $realtime;
+    lane_rst_n = 4'h0;
+    ring_rst_n = 0;
+    u_ring.flush();
+    for (int k = 0; k < LANES; k++)
+      lane_enabled[k] = 0;
+    core_reset_begin();
+    wait_until(t + 200.0);
+    lane_rst_n = 4'hf;
+    ring_rst_n = 1;
+    core_reset_end();
+    ring_refused_known = 0;
+    ring_cycles(3);
+    configure_lanes(4'hf);
+    enable_with_probes(4'hf, "after all resets");
+
+    wait_until(tone_time(0, traffic_end + 32, 0));
+    final_checks(4'hf, 0);
+  endtask
+
+  // the same checks from a random start state
+
+  task automatic test_randstart();
+    int pixel_list[$];
+    int order[3];
+    int traffic_end;
+    real t;
+
+    watchdog_ns = 1.5e6;
+    random_delays(120.0);
+    for (int k = 0; k < LANES; k++)
+      default_lane_setup(k, random_range(1, 12), 40, 8000);
+    default_pulse_tones();
+    add_safe_pixels(4'hf, pixel_list);
+
+    // resets in a random order with random lengths, inputs busy meanwhile
+    start_lanes();
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    lane_rst_n = 4'h0;
+    u_ring.noise = 1;
+    evt_ready_mode(1);
+    wait_ns(random_real(250.0, 600.0));
+    for (int i = 0; i < 3; i++)
+      order[i] = i;
+    for (int i = 2; i > 0; i--) begin
+      int j = random_range(0, i);
+      int swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+    for (int i = 0; i < 3; i++) begin
+      case (order[i])
+        0: core_rst_n = 1;
+        1: begin
+          u_ring.noise = 0;
+          @(negedge ring_clk);
+          ring_rst_n = 1;
+        end
+        default: lane_rst_n = 4'hf;
+      endcase
+      wait_ns(random_real(10.0, 300.0));
+    end
+    u_ring.noise = 0;
+    board.epoch_start[0] = $realtime;
+    core_cycles(8);
+    u_sink.armed = 1;
+    evt_ready_mode(0);
+    ring_cycles(4);
+
+    hold_lane_clocks(1);
+    ring_period = 20.0;
+    configure_lanes(4'hf);
+    load_pixels(4'hf);
+    load_coefficients(pixel_list);
+    load_templates(4'hf);
+    ring_period = 50.0;
+    hold_lane_clocks(0);
+
+    traffic_end = current_frame(0) + 100;
+    plan_traffic(4'hf, pulse_tones, current_frame(0) + 8, traffic_end, 36, 10);
+    enable_with_probes(4'hf, "random start");
+    wait_ns(30.0 * FRAME_PERIOD);
+    wait_quiet($realtime);
+    lane_reset_and_rejoin(random_range(0, 3), 40.0, "random start, lane reset");
+    wait_ns(26.0 * FRAME_PERIOD);
+    wait_quiet($realtime);
+    core_reset_and_rejoin(200.0, "random start, core reset");
+    wait_until(tone_time(0, traffic_end + 32, 0));
+    final_checks(4'hf, 0);
+  endtask
+
+  // a lane clock stops in mid-traffic and starts again
+
+  task automatic stop_lane_clock(int lane, int position, real pause_ns, bit probes);
+    int frame = frame_for(lane, position, $realtime + FRAME_PERIOD);
+    longint w = longint'(frame) * TONES + position;
+    real t = plan[lane].sample_time(w) + 3.0;
+    string label = $sformatf("lane %0d after its clock stopped at word %0d", lane, position);
+    wait_until(t);
+    set_lane_running(lane, 0);
+    board.close_episode(lane, t, t, 1);
+    dropouts_expected[lane]++;
+    wait_ns(pause_ns);
+    set_lane_running(lane, 1);
+    if (probes)
+      open_with_probes(lane, $realtime, label, 0.0);
+    else
+      void'(board.open_episode(lane, $realtime, label, 0.0));
+  endtask
+
+  task automatic expect_in_set(int lane, string after);
+    int value;
+    read_one(0, TOP_STATUS, value);
+    if (!value[4 + lane])
+      fail($sformatf("lane %0d not back in the set %s (STATUS 0x%03h)", lane, after, value));
+  endtask
+
+  // short stretches in RUN carry no pulse, so this lane's baseline never moves
+  function automatic void fixed_point_lane(int lane);
+    plan[lane].noise_low = 0;
+    plan[lane].noise_high = 47;
+    run_config[lane].shift = 15;
+  endfunction
+
+  task automatic test_laneclock();
+    int pixel_list[$];
+    int traffic_end;
+    int start;
+
+    watchdog_ns = 1.5e6;
+    random_delays(120.0);
+    plan[0].delay = 0.5;
+    plan[3].delay = 120.5;
+    for (int k = 0; k < LANES; k++)
+      default_lane_setup(k, 6, 40, 6000);
+    fixed_point_lane(2);
+    default_pulse_tones();
+    add_safe_pixels(4'hf, pixel_list);
+    setup_run(4'hf, pixel_list, 4'hf);
+
+    start = current_frame(0);
+    traffic_end = start + 150;
+    plan_traffic(4'hb, pulse_tones, start + 8, traffic_end, 36, 10);
+    plan_traffic(4'h4, pulse_tones, start + 8, start + 24, 36, 0);
+    enable_with_probes(4'hf, "lane clock start");
+
+    // the latest and the earliest lane stop with windows open
+    wait_until(tone_time(0, start + 30, 0));
+    stop_lane_clock(3, 96, 1500.0, 1);
+    wait_ns(3.0 * FRAME_PERIOD);
+    expect_in_set(3, "after its clock restarted");
+    wait_until(tone_time(0, start + 45, 0));
+    stop_lane_clock(0, 97, 1500.0, 1);
+    wait_ns(3.0 * FRAME_PERIOD);
+    expect_in_set(0, "after its clock restarted");
+
+    // consecutive stop words on a quiet lane leave 0 to 3 words in its buffer
+    wait_until(tone_time(2, start + 96, 0));
+    for (int i = 0; i < 8; i++) begin
+      stop_lane_clock(2, 92 + i, 1500.0, i == 7);
+      wait_ns(2.0 * FRAME_PERIOD);
+      expect_in_set(2, $sformatf("after its clock stopped at word %0d", 92 + i));
+    end
+    plan_traffic(4'h4, pulse_tones, board.open[2].first_hi + 8, traffic_end, 36, 10);
+
+    wait_until(tone_time(0, traffic_end + 32, 0));
+    final_checks(4'hf, 0);
+  endtask
+
+  // random and long evt_ready stalls
+
+  task automatic test_backpressure();
+    int pixel_list[$];
+    int tones[$];
+    int traffic_end;
+
+    watchdog_ns = 1.5e6;
+    random_delays(120.0);
+    for (int k = 0; k < 2; k++)
+      default_lane_setup(k, 6, 40, 6000);
+    for (int t = 1; t < 48; t++)
+      tones.push_back(t);
+    for (int k = 0; k < 2; k++)
+      foreach (tones[i]) begin
+        random_coefficients(k * TONES + tones[i], 9000);
+        pixel_list.push_back(k * TONES + tones[i]);
+      end
+    setup_run(4'h3, pixel_list, 4'h3);
+    tones.delete();
+    for (int t = 8; t < 48; t++)
+      tones.push_back(t);
+
+    traffic_end = current_frame(0) + 120;
+    plan_traffic(4'h3, tones, current_frame(0) + 8, traffic_end, 80, 10);
+    u_sink.ready_percent = 45;
+    evt_ready_mode(1);
+    enable_with_probes(4'h3, "backpressure");
+    wait_ns(40.0 * FRAME_PERIOD);
+    u_sink.stall_low = 2500;
+    u_sink.stall_high = 4500;
+    u_sink.burst_low = 1500;
+    u_sink.burst_high = 3000;
+    evt_ready_mode(2);
+    wait_until(tone_time(0, traffic_end + 26, 0));
+    evt_ready_mode(0);
+    wait_ns(6.0 * FRAME_PERIOD);
+    final_checks(4'h3, 0);
+    board.finish($realtime);
+    board.evaluate();
+    check_stall_drain();
+    note($sformatf("backpressure: %0d events, %0d stalls", board.received.size(), u_sink.stall_starts.size()));
+  endtask
+
+  // every event already fitted when the host comes back leaves in consecutive cycles
+  task automatic check_stall_drain();
+    int checked = 0;
+    foreach (u_sink.ready_rises[r]) begin
+      longint rise = u_sink.ready_rises[r];
+      real rise_time = u_sink.ready_rise_times[r];
+      int backlog = 0;
+      longint cycles[$];
+      foreach (board.episodes[i])
+        foreach (board.episodes[i].windows[j]) begin
+          window win = board.episodes[i].windows[j];
+          if (win.received_index >= 0 && win.done_time < rise_time - 2000.0 &&
+              board.received[win.received_index].cycle > rise)
+            backlog++;
+        end
+      foreach (board.received[i])
+        if (board.received[i].cycle > rise)
+          cycles.push_back(board.received[i].cycle);
+      cycles.sort();
+      if (backlog < 2)
+        continue;
+      checked++;
+      if (cycles[0] > rise + 3)
+        fail($sformatf("first word after the stall ending at cycle %0d left at cycle %0d", rise, cycles[0]));
+      for (int i = 1; i < backlog && i < cycles.size(); i++)
+        if (cycles[i] != cycles[i - 1] + 1) begin
+          fail($sformatf("gap after the stall ending at cycle %0d: word %0d of a backlog of %0d left at %0d",
+                         rise, i, backlog, cycles[i]));
+          break;
+        end
+    end
+    if (checked == 0)
+      fail("no stall left a backlog to drain");
+    note($sformatf("stalls with a backlog checked: %0d", checked));
+  endtask
+
+  // retrigger jobs of two lanes that are ready together or one cycle apart
+
+  task automatic test_collision();
+    int pixel_list[$];
+    int first_frame;
+    int gaps1[10] = '{5, 1, 3, 9, 22, 2, 1, 14, 7, 5};
+    int gaps2[10] = '{1, 5, 1, 2, 1, 22, 9, 1, 4, 17};
+    int last_frame;
+
+    watchdog_ns = 1.5e6;
+    random_delays(120.0);
+    for (int k = 0; k < LANES; k++) begin
+      default_lane_setup(k, 6, 30, 5000);
+      run_config[k].holdoff = 0;
+    end
+    random_template(1, 12000);
+    random_template(2, 30000);
+    random_template(0, 20000);
+
+    // pairs on lanes 1 and 2, tone offsets 0 to 9; the last three with large taps
+    for (int c = 0; c < 10; c++) begin
+      int magnitude = c >= 7 ? 30000 : 9000;
+      random_coefficients(1 * TONES + 10 + c, magnitude);
+      random_coefficients(2 * TONES + 10 + 2 * c, magnitude);
+      pixel_list.push_back(1 * TONES + 10 + c);
+      pixel_list.push_back(2 * TONES + 10 + 2 * c);
+    end
+    for (int t = 40; t < 60; t++) begin
+      random_coefficients(3 * TONES + t, 9000);
+      pixel_list.push_back(3 * TONES + t);
+    end
+    for (int t = 70; t < 76; t++) begin
+      random_coefficients(t, 20000);
+      pixel_list.push_back(t);
+    end
+    add_safe_pixels(4'hf, pixel_list);
+    setup_run(4'hf, pixel_list, 4'hf);
+    enable_with_probes(4'hf, "collision");
+    first_frame = latest_first_lo() + 8;
+
+    for (int c = 0; c < 10; c++) begin
+      int frame = first_frame + 6 * c;
+      add_pulse(1, 10 + c, frame, random_range(6000, 14000), gaps1[c], random_range(6000, 14000));
+      add_pulse(2, 10 + c + c, frame + gaps1[c] - gaps2[c], random_range(6000, 14000), gaps2[c],
+                random_range(6000, 14000));
+    end
+
+    // twenty triggers in one frame on sixteen slots, then the same tones once the slots are free
+    for (int t = 40; t < 60; t++)
+      add_pulse(3, t, first_frame + 20, random_range(4000, 12000));
+    for (int t = 52; t < 60; t++)
+      add_pulse(3, t, first_frame + 46, random_range(4000, 12000));
+
+    // a third window, a chain, the longest and shortest offsets
+    add_pulse(0, 70, first_frame, 9000, 4, 8000);
+    add_pulse(0, 70, first_frame + 8, 8000);
+    add_pulse(0, 71, first_frame, 9000, 10, 8000);
+    add_pulse(0, 71, first_frame + 26, 9000);
+    add_pulse(0, 72, first_frame, 12000, 22, 12000);
+    add_pulse(0, 73, first_frame + 3, 12000, 1, 9000);
+    add_pulse(0, 74, first_frame + 5, 30000, 6, 30000);
+    add_pulse(0, 75, first_frame + 5, 25000, 12, 30000);
+
+    last_frame = first_frame + 6 * 10 + 24;
+    wait_until(tone_time(0, last_frame + 30, 0));
+    final_checks(4'hf, 1);
+  endtask
+
+  // stress with random phases and with Poisson arrivals
+
+  function automatic real exponential(real mean);
+    real u = random_real(1.0e-9, 1.0);
+    return -mean * $ln(u);
+  endfunction
+
+  task automatic test_stress();
+    int pixel_list[$];
+    real period_ns = 500000.0;
+    real window_start;
+    int random_lanes[$] = '{0};
+    int poisson_lanes[$] = '{1};
+    bit [3:0] lanes = 4'h3;
+    int dropped[2];
+    int triggers[2];
+
+    watchdog_ns = 2.0e6;
+    random_delays(120.0);
+    for (int k = 0; k < LANES; k++)
+      if (lanes[k]) begin
+        default_lane_setup(k, 6, 40, 6000);
+        for (int t = 0; t < TONES; t++) begin
+          paired_coefficients(k * TONES + t, 9000);
+          pixel_list.push_back(k * TONES + t);
+        end
+      end
+    setup_run(lanes, pixel_list, lanes);
+    enable_with_probes(lanes, "stress");
+    window_start = tone_time(0, latest_first_lo() + 10, 0);
+
+    foreach (random_lanes[i])
+      for (int t = 0; t < TONES; t++) begin
+        int k = random_lanes[i];
+        real t_pulse = window_start + random_real(0.0, period_ns - FRAME_PERIOD);
+        add_pulse(k, t, frame_for(k, t, t_pulse), random_range(3000, 15000));
+      end
+    foreach (poisson_lanes[i])
+      for (int t = 0; t < TONES; t++) begin
+        int k = poisson_lanes[i];
+        real t_pulse = window_start + exponential(period_ns);
+        while (t_pulse < window_start + period_ns) begin
+          add_pulse(k, t, frame_for(k, t, t_pulse), random_range(3000, 15000));
+          t_pulse += exponential(period_ns);
+        end
+      end
+
+    wait_until(window_start + period_ns + 32.0 * FRAME_PERIOD);
+    for (int k = 0; k < LANES; k++)
+      if (lanes[k])
+        check_lane_counters(k, 1, 1);
+    check_top_counters(1, lanes);
+    check_fit_lengths(0);
+    board.finish($realtime);
+    board.evaluate();
+
+    dropped = '{0, 0};
+    triggers = '{0, 0};
+    foreach (random_lanes[i]) begin
+      dropped[0] += last_lane_counters[random_lanes[i]][LANE_PULSES_DROPPED];
+      triggers[0] += last_lane_counters[random_lanes[i]][LANE_TRIGGERS];
+    end
+    foreach (poisson_lanes[i]) begin
+      dropped[1] += last_lane_counters[poisson_lanes[i]][LANE_PULSES_DROPPED];
+      triggers[1] += last_lane_counters[poisson_lanes[i]][LANE_TRIGGERS];
+    end
+    $display("FIGURE stress_random_drop_pct %0.3f", 100.0 * dropped[0] / (triggers[0] > 0 ? triggers[0] : 1));
+    $display("FIGURE stress_poisson_drop_pct %0.3f", 100.0 * dropped[1] / (triggers[1] > 0 ? triggers[1] : 1));
+    note($sformatf("stress: random %0d of %0d dropped, Poisson %0d of %0d dropped, %0d triggers of uncertain slot outcome, largest occupancy %0d",
+                   dropped[0], triggers[0], dropped[1], triggers[1], board.uncertain_count(), max_occupancy()));
+  endtask
+
+  // core and lane resets while windows capture
+
+  task automatic test_midcapture();
+    int pixel_list[$];
+    int tones[$];
+    int start;
+    bit [3:0] lanes = 4'h3;
+
+    watchdog_ns = 1.5e6;
+    random_delays(120.0);
+    for (int k = 0; k < 2; k++)
+      default_lane_setup(k, 8, 40, 6000);
+    default_pulse_tones();
+    tones = pulse_tones;
+    add_safe_pixels(lanes, pixel_list);
+    setup_run(lanes, pixel_list, lanes);
+    enable_with_probes(lanes, "mid-capture start");
+
+    // windows of eleven tones per lane open at the core reset
+    start = latest_first_lo() + 8;
+    foreach (tones[i])
+      for (int k = 0; k < 2; k++)
+        add_pulse(k, tones[i], start + 12 + random_range(0, 16), random_range(4000, 14000));
+    wait_until(tone_time(0, start + 32, 100) + 1.0);
+    core_reset_and_rejoin(200.0, "after mid-capture core reset");
+
+    start = current_frame(0) + 8;
+    foreach (tones[i])
+      for (int k = 0; k < 2; k++)
+        add_pulse(k, tones[i], start + random_range(0, 4), random_range(4000, 14000));
+    foreach (tones[i])
+      add_pulse(1, tones[i], start + 28 + random_range(0, 14), random_range(4000, 14000));
+    wait_until(tone_time(0, start + 48, 100) + 1.0);
+    lane_reset_and_rejoin(1, 40.0, "lane 1 after mid-capture reset");
+
+    start = current_frame(0) + 8;
+    foreach (tones[i])
+      for (int k = 0; k < 2; k++)
+        add_pulse(k, tones[i], start + random_range(0, 6), random_range(4000, 14000));
+    wait_until(tone_time(0, start + 38, 0));
+    final_checks(lanes, 0);
+  endtask
+
+  // the latest lane rejoins alone, and rejoins that just miss the boundary
+
+  // releases of one quiet lane stepped across the set's frame boundary
+  task automatic release_steps(int lane, int steps, real first_ns, real step_ns, ref int errors_seen);
+    int value;
+    for (int i = 0; i < steps; i++) begin
+      int frame = current_frame(lane) + 2;
+      real release_time = tone_time(lane, frame, 0) + first_ns + step_ns * i;
+      wait_until(release_time - 40.0);
+      lane_reset_and_rejoin(lane, 40.0, $sformatf("lane %0d release step %0d", lane, i), 0);
+      wait_ns(2.6 * FRAME_PERIOD);
+      poll_status(value);
+      if (!value[4 + lane])
+        fail($sformatf("lane %0d not back in the set after release step %0d (STATUS 0x%03h)", lane, i, value));
+      read_one(lane + 1, LANE_ALIGN_ERRORS, value);
+      if (value != errors_seen) begin
+        fail($sformatf("lane %0d ALIGN_ERRORS rose to %0d at release step %0d (%0.0f ns from its mark)",
+                       lane, value, i, first_ns + step_ns * i));
+        errors_seen = value;
+      end
+    end
+  endtask
+
+  task automatic test_rejoin();
+    int pixel_list[$];
+    int start;
+    int traffic_end;
+    int errors_early;
+    int errors_late;
+    int fails_before;
+    int fails_after;
+
+    watchdog_ns = 1.5e6;
+    plan[0].delay = random_real(0.0, 10.0);
+    plan[1].delay = plan[0].delay + random_real(0.0, 120.0);
+    plan[2].delay = plan[0].delay + random_real(0.0, 120.0);
+    plan[3].delay = plan[0].delay + 120.0;
+    for (int k = 0; k < LANES; k++)
+      default_lane_setup(k, 6, 40, 6000);
+    fixed_point_lane(0);
+    fixed_point_lane(3);
+    default_pulse_tones();
+    add_safe_pixels(4'hf, pixel_list);
+    setup_run(4'hf, pixel_list, 4'hf);
+
+    start = current_frame(0);
+    traffic_end = start + 200;
+    plan_traffic(4'h6, pulse_tones, start + 8, traffic_end, 36, 10);
+    plan_traffic(4'h9, pulse_tones, start + 8, start + 20, 36, 0);
+    enable_with_probes(4'hf, "rejoin start");
+
+    // the latest lane, 12 cycles behind, reset alone while the others run
+    wait_until(tone_time(0, start + 48, 0));
+    wait_quiet($realtime);
+    lane_reset_and_rejoin(3, 40.0, "lane 3 rejoins alone");
+    wait_ns(4.0 * FRAME_PERIOD);
+    expect_in_set(3, "after its reset");
+
+    // fresh pixel state, so the short stretches below leave every baseline where it is
+    wait_until(tone_time(3, start + 84, 0));
+    ring_period = 20.0;
+    disable_lane(0);
+    disable_lane(3);
+    load_pixels(4'h9);
+    enable_lanes_begin(4'h9, "lanes 0 and 3 before the release steps");
+    enable_lanes_end();
+    wait_ns(4.0 * FRAME_PERIOD);
+
+    // the latest lane meets old marks, the earliest lane just misses its mark
+    read_one(0, TOP_ALIGN_FAILS, fails_before);
+    read_one(4, LANE_ALIGN_ERRORS, errors_late);
+    read_one(1, LANE_ALIGN_ERRORS, errors_early);
+    release_steps(3, 6, -1300.0, 60.0, errors_late);
+    release_steps(0, 10, -1300.0, 40.0, errors_early);
+    read_one(0, TOP_ALIGN_FAILS, fails_after);
+    ring_period = 50.0;
+    if (fails_after == fails_before)
+      fail("no release step made a joining attempt fail");
+    $display("FIGURE rejoin_align_fails %0d", fails_after - fails_before);
+
+    // both carry traffic again
+    wait_quiet($realtime);
+    lane_reset_and_rejoin(3, 40.0, "lane 3 final rejoin");
+    lane_reset_and_rejoin(0, 40.0, "lane 0 final rejoin");
+    plan_traffic(4'h9, pulse_tones, latest_first_lo() + 8, latest_first_lo() + 40, 36, 10);
+    wait_until(tone_time(0, latest_first_lo() + 72, 0));
+    final_checks(4'hf, 0);
+  endtask
+  // alignment at random phases, and the start swept over every word position
+
+  // a snapshot and the read behind it in one go
+  task automatic poll_status(output int value);
+    int snap = u_ring.send(1, 0, REG_SNAPSHOT, 0, 10);
+    int id = u_ring.send(0, 0, TOP_STATUS, 0);
+    int status;
+    int ignored;
+    u_ring.wait_packet(snap, status, ignored);
+    if (status < 0 || !status[0])
+      fail($sformatf("snapshot for a status poll not done (%0d)", status));
+    u_ring.wait_packet(id, status, value);
+    if (status < 0 || !status[0])
+      fail($sformatf("status poll not done (%0d)", status));
+  endtask
+
+  task automatic read_lane_totals(output int words[LANES], output int frames[LANES]);
+    for (int k = 0; k < LANES; k++) begin
+      int addresses[$] = '{LANE_WORDS, LANE_FRAMES};
+      int values[$];
+      read_bank(k + 1, addresses, values);
+      words[k] = values[0];
+      frames[k] = values[1];
+    end
+  endtask
+
+  task automatic test_deskew();
+    int pixel_list[$];
+    int start;
+    int words_before[LANES];
+    int frames_before[LANES];
+    int words_after[LANES];
+    int frames_after[LANES];
+    int attempts_before;
+    int fails_before;
+    int attempts_after;
+    int fails_after;
+    real t;
+
+    watchdog_ns = 2.0e6;
+    plan[0].delay = random_real(0.0, 10.0);
+    plan[1].delay = plan[0].delay + random_real(0.0, 120.0);
+    plan[2].delay = plan[0].delay + random_real(0.0, 120.0);
+    plan[3].delay = plan[0].delay + 120.0;
+    for (int k = 0; k < LANES; k++)
+      default_lane_setup(k, 6, 40, 6000);
+    default_pulse_tones();
+    add_safe_pixels(4'hf, pixel_list);
+    setup_run(4'hf, pixel_list, 4'hf);
+
+    // lanes enabled one by one, then all together after a core reset
+    start = current_frame(0);
+    plan_traffic(4'hf, pulse_tones, start + 8, start + 66, 30, 10);
+    enable_with_probes(4'hf, "deskew, lanes enabled in turn");
+    wait_until(tone_time(0, start + 28, 0));
+    wait_quiet($realtime);
+    core_reset_and_rejoin(200.0, "deskew, common start");
+    wait_until(tone_time(0, start + 100, 0));
+    for (int k = 0; k < LANES; k++)
+      check_lane_counters(k, 1, 1);
+    check_top_counters(1, 4'hf);
+
+    // every lane leaves RUN in the same cycle, so their word counts stay equal
+    wait_quiet($realtime);
+    t = $realtime;
+    lane_rst_n = 4'h0;
+    for (int k = 0; k < LANES; k++)
+      board.close_episode(k, t, t + 60.0);
+    board.begin_set_epoch();
+    for (int k = 0; k < LANES; k++)
+      frames_check[k] = 0;
+    ring_period = 20.0;
+    read_lane_totals(words_before, frames_before);
+    read_one(0, TOP_ALIGN_ATTEMPTS, attempts_before);
+    read_one(0, TOP_ALIGN_FAILS, fails_before);
+
+    // the position due soonest goes next, so the sweep wastes no frames
+    begin
+      bit tested[TONES];
+      int recent[$];
+      int errors_seen = 0;
+      int bracket = 8;
+      if ($value$plusargs("bracket=%d", bracket))
+        ;
+      for (int p = 0; p < TONES; p++)
+        tested[p] = 0;
+      for (int n = 0; n < TONES; n++) begin
+        int best = -1;
+        real best_time = 0.0;
+        int value = 0;
+        for (int p = 0; p < TONES; p++)
+          if (!tested[p]) begin
+            real when = tone_time(0, frame_for(0, p, $realtime + 60.0), p) + 2.0;
+            if (best < 0 || when < best_time) begin
+              best = p;
+              best_time = when;
+            end
+          end
+        tested[best] = 1;
+        recent.push_back(best);
+        wait_until(best_time);
+        lane_rst_n = 4'hf;
+        wait_ns(1200.0);
+        for (int poll = 0; poll < 8; poll++) begin
+          poll_status(value);
+          if (value[7:4] == 4'hf)
+            break;
+        end
+        if (value[7:4] != 4'hf)
+          fail($sformatf("alignment started at word %0d left lanes 0x%1h in the set", best, value[7:4]));
+        // with a bracket of one the count is also read before the lanes leave RUN
+        if (bracket == 1) begin
+          int errors;
+          read_one(1, LANE_ALIGN_ERRORS, errors);
+          if (errors != errors_seen) begin
+            fail($sformatf("ALIGN_ERRORS of lane 0 rose to %0d while running after the alignment at word %0d",
+                           errors, best));
+            errors_seen = errors;
+          end
+        end
+        lane_rst_n = 4'h0;
+        if (n % bracket == bracket - 1) begin
+          int errors;
+          read_one(1, LANE_ALIGN_ERRORS, errors);
+          if (errors != errors_seen) begin
+            string list = "";
+            foreach (recent[i])
+              list = $sformatf("%s %0d", list, recent[i]);
+            fail($sformatf("ALIGN_ERRORS of lane 0 rose to %0d over the alignments at words%s%s", errors, list,
+                           bracket == 1 ? ", as the lanes were reset" : ""));
+            errors_seen = errors;
+          end
+          recent.delete();
+        end
+      end
+    end
+
+    read_lane_totals(words_after, frames_after);
+    read_one(0, TOP_ALIGN_ATTEMPTS, attempts_after);
+    read_one(0, TOP_ALIGN_FAILS, fails_after);
+    for (int k = 1; k < LANES; k++)
+      if (words_after[k] - words_before[k] != words_after[0] - words_before[0] ||
+          frames_after[k] - frames_before[k] != frames_after[0] - frames_before[0])
+        fail($sformatf("lane %0d took %0d words and %0d frames over the sweep, lane 0 %0d and %0d", k,
+                       words_after[k] - words_before[k], frames_after[k] - frames_before[k],
+                       words_after[0] - words_before[0], frames_after[0] - frames_before[0]));
+    if ((attempts_after - attempts_before) - (fails_after - fails_before) != TONES)
+      fail($sformatf("sweep of %0d alignments made %0d attempts with %0d fails", TONES,
+                     attempts_after - attempts_before, fails_after - fails_before));
+    $display("FIGURE deskew_align_fails %0d", fails_after - fails_before);
+    ring_period = 50.0;
+    for (int k = 0; k < LANES; k++)
+      check_lane_counters(k, 0, 1);
+    check_top_counters(0, 0);
+  endtask
+
+  // resets swept over the cycles of a memory write, a configuration copy and
+  // an elastic-buffer pointer update
+
+  task automatic reset_at(bit ring, real low_ns);
+    real t = $realtime;
+    if (ring) begin
+      ring_rst_n = 0;
+      u_ring.flush();
+      ring_refused_known = 0;
+      wait_until(t + low_ns);
+      ring_rst_n = 1;
+      ring_cycles(3);
+    end else begin
+      core_reset_begin();
+      wait_until(t + low_ns);
+      core_reset_end();
+    end
+  endtask
+
+  task automatic test_reset_sweep();
+    int pixel_list[$];
+    int sweep_pixels[$];
+    int start;
+    int value;
+    int refused;
+    real t;
+
+    watchdog_ns = 2.0e6;
+    random_delays(120.0);
+    for (int k = 0; k < 2; k++) begin
+      default_lane_setup(k, 15, 0, 6000);
+      fixed_point_lane(k);
+    end
+    default_pulse_tones();
+    add_safe_pixels(4'h3, pixel_list);
+    for (int j = 0; j < 40; j++) begin
+      int pixel = (j % 2) * TONES + 10 + j / 2;
+      random_coefficients(pixel, 9000);
+      pixel_list.push_back(pixel);
+      sweep_pixels.push_back(pixel);
+    end
+    setup_run(4'h3, pixel_list, 4'h3);
+    mem_writes_known = 0;
+
+    // a ring or core reset at each point of a coefficient write
+    ring_period = 20.0;
+    for (int j = 0; j < 40; j++) begin
+      int pixel = sweep_pixels[j];
+      int macro = j % 6;
+      longint unsigned word = {random_word(), random_word()};
+      int ids[3];
+      int status;
+      int ignored;
+      real packet_end;
+      ids[0] = u_ring.send(1, 0, REG_MEM_ADDR, (pixel << 3) | macro);
+      ids[1] = u_ring.send(1, 0, REG_MEM_DATA_LO, word[31:0]);
+      ids[2] = u_ring.send(1, 0, REG_MEM_DATA_HI, word[63:32]);
+      wait (u_ring.sent_time.exists(ids[2]));
+      packet_end = u_ring.sent_time[ids[2]] + 7.5 * ring_period;
+      wait_until(packet_end - 40.0 + 13.0 * (j / 2));
+      reset_at(j % 2 == 0, 200.0);
+      if (j % 2 == 1)
+        for (int i = 0; i < 3; i++)
+          u_ring.wait_packet(ids[i], status, ignored);
+      board.memory.apply_coef_word_maybe(pixel, macro, word);
+      board.memory_changed();
+      ring_cycles(4);
+    end
+    configure_lanes(4'h3);
+
+    // a core reset while an enable is copied comes back enabled, a ring reset off
+    for (int j = 0; j < 6; j++) begin
+      int id = u_ring.send(1, 2, REG_CONTROL, control_word(1, 1));
+      wait (u_ring.sent_time.exists(id));
+      t = u_ring.sent_time[id] + 7.5 * ring_period;
+      lane_enabled[1] = 1;
+      void'(board.open_episode(1, u_ring.sent_time[id], "lane 1 enable under reset"));
+      wait_until(t - 20.0 + 45.0 * (j / 2));
+      if (j % 2 == 0) begin
+        int status;
+        int ignored;
+        reset_at(0, 200.0);
+        void'(board.open_episode(1, $realtime, "lane 1 enable after core reset"));
+        u_ring.wait_packet(id, status, ignored);
+        wait_ns(4000.0);
+        read_one(2, LANE_STATE, value);
+        if (value[2:0] != STATE_RUN)
+          fail($sformatf("lane 1 STATE %0d after a core reset %0d ns into its enable", value[2:0], 45 * (j / 2) - 20));
+        disable_lane(1);
+        wait_ns(500.0);
+      end else begin
+        reset_at(1, 200.0);
+        board.close_episode(1, t, $realtime);
+        lane_enabled[1] = 0;
+        wait_ns(1500.0);
+        read_one(2, LANE_STATE, value);
+        if (value[2:0] != STATE_OFF)
+          fail($sformatf("lane 1 STATE %0d after a ring reset %0d ns into its enable", value[2:0], 45 * (j / 2) - 20));
+        read_one(0, TOP_STATUS, value);
+        if (!value[0])
+          fail("processing not disabled after a ring reset cancelled the only enable");
+        configure_lanes(4'h2);
+      end
+    end
+
+    // lane and core resets stepped across one lane cycle
+    ring_period = 50.0;
+    enable_lanes_begin(4'h3, "pointer sweep");
+    enable_lanes_end();
+    wait_ns(4.0 * FRAME_PERIOD);
+    for (int i = 0; i < 12; i++) begin
+      wait_quiet($realtime);
+      wait_until(plan[1].sample_time(plan[1].word_at($realtime) + 1) + 0.83 * i);
+      lane_reset_and_rejoin(1, 40.0, $sformatf("lane 1 reset %0.2f ns after an edge", 0.83 * i), 0);
+      wait_ns(3.0 * FRAME_PERIOD);
+    end
+    for (int i = 0; i < 4; i++) begin
+      wait_quiet($realtime);
+      wait_until(plan[0].sample_time(plan[0].word_at($realtime) + 1) + 2.5 * i);
+      t = $realtime;
+      core_reset_begin();
+      wait_until(t + 200.0);
+      core_reset_end();
+      for (int k = 0; k < 2; k++)
+        void'(board.open_episode(k, $realtime, $sformatf("core reset %0.1f ns after an edge", 2.5 * i)));
+      wait_ns(3.0 * FRAME_PERIOD);
+    end
+
+    // all resets together, then back-to-back snapshots on a fast ring
+    wait_quiet($realtime);
+    t = $realtime;
+    lane_rst_n = 4'h0;
+    ring_rst_n = 0;
+    u_ring.flush();
+    for (int k = 0; k < LANES; k++)
+      lane_enabled[k] = 0;
+    core_reset_begin();
+    wait_until(t + 200.0);
+    lane_rst_n = 4'hf;
+    ring_rst_n = 1;
+    core_reset_end();
+    mem_writes_known = 1;
+    ring_cycles(3);
+    ring_period = 20.0;
+    refused = 0;
+    begin
+      int ids[$];
+      for (int i = 0; i < 8; i++)
+        ids.push_back(u_ring.send(1, 0, REG_SNAPSHOT, i));
+      foreach (ids[i]) begin
+        int status;
+        int ignored;
+        u_ring.wait_packet(ids[i], status, ignored);
+        if (status < 0 || !status[0])
+          fail($sformatf("back-to-back snapshot %0d status %0d", i, status));
+        else if (status[2])
+          refused++;
+      end
+    end
+    expected_ring_refused[0] += refused;
+    $display("FIGURE ring_refused_at_20ns %0d", refused);
+    configure_lanes(4'h3);
+    ring_period = 50.0;
+
+    // every swept pixel holds its old or its new coefficients, and nothing else changed
+    enable_with_probes(4'h3, "after the sweeps");
+    start = latest_first_lo() + 8;
+    foreach (sweep_pixels[j])
+      add_pulse(sweep_pixels[j] / TONES, sweep_pixels[j] % TONES, start + 3 * (j / 2), random_range(5000, 12000));
+    add_pulse(0, 0, start + 2, 9000);
+    add_pulse(0, 6, start + 30, 9000, 5, 8000);
+    add_pulse(1, 7, start + 33, 9000, 4, 8000);
+    wait_until(tone_time(0, start + 60 + 30, 0));
+    final_checks(4'h3, 1);
+  endtask
+
+  // the control ring at 20 MHz throughout
+
+  task automatic test_ring();
+    int pixel_list[$];
+    int value;
+    int status;
+    int start;
+    int index_a;
+    int index_b;
+    longint unsigned word;
+
+    watchdog_ns = 1.5e6;
+    random_delays(120.0);
+    default_lane_setup(0, 6, 40, 6000);
+    default_pulse_tones();
+    add_safe_pixels(4'h1, pixel_list);
+    random_coefficients(40, 9000);
+    pixel_list.push_back(40);
+    start_lanes();
+    power_up();
+
+    // identity, reset values, counters before a snapshot
+    ring_read(0, REG_ID, value);
+    if (value != 32'h5045_5000)
+      fail($sformatf("top ID 0x%08h", value));
+    for (int k = 0; k < LANES; k++) begin
+      ring_read(k + 1, REG_ID, value);
+      if (value != 32'h5045_5010 + k)
+        fail($sformatf("lane %0d ID 0x%08h", k, value));
+    end
+    check_reset_values();
+    check_counters_cleared("power-up");
+
+    // read-write registers
+    ring_write(3, REG_CONTROL, 32'h0000_0f00);
+    ring_write(3, REG_SLOPE, 32'h0000_8001);
+    ring_write(3, REG_HOLDOFF, 32'h0000_003f);
+    ring_write(3, REG_PIXEL_ADDR, 32'h0000_0055);
+    ring_write(0, REG_MEM_ADDR, 32'h8000_002a);
+    ring_write(0, REG_MEM_DATA_LO, 32'h1234_5678);
+    ring_read(3, REG_CONTROL, value);
+    if (value[11:0] != 12'hf00)
+      fail($sformatf("CONTROL read back 0x%08h", value));
+    ring_read(3, REG_SLOPE, value);
+    if (value[15:0] != 16'h8001)
+      fail($sformatf("SLOPE_THRESHOLD read back 0x%08h", value));
+    ring_read(3, REG_HOLDOFF, value);
+    if (value[5:0] != 6'h3f)
+      fail($sformatf("HOLDOFF read back 0x%08h", value));
+    ring_read(3, REG_PIXEL_ADDR, value);
+    if (value[6:0] != 7'h55)
+      fail($sformatf("PIXEL_ADDR read back 0x%08h", value));
+    ring_read(0, REG_MEM_ADDR, value);
+    if (value != 32'h8000_002a)
+      fail($sformatf("MEM_ADDR read back 0x%08h", value));
+    ring_read(0, REG_MEM_DATA_LO, value);
+    if (value != 32'h1234_5678)
+      fail($sformatf("MEM_DATA_LO read back 0x%08h", value));
+
+    // addresses a node does not have, a read-only register, nodes that do not exist
+    ring_read(0, 16'h0100, value, 1);
+    ring_read(2, 16'h0042, value, 1);
+    ring_write(2, REG_ID, 32'h0000_0000, 1);
+    ring_read(2, REG_ID, value);
+    if (value != 32'h5045_5011)
+      fail($sformatf("lane 1 ID 0x%08h after a write to it", value));
+    ring_write(4, 16'h0042, 32'h0000_0001, 1);
+    for (int node = 5; node < 8; node += 2) begin
+      u_ring.write(node, REG_ID, 0, status);
+      if (status != 0)
+        fail($sformatf("packet to missing node %0d came back with status 0x%02h", node, status));
+    end
+
+    // back-to-back core-domain writes are never refused at 20 MHz
+    begin
+      int ids[$];
+      for (int i = 0; i < 6; i++)
+        ids.push_back(u_ring.send(1, 0, REG_SNAPSHOT, i));
+      for (int i = 0; i < 6; i++)
+        ids.push_back(u_ring.send(1, 2, REG_SNAPSHOT, i));
+      foreach (ids[i]) begin
+        int ignored;
+        u_ring.wait_packet(ids[i], status, ignored);
+        if (status < 0 || status[2:0] != 3'b001)
+          fail($sformatf("back-to-back snapshot %0d status %0d at 50 ns", i, status));
+      end
+    end
+
+    // macro numbers 6 and 7 are refused
+    for (int m = 6; m < 8; m++) begin
+      ring_write(0, REG_MEM_ADDR, (5 << 3) | m);
+      ring_write(0, REG_MEM_DATA_LO, 32'h0bad_0bad);
+      ring_write(0, REG_MEM_DATA_HI, 32'h0bad_0bad);
+      expected_mem_refused[0]++;
+    end
+
+    write_lane_config(0, 0);
+    write_lane_config(1, 0);
+    load_pixels(4'h1);
+    load_coefficients(pixel_list);
+    load_templates(4'h1);
+    if (u_ring.refused_seen != 0)
+      fail($sformatf("%0d writes refused with the ring at 50 ns", u_ring.refused_seen));
+    read_one(0, TOP_STATUS, value);
+    if (!value[0] || value[7:4] != 0)
+      fail($sformatf("STATUS 0x%03h before any lane is enabled", value));
+
+    start = current_frame(0);
+    plan_traffic(4'h1, pulse_tones, start + 8, start + 36, 30, 10);
+    for (int i = 0; i < 3; i++)
+      add_pulse(0, 40, start + 10 + 12 * i, random_range(5000, 12000));
+    enable_with_probes(4'h1, "ring");
+    wait_ns(8.0 * FRAME_PERIOD);
+    read_one(0, TOP_STATUS, value);
+    if (value[0] || !value[4])
+      fail($sformatf("STATUS 0x%03h while lane 0 runs", value));
+
+    // writes that processing refuses change nothing
+    word = {random_word(), random_word()};
+    ring_write(0, REG_MEM_ADDR, 40 << 3);
+    ring_write(0, REG_MEM_DATA_LO, word[31:0]);
+    ring_write(0, REG_MEM_DATA_HI, word[63:32]);
+    expected_mem_refused[0]++;
+    ring_write(1, REG_PIXEL_ADDR, 40);
+    ring_write(1, REG_PIXEL_DATA, 32'h0000_7fff);
+    expected_mem_refused[1]++;
+
+    read_one(0, TOP_FRAME_INDEX, index_a);
+    wait_ns(10.0 * FRAME_PERIOD);
+    read_one(0, TOP_FRAME_INDEX, index_b);
+    if (index_b - index_a < 9 || index_b - index_a > 12)
+      fail($sformatf("FRAME_INDEX moved from %0d to %0d over 10 frames", index_a, index_b));
+
+    wait_until(tone_time(0, start + 36 + 32, 0));
+    check_lane_counters(0, 1, 1);
+    disable_lane(0);
+    for (int poll = 0; poll < 10; poll++) begin
+      read_one(0, TOP_STATUS, value);
+      if (value[0])
+        break;
+    end
+    if (!value[0])
+      fail($sformatf("STATUS 0x%03h after lane 0 was disabled and drained", value));
+    pixel_list.delete();
+    random_coefficients(41, 9000);
+    pixel_list.push_back(41);
+    load_coefficients(pixel_list);
+    check_lane_counters(0, 0, 1);
+    check_top_counters(0, 0);
+  endtask
+
+  // run selection
+
+  initial begin
+    string text;
+    if ($value$plusargs("period_ns=%f", core_period))
+      ;
+    if ($value$plusargs("test=%s", text))
+      test_name = text;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    if ($test$plusargs("verbose"))
+      board_verbose = 1;
+    if ($value$plusargs("dump=%s", text))
+      void'($sscanf(text, "%d,%d", trace_lane, trace_tone));
+    seed_random(seed);
+    build_shapes();
+    board = new();
+    board.verbose = board_verbose;
+    for (int k = 0; k < LANES; k++) begin
+      plan[k] = new(k);
+      plan[k].seed = mix(seed * 4 + k);
+      lane_enabled[k] = 0;
+      run_config[k].shift = 4;
+      run_config[k].slope_threshold = 0;
+      run_config[k].holdoff = 0;
+    end
+    note($sformatf("test %s seed %0d core period %.3f ns", test_name, seed, core_period));
+    case (test_name)
+      "workload", "resets", "randstart", "laneclock", "backpressure", "collision", "stress",
+      "midcapture", "rejoin", "deskew", "reset_sweep", "ring": selected = 1;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+  // one process per run keeps each run's code apart
+
+  initial begin wait (selected); if (test_name == "workload") begin test_workload(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "resets") begin test_resets(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "randstart") begin test_randstart(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "laneclock") begin test_laneclock(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "backpressure") begin test_backpressure(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "collision") begin test_collision(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "stress") begin test_stress(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "midcapture") begin test_midcapture(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "rejoin") begin test_rejoin(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "deskew") begin test_deskew(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "reset_sweep") begin test_reset_sweep(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "ring") begin test_ring(); finish_run(); end end
+
+endmodule
