@@ -85,7 +85,18 @@
     "data": [],
     "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=deskew",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=randstart +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=laneclock",
+      "+test=backpressure",
+      "+test=collision",
+      "+test=stress",
+      "+test=midcapture",
+      "+test=rejoin",
+      "+test=ring"
     ],
     "instance": "dut.u_lane0"
   },

@@ -19,7 +19,20 @@ FOLDER_TOPS = {"rtl/lane": "pep_lane", "rtl/top": "dipper_pep"}
 
 BENCH_TOP = "tb_dipper_pep"
 BENCH_FOLDER = "tb"
-BENCH_PLUSARGS = ["+test=workload"]
+BENCH_PLUSARGS = [
+    "+test=workload",
+    "+test=deskew",
+    "+test=resets",
+    "+test=reset_sweep",
+    "+test=randstart +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+    "+test=laneclock",
+    "+test=backpressure",
+    "+test=collision",
+    "+test=stress",
+    "+test=midcapture",
+    "+test=rejoin",
+    "+test=ring",
+]
 BENCH_SECONDS = 30
 
 CORE_CLOCK = {"port": "core_clk", "period_ns": 8.695, "target_ns": 8.695}
