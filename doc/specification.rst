@@ -179,7 +179,9 @@ A lane leaves ``RUN`` for ``OFF`` when it is disabled or reset, and for
 
 * alignment error: a popped word whose frame mark differs from
   (``dsk_tone`` = 0), or a pop that finds the buffer empty. Counted in
-  ``ALIGN_ERRORS``.
+  ``ALIGN_ERRORS``, but only if no lane or core reset reaches the core side
+  within the next three cycles, because such a reset clears the buffered
+  marks at once and is seen by the core side two or three cycles later.
 * dropout: fewer than 4 words buffered and no change of the synchronized
   write pointer for 16 consecutive core cycles, for example when the lane
   clock stops. Counted in ``DROPOUTS``. The rule does not wait for an empty

@@ -34,6 +34,7 @@ module pep_lane_deskew (
     logic [2:0] state_next;
     logic [5:0] hold_cycles_q;
     logic [3:0] quiet_cycles_q;
+    logic [2:0] error_delay_q;
     logic       lane_up_q;
     logic       joining_q;
     logic       at_frame_q;
@@ -46,6 +47,7 @@ module pep_lane_deskew (
     logic       quiet;
     logic       starved;
     logic       discard;
+    logic       misaligned;
 
     assign held         = lane_held || !enable;
     assign join_pop     = pop && tone == 7'd0;
@@ -61,7 +63,7 @@ module pep_lane_deskew (
         buffer_pop   = 1'b0;
         buffer_flush = 1'b0;
         take         = 1'b0;
-        align_error  = 1'b0;
+        misaligned   = 1'b0;
         dropout      = 1'b0;
         if (held) begin
             state_next   = OFF;
@@ -96,8 +98,8 @@ module pep_lane_deskew (
                 end
                 default: begin
                     if (mismatch) begin
-                        state_next  = SWEEP;
-                        align_error = 1'b1;
+                        state_next = SWEEP;
+                        misaligned = 1'b1;
                     end else if (starved) begin
                         state_next = SWEEP;
                         dropout    = 1'b1;
@@ -113,12 +115,17 @@ module pep_lane_deskew (
     assign run_exit     = state_q == RUN && state_next != RUN;
     assign frame_taken  = take && mark;
 
+    // an alignment error counts only if no reset arrives in the next three cycles, because a lane or core
+    // reset clears the buffered marks at once but reaches this side two or three cycles later
+    assign align_error  = error_delay_q[2] && !lane_held;
+
     // registers and registered outputs
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state_q        <= OFF;
             hold_cycles_q  <= 6'd0;
             quiet_cycles_q <= 4'd0;
+            error_delay_q  <= 3'd0;
             lane_up_q      <= 1'b0;
             joining_q      <= 1'b0;
             at_frame_q     <= 1'b0;
@@ -127,6 +134,7 @@ module pep_lane_deskew (
             state_q        <= state_next;
             hold_cycles_q  <= (state_q == AT_FRAME) ? hold_cycles_q + 6'd1 : 6'd0;
             quiet_cycles_q <= (state_q == RUN && quiet) ? quiet_cycles_q + 4'd1 : 4'd0;
+            error_delay_q  <= {error_delay_q[1:0] & {2{!lane_held}}, misaligned};
             lane_up_q      <= state_next == RUN;
             joining_q      <= state_next == HUNT || state_next == AT_FRAME;
             at_frame_q     <= state_next == AT_FRAME;

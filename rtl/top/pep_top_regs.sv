@@ -42,7 +42,7 @@ module pep_top_regs (
     localparam logic [31:0] ID_VALUE         = 32'h50455000;
 
     // crossing to the core
-    logic                     ring_rst_n;
+    logic                     ring_side_rst_n;
     logic                     core_side_rst_n;
     logic                     request_valid;
     logic [REQUEST_WIDTH-1:0] request_data;
@@ -59,7 +59,7 @@ module pep_top_regs (
         .core_clk       (core_clk),
         .core_rst_n     (core_pin_rst_n),
         .test_mode      (test_mode),
-        .ring_side_rst_n(ring_rst_n),
+        .ring_side_rst_n(ring_side_rst_n),
         .core_side_rst_n(core_side_rst_n),
         .request_valid  (request_valid),
         .request_data   (request_data),
@@ -73,8 +73,8 @@ module pep_top_regs (
     logic [7:0] ring_in_q;
     logic [7:0] ring_out_q;
 
-    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-        if (!ring_rst_n) begin
+    always_ff @(posedge ring_clk or negedge ring_side_rst_n) begin
+        if (!ring_side_rst_n) begin
             ring_in_q  <= 8'h00;
             ring_out_q <= 8'h00;
         end else begin
@@ -97,7 +97,7 @@ module pep_top_regs (
         .NODE_ID(3'd0)
     ) u_node (
         .clk          (ring_clk),
-        .rst_n        (ring_rst_n),
+        .rst_n        (ring_side_rst_n),
         .din          (ring_in_q),
         .dout         (ring_to_lanes),
         .access       (),
@@ -141,8 +141,8 @@ module pep_top_regs (
         end
     end
 
-    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-        if (!ring_rst_n) begin
+    always_ff @(posedge ring_clk or negedge ring_side_rst_n) begin
+        if (!ring_side_rst_n) begin
             mem_target_q  <= 1'b0;
             mem_addr_q    <= 12'd0;
             mem_data_lo_q <= 32'd0;
@@ -161,8 +161,8 @@ module pep_top_regs (
     end
 
     // restarted follows every reset of the crossing, the core's included
-    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-        if (!ring_rst_n) begin
+    always_ff @(posedge ring_clk or negedge ring_side_rst_n) begin
+        if (!ring_side_rst_n) begin
             ring_refused_q <= 32'd0;
         end else if (restarted) begin
             ring_refused_q <= 32'd0;
@@ -230,7 +230,7 @@ module pep_top_regs (
         .live        (bank_live),
         .bank        (bank),
         .ring_clk    (ring_clk),
-        .ring_rst_n  (ring_rst_n),
+        .ring_rst_n  (ring_side_rst_n),
         .sent        (write_sent && is_snapshot),
         .request_busy(request_busy),
         .restarted   (restarted),
