@@ -43,7 +43,7 @@ FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl)) $(LAYOUT_HOOKS)
 
 .PHONY: all synth place synth-lane floorplan-lane place-lane clock-lane global-route-lane route-lane \
 	finish-lane views-lane equiv-lane \
-	synth-top floorplan-top place-top clock-top global-route-top route-top finish-top clean-lane clean-top
+	synth-top floorplan-top place-top clock-top global-route-top route-top eco-top finish-top clean-lane clean-top
 all: place
 synth: synth-lane synth-top
 place: place-lane place-top
@@ -222,12 +222,21 @@ route-top: global-route-top
 		--outputs $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_2_route.def -- \
 		env $(TOP_LAYOUT_ENV) $(call layout,flow/dipper_pep/route.tcl)
 
+# repair on the extracted routes, and the changed nets routed again
+eco-top: route-top
+	@$(STAMP) $(TOP_DIR)/5_3_eco.stamp --log $(TOP_DIR)/logs/5_3_eco.log \
+		--inputs $(TOP_DIR)/5_2_route.odb $(LANE_VIEWS) $(TOP_SDC) $(FLOW_LIB) flow/dipper_pep/setup.tcl \
+		flow/dipper_pep/eco.tcl \
+		--settings "$(TOOL_VERSIONS)" "$(TOP_LAYOUT_ENV)" \
+		--outputs $(TOP_DIR)/5_3_eco.odb $(TOP_DIR)/5_3_eco.def -- \
+		env $(TOP_LAYOUT_ENV) $(call layout,flow/dipper_pep/eco.tcl)
+
 # the partitions come into the GDS as the layout of their own routed run
 TOP_GDS_CELLS = $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(TOP_MACROS),$(call macro_view,$(macro),gds,.gds)) \
 	$(LANE_DIR)/final.gds
-finish-top: route-top
+finish-top: eco-top
 	@$(STAMP) $(TOP_DIR)/6_final.stamp --log $(TOP_DIR)/logs/6_final.log \
-		--inputs $(TOP_DIR)/5_2_route.odb $(LANE_VIEWS) $(TOP_SDC) $(FLOW_LIB) flow/dipper_pep/setup.tcl \
+		--inputs $(TOP_DIR)/5_3_eco.odb $(LANE_VIEWS) $(TOP_SDC) $(FLOW_LIB) flow/dipper_pep/setup.tcl \
 		flow/dipper_pep/finish.tcl \
 		--settings "$(TOOL_VERSIONS)" "$(TOP_LAYOUT_ENV)" \
 		--outputs $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v -- \

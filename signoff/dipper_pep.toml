@@ -3,7 +3,8 @@ design = "designs/dipper_pep.json"
 
 [files]
 synth = "build/dipper_pep/1_synth.v"
-def = "build/dipper_pep/3_place.def"
+def = "build/dipper_pep/6_final.def"
+gds = "build/dipper_pep/final.gds"
 
 [[mode]]
 name = "func"

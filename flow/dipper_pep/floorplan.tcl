@@ -18,34 +18,39 @@ set clearance 30.24
 set halo 10.0
 set face_channel 60.48
 set back_gap 20.16
+set notch_channel 60.48
 
 # macro plan for an outline: coefficient pairs (MX under R0, pins face to face) up the south
 # arm between u_lane1 and u_lane0, then the template (MX) facing the event memory (R0), which
-# sits under the notch's south-facing edge; pairs that do not fit go to the bay above u_lane0
+# sits under the notch's south-facing edge; pairs that do not fit go to the bay above u_lane0.
+# The column keeps to the arm's east side and stops a channel short of the notch, because the
+# logic north of the arm reaches its memories only through the gap beside u_lane2 and along
+# the notch's edge.
 proc plan_macros {width height} {
-    global margin_x margin_y partition_width partition_height clearance halo face_channel back_gap
+    global margin_x margin_y partition_width partition_height clearance halo face_channel back_gap notch_channel
     global sram_width coefficient_height template_height event_height
     set arm_x0 [expr {$margin_x + $partition_width + $clearance}]
     set arm_x1 [expr {$width - $margin_x - $partition_width - $clearance}]
     if {$arm_x1 - $arm_x0 < $sram_width} { return "" }
-    set column_x [expr {floor(($arm_x0 + $arm_x1 - $sram_width) / 2 / 0.48) * 0.48}]
+    set column_x [expr {floor(($arm_x1 - $sram_width) / 0.48) * 0.48}]
     set notch_y [expr {$height / 2 - $margin_y}]
     set column_top [expr {$notch_y - $halo}]
+    set stack_top [expr {$column_top - $notch_channel}]
     set pair_height [expr {2 * $coefficient_height + $face_channel}]
     set top_height [expr {$template_height + $face_channel + $event_height}]
 
     set plan {}
     set y [expr {$margin_y + $halo}]
     set pairs 0
-    while {$pairs < 3 && $y + $pair_height + $back_gap + $top_height <= $column_top} {
+    while {$pairs < 3 && $y + $pair_height + $back_gap + $top_height <= $stack_top} {
         lappend plan [list coefficient [expr {2 * $pairs}] $column_x $y MX]
         lappend plan [list coefficient [expr {2 * $pairs + 1}] $column_x [expr {$y + $coefficient_height + $face_channel}] R0]
         set y [expr {$y + $pair_height + $back_gap}]
         incr pairs
     }
-    if {$y + $top_height > $column_top} { return "" }
-    lappend plan [list event 0 $column_x [expr {$column_top - $event_height}] R0]
-    lappend plan [list template 0 $column_x [expr {$column_top - $event_height - $face_channel - $template_height}] MX]
+    if {$y + $top_height > $stack_top} { return "" }
+    lappend plan [list event 0 $column_x [expr {$stack_top - $event_height}] R0]
+    lappend plan [list template 0 $column_x [expr {$stack_top - $event_height - $face_channel - $template_height}] MX]
 
     set bay_x [expr {$column_x + $sram_width + $clearance}]
     set bay_y [expr {$margin_y + $partition_height + $clearance}]
@@ -174,17 +179,21 @@ foreach lane {1 0} start [list [expr {4 * $site_width}] [expr {$die_x1 - 4 * $si
     }
 }
 
+# a pin is centred on its location, and -force_to_die_boundary knows only the die's bounding
+# box, so pins on the notch's edges are set in by half their length to keep them out of the notch
+set pin_inset 0.36
 set pitch [expr {4 * $site_width}]
-place_pin -pin_name core_clk -layer Metal2 -location [list [expr {$notch_x + 10 * $site_width}] $notch_y]
-place_pin -pin_name core_rst_n -layer Metal2 -location [list [expr {$notch_x + 20 * $site_width}] $notch_y]
+set notch_pin_y [expr {$notch_y - $pin_inset}]
+place_pin -pin_name core_clk -layer Metal2 -location [list [expr {$notch_x + 10 * $site_width}] $notch_pin_y]
+place_pin -pin_name core_rst_n -layer Metal2 -location [list [expr {$notch_x + 20 * $site_width}] $notch_pin_y]
 set position [expr {$notch_x + 40 * $site_width}]
 foreach name [ports_in_order {evt_valid evt_ready evt_data*}] {
-    place_pin -pin_name $name -layer Metal2 -location [list $position $notch_y]
+    place_pin -pin_name $name -layer Metal2 -location [list $position $notch_pin_y]
     set position [expr {$position + $pitch}]
 }
 set position [expr {$notch_y + 20 * 0.42}]
 foreach name [ports_in_order {ring_clk ring_rst_n ring_din* ring_dout* scan_en test_mode scan_in* scan_out*}] {
-    place_pin -pin_name $name -layer Metal3 -location [list $notch_x $position]
+    place_pin -pin_name $name -layer Metal3 -location [list [expr {$notch_x - $pin_inset}] $position]
     set position [expr {$position + 6 * 0.42}]
 }
 check_all_pins_placed

@@ -1,4 +1,4 @@
-foreach part {kit checks stage floorplan scan reports} { source flow/lib/$part.tcl }
+foreach part {kit checks stage floorplan scan reports route} { source flow/lib/$part.tcl }
 
 set design dipper_pep
 set signal_layers Metal2-TopMetal1
@@ -19,3 +19,6 @@ set sync_first_stage *stage1_q*
 
 set block_views [list $::env(BLOCK_VIEWS)]
 read_kit $srams $block_views
+
+# clock arrivals inside the partition, from its own routed run
+set partition_clocks [file join [file dirname [lindex $block_views 0 1]] reports 6_final.clocks]

@@ -91,3 +91,64 @@ proc write_stage_reports {stage dir} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/$stage.limits.rpt
     report_design_area > $dir/$stage.area.rpt
 }
+
+# core and ring latency over both levels: each partition pin adds the spread inside the
+# partition, as its own routed run reported it (clock, corner, min, max, macro min, macro max)
+proc write_flat_clock_arrivals {file partition inner_report} {
+    set inner {}
+    set in [open $inner_report r]
+    foreach line [lrange [split [read $in] \n] 1 end] {
+        if {[llength $line] < 9} continue
+        lassign $line clock corner sinks low high mean spread macro_low macro_high
+        if {$macro_low ne "-"} {
+            set low [expr {min($low, $macro_low)}]
+            set high [expr {max($high, $macro_high)}]
+        }
+        dict set inner $clock $corner [list $low $high]
+    }
+    close $in
+
+    set out [open $file w]
+    puts $out "clock      corner  registers  memories  partitions  min    max    spread"
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        foreach corner {slow fast} {
+            set arrivals {}
+            set counts {registers 0 memories 0 partitions 0}
+            foreach pin [all_registers -clock $name -clock_pins] {
+                set arrival [clock_arrival_at $pin $corner $name]
+                if {$arrival eq ""} continue
+                set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+                if {[$master getName] eq $partition} {
+                    set port [regsub {^lane\d+_} $name lane_]
+                    if {[get_full_name [$pin port]] ne $port || ![dict exists $inner $port $corner]} continue
+                    lassign [dict get $inner $port $corner] low high
+                    lappend arrivals [expr {$arrival + $low}] [expr {$arrival + $high}]
+                    dict incr counts partitions
+                } elseif {[$master isBlock]} {
+                    lappend arrivals $arrival
+                    dict incr counts memories
+                } else {
+                    lappend arrivals $arrival
+                    dict incr counts registers
+                }
+            }
+            if {![llength $arrivals]} continue
+            set low [tcl::mathfunc::min {*}$arrivals]
+            set high [tcl::mathfunc::max {*}$arrivals]
+            puts $out [format "%-10s %-7s %9d  %8d  %10d  %.3f  %.3f  %.3f" $name $corner \
+                [dict get $counts registers] [dict get $counts memories] [dict get $counts partitions] \
+                $low $high [expr {$high - $low}]]
+        }
+    }
+    close $out
+}
+
+# a block's pin has an arrival of every clock that reaches it, so the clock is named
+proc clock_arrival_at {pin corner clock} {
+    with_output_to_variable report [list report_arrival -scene $corner -digits 6 $pin]
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}

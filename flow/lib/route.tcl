@@ -105,3 +105,122 @@ proc check_routing {drc_report antenna_report} {
         stage_fail "$markers router markers (see $drc_report), $antennas antenna violations (see $antenna_report)"
     }
 }
+
+proc row_within {x y reach} {
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+        set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+        if {$dx <= $reach && $dy <= $reach} { return 1 }
+    }
+    return 0
+}
+
+proc place_diode {master net x y name} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+}
+
+# a partition's abstract has no antenna values, so a diode stands beside each of its inputs
+# and beside each gate that it drives; the level's own inputs get one as well. A pin with no
+# row within reach is left to the diode behind it in the partition, or to the router's repair,
+# because a diode legalized far away would only lengthen the net.
+proc protect_block_pins {diode partition reach} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $diode]
+    set reach [dbu $reach]
+    set placed 0
+    set skipped {}
+    set sites {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+        set box [$bterm getBBox]
+        lappend sites [$bterm getNet] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$bterm getName]
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $partition} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+            if {[$iterm isInputSignal]} {
+                set box [$iterm getBBox]
+                lappend sites $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+                    "[$inst getName]/[[$iterm getMTerm] getName]"
+            } elseif {[$iterm isOutputSignal]} {
+                foreach load [$net getITerms] {
+                    set gate [$load getInst]
+                    if {![$load isInputSignal] || [[$gate getMaster] isBlock]} continue
+                    lassign [inst_centre $gate] x y
+                    lappend sites $net $x $y "[$gate getName]/[[$load getMTerm] getName]"
+                }
+            }
+        }
+    }
+    foreach {net x y name} $sites {
+        if {![row_within $x $y $reach]} {
+            lappend skipped $name
+            continue
+        }
+        place_diode $master $net $x $y "pin_diode_[incr placed]"
+    }
+    puts "antenna: $placed diodes beside block pins, gates they drive and input ports; [llength $skipped] pins with no row within reach: [lrange $skipped 0 9]"
+    return $placed
+}
+
+# the router takes a notch of the die for an obstruction, so a port pin that ends on the
+# notch's edge leaves a marker of no width there; those are counted apart and the rest stop
+# the stage as in check_routing
+proc check_routing_notched {drc_report antenna_report notch_x notch_y} {
+    set markers 0
+    set abutting 0
+    if {[file exists $drc_report]} {
+        set in [open $drc_report r]
+        set text [read $in]
+        close $in
+        set markers [regexp -all -line {^violation type:} $text]
+        foreach {- type sources x0 y0 x1 y1} [regexp -all -inline \
+                {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+            set port_net [expr {[regexp {^net:(\S+) obstruction:\s*$} $sources -> net] && [[ord::get_db_block] findBTerm $net] ne "NULL"}]
+            set on_x [expr {abs($x0 - $notch_x) < 0.002 && abs($x1 - $notch_x) < 0.002}]
+            set on_y [expr {abs($y0 - $notch_y) < 0.002 && abs($y1 - $notch_y) < 0.002}]
+            if {$type eq "Short" && $port_net && ($on_x || $on_y)} {
+                incr abutting
+                incr markers -1
+            }
+        }
+    }
+    set antennas [check_antennas -report_file $antenna_report]
+    puts "routing: $markers router markers, $abutting port pins ending on the notch's edge, $antennas antenna violations"
+    if {$markers || $antennas} {
+        stage_fail "$markers router markers (see $drc_report), $antennas antenna violations (see $antenna_report)"
+    }
+}
+
+# a weak gate of the worst paths of one clock that drives a long wire gets a buffer beside it,
+# where the library has no stronger twin of the gate
+proc buffer_weak_drivers {clock paths min_cap buffer} {
+    with_output_to_variable report [list report_checks -path_delay max -corner slow -path_group $clock \
+        -group_path_count $paths -endpoint_path_count 1 -fields {cap} -digits 4]
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set done {}
+    foreach line [split $report \n] {
+        if {![regexp {^\s*([\d.]+)\s+[\d.]+\s+[\d.]+\s+[v^] (\S+)/(\w+) \((sg13g2_\w+?)_1\)} $line -> cap name pin base]} continue
+        if {$cap < $min_cap || [dict exists $done $name] || [$db findMaster ${base}_2] ne "NULL"} continue
+        set inst [$block findInst [string map {\\ {}} $name]]
+        if {$inst eq "NULL"} continue
+        lassign [inst_centre $inst] x y
+        set net [[$inst findITerm $pin] getNet]
+        insert_buffer -net [$net getName] -buffer_cell $buffer -location [list [microns $x] [microns $y]] \
+            -buffer_name eco_drive -net_name eco_drive
+        dict set done $name $cap
+    }
+    puts "eco: [dict size $done] weak drivers of long wires on the worst $clock paths buffered: [dict keys $done]"
+    return [dict size $done]
+}

@@ -1,0 +1,34 @@
+source flow/dipper_pep/setup.tcl
+open_stage $design 5_2_route $signal_layers
+set reports $::env(LEVEL_DIR)/reports
+set dir $::env(LEVEL_DIR)
+
+# repair on extracted wires; sign-off reads the slow corner with the largest RC, about 10%
+# above the nominal rules used here, which cost the fitters' worst paths 0.17 ns, hence the margins
+extract_routed $dir/5_3_eco.spef
+read_constraints_after_tree ""
+read_spef $dir/5_3_eco.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco.limits_before.rpt
+
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20 {*}$scan_enable_repair_options
+repair_timing -setup -setup_margin 0.2
+
+# the repair leaves alone gates such as sg13g2_a22oi_1, which have no stronger twin, even where
+# they drive a long leg of the fitters
+buffer_weak_drivers core_clk 20 0.04 sg13g2_buf_4
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental
+check_placement -verbose -report_file_name $reports/5_3_eco.placement
+
+fill_rows {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+detailed_route -output_drc $reports/5_3_eco.drc.rpt -verbose 1
+
+close_stage 5_3_eco
+set die [[ord::get_db_block] getDieArea]
+check_routing_notched $reports/5_3_eco.drc.rpt $reports/5_3_eco.antenna.rpt \
+    [expr {[microns [$die xMax]] / 2}] [expr {[microns [$die yMax]] / 2}]
