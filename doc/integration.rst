@@ -3,9 +3,9 @@ Integration notes
 
 ``dipper_pep`` is delivered as a hard block with a notched outline. Its
 northeast quarter is left free for the host-link block, which meets it on
-the two inner edges of the notch. The figures below come from the placed
-layout of the current flow (``make place``). They will move with the outline
-only if the RTL changes before freeze.
+the two inner edges of the notch. The figures below come from the routed
+layout of the current flow (``make finish-top``). They will move with the
+outline only if the RTL changes before freeze.
 
 Outline
 -------
@@ -28,10 +28,11 @@ Outline
 Pins on the notch edges
 -----------------------
 
-Every pin sits on the die edge, with the lower-left corner of the die at
-(0, 0). The pitch is given for each run of pins.
+Every pin lies on the die edge, with the lower-left corner of the die at
+(0, 0). Each pin shape is set 0.36 um inside the edge, so that none of it lies
+in the notch. The pitch is given for each run of pins.
 
-.. list-table:: South-facing edge of the notch (y = 1,315.44 um, Metal2)
+.. list-table:: South-facing edge of the notch (y = 1,315.44 um, Metal2, pin centres at 1,315.08 um)
    :header-rows: 1
 
    * - Pins, west to east
@@ -45,7 +46,7 @@ Every pin sits on the die edge, with the lower-left corner of the die at
    * - ``evt_data[0]`` to ``evt_data[63]``
      - 1,991.04 to 2,112.00, pitch 1.92
 
-.. list-table:: West-facing edge of the notch (x = 1,968.00 um, Metal3)
+.. list-table:: West-facing edge of the notch (x = 1,968.00 um, Metal3, pin centres at 1,967.64 um)
    :header-rows: 1
 
    * - Pins, south to north
@@ -92,10 +93,10 @@ tester with ``scan_en`` and ``test_mode`` high.
 Views
 -----
 
-The hand-off views are built by the Makefile under ``build/``. At the
-present state of the flow these are the synthesized and placed netlists, the
-placed DEF, the partition's LEF and its slow, typical and fast Liberty views
-(written from the placed partition, so they carry no clock-tree latency
-yet), and the constraints of both modes in ``constraints/``. GDS, SPEF and
-routed views do not exist yet. The README lists what is closed and what is
+The Makefile builds the hand-off views under ``build/``: for each level the
+synthesized and final netlists, the final DEF with its SPEF
+(``6_final.def``, ``6_final.spef``) and the merged GDS (``final.gds``), and
+for the partition its LEF and its slow, typical and fast Liberty views,
+written from the routed database one corner per run. The constraints of both
+modes are in ``constraints/``. The README lists what is closed and what is
 open.
