@@ -294,6 +294,16 @@ xcheck:
 	cd $(CHECK_DIR)/xcheck && $(call four_state,files.f,tb_dipper_pep_xcheck) | tee sim.log
 	grep -q "XCHECK PASS" $(CHECK_DIR)/xcheck/sim.log
 
+# both levels timed flat at the slow and fast corners, with the flat insertion and skew of the core clock
+.PHONY: flat-timing
+flat-timing: finish-top
+	@mkdir -p $(CHECK_DIR)
+	status=0; for corner in slow fast; do \
+		FLAT_CORNER=$$corner FLAT_MODE=func FLAT_REPORT=$(CHECK_DIR)/flat_$$corner.rpt \
+			openroad -no_init -exit scripts/flat_timing.tcl > $(CHECK_DIR)/flat_$$corner.log 2>&1 || status=1; \
+		cat $(CHECK_DIR)/flat_$$corner.rpt; \
+	done; exit $$status
+
 # constraints and taps of each placed level, in every mode and corner
 early-lane: place-lane
 	$(SIGNOFF) run signoff/pep_lane.toml --early $(LANE_DIR)/3_place.def --out $(CHECK_DIR)/pep_lane.early
