@@ -50,7 +50,7 @@ field budget that the last change had to meet.
      - serious
      - Dropout watchdog takes the lane out of the set and aborts its
        windows.
-     - bench ``test=lane_stop``
+     - bench ``test=laneclock``
    * - R5
      - A lane reset clears the Gray write pointer by five bits at once, so
        the core can see a false pointer and deliver 10 stale words. A core
@@ -70,7 +70,7 @@ field budget that the last change had to meet.
        tone's capturing windows by comparing its descriptors. Aborted
        windows enter the ready queue marked aborted, and the dynamic fields
        are swept after every reset and on every exit from ``RUN``.
-     - bench ``test=capture_resets`` (``SLOTS_FREE`` is 0xFFFF at the end)
+     - bench ``test=midcapture`` (``SLOTS_FREE`` is 0xFFFF at the end)
    * - R7
      - A ring reset alone after an odd number of transfers flips the request
        toggle, so the core's unreset end performs a phantom write.
@@ -87,7 +87,7 @@ field budget that the last change had to meet.
      - serious
      - Each retrigger job copies its 6 or 7 template words in its first 7
        cycles, and retrigger jobs start at least 7 cycles apart.
-     - bench ``test=retrig_collision`` (two jobs one cycle apart, checked
+     - bench ``test=collision`` (two jobs one cycle apart, checked
        bit-exact)
    * - R9
      - With independent random phases 11 to 16% of lanes need more than 16
@@ -136,7 +136,7 @@ field budget that the last change had to meet.
      - serious
      - The watchdog fires when fewer than 4 words are buffered and the
        synchronized write pointer has not moved for 16 cycles.
-     - bench ``test=lane_stop`` (stop with 1 and 2 words left)
+     - bench ``test=laneclock`` (stop with 1 and 2 words left)
    * - S2
      - ``core_rst_n`` falls just before a clock edge while the pipeline
        accesses the pixel state. Address and enable flops clear between
@@ -166,7 +166,7 @@ field budget that the last change had to meet.
      - Every exit from ``RUN`` aborts the lane's windows and sweeps its
        pixel state, which keeps no slot reference. The sweep clears
        ``last_valid``, which blocks a trigger on each tone's first word.
-     - bench ``test=lane_stop`` and ``test=capture_resets``
+     - bench ``test=laneclock`` and ``test=midcapture``
    * - S5
      - A rejoining lane finds its mark n just after the set passed boundary
        n, holds it for a whole frame, overflows and joins at n+1 with tones
@@ -185,5 +185,6 @@ field budget that the last change had to meet.
        holdoff counter is replaced by ``since`` (words since the last fire)
        and ``dropped``, which together give the holdoff and the dropped
        pulse's window. The fields fill exactly 64 bits.
-     - bench ``test=workload`` and ``test=model`` (events match the model
-       bit for bit)
+     - bench ``test=workload`` and ``test=backpressure`` (every event
+       matches the testbench's model bit for bit), and the reference
+       model's unit tests

@@ -92,16 +92,31 @@ module pep_ring_host (
     end
   end
 
-  // returning packets, found by their start bit; ring registers clear at once in reset
+  // returning packets, found by their start bit
   bit reset_byte_seen = 0;
+  real reset_fall_time = -1.0;
+
+  function automatic void check_reset_output();
+    if (dout != 8'h00 && !reset_byte_seen) begin
+      reset_byte_seen = 1;
+      fail($sformatf("ring_dout shows 0x%02h while ring_rst_n is low", dout));
+    end
+  endfunction
+
+  // the output stage clears asynchronously, so it is judged 1 ns after the fall and never
+  // in the time step of the fall itself
+  always @(negedge rst_n) begin
+    reset_fall_time = $realtime;
+    #(1.0);
+    if (!rst_n)
+      check_reset_output();
+  end
 
   always @(negedge clk) begin
     if (!rst_n) begin
       collecting = 0;
-      if (dout != 8'h00 && !reset_byte_seen) begin
-        reset_byte_seen = 1;
-        fail($sformatf("ring_dout shows 0x%02h while ring_rst_n is low", dout));
-      end
+      if ($realtime > reset_fall_time)
+        check_reset_output();
     end else if (!collecting) begin
       if (dout[7]) begin
         collecting = 1;

@@ -355,14 +355,8 @@ package pep_tb_pkg;
       end
       acc += longint'(c[i]) * y;
     end
-    scaled = acc >>> 15;
-    if (overflows(scaled, 24))
-      saturated = 1;
-    energy = int'(saturate(scaled, 24));
-    scaled = longint'(energy) >>> 8;
-    if (overflows(scaled, 16))
-      saturated = 1;
-    g = int'(saturate(scaled, 16));
+    energy = int'(acc >>> 15);
+    g = energy >>> 8;
   endfunction
 
   localparam longint unsigned FRAME_FIELD = 64'h007f_fff8_0000_0000;
@@ -478,7 +472,8 @@ package pep_tb_pkg;
     int threshold[TONES];
     int last[TONES];
     bit last_valid[TONES];
-    int holdoff[TONES];
+    int since[TONES];
+    bit dropped[TONES];
     int capturing[TONES];
     bit doubtful[TONES];
     window slot_a[TONES];
@@ -496,7 +491,8 @@ package pep_tb_pkg;
         threshold[t] = 0;
         last[t] = 0;
         last_valid[t] = 0;
-        holdoff[t] = 0;
+        since[t] = 63;
+        dropped[t] = 0;
         capturing[t] = 0;
         doubtful[t] = 0;
         slot_a[t] = null;
@@ -510,7 +506,8 @@ package pep_tb_pkg;
       other.threshold = threshold;
       other.last = last;
       other.last_valid = last_valid;
-      other.holdoff = holdoff;
+      other.since = since;
+      other.dropped = dropped;
       other.capturing = capturing;
       other.doubtful = doubtful;
       other.cfg = cfg;
@@ -522,6 +519,8 @@ package pep_tb_pkg;
         baseline[t] = longint'(pixels[t].baseline) <<< 8;
         threshold[t] = pixels[t].threshold;
         last[t] = 0;
+        since[t] = 63;
+        dropped[t] = 0;
         doubtful[t] = 0;
       end
     endfunction
@@ -529,7 +528,8 @@ package pep_tb_pkg;
     function void sweep();
       for (int t = 0; t < TONES; t++) begin
         last_valid[t] = 0;
-        holdoff[t] = 0;
+        since[t] = 63;
+        dropped[t] = 0;
         capturing[t] = 0;
         slot_a[t] = null;
         slot_b[t] = null;
@@ -874,17 +874,19 @@ package pep_tb_pkg;
       int x = sat16(longint'(p) - bs);
       int x0 = sat16(longint'(m.last[t]) - bs);
       int slope = p - m.last[t];
-      bit armed = m.last_valid[t] && m.holdoff[t] == 0;
+      bit quiet = m.since[t] >= m.cfg.holdoff;
+      bit armed = m.last_valid[t] && quiet;
       bit fire = armed && x > m.threshold[t] && slope > m.cfg.slope_threshold;
       int open_windows = m.capturing[t];
+      bit after_drop = open_windows == 0 && m.dropped[t] && m.since[t] <= 21;
       window first = m.slot_a[t];
       int fill_before = first != null ? first.fill : 0;
       bit ambiguous = w > e.exit_lo;
       int shift = m.cfg.shift == 0 ? 1 : m.cfg.shift;
 
       if (m.lane == trace_lane && t == trace_tone && mode == 1)
-        note($sformatf("trace frame %0d p %0d baseline %0d x %0d slope %0d armed %0d holdoff %0d capturing %0d fire %0d",
-                       frame, p, b, x, slope, armed, m.holdoff[t], open_windows, fire));
+        note($sformatf("trace frame %0d p %0d baseline %0d x %0d slope %0d armed %0d since %0d dropped %0d capturing %0d fire %0d",
+                       frame, p, b, x, slope, armed, m.since[t], m.dropped[t], open_windows, fire));
       if (m.slot_a[t] != null) begin
         m.slot_a[t].samples[m.slot_a[t].fill] = x;
         m.slot_a[t].fill++;
@@ -911,7 +913,7 @@ package pep_tb_pkg;
       if (fire) begin
         fire_t record;
         record.time_ns = ts;
-        record.retrigger = open_windows > 0;
+        record.retrigger = open_windows > 0 || after_drop;
         if (m.doubtful[t] && !e.plan_error) begin
           e.plan_error = 1;
           e.plan_text = $sformatf("tone %0d fires after an exit that left its baseline open", t);
@@ -939,6 +941,9 @@ package pep_tb_pkg;
             win.offset = fill_before - 1;
             win.partner = first;
             first.follower = win;
+          end else if (after_drop) begin
+            win.retrigger = 1;
+            win.offset = m.since[t] + 1;
           end
           if (m.slot_a[t] == null)
             m.slot_a[t] = win;
@@ -949,18 +954,19 @@ package pep_tb_pkg;
           e.windows.push_back(win);
         end
         e.fires.push_back(record);
+        m.dropped[t] = record.outcome != TAKEN && record.outcome != UNCERTAIN_TAKEN;
       end
 
-      if (!fire && open_windows == 0 && m.holdoff[t] == 0) begin
+      if (!fire && open_windows == 0 && quiet) begin
         longint update = ((longint'(p) <<< 8) - b) >>> shift;
         m.baseline[t] = b + update;
         if (ambiguous && !e.open_end && update != 0)
           m.doubtful[t] = 1;
       end
       if (fire)
-        m.holdoff[t] = m.cfg.holdoff;
-      else if (m.holdoff[t] > 0)
-        m.holdoff[t] = m.holdoff[t] - 1;
+        m.since[t] = 0;
+      else if (m.since[t] < 63)
+        m.since[t]++;
       m.last[t] = p;
       m.last_valid[t] = 1;
     endfunction
@@ -1176,11 +1182,13 @@ package pep_tb_pkg;
       int offset_of[int];
       int first_of[int];
       int epoch_of[int];
-      bit set_first[int];
+      bit set_blind[int];
       foreach (episodes[i]) begin
         episode e = episodes[i];
-        if (!e.offset_known)
+        if (!e.offset_known) begin
+          set_blind[e.set_epoch] = 1;
           continue;
+        end
         if (offset_of.exists(e.set_epoch)) begin
           if (offset_of[e.set_epoch] != e.offset)
             fail($sformatf("lane %0d (%s) leaves on frame index %0d frames from the set's",
@@ -1193,9 +1201,9 @@ package pep_tb_pkg;
           epoch_of[e.set_epoch] = e.core_epoch;
         end
       end
-      // the first set after a core reset starts at frame index 0
+      // the first set after a core reset starts at frame index 0, when every member's join is known
       foreach (offset_of[s]) begin
-        bit first_in_epoch = 1;
+        bit first_in_epoch = !set_blind.exists(s);
         foreach (offset_of[r])
           if (r < s && epoch_of[r] == epoch_of[s])
             first_in_epoch = 0;

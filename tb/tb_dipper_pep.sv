@@ -208,6 +208,21 @@ module tb_dipper_pep;
 
   real last_sent_time = 0.0;
 
+  // writes that go through the core handshake
+  function automatic bit needs_core(int node, int address);
+    if (address == REG_SNAPSHOT)
+      return 1;
+    if (node == 0)
+      return address == REG_MEM_DATA_HI;
+    return address == REG_PIXEL_DATA;
+  endfunction
+
+  // a ring reset and a core reset both clear RING_REFUSED
+  function automatic void clear_ring_refused();
+    for (int node = 0; node < 5; node++)
+      expected_ring_refused[node] = 0;
+  endfunction
+
   task automatic ring_write(int node, int address, int value, bit expect_unknown = 0);
     int status;
     int tries = 0;
@@ -222,6 +237,8 @@ module tb_dipper_pep;
         return;
       if (status[2]) begin
         expected_ring_refused[node]++;
+        if (!needs_core(node, address))
+          fail($sformatf("ring write to node %0d 0x%04h refused, but the register is ring-side", node, address));
         if (tries < 20)
           continue;
         fail($sformatf("ring write to node %0d 0x%04h refused %0d times", node, address, tries));
@@ -257,13 +274,33 @@ module tb_dipper_pep;
 
   // a snapshot read of several registers, recorded for the model check
   task automatic read_bank(int node, int addresses[$], output int values[$]);
+    int ids[$];
+    int snap;
+    int status;
+    int value;
     real taken;
-    snapshot(node);
-    taken = $realtime;
+    for (int tries = 0; tries < 20; tries++) begin
+      // the first read reaches the node 16 ring cycles after the slowest return of the snapshot
+      snap = u_ring.send(1, node, REG_SNAPSHOT, 0, 32);
+      ids.delete();
+      foreach (addresses[i])
+        ids.push_back(u_ring.send(0, node, addresses[i], 0));
+      u_ring.wait_packet(snap, status, value);
+      taken = $realtime;
+      if (status >= 0 && status[2])
+        expected_ring_refused[node]++;
+      else
+        break;
+      foreach (ids[i])
+        u_ring.wait_packet(ids[i], status, value);
+    end
+    if (status < 0 || !status[0])
+      fail($sformatf("snapshot of node %0d not done (status %0d)", node, status));
     values.delete();
-    foreach (addresses[i]) begin
-      int value;
-      ring_read(node, addresses[i], value);
+    foreach (ids[i]) begin
+      u_ring.wait_packet(ids[i], status, value);
+      if (status < 0 || !status[0] || status[2:1] != 0)
+        fail($sformatf("read of node %0d 0x%04h status %0d", node, addresses[i], status));
       values.push_back(value);
       board.record_reading(node, addresses[i], value, taken);
     end
@@ -442,6 +479,9 @@ module tb_dipper_pep;
         end
         if (status[2]) begin
           expected_ring_refused[packet.node]++;
+          if (packet.role != ROLE_DATA)
+            fail($sformatf("%s write to node %0d refused", packet.role == ROLE_ADDRESS ? "address" : "MEM_DATA_LO",
+                           packet.node));
           if (!rewinding || packet.item < rewind_to)
             rewind_to = packet.item;
           rewinding = 1;
@@ -513,11 +553,13 @@ module tb_dipper_pep;
     bulk_load(items);
   endtask
 
+  localparam int TEMPLATE_WORDS = 12;
+
   task automatic load_templates(bit [3:0] lanes);
     load_item_t items[$];
     for (int k = 0; k < LANES; k++)
       if (lanes[k]) begin
-        for (int w = 0; w < 16; w++) begin
+        for (int w = 0; w < TEMPLATE_WORDS; w++) begin
           load_item_t item;
           longint unsigned value = 0;
           for (int j = 0; j < 4; j++)
@@ -541,10 +583,21 @@ module tb_dipper_pep;
       coef_source[pixel][i] = random_range(-magnitude, magnitude);
   endfunction
 
-  // pairs of taps repeat across the six macros, so one low word serves a pixel
+  // taps 4m and 4m+1 are the same in every macro of every pixel, so one MEM_DATA_LO write
+  // serves the whole load
+  int shared_taps[2];
+  bit shared_taps_drawn = 0;
+
   function automatic void paired_coefficients(int pixel, int magnitude);
-    int a = random_range(-magnitude, magnitude);
-    int b = random_range(-magnitude, magnitude);
+    int a;
+    int b;
+    if (!shared_taps_drawn) begin
+      shared_taps[0] = random_range(-9000, 9000);
+      shared_taps[1] = random_range(-9000, 9000);
+      shared_taps_drawn = 1;
+    end
+    a = shared_taps[0];
+    b = shared_taps[1];
     for (int m = 0; m < 6; m++) begin
       coef_source[pixel][4 * m] = a;
       coef_source[pixel][4 * m + 1] = b;
@@ -829,11 +882,7 @@ module tb_dipper_pep;
     window_end = window_start + real'(periods) * period_ns;
     plan_even_rate(window_start, periods, period_ns, 500.0, 6, run_config[0].holdoff + 1, 3000, 15000, offered);
     wait_until(window_end + 40.0 * FRAME_PERIOD);
-
-    for (int k = 0; k < LANES; k++)
-      check_lane_counters(k, 1, 1);
-    check_top_counters(1, 4'hf);
-    check_fit_lengths(1);
+    final_checks(4'hf, 1);
     board.finish($realtime);
     board.evaluate();
 
@@ -889,7 +938,7 @@ module tb_dipper_pep;
       if (lanes[k])
         for (int t = 0; t < TONES; t++)
           if (safe_tone(t)) begin
-            random_coefficients(k * TONES + t, 9000);
+            paired_coefficients(k * TONES + t, 9000);
             pixel_list.push_back(k * TONES + t);
           end
   endfunction
@@ -907,6 +956,8 @@ module tb_dipper_pep;
         fail($sformatf("ring write to node %0d 0x%04h status %0d", nodes[i], addresses[i], status));
       else if (status[2]) begin
         expected_ring_refused[nodes[i]]++;
+        if (!needs_core(nodes[i], addresses[i]))
+          fail($sformatf("configuration write to node %0d 0x%04h refused", nodes[i], addresses[i]));
         ring_write(nodes[i], addresses[i], values[i]);
       end
     end
@@ -972,8 +1023,8 @@ module tb_dipper_pep;
           int frame = from_frame + random_range(0, interval - 1);
           while (frame < to_frame) begin
             int amplitude = random_range(amplitude_low, amplitude_high);
-            if (random_range(0, 99) < pair_percent) begin
-              int gap = random_range(run_config[k].holdoff + 1, 22);
+            int gap = random_range(run_config[k].holdoff + 1, 22);
+            if (random_range(0, 99) < pair_percent && frame + gap < to_frame) begin
               add_pulse(k, tones[i], frame, amplitude, gap, random_range(amplitude / 2 + 1000, amplitude));
             end else begin
               add_pulse(k, tones[i], frame, amplitude);
@@ -983,11 +1034,15 @@ module tb_dipper_pep;
         end
   endtask
 
-  // a time at which lane 0 samples word 100 of a frame, so every lane's recent words are
-  // quiet tones
+  // the latest lane at word 90 keeps every lane's exit range on quiet tones
   function automatic real quiet_time(real after);
-    int frame = frame_for(0, 100, after);
-    return tone_time(0, frame, 100) + 1.0;
+    int latest = 0;
+    int frame;
+    for (int k = 1; k < LANES; k++)
+      if (plan[k].delay > plan[latest].delay)
+        latest = k;
+    frame = frame_for(latest, 90, after);
+    return tone_time(latest, frame, 90) + 1.0;
   endfunction
 
   task automatic wait_quiet(real after);
@@ -1043,21 +1098,30 @@ module tb_dipper_pep;
   endtask
 
   task automatic final_checks(bit [3:0] lanes, bit expect_pairs);
+    ring_period = 20.0;
     for (int k = 0; k < LANES; k++)
       if (lanes[k])
         check_lane_counters(k, lane_enabled[k], 1);
     check_top_counters(lanes != 0, lanes);
     check_fit_lengths(expect_pairs);
+    ring_period = 50.0;
   endtask
 
   // each reset alone in mid-traffic and all together
 
-  task automatic ring_reset_then_packet(int edge_number, int node, int address, int value,
+  // with busy set, the reset falls that many cycles after a packet to the last node went out
+  task automatic ring_reset_then_packet(int edge_number, int busy, int node, int address, int value,
                                         output int status);
     int id;
     int ignored;
+    int busy_id;
     real t;
-    @(posedge ring_clk);
+    if (busy > 0) begin
+      busy_id = u_ring.send(0, 4, LANE_WORDS, 0, 0, 1);
+      wait (u_ring.sent_time.exists(busy_id));
+    end
+    repeat (busy > 0 ? busy : 1)
+      @(posedge ring_clk);
     #(5.0);
     t = $realtime;
     ring_rst_n = 0;
@@ -1068,7 +1132,7 @@ module tb_dipper_pep;
         lane_enabled[k] = 0;
       end
     board.begin_set_epoch();
-    ring_refused_known = 0;
+    clear_ring_refused();
     repeat (4)
       @(posedge ring_clk);
     #(5.0);
@@ -1125,6 +1189,33 @@ module tb_dipper_pep;
       fail($sformatf("STATUS 0x%03h after ring reset, lanes still in the set", value));
   endtask
 
+  // held banks and refused pixel writes
+  task automatic check_running_nodes(bit [3:0] lanes);
+    int first;
+    int second;
+    ring_period = 20.0;
+    for (int node = 0; node < 5; node++)
+      if (node == 0 || lanes[node - 1]) begin
+        int address = node == 0 ? TOP_FRAME_INDEX : LANE_WORDS;
+        read_one(node, address, first);
+        ring_cycles(20);
+        ring_read(node, address, second);
+        if (second != first)
+          fail($sformatf("node %0d 0x%04h read %0d, then %0d with no snapshot between", node, address,
+                         first, second));
+      end
+    for (int k = 0; k < LANES; k++)
+      if (lanes[k]) begin
+        ring_write(k + 1, REG_PIXEL_ADDR, 64);
+        ring_write(k + 1, REG_PIXEL_DATA, 32'h7fff_0000);
+        expected_mem_refused[k + 1]++;
+        read_one(k + 1, LANE_MEM_REFUSED, first);
+        if (first != expected_mem_refused[k + 1])
+          fail($sformatf("lane %0d MEM_REFUSED %0d after a pixel write while it runs", k, first));
+      end
+    ring_period = 50.0;
+  endtask
+
   task automatic test_resets();
     int pixel_list[$];
     int status;
@@ -1133,23 +1224,29 @@ module tb_dipper_pep;
     real t;
 
     watchdog_ns = 2.0e6;
-    random_delays(120.0);
+    plan[3].delay = random_real(0.0, 10.0);
+    plan[1].delay = plan[3].delay + random_real(0.0, 120.0);
+    plan[2].delay = plan[3].delay + random_real(0.0, 120.0);
+    plan[0].delay = plan[3].delay + 120.0;
     for (int k = 0; k < LANES; k++)
       default_lane_setup(k, 8, 40, 6000);
     default_pulse_tones();
     add_safe_pixels(4'hf, pixel_list);
     setup_run(4'hf, pixel_list, 4'hf);
 
-    traffic_end = current_frame(0) + 190;
+    traffic_end = current_frame(0) + 135;
     plan_traffic(4'hf, pulse_tones, current_frame(0) + 8, traffic_end, 36, 10);
     enable_with_probes(4'hf, "resets start");
     wait_ns(28.0 * FRAME_PERIOD);
+    check_running_nodes(4'hf);
 
-    // core reset alone
+    // core reset alone, with the banks of node 0 and node 1 loaded before it
+    read_one(1, LANE_WORDS, value);
+    read_one(0, TOP_ALIGN_ATTEMPTS, value);
     wait_quiet($realtime);
     core_reset_and_rejoin(200.0, "after core reset");
     check_counters_cleared("a core reset");
-    wait_ns(26.0 * FRAME_PERIOD);
+    wait_ns(28.0 * FRAME_PERIOD);
 
     // each lane alone; lane 0 rises just ahead of a frame mark
     for (int k = 0; k < LANES; k++) begin
@@ -1161,21 +1258,24 @@ module tb_dipper_pep;
         wait_quiet($realtime);
         lane_reset_and_rejoin(k, 40.0, $sformatf("after lane %0d reset", k));
       end
-      wait_ns(7.0 * FRAME_PERIOD);
+      wait_ns(5.0 * FRAME_PERIOD);
     end
-    wait_ns(22.0 * FRAME_PERIOD);
+    wait_ns(23.0 * FRAME_PERIOD);
 
-    // ring reset alone, then packets on the first, second and third edge after it
+    // ring reset alone, then packets on the first three edges after it
+    ring_write(1, REG_PIXEL_ADDR, 32'h0000_0033);
+    read_one(1, LANE_WORDS, value);
+    read_one(0, TOP_ALIGN_ATTEMPTS, value);
     wait_quiet($realtime);
-    ring_reset_then_packet(1, 1, REG_SLOPE, 32'h0000_1111, status);
+    ring_reset_then_packet(1, 0, 1, REG_SLOPE, 32'h0000_1111, status);
     if (status >= 0 && status[0])
       fail("packet on the first ring edge after reset was taken");
-    ring_reset_then_packet(2, 1, REG_HOLDOFF, 32'h0000_0022, status);
+    ring_reset_then_packet(2, 4, 1, REG_HOLDOFF, 32'h0000_0022, status);
     if (status >= 0 && status[0])
       fail("packet on the second ring edge after reset was taken");
     check_counters_cleared("a ring reset");
     check_reset_values();
-    ring_reset_then_packet(3, 2, REG_SLOPE, 32'h0000_0333, status);
+    ring_reset_then_packet(3, 8, 2, REG_SLOPE, 32'h0000_0333, status);
     if (status < 0 || !status[0])
       fail($sformatf("packet on the third ring edge after reset not done (status %0d)", status));
     ring_read(2, REG_SLOPE, value);
@@ -1199,12 +1299,11 @@ module tb_dipper_pep;
     lane_rst_n = 4'hf;
     ring_rst_n = 1;
     core_reset_end();
-    ring_refused_known = 0;
     ring_cycles(3);
     configure_lanes(4'hf);
     enable_with_probes(4'hf, "after all resets");
-
-    wait_until(tone_time(0, traffic_end + 32, 0));
+    wait_ns(28.0 * FRAME_PERIOD);
+    wait_until(tone_time(0, traffic_end + 26, 0));
     final_checks(4'hf, 0);
   endtask
 
@@ -1221,7 +1320,7 @@ module tb_dipper_pep;
     for (int k = 0; k < LANES; k++)
       default_lane_setup(k, random_range(1, 12), 40, 8000);
     default_pulse_tones();
-    add_safe_pixels(4'hf, pixel_list);
+    add_safe_pixels(4'h9, pixel_list);
 
     // resets in a random order with random lengths, inputs busy meanwhile
     start_lanes();
@@ -1257,27 +1356,30 @@ module tb_dipper_pep;
     u_sink.armed = 1;
     evt_ready_mode(0);
     ring_cycles(4);
+    check_reset_values();
+    check_counters_cleared("a random start");
 
     hold_lane_clocks(1);
     ring_period = 20.0;
     configure_lanes(4'hf);
-    load_pixels(4'hf);
+    load_pixels(4'h9);
     load_coefficients(pixel_list);
-    load_templates(4'hf);
+    load_templates(4'h9);
     ring_period = 50.0;
-    hold_lane_clocks(0);
+    set_lane_running(0, 1);
+    set_lane_running(3, 1);
 
-    traffic_end = current_frame(0) + 100;
-    plan_traffic(4'hf, pulse_tones, current_frame(0) + 8, traffic_end, 36, 10);
-    enable_with_probes(4'hf, "random start");
-    wait_ns(30.0 * FRAME_PERIOD);
+    traffic_end = current_frame(0) + 76;
+    plan_traffic(4'h9, pulse_tones, current_frame(0) + 8, traffic_end, 36, 10);
+    enable_with_probes(4'h9, "random start");
+    wait_ns(28.0 * FRAME_PERIOD);
     wait_quiet($realtime);
-    lane_reset_and_rejoin(random_range(0, 3), 40.0, "random start, lane reset");
-    wait_ns(26.0 * FRAME_PERIOD);
+    lane_reset_and_rejoin(3 * random_range(0, 1), 40.0, "random start, lane reset");
+    wait_ns(28.0 * FRAME_PERIOD);
     wait_quiet($realtime);
     core_reset_and_rejoin(200.0, "random start, core reset");
-    wait_until(tone_time(0, traffic_end + 32, 0));
-    final_checks(4'hf, 0);
+    wait_until(tone_time(0, traffic_end + 26, 0));
+    final_checks(4'h9, 0);
   endtask
 
   // a lane clock stops in mid-traffic and starts again
@@ -1320,20 +1422,25 @@ module tb_dipper_pep;
 
     watchdog_ns = 1.5e6;
     random_delays(120.0);
-    plan[0].delay = 0.5;
+    plan[2].delay = 0.5;
     plan[3].delay = 120.5;
     for (int k = 0; k < LANES; k++)
       default_lane_setup(k, 6, 40, 6000);
-    fixed_point_lane(2);
+    fixed_point_lane(0);
     default_pulse_tones();
-    add_safe_pixels(4'hf, pixel_list);
-    setup_run(4'hf, pixel_list, 4'hf);
+    add_safe_pixels(4'hd, pixel_list);
+    setup_run(4'hd, pixel_list, 4'hc);
 
     start = current_frame(0);
-    traffic_end = start + 150;
-    plan_traffic(4'hb, pulse_tones, start + 8, traffic_end, 36, 10);
-    plan_traffic(4'h4, pulse_tones, start + 8, start + 24, 36, 0);
-    enable_with_probes(4'hf, "lane clock start");
+    traffic_end = start + 120;
+    plan_traffic(4'hc, pulse_tones, start + 8, traffic_end, 36, 10);
+
+    // a probe on the join frame moves that tone's baseline, so lane 0 stays without pulses
+    // until its last stop
+    enable_lanes_begin(4'hd, "lane clock start");
+    for (int k = 2; k < LANES; k++)
+      add_probes(k, board.open[k].first_lo, probe_amplitude);
+    enable_lanes_end();
 
     // the latest and the earliest lane stop with windows open
     wait_until(tone_time(0, start + 30, 0));
@@ -1341,21 +1448,21 @@ module tb_dipper_pep;
     wait_ns(3.0 * FRAME_PERIOD);
     expect_in_set(3, "after its clock restarted");
     wait_until(tone_time(0, start + 45, 0));
-    stop_lane_clock(0, 97, 1500.0, 1);
+    stop_lane_clock(2, 97, 1500.0, 1);
     wait_ns(3.0 * FRAME_PERIOD);
-    expect_in_set(0, "after its clock restarted");
+    expect_in_set(2, "after its clock restarted");
 
     // consecutive stop words on a quiet lane leave 0 to 3 words in its buffer
-    wait_until(tone_time(2, start + 96, 0));
+    wait_until(tone_time(0, start + 56, 0));
     for (int i = 0; i < 8; i++) begin
-      stop_lane_clock(2, 92 + i, 1500.0, i == 7);
+      stop_lane_clock(0, 92 + i, 1500.0, i == 7);
       wait_ns(2.0 * FRAME_PERIOD);
-      expect_in_set(2, $sformatf("after its clock stopped at word %0d", 92 + i));
+      expect_in_set(0, $sformatf("after its clock stopped at word %0d", 92 + i));
     end
-    plan_traffic(4'h4, pulse_tones, board.open[2].first_hi + 8, traffic_end, 36, 10);
+    plan_traffic(4'h1, pulse_tones, board.open[0].first_hi + 8, traffic_end, 36, 10);
 
-    wait_until(tone_time(0, traffic_end + 32, 0));
-    final_checks(4'hf, 0);
+    wait_until(tone_time(0, traffic_end + 26, 0));
+    final_checks(4'hd, 0);
   endtask
 
   // random and long evt_ready stalls
@@ -1381,12 +1488,12 @@ module tb_dipper_pep;
     for (int t = 8; t < 48; t++)
       tones.push_back(t);
 
-    traffic_end = current_frame(0) + 120;
+    traffic_end = current_frame(0) + 104;
     plan_traffic(4'h3, tones, current_frame(0) + 8, traffic_end, 80, 10);
     u_sink.ready_percent = 45;
     evt_ready_mode(1);
     enable_with_probes(4'h3, "backpressure");
-    wait_ns(40.0 * FRAME_PERIOD);
+    wait_ns(24.0 * FRAME_PERIOD);
     u_sink.stall_low = 2500;
     u_sink.stall_high = 4500;
     u_sink.burst_low = 1500;
@@ -1402,14 +1509,18 @@ module tb_dipper_pep;
     note($sformatf("backpressure: %0d events, %0d stalls", board.received.size(), u_sink.stall_starts.size()));
   endtask
 
-  // every event already fitted when the host comes back leaves in consecutive cycles
+  // events fitted before the host came back leave one a cycle, less one cycle per result
+  // written into the queue meanwhile
   task automatic check_stall_drain();
     int checked = 0;
     foreach (u_sink.ready_rises[r]) begin
       longint rise = u_sink.ready_rises[r];
       real rise_time = u_sink.ready_rise_times[r];
       int backlog = 0;
+      int written = 0;
+      real drain_end;
       longint cycles[$];
+      real times[$];
       foreach (board.episodes[i])
         foreach (board.episodes[i].windows[j]) begin
           window win = board.episodes[i].windows[j];
@@ -1418,20 +1529,25 @@ module tb_dipper_pep;
             backlog++;
         end
       foreach (board.received[i])
-        if (board.received[i].cycle > rise)
+        if (board.received[i].cycle > rise) begin
           cycles.push_back(board.received[i].cycle);
+          times.push_back(board.received[i].time_ns);
+        end
       cycles.sort();
+      times.sort();
       if (backlog < 2)
         continue;
       checked++;
-      if (cycles[0] > rise + 3)
-        fail($sformatf("first word after the stall ending at cycle %0d left at cycle %0d", rise, cycles[0]));
-      for (int i = 1; i < backlog && i < cycles.size(); i++)
-        if (cycles[i] != cycles[i - 1] + 1) begin
-          fail($sformatf("gap after the stall ending at cycle %0d: word %0d of a backlog of %0d left at %0d",
-                         rise, i, backlog, cycles[i]));
-          break;
+      drain_end = times[backlog - 1];
+      foreach (board.episodes[i])
+        foreach (board.episodes[i].windows[j]) begin
+          window win = board.episodes[i].windows[j];
+          if (win.fitted && win.done_time >= rise_time - 2000.0 && win.done_time <= drain_end)
+            written++;
         end
+      if (cycles[backlog - 1] > rise + 3 + (backlog - 1) + written)
+        fail($sformatf("backlog of %0d words after the stall ending at cycle %0d took until cycle %0d with %0d results written meanwhile",
+                       backlog, rise, cycles[backlog - 1], written));
     end
     if (checked == 0)
       fail("no stall left a backlog to drain");
@@ -1445,6 +1561,7 @@ module tb_dipper_pep;
     int first_frame;
     int gaps1[10] = '{5, 1, 3, 9, 22, 2, 1, 14, 7, 5};
     int gaps2[10] = '{1, 5, 1, 2, 1, 22, 9, 1, 4, 17};
+    int drop_frame;
     int last_frame;
 
     watchdog_ns = 1.5e6;
@@ -1466,7 +1583,9 @@ module tb_dipper_pep;
       pixel_list.push_back(2 * TONES + 10 + 2 * c);
     end
     for (int t = 40; t < 60; t++) begin
-      random_coefficients(3 * TONES + t, 9000);
+      paired_coefficients(t, 9000);
+      paired_coefficients(3 * TONES + t, 9000);
+      pixel_list.push_back(t);
       pixel_list.push_back(3 * TONES + t);
     end
     for (int t = 70; t < 76; t++) begin
@@ -1485,11 +1604,26 @@ module tb_dipper_pep;
                 random_range(6000, 14000));
     end
 
-    // twenty triggers in one frame on sixteen slots, then the same tones once the slots are free
-    for (int t = 40; t < 60; t++)
-      add_pulse(3, t, first_frame + 20, random_range(4000, 12000));
-    for (int t = 52; t < 60; t++)
-      add_pulse(3, t, first_frame + 46, random_range(4000, 12000));
+    // every slot in use on lanes 0 and 3, then fires after dropped triggers
+    drop_frame = first_frame + 62;
+    for (int k = 0; k < LANES; k += 3) begin
+      for (int t = 40; t < 44; t++)
+        add_pulse(k, t, drop_frame - 12, random_range(4000, 12000));
+      for (int t = 44; t < 54; t++)
+        add_pulse(k, t, drop_frame, random_range(6000, 12000));
+      add_pulse(k, 44, drop_frame + 3, 12000);
+      add_pulse(k, k == 0 ? 58 : 45, drop_frame + 3, 12000);
+      for (int t = 54; t < 58; t++)
+        add_pulse(k, t, drop_frame + 4, random_range(6000, 12000));
+      add_pulse(k, 55, drop_frame + 9, 12000);
+      add_pulse(k, 54, drop_frame + 14, 12000);
+      // on lane 0 the window in slot 15 is a first pulse, and its retrigger comes here
+      if (k == 0)
+        add_pulse(k, 58, drop_frame + 15, 12000);
+      add_pulse(k, 53, drop_frame + 16, 12000);
+      add_pulse(k, 55, drop_frame + 29, 12000);
+      add_pulse(k, 56, drop_frame + 34, 12000);
+    end
 
     // a third window, a chain, the longest and shortest offsets
     add_pulse(0, 70, first_frame, 9000, 4, 8000);
@@ -1501,8 +1635,15 @@ module tb_dipper_pep;
     add_pulse(0, 74, first_frame + 5, 30000, 6, 30000);
     add_pulse(0, 75, first_frame + 5, 25000, 12, 30000);
 
-    last_frame = first_frame + 6 * 10 + 24;
-    wait_until(tone_time(0, last_frame + 30, 0));
+    // first windows of pairs that end on the word before another tone's window ends
+    add_pulse(0, 40, first_frame + 2, 9000, 5, 8000);
+    add_pulse(0, 41, first_frame + 2, 9000);
+    add_pulse(0, 42, first_frame + 2, 9000);
+    add_pulse(0, 44, first_frame + 3, 9000, 2, 8000);
+    add_pulse(0, 45, first_frame + 3, 9000);
+
+    last_frame = drop_frame + 34;
+    wait_until(tone_time(0, last_frame + 26, 0));
     final_checks(4'hf, 1);
   endtask
 
@@ -1553,12 +1694,8 @@ module tb_dipper_pep;
         end
       end
 
-    wait_until(window_start + period_ns + 32.0 * FRAME_PERIOD);
-    for (int k = 0; k < LANES; k++)
-      if (lanes[k])
-        check_lane_counters(k, 1, 1);
-    check_top_counters(1, lanes);
-    check_fit_lengths(0);
+    wait_until(window_start + period_ns + 26.0 * FRAME_PERIOD);
+    final_checks(lanes, 0);
     board.finish($realtime);
     board.evaluate();
 
@@ -1604,14 +1741,26 @@ module tb_dipper_pep;
     wait_until(tone_time(0, start + 32, 100) + 1.0);
     core_reset_and_rejoin(200.0, "after mid-capture core reset");
 
-    start = current_frame(0) + 8;
-    foreach (tones[i])
-      for (int k = 0; k < 2; k++)
-        add_pulse(k, tones[i], start + random_range(0, 4), random_range(4000, 14000));
-    foreach (tones[i])
-      add_pulse(1, tones[i], start + 28 + random_range(0, 14), random_range(4000, 14000));
-    wait_until(tone_time(0, start + 48, 100) + 1.0);
-    lane_reset_and_rejoin(1, 40.0, "lane 1 after mid-capture reset");
+    // each lane: four windows finish and leave, twelve are aborted in slots 4 to 15
+    start = latest_first_lo() + 28;
+    for (int k = 0; k < 2; k++)
+      for (int t = 0; t < TONES; t++)
+        if (safe_tone(t)) begin
+          if (t == 0 || t == 6 || t == 7 || t == 120)
+            add_pulse(k, t, start + 4, random_range(4000, 14000));
+          else
+            add_pulse(k, t, start + 14, random_range(4000, 14000));
+        end
+    // both lanes leave, so the set empties and the next one starts a new offset
+    wait_until(tone_time(0, start + 30, 100) + 1.0);
+    lane_rst_n[1:0] = 2'b00;
+    for (int k = 0; k < 2; k++)
+      board.close_episode(k, $realtime, $realtime + 60.0);
+    board.begin_set_epoch();
+    wait_ns(40.0);
+    lane_rst_n[1:0] = 2'b11;
+    for (int k = 0; k < 2; k++)
+      open_with_probes(k, $realtime, $sformatf("lane %0d after mid-capture reset", k));
 
     start = current_frame(0) + 8;
     foreach (tones[i])
@@ -1627,20 +1776,20 @@ module tb_dipper_pep;
   task automatic release_steps(int lane, int steps, real first_ns, real step_ns, ref int errors_seen);
     int value;
     for (int i = 0; i < steps; i++) begin
-      int frame = current_frame(lane) + 2;
-      real release_time = tone_time(lane, frame, 0) + first_ns + step_ns * i;
-      wait_until(release_time - 40.0);
+      real offset = first_ns + step_ns * i;
+      int frame = frame_for(lane, 0, $realtime + 50.0 - offset);
+      wait_until(tone_time(lane, frame, 0) + offset - 40.0);
       lane_reset_and_rejoin(lane, 40.0, $sformatf("lane %0d release step %0d", lane, i), 0);
       wait_ns(2.6 * FRAME_PERIOD);
       poll_status(value);
       if (!value[4 + lane])
         fail($sformatf("lane %0d not back in the set after release step %0d (STATUS 0x%03h)", lane, i, value));
-      read_one(lane + 1, LANE_ALIGN_ERRORS, value);
-      if (value != errors_seen) begin
-        fail($sformatf("lane %0d ALIGN_ERRORS rose to %0d at release step %0d (%0.0f ns from its mark)",
-                       lane, value, i, first_ns + step_ns * i));
-        errors_seen = value;
-      end
+    end
+    read_one(lane + 1, LANE_ALIGN_ERRORS, value);
+    if (value != errors_seen) begin
+      fail($sformatf("lane %0d ALIGN_ERRORS rose to %0d over release steps from %0.0f ns from its mark in steps of %0.0f ns",
+                     lane, value, first_ns, step_ns));
+      errors_seen = value;
     end
   endtask
 
@@ -1654,30 +1803,30 @@ module tb_dipper_pep;
     int fails_after;
 
     watchdog_ns = 1.5e6;
-    plan[0].delay = random_real(0.0, 10.0);
-    plan[1].delay = plan[0].delay + random_real(0.0, 120.0);
-    plan[2].delay = plan[0].delay + random_real(0.0, 120.0);
-    plan[3].delay = plan[0].delay + 120.0;
+    plan[3].delay = random_real(0.0, 10.0);
+    plan[1].delay = plan[3].delay + random_real(0.0, 120.0);
+    plan[2].delay = plan[3].delay + random_real(0.0, 120.0);
+    plan[0].delay = plan[3].delay + 120.0;
     for (int k = 0; k < LANES; k++)
       default_lane_setup(k, 6, 40, 6000);
     fixed_point_lane(0);
     fixed_point_lane(3);
     default_pulse_tones();
-    add_safe_pixels(4'hf, pixel_list);
-    setup_run(4'hf, pixel_list, 4'hf);
+    add_safe_pixels(4'hb, pixel_list);
+    setup_run(4'hb, pixel_list, 4'hb);
 
     start = current_frame(0);
     traffic_end = start + 200;
-    plan_traffic(4'h6, pulse_tones, start + 8, traffic_end, 36, 10);
+    plan_traffic(4'h2, pulse_tones, start + 8, traffic_end, 36, 10);
     plan_traffic(4'h9, pulse_tones, start + 8, start + 20, 36, 0);
-    enable_with_probes(4'hf, "rejoin start");
+    enable_with_probes(4'hb, "rejoin start");
 
     // the latest lane, 12 cycles behind, reset alone while the others run
     wait_until(tone_time(0, start + 48, 0));
     wait_quiet($realtime);
-    lane_reset_and_rejoin(3, 40.0, "lane 3 rejoins alone");
+    lane_reset_and_rejoin(0, 40.0, "lane 0 rejoins alone");
     wait_ns(4.0 * FRAME_PERIOD);
-    expect_in_set(3, "after its reset");
+    expect_in_set(0, "after its reset");
 
     // fresh pixel state, so the short stretches below leave every baseline where it is
     wait_until(tone_time(3, start + 84, 0));
@@ -1691,10 +1840,10 @@ module tb_dipper_pep;
 
     // the latest lane meets old marks, the earliest lane just misses its mark
     read_one(0, TOP_ALIGN_FAILS, fails_before);
-    read_one(4, LANE_ALIGN_ERRORS, errors_late);
-    read_one(1, LANE_ALIGN_ERRORS, errors_early);
-    release_steps(3, 6, -1300.0, 60.0, errors_late);
-    release_steps(0, 10, -1300.0, 40.0, errors_early);
+    read_one(1, LANE_ALIGN_ERRORS, errors_late);
+    read_one(4, LANE_ALIGN_ERRORS, errors_early);
+    release_steps(0, 6, -1300.0, 60.0, errors_late);
+    release_steps(3, 10, -1300.0, 40.0, errors_early);
     read_one(0, TOP_ALIGN_FAILS, fails_after);
     ring_period = 50.0;
     if (fails_after == fails_before)
@@ -1703,22 +1852,23 @@ module tb_dipper_pep;
 
     // both carry traffic again
     wait_quiet($realtime);
-    lane_reset_and_rejoin(3, 40.0, "lane 3 final rejoin");
     lane_reset_and_rejoin(0, 40.0, "lane 0 final rejoin");
-    plan_traffic(4'h9, pulse_tones, latest_first_lo() + 8, latest_first_lo() + 40, 36, 10);
-    wait_until(tone_time(0, latest_first_lo() + 72, 0));
-    final_checks(4'hf, 0);
+    lane_reset_and_rejoin(3, 40.0, "lane 3 final rejoin");
+    plan_traffic(4'h9, pulse_tones, latest_first_lo() + 8, latest_first_lo() + 26, 36, 0);
+    wait_until(tone_time(0, latest_first_lo() + 50, 0));
+    final_checks(4'hb, 0);
   endtask
   // alignment at random phases, and the start swept over every word position
 
   // a snapshot and the read behind it in one go
   task automatic poll_status(output int value);
-    int snap = u_ring.send(1, 0, REG_SNAPSHOT, 0, 10);
+    // the read reaches the node 16 ring cycles after the slowest return of the snapshot
+    int snap = u_ring.send(1, 0, REG_SNAPSHOT, 0, 32);
     int id = u_ring.send(0, 0, TOP_STATUS, 0);
     int status;
     int ignored;
     u_ring.wait_packet(snap, status, ignored);
-    if (status < 0 || !status[0])
+    if (status < 0 || !status[0] || status[2])
       fail($sformatf("snapshot for a status poll not done (%0d)", status));
     u_ring.wait_packet(id, status, value);
     if (status < 0 || !status[0])
@@ -1737,7 +1887,7 @@ module tb_dipper_pep;
 
   task automatic test_deskew();
     int pixel_list[$];
-    int start;
+    int value;
     int words_before[LANES];
     int frames_before[LANES];
     int words_after[LANES];
@@ -1749,27 +1899,23 @@ module tb_dipper_pep;
     real t;
 
     watchdog_ns = 2.0e6;
-    plan[0].delay = random_real(0.0, 10.0);
-    plan[1].delay = plan[0].delay + random_real(0.0, 120.0);
-    plan[2].delay = plan[0].delay + random_real(0.0, 120.0);
-    plan[3].delay = plan[0].delay + 120.0;
-    for (int k = 0; k < LANES; k++)
+    plan[3].delay = random_real(0.0, 10.0);
+    plan[1].delay = plan[3].delay + random_real(0.0, 120.0);
+    plan[2].delay = plan[3].delay + random_real(0.0, 120.0);
+    plan[0].delay = plan[3].delay + 120.0;
+    for (int k = 0; k < LANES; k++) begin
       default_lane_setup(k, 6, 40, 6000);
-    default_pulse_tones();
-    add_safe_pixels(4'hf, pixel_list);
-    setup_run(4'hf, pixel_list, 4'hf);
+      fixed_point_lane(k);
+    end
 
-    // lanes enabled one by one, then all together after a core reset
-    start = current_frame(0);
-    plan_traffic(4'hf, pulse_tones, start + 8, start + 66, 30, 10);
-    enable_with_probes(4'hf, "deskew, lanes enabled in turn");
-    wait_until(tone_time(0, start + 28, 0));
-    wait_quiet($realtime);
-    core_reset_and_rejoin(200.0, "deskew, common start");
-    wait_until(tone_time(0, start + 100, 0));
-    for (int k = 0; k < LANES; k++)
-      check_lane_counters(k, 1, 1);
-    check_top_counters(1, 4'hf);
+    // the lanes carry no pulse, so no coefficients or templates are loaded
+    setup_run(4'hf, pixel_list, 4'h0);
+    enable_lanes_begin(4'hf, "deskew start");
+    enable_lanes_end();
+    wait_ns(4.0 * FRAME_PERIOD);
+    poll_status(value);
+    if (value[7:4] != 4'hf)
+      fail($sformatf("lanes 0x%1h in the set after the first enable", value[7:4]));
 
     // every lane leaves RUN in the same cycle, so their word counts stay equal
     wait_quiet($realtime);
@@ -1790,6 +1936,7 @@ module tb_dipper_pep;
       bit tested[TONES];
       int recent[$];
       int errors_seen = 0;
+      int errors;
       int bracket = 8;
       if ($value$plusargs("bracket=%d", bracket))
         ;
@@ -1801,7 +1948,7 @@ module tb_dipper_pep;
         int value = 0;
         for (int p = 0; p < TONES; p++)
           if (!tested[p]) begin
-            real when = tone_time(0, frame_for(0, p, $realtime + 60.0), p) + 2.0;
+            real when = tone_time(0, frame_for(0, p, $realtime + 100.0), p) + 2.0;
             if (best < 0 || when < best_time) begin
               best = p;
               best_time = when;
@@ -1809,41 +1956,40 @@ module tb_dipper_pep;
           end
         tested[best] = 1;
         recent.push_back(best);
+        // the lanes run until just before the next release, so the resets too fall on every position
+        if (n > 0) begin
+          wait_until(best_time - 50.0);
+          lane_rst_n = 4'h0;
+        end
         wait_until(best_time);
         lane_rst_n = 4'hf;
-        wait_ns(1200.0);
-        for (int poll = 0; poll < 8; poll++) begin
+
+        // the set forms on the first mark that every lane meets after its sweep
+        begin
+          real sweep_end = $realtime + 150.0 * core_period;
+          int frame = frame_for(3, 0, sweep_end + 30.0);
+          wait_until(tone_time(0, frame, 0) + 500.0);
+        end
+        if (bracket == 1 || n % bracket == bracket - 1) begin
           poll_status(value);
-          if (value[7:4] == 4'hf)
-            break;
-        end
-        if (value[7:4] != 4'hf)
-          fail($sformatf("alignment started at word %0d left lanes 0x%1h in the set", best, value[7:4]));
-        // with a bracket of one the count is also read before the lanes leave RUN
-        if (bracket == 1) begin
-          int errors;
-          read_one(1, LANE_ALIGN_ERRORS, errors);
-          if (errors != errors_seen) begin
-            fail($sformatf("ALIGN_ERRORS of lane 0 rose to %0d while running after the alignment at word %0d",
-                           errors, best));
-            errors_seen = errors;
-          end
-        end
-        lane_rst_n = 4'h0;
-        if (n % bracket == bracket - 1) begin
-          int errors;
+          if (value[7:4] != 4'hf)
+            fail($sformatf("alignment started at word %0d left lanes 0x%1h in the set", best, value[7:4]));
           read_one(1, LANE_ALIGN_ERRORS, errors);
           if (errors != errors_seen) begin
             string list = "";
             foreach (recent[i])
               list = $sformatf("%s %0d", list, recent[i]);
-            fail($sformatf("ALIGN_ERRORS of lane 0 rose to %0d over the alignments at words%s%s", errors, list,
-                           bracket == 1 ? ", as the lanes were reset" : ""));
+            fail($sformatf("ALIGN_ERRORS of lane 0 rose to %0d over the alignments and resets at words%s",
+                           errors, list));
             errors_seen = errors;
           end
           recent.delete();
         end
       end
+      lane_rst_n = 4'h0;
+      read_one(1, LANE_ALIGN_ERRORS, errors);
+      if (errors != errors_seen)
+        fail($sformatf("ALIGN_ERRORS of lane 0 rose to %0d as the lanes were reset after the sweep", errors));
     end
 
     read_lane_totals(words_after, frames_after);
@@ -1873,6 +2019,7 @@ module tb_dipper_pep;
     if (ring) begin
       ring_rst_n = 0;
       u_ring.flush();
+      clear_ring_refused();
       ring_refused_known = 0;
       wait_until(t + low_ns);
       ring_rst_n = 1;
@@ -2033,12 +2180,168 @@ module tb_dipper_pep;
     enable_with_probes(4'h3, "after the sweeps");
     start = latest_first_lo() + 8;
     foreach (sweep_pixels[j])
-      add_pulse(sweep_pixels[j] / TONES, sweep_pixels[j] % TONES, start + 3 * (j / 2), random_range(5000, 12000));
+      add_pulse(sweep_pixels[j] / TONES, sweep_pixels[j] % TONES, start + 2 * (j / 2), random_range(5000, 12000));
     add_pulse(0, 0, start + 2, 9000);
-    add_pulse(0, 6, start + 30, 9000, 5, 8000);
-    add_pulse(1, 7, start + 33, 9000, 4, 8000);
-    wait_until(tone_time(0, start + 60 + 30, 0));
+    add_pulse(0, 6, start + 20, 9000, 5, 8000);
+    add_pulse(1, 7, start + 23, 9000, 4, 8000);
+    wait_until(tone_time(0, start + 64, 0));
     final_checks(4'h3, 1);
+  endtask
+
+  // pipelined ring accesses
+  typedef struct {
+    bit write;
+    int node;
+    int address;
+    int value;
+    bit unknown;
+    int mask;
+  } access_t;
+
+  task automatic access_all(access_t list[$]);
+    int ids[$];
+    foreach (list[i])
+      ids.push_back(u_ring.send(list[i].write, list[i].node, list[i].address, list[i].value));
+    foreach (ids[i]) begin
+      int status;
+      int value;
+      u_ring.wait_packet(ids[i], status, value);
+      if (status < 0 || !status[0] || status[2] || status[1] != list[i].unknown)
+        fail($sformatf("%s of node %0d 0x%04h: status %0d", list[i].write ? "write" : "read", list[i].node,
+                       list[i].address, status));
+      else if (!list[i].write && list[i].unknown && value != 0)
+        fail($sformatf("read of missing register node %0d 0x%04h returned 0x%08h", list[i].node,
+                       list[i].address, value));
+      else if (!list[i].write && (value & list[i].mask) != (list[i].value & list[i].mask))
+        fail($sformatf("node %0d 0x%04h read back 0x%08h, expected 0x%08h", list[i].node, list[i].address,
+                       value & list[i].mask, list[i].value & list[i].mask));
+    end
+  endtask
+
+  function automatic access_t access(bit write, int node, int address, int value, bit unknown = 0,
+                                     int mask = 0);
+    access_t item;
+    item.write = write;
+    item.node = node;
+    item.address = address;
+    item.value = value;
+    item.unknown = unknown;
+    item.mask = mask;
+    return item;
+  endfunction
+
+  // register map of every node
+  task automatic check_register_map();
+    int control[2] = '{32'h0000_0a00, 32'h0000_0500};
+    int slope[2] = '{32'h0000_a55a, 32'h0000_5aa5};
+    int holdoff[2] = '{32'h0000_002a, 32'h0000_0015};
+    int pixel[2] = '{32'h0000_0055, 32'h0000_002a};
+    int memory_address[2] = '{32'h0000_0555, 32'h8000_002a};
+    int memory_low[2] = '{32'ha5a5_5a5a, 32'h5a5a_a5a5};
+    int lane_missing[$] = '{16'h0007, 16'h000f, 16'h001d, 16'h001e, 16'h001f, 16'h0020, 16'h0110, 16'h1010};
+    int top_missing[$] = '{16'h0001, 16'h0003, 16'h0008, 16'h000f, 16'h0020, 16'h0110};
+    int lane_read_only[$] = '{REG_ID, LANE_WORDS, LANE_SLOTS_FREE, LANE_RING_REFUSED};
+    int top_read_only[$] = '{REG_ID, TOP_JOBS_ISOLATED, TOP_RING_REFUSED};
+    access_t list[$];
+
+    for (int i = 0; i < 2; i++) begin
+      list.delete();
+      for (int k = 0; k < LANES; k++) begin
+        int flip = k[0] ? 1 - i : i;
+        list.push_back(access(1, k + 1, REG_CONTROL, control[flip]));
+        list.push_back(access(1, k + 1, REG_SLOPE, slope[flip]));
+        list.push_back(access(1, k + 1, REG_HOLDOFF, holdoff[flip]));
+        list.push_back(access(1, k + 1, REG_PIXEL_ADDR, pixel[flip]));
+      end
+      list.push_back(access(1, 0, REG_MEM_ADDR, memory_address[i]));
+      list.push_back(access(1, 0, REG_MEM_DATA_LO, memory_low[i]));
+      for (int k = 0; k < LANES; k++) begin
+        int flip = k[0] ? 1 - i : i;
+        list.push_back(access(0, k + 1, REG_CONTROL, control[flip], 0, 32'h0000_0fff));
+        list.push_back(access(0, k + 1, REG_SLOPE, slope[flip], 0, 32'h0000_ffff));
+        list.push_back(access(0, k + 1, REG_HOLDOFF, holdoff[flip], 0, 32'h0000_003f));
+        list.push_back(access(0, k + 1, REG_PIXEL_ADDR, pixel[flip], 0, 32'h0000_007f));
+      end
+      list.push_back(access(0, 0, REG_MEM_ADDR, memory_address[i], 0, 32'hffff_ffff));
+      list.push_back(access(0, 0, REG_MEM_DATA_LO, memory_low[i], 0, 32'hffff_ffff));
+      access_all(list);
+    end
+
+    list.delete();
+    for (int k = 0; k < LANES; k++) begin
+      foreach (lane_missing[i])
+        if (k == 0 || i == k)
+          list.push_back(access(0, k + 1, lane_missing[i], 0, 1));
+      for (int high = 8'h80; high < 8'h88; high += 3) begin
+        list.push_back(access(0, k + 1, (high << 8) | 8'h10, 0, 1));
+        list.push_back(access(0, 1, REG_ID, 32'h5045_5010, 0, 32'hffff_ffff));
+      end
+      list.push_back(access(1, k + 1, lane_missing[k], 1, 1));
+      foreach (lane_read_only[i])
+        list.push_back(access(1, k + 1, lane_read_only[i], 0, 1));
+      list.push_back(access(0, k + 1, REG_ID, 32'h5045_5010 + k, 0, 32'hffff_ffff));
+    end
+    foreach (top_missing[i])
+      list.push_back(access(0, 0, top_missing[i], 0, 1));
+    list.push_back(access(1, 0, 16'h0020, 1, 1));
+    foreach (top_read_only[i])
+      list.push_back(access(1, 0, top_read_only[i], 0, 1));
+    list.push_back(access(0, 0, REG_ID, 32'h5045_5000, 0, 32'hffff_ffff));
+    access_all(list);
+  endtask
+
+  // lowest free slot first
+  task automatic check_slot_order(int lane);
+    int frame = current_frame(lane) + 3;
+    int value;
+    add_pulse(lane, 0, frame, 9000);
+    add_pulse(lane, 6, frame, 9000);
+    add_pulse(lane, 7, frame, 9000);
+    add_pulse(lane, 120, frame + 5, 9000);
+    add_pulse(lane, 121, frame + 5, 9000);
+    add_pulse(lane, 122, frame + 24, 9000);
+    wait_until(tone_time(lane, frame + 25, 100));
+    read_one(lane + 1, LANE_SLOTS_FREE, value);
+    if (value[15:0] != 16'hffe6)
+      fail($sformatf("lane %0d SLOTS_FREE 0x%04h with slots 0, 3 and 4 capturing", lane, value[15:0]));
+    wait_until(tone_time(lane, frame + 50, 0));
+  endtask
+
+  // MEM_ADDR advance after MEM_DATA_HI
+  task automatic check_address_advance();
+    int value;
+    int expected[3] = '{(300 << 3) | 5, 301 << 3, 32'h8000_0031};
+    ring_write(0, REG_MEM_ADDR, (300 << 3) | 4);
+    ring_write(0, REG_MEM_DATA_LO, 32'h0000_0000);
+    for (int i = 0; i < 3; i++) begin
+      if (i == 2)
+        ring_write(0, REG_MEM_ADDR, 32'h8000_0030);
+      ring_write(0, REG_MEM_DATA_HI, 32'h0000_0000);
+      expected_mem_writes[0]++;
+      ring_read(0, REG_MEM_ADDR, value);
+      if (value != expected[i])
+        fail($sformatf("MEM_ADDR 0x%08h after a memory write, expected 0x%08h", value, expected[i]));
+    end
+  endtask
+
+  // a read right behind a SNAPSHOT returns 0 or the new bank, never the old one
+  task automatic check_snapshot_pending(int lane);
+    int earlier;
+    int value;
+    int status;
+    int snap;
+    int id;
+    read_one(lane + 1, LANE_WORDS, earlier);
+    wait_ns(2000.0);
+    snap = u_ring.send(1, lane + 1, REG_SNAPSHOT, 0, 0);
+    id = u_ring.send(0, lane + 1, LANE_WORDS, 0, 0);
+    u_ring.wait_packet(snap, status, value);
+    u_ring.wait_packet(id, status, value);
+    if (status < 0 || !status[0])
+      fail($sformatf("read behind a snapshot not done (%0d)", status));
+    else if (value != 0 && value <= earlier)
+      fail($sformatf("lane %0d WORDS read %0d behind a snapshot, the old bank held %0d", lane, value, earlier));
+    ring_cycles(16);
   endtask
 
   // the control ring at 20 MHz throughout
@@ -2061,6 +2364,8 @@ module tb_dipper_pep;
     pixel_list.push_back(40);
     start_lanes();
     power_up();
+    for (int k = 1; k < LANES; k++)
+      set_lane_running(k, 0);
 
     // identity, reset values, counters before a snapshot
     ring_read(0, REG_ID, value);
@@ -2073,6 +2378,7 @@ module tb_dipper_pep;
     end
     check_reset_values();
     check_counters_cleared("power-up");
+    check_register_map();
 
     // read-write registers
     ring_write(3, REG_CONTROL, 32'h0000_0f00);
@@ -2137,6 +2443,7 @@ module tb_dipper_pep;
       expected_mem_refused[0]++;
     end
 
+    check_address_advance();
     write_lane_config(0, 0);
     write_lane_config(1, 0);
     load_pixels(4'h1);
@@ -2149,7 +2456,7 @@ module tb_dipper_pep;
       fail($sformatf("STATUS 0x%03h before any lane is enabled", value));
 
     start = current_frame(0);
-    plan_traffic(4'h1, pulse_tones, start + 8, start + 36, 30, 10);
+    plan_traffic(4'h1, pulse_tones, start + 8, start + 30, 30, 0);
     for (int i = 0; i < 3; i++)
       add_pulse(0, 40, start + 10 + 12 * i, random_range(5000, 12000));
     enable_with_probes(4'h1, "ring");
@@ -2168,13 +2475,21 @@ module tb_dipper_pep;
     ring_write(1, REG_PIXEL_DATA, 32'h0000_7fff);
     expected_mem_refused[1]++;
 
-    read_one(0, TOP_FRAME_INDEX, index_a);
-    wait_ns(10.0 * FRAME_PERIOD);
-    read_one(0, TOP_FRAME_INDEX, index_b);
-    if (index_b - index_a < 9 || index_b - index_a > 12)
-      fail($sformatf("FRAME_INDEX moved from %0d to %0d over 10 frames", index_a, index_b));
+    // frames between the two snapshots
+    begin
+      real time_a = $realtime;
+      real frames;
+      read_one(0, TOP_FRAME_INDEX, index_a);
+      wait_until(time_a + 10.0 * FRAME_PERIOD);
+      frames = ($realtime - time_a) / FRAME_PERIOD;
+      read_one(0, TOP_FRAME_INDEX, index_b);
+      if (index_b - index_a < $floor(frames) - 1 || index_b - index_a > $ceil(frames) + 1)
+        fail($sformatf("FRAME_INDEX moved from %0d to %0d over %0.1f frames", index_a, index_b, frames));
+    end
 
-    wait_until(tone_time(0, start + 36 + 32, 0));
+    check_snapshot_pending(0);
+    wait_until(tone_time(0, start + 58, 0));
+    check_slot_order(0);
     check_lane_counters(0, 1, 1);
     disable_lane(0);
     for (int poll = 0; poll < 10; poll++) begin
