@@ -312,7 +312,7 @@ early-top: place-top
 	$(SIGNOFF) run signoff/dipper_pep.toml --early $(TOP_DIR)/3_place.def --out $(CHECK_DIR)/dipper_pep.early
 
 # the testbench on the RTL, with coverage and mutants as each level's configuration enables them
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 function-lane:
 	$(SIGNOFF) run signoff/pep_lane.toml --only $(FUNCTION_CHECKS) --out $(CHECK_DIR)/pep_lane.function
 

@@ -892,6 +892,9 @@ module tb_dipper_pep;
     $display("FIGURE words_lost %0d", sum_lane_counter(LANE_OVERFLOWS) + missing_events());
     $display("FIGURE fit_cycles %0d", last_top_counters[TOP_FIT_CYCLES_MAX]);
     $display("FIGURE pair_cycles %0d", last_top_counters[TOP_PAIR_CYCLES_MAX]);
+    // the sustained window, with every clock at its nominal period, gives the activity for power
+    $display("FIGURE workload_start_ns %0.0f", window_start);
+    $display("FIGURE workload_end_ns %0.0f", window_end);
     note($sformatf("events %0d, triggers %0d, retriggers %0d, largest occupancy %0d",
                    board.received.size(), sum_lane_counter(LANE_TRIGGERS), sum_lane_counter(LANE_RETRIGGERS),
                    max_occupancy()));
