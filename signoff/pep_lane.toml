@@ -116,6 +116,6 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 # power from the workload's sustained window, where every clock runs at its nominal period
 [power]
-workload = "test=workload"
+workload = "test=workload +ring_load_ns=50"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"

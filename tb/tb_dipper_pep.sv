@@ -81,6 +81,16 @@ module tb_dipper_pep;
   real ring_period = 50.0;
   bit ring_clock_on = 1;
 
+  // the ring runs at 20 ns while memories load, unless +ring_load_ns asks for another period,
+  // as the power run does so that every clock keeps its nominal period
+  real ring_load_period = 20.0;
+  real watchdog_scale = 1.0;
+
+  initial begin
+    if ($value$plusargs("ring_load_ns=%f", ring_load_period))
+      watchdog_scale = ring_load_period / 20.0;
+  end
+
   initial begin
     longint edge_count = 0;
     if ($value$plusargs("period_ns=%f", core_period))
@@ -169,7 +179,7 @@ module tb_dipper_pep;
 
   initial begin
     #1;
-    while ($realtime < watchdog_ns)
+    while ($realtime < watchdog_ns * watchdog_scale)
       #(1000.0);
     fail($sformatf("watchdog: %s still running at %0t", test_name, $realtime));
     $display("BENCH FAIL watchdog in %s", test_name);
@@ -866,7 +876,7 @@ module tb_dipper_pep;
     for (int k = 0; k < LANES; k++)
       write_lane_config(k, 0);
     hold_lane_clocks(1);
-    ring_period = 20.0;
+    ring_period = ring_load_period;
     load_pixels(4'hf);
     load_coefficients(pixel_list);
     load_templates(4'hf);
@@ -991,7 +1001,7 @@ module tb_dipper_pep;
     start_lanes();
     power_up();
     hold_lane_clocks(1);
-    ring_period = 20.0;
+    ring_period = ring_load_period;
     configure_lanes(4'hf);
     load_pixels(lanes);
     if (pixel_list.size() > 0)
@@ -1101,7 +1111,7 @@ module tb_dipper_pep;
   endtask
 
   task automatic final_checks(bit [3:0] lanes, bit expect_pairs);
-    ring_period = 20.0;
+    ring_period = ring_load_period;
     for (int k = 0; k < LANES; k++)
       if (lanes[k])
         check_lane_counters(k, lane_enabled[k], 1);
@@ -1196,7 +1206,7 @@ module tb_dipper_pep;
   task automatic check_running_nodes(bit [3:0] lanes);
     int first;
     int second;
-    ring_period = 20.0;
+    ring_period = ring_load_period;
     for (int node = 0; node < 5; node++)
       if (node == 0 || lanes[node - 1]) begin
         int address = node == 0 ? TOP_FRAME_INDEX : LANE_WORDS;
@@ -1363,7 +1373,7 @@ module tb_dipper_pep;
     check_counters_cleared("a random start");
 
     hold_lane_clocks(1);
-    ring_period = 20.0;
+    ring_period = ring_load_period;
     configure_lanes(4'hf);
     load_pixels(4'h9);
     load_coefficients(pixel_list);
@@ -1833,7 +1843,7 @@ module tb_dipper_pep;
 
     // fresh pixel state, so the short stretches below leave every baseline where it is
     wait_until(tone_time(3, start + 84, 0));
-    ring_period = 20.0;
+    ring_period = ring_load_period;
     disable_lane(0);
     disable_lane(3);
     load_pixels(4'h9);
@@ -1929,7 +1939,7 @@ module tb_dipper_pep;
     board.begin_set_epoch();
     for (int k = 0; k < LANES; k++)
       frames_check[k] = 0;
-    ring_period = 20.0;
+    ring_period = ring_load_period;
     read_lane_totals(words_before, frames_before);
     read_one(0, TOP_ALIGN_ATTEMPTS, attempts_before);
     read_one(0, TOP_ALIGN_FAILS, fails_before);
@@ -2060,7 +2070,7 @@ module tb_dipper_pep;
     mem_writes_known = 0;
 
     // a ring or core reset at each point of a coefficient write
-    ring_period = 20.0;
+    ring_period = ring_load_period;
     for (int j = 0; j < 40; j++) begin
       int pixel = sweep_pixels[j];
       int macro = j % 6;
@@ -2158,7 +2168,7 @@ module tb_dipper_pep;
     core_reset_end();
     mem_writes_known = 1;
     ring_cycles(3);
-    ring_period = 20.0;
+    ring_period = ring_load_period;
     refused = 0;
     begin
       int ids[$];
