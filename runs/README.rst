@@ -80,3 +80,33 @@ the clock tree. Area is the standard-cell area without fill, in um2.
      - 0
      - 399,000
      - `partition to GDS <04-partition-gds.rst>`_
+   * - 7
+     - dipper_pep
+     - routed (first)
+     - -0.614
+     - -10.84
+     - \-
+     - 0
+     - \-
+     - \-
+     - `top to GDS <05-top-gds.rst>`_
+   * - 8
+     - dipper_pep
+     - sign-off (GDS)
+     - +0.147
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 515,600
+     - `top to GDS <05-top-gds.rst>`_
+   * - 9
+     - dipper_pep
+     - testbench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `deskew reset race <06-deskew-reset-race.rst>`_
