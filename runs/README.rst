@@ -110,3 +110,23 @@ the clock tree. Area is the standard-cell area without fill, in um2.
      - \-
      - \-
      - `deskew reset race <06-deskew-reset-race.rst>`_
+   * - 10
+     - pep_lane
+     - whole sign-off
+     - +1.273
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 401,620
+     - SIGNOFF PASS, 28 checks (``signoff.csv``)
+   * - 11
+     - dipper_pep
+     - whole sign-off
+     - +0.147
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 515,600
+     - SIGNOFF PASS, 30 checks (``signoff.csv``)

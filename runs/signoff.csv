@@ -1,4 +1,29 @@
 name,figure,value
+dipper_pep,bench_deskew_align_fails,12
+dipper_pep,bench_fit_cycles,16
+dipper_pep,bench_pair_cycles,32
+dipper_pep,bench_pulses_dropped,0
+dipper_pep,bench_rate_cps,2132.8
+dipper_pep,bench_rejoin_align_fails,3
+dipper_pep,bench_ring_refused_at_20ns,0
+dipper_pep,bench_stress_poisson_drop_pct,0
+dipper_pep,bench_stress_random_drop_pct,1.515
+dipper_pep,bench_words_lost,0
+dipper_pep,bench_workload_end_ns,1.12027e+06
+dipper_pep,bench_workload_start_ns,620266
+dipper_pep,cell_area_um2,515574
+dipper_pep,core_area_um2,1.01018e+07
+dipper_pep,die_area_um2,1.03551e+07
+dipper_pep,excepted_endpoints,532
+dipper_pep,exceptions,17
+dipper_pep,hold_slack_ns,0.120568
+dipper_pep,max_delays_ns,5
+dipper_pep,period_ns,8.695
+dipper_pep,power_mw,111.5
+dipper_pep,setup_slack_ns,0.146925
+dipper_pep,synth_cells,16772
+dipper_pep,timed_endpoints,25887
+dipper_pep,wire_length_um,2.94349e+06
 pep_lane,bench_deskew_align_fails,12
 pep_lane,bench_fit_cycles,16
 pep_lane,bench_pair_cycles,32
