@@ -294,15 +294,17 @@ xcheck:
 	cd $(CHECK_DIR)/xcheck && $(call four_state,files.f,tb_dipper_pep_xcheck) | tee sim.log
 	grep -q "XCHECK PASS" $(CHECK_DIR)/xcheck/sim.log
 
-# both levels timed flat at the slow and fast corners, with the flat insertion and skew of the core clock
+# both levels timed flat in both modes at the slow and fast corners, from the layouts and parasitics
+# that the sign-off runs exported, with the flat insertion and skew of the core and lane clocks
 .PHONY: flat-timing
-flat-timing: finish-top
+flat-timing:
 	@mkdir -p $(CHECK_DIR)
-	status=0; for corner in slow fast; do \
-		FLAT_CORNER=$$corner FLAT_MODE=func FLAT_REPORT=$(CHECK_DIR)/flat_$$corner.rpt \
-			openroad -no_init -exit scripts/flat_timing.tcl > $(CHECK_DIR)/flat_$$corner.log 2>&1 || status=1; \
-		cat $(CHECK_DIR)/flat_$$corner.rpt; \
-	done; exit $$status
+	status=0; for corner in slow fast; do for mode in func shift; do \
+		FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORT=$(CHECK_DIR)/flat_$${corner}_$$mode.rpt \
+			sta -no_init -exit scripts/flat_timing.tcl > $(CHECK_DIR)/flat_$${corner}_$$mode.log 2>&1 || status=1; \
+		cat $(CHECK_DIR)/flat_$${corner}_$$mode.rpt || status=1; \
+		tail -1 $(CHECK_DIR)/flat_$${corner}_$$mode.log; \
+	done; done; exit $$status
 
 # constraints and taps of each placed level, in every mode and corner
 early-lane: place-lane
