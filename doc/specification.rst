@@ -628,8 +628,28 @@ channel of logic between the two pin edges of each pair.
 The partition's utilization is its cells and macros over its core, and it
 starts at 52%. The top's utilization is its own cells and macros over the
 notched core less the partition outlines and the channels between them, and
-it starts at 50%. Both outlines are derived from the first synthesis and are
-fixed at RTL freeze.
+it starts at 50%. Both outlines were derived from the first full synthesis
+and are fixed at RTL freeze, as follows.
+
+.. list-table:: Outlines at RTL freeze
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Core
+     - Utilization at the start
+   * - ``pep_lane``
+     - 1464.00 x 793.80 um
+     - 1444.80 x 778.68 um, margins of 9.60 and 7.56 um
+     - 51.6% (291,839 um2 of cells, 288,800 um2 of macros)
+   * - ``dipper_pep``
+     - 3936.00 x 2630.88 um, notched from (1968.00, 1315.44)
+     - the die inset by 20.16 and 18.90 um
+     - 50.0% (349,196 um2 of own cells, 1,044,284 um2 of own macros)
+
+The RTL is frozen with these outlines. From then on an RTL change needs a
+reason from a report, a review finding or a failing test, and it must fit
+the fixed outline.
 
 Partitions route signals on Metal1 to Metal5 and have their grid on Metal5
 and TopMetal1. The top routes signals up to TopMetal1, and TopMetal2 is the

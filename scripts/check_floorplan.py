@@ -4,11 +4,13 @@ import re
 import sys
 from collections import defaultdict
 
-# targets by level, from the specification's floorplan and scan sections
+# targets by level, from the specification's floorplan and scan sections, with the outline fixed at
+# RTL freeze
 TARGETS = {
     "pep_lane": {
         "utilization": 0.52,
         "utilization_tolerance": 0.02,
+        "outline": [(0.0, 0.0), (1464.0, 0.0), (1464.0, 793.8), (0.0, 793.8)],
         "routing_layers": ("Metal1", "Metal5"),
         "chains": {0: "core_clk", 1: "core_clk", 2: "lane_clk", 3: "ring_clk"},
         "pin_sides": [
@@ -19,6 +21,8 @@ TARGETS = {
     "dipper_pep": {
         "utilization": 0.50,
         "utilization_tolerance": 0.02,
+        "outline": [(0.0, 0.0), (3936.0, 0.0), (3936.0, 1315.44), (1968.0, 1315.44), (1968.0, 2630.88),
+                    (0.0, 2630.88)],
         "routing_layers": ("Metal1", "TopMetal1"),
         "chains": dict(
             [(4 * lane + index, "lane%d_clk" % lane if index == 2 else ("ring_clk" if index == 3 else "core_clk"))
@@ -207,6 +211,10 @@ def check(level, design, masters, settings_text, keepout, start):
     errors = 0
     components = design["components"]
     die = design["die"]
+
+    # outline, fixed at RTL freeze
+    if sorted(die) != sorted(targets["outline"]) or len(die) != len(targets["outline"]):
+        errors += fail("outline %s is not the frozen outline %s" % (die, targets["outline"]))
 
     # macro orientation, pin edges and keep-outs
     blocks = {name: c for name, c in components.items()

@@ -86,32 +86,20 @@ proc polygon_area {points} {
     return [expr {abs($sum) / 2}]
 }
 
-# outline: the height holds the three stacked partitions, and the width grows from two
-# partitions and a macro column until the top's own cells and macros fill 50% of the core left
-# over by the partitions and their channels, and the macro plan fits
-set utilization 0.50
+# Outline fixed at RTL freeze. It was derived from the first full synthesis: the height holds the
+# three stacked partitions and their channels, and the width is the narrowest that gives the top's own
+# cells and macros (349,196 and 1,044,284 um2) 50% of the core left over by the partitions and the
+# channels, with the macro plan in place.
+set die_width 3936.00
+set die_height 2630.88
 set area [netlist_area]
 set partition_area [expr {4 * $partition_width * $partition_height}]
 set own_area [expr {[dict get $area cells] + [dict get $area blocks] - $partition_area}]
 set channel_area [expr {2 * $channel * $partition_width}]
-set stack [expr {2 * $margin_y + 3 * $partition_height + 2 * $channel}]
-set die_height [snap_up $stack [expr {4 * $row_height}]]
-set narrowest [snap_up [expr {2 * ($margin_x + $partition_width + $clearance) + $sram_width}] 9.6]
-set plan ""
-
-# for each height, the narrowest width that gives the area; the first that holds the macros wins
-for {set rows 0} {$rows < 200 && $plan eq ""} {incr rows} {
-    set die_width $narrowest
-    while 1 {
-        set core [notched_outline $die_width $die_height $margin_x $margin_y]
-        set free [expr {[polygon_area $core] - $partition_area - $channel_area}]
-        if {$free * $utilization >= $own_area} break
-        set die_width [expr {$die_width + 9.6}]
-    }
-    set plan [plan_macros $die_width $die_height]
-    if {$plan eq ""} { set die_height [expr {$die_height + 4 * $row_height}] }
-}
-if {$plan eq ""} { stage_fail "no outline holds the macro plan" }
+set core [notched_outline $die_width $die_height $margin_x $margin_y]
+set free [expr {[polygon_area $core] - $partition_area - $channel_area}]
+set plan [plan_macros $die_width $die_height]
+if {$plan eq ""} { stage_fail "the fixed outline does not hold the macro plan" }
 puts [format "outline: own cells %.0f um2, own macros %.0f um2, partitions %.0f um2, die %.2f x %.2f um, notch %.2f x %.2f um, own utilization %.3f" \
     [dict get $area cells] [expr {[dict get $area blocks] - $partition_area}] $partition_area \
     $die_width $die_height [expr {$die_width / 2}] [expr {$die_height / 2}] [expr {$own_area / $free}]]

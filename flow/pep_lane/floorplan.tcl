@@ -1,20 +1,19 @@
 source flow/pep_lane/setup.tcl
 open_stage $design "" $signal_layers
 
-# outline from the synthesized area at the starting utilization
-set utilization 0.52
-set aspect [expr {1450.0 / 780.0}]
+# Outline fixed at RTL freeze. It was derived from the first full synthesis (291,839 um2 of cells
+# and 288,800 um2 of macros at 52% of the core), and an RTL change must now fit inside it.
+set core_width 1444.80
+set core_height 778.68
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {2 * $row_height}]
-
-set area [netlist_area]
-set needed [expr {([dict get $area cells] + [dict get $area blocks]) / $utilization}]
-set core_width [snap_up [expr {sqrt($needed * $aspect)}] [expr {10 * $site_width}]]
-set core_height [snap_up [expr {$needed / $core_width}] [expr {2 * $row_height}]]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    [dict get $area cells] [dict get $area blocks] $core_width $core_height $die_width $die_height]
+
+set area [netlist_area]
+set utilization [expr {([dict get $area cells] + [dict get $area blocks]) / ($core_width * $core_height)}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.3f" \
+    [dict get $area cells] [dict get $area blocks] $core_width $core_height $die_width $die_height $utilization]
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
