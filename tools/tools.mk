@@ -35,3 +35,6 @@ endef
 # four-state simulation of the top from reset: $(call four_state,file list,top)
 SIM_TOOL := poppy
 four_state = $(SIM_TOOL) sim -f $(1) -DFUNCTIONAL --top $(2) --timescale 1ns/1ps
+
+# gate-level run of a routed netlist from X, without the cells' timing: $(call gate_sim,file list,top,more)
+gate_sim = $(SIM_TOOL) sim -f $(1) -DFUNCTIONAL -nospecify --top $(2) --timescale 1ns/1ps --threads $(THREADS) $(3)
