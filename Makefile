@@ -255,6 +255,34 @@ finish-top: eco-top
 		PICTURE=$(TOP_DIR)/6_final.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl
 	@cat $(TOP_DIR)/reports/6_final.summary
 
+# views of the routed top for chip integration, one corner a session
+TOP_VIEW_BLOCKS = pep_lane $(LANE_DIR)/pep_lane.lef $(LANE_DIR)/pep_lane_slow.lib $(LANE_DIR)/pep_lane_fast.lib \
+	$(LANE_DIR)/pep_lane_typ.lib
+.PHONY: views-top handoff
+views-top: finish-top
+	@for corner in slow fast typ; do \
+		$(STAMP) $(TOP_DIR)/7_views_$$corner.stamp --log $(TOP_DIR)/logs/7_views_$$corner.log \
+			--inputs $(TOP_DIR)/6_final.odb $(TOP_SDC) $(FLOW_LIB) $(LANE_DIR)/pep_lane_typ.lib flow/dipper_pep/abstract.tcl \
+			--settings "$(TOOL_VERSIONS)" "$(TOP_LAYOUT_ENV)" \
+			--outputs $(TOP_DIR)/dipper_pep_$$corner.lib $(TOP_DIR)/dipper_pep.lef -- \
+			env $(TOP_LAYOUT_ENV) BLOCK_VIEWS="$(TOP_VIEW_BLOCKS)" CORNER=$$corner \
+			$(call layout,flow/dipper_pep/abstract.tcl) || exit 1; \
+	done
+
+# hand-off views of both levels, gathered under build/handoff
+HANDOFF_DIR := $(BUILD)/handoff
+handoff: views-lane views-top
+	@for level in pep_lane dipper_pep; do \
+		rm -rf $(HANDOFF_DIR)/$$level && mkdir -p $(HANDOFF_DIR)/$$level && \
+		cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_slow.lib \
+			$(BUILD)/$$level/$${level}_typ.lib $(BUILD)/$$level/$${level}_fast.lib \
+			$(BUILD)/$$level/1_synth.v $(BUILD)/$$level/6_final.v $(BUILD)/$$level/6_final.def \
+			$(BUILD)/$$level/6_final.spef constraints/$$level.func.sdc constraints/$$level.shift.sdc \
+			$(HANDOFF_DIR)/$$level/ || exit 1; \
+	done
+	@ls -l $(HANDOFF_DIR)/*
+
+
 # project checks and sign-off
 SIGNOFF    := signoff
 CHECK_DIR  := $(BUILD)/checks
@@ -305,6 +333,31 @@ flat-timing:
 		cat $(CHECK_DIR)/flat_$${corner}_$$mode.rpt || status=1; \
 		tail -1 $(CHECK_DIR)/flat_$${corner}_$$mode.log; \
 	done; done; exit $$status
+
+# scan shift through every chain, of the partition alone and of the top with its partitions
+# 2,000 cycles fit the specification's longest chain (1,600 flops) with 400 cycles left to compare
+SCAN_DIR          ?= $(CHECK_DIR)/scan
+SCAN_LANE_NETLIST ?= $(LANE_DIR)/6_final.v
+SCAN_TOP_NETLIST  ?= $(TOP_DIR)/6_final.v
+SCAN_LANE_CHAINS  ?= $(LANE_DIR)/reports/3_place.chains
+SCAN_TOP_CHAINS   ?= $(TOP_DIR)/reports/3_place.chains
+SCAN_CYCLES       := 2000
+SCAN_TIMEOUT      := 600
+.PHONY: scan-shift
+scan-shift: finish-top
+	@mkdir -p $(SCAN_DIR)/pep_lane $(SCAN_DIR)/dipper_pep
+	@rm -f $(SCAN_DIR)/*/sim.status $(SCAN_DIR)/*/sim.log $(SCAN_DIR)/*/shift.dump
+	@printf '%s\n' $(abspath $(SCAN_LANE_NETLIST)) $(SIM_MODELS) $(abspath tb/scan/tb_scan_shift.sv) \
+		> $(SCAN_DIR)/pep_lane/files.f
+	@printf '%s\n' $(abspath $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST)) $(SIM_MODELS) \
+		$(abspath tb/scan/tb_scan_shift.sv) > $(SCAN_DIR)/dipper_pep/files.f
+	cd $(SCAN_DIR)/pep_lane && { timeout $(SCAN_TIMEOUT) $(call gate_sim,files.f,tb_scan_shift, \
+		+cycles=$(SCAN_CYCLES) +dump=shift.dump) > sim.log 2>&1; echo $$? > sim.status; }
+	cd $(SCAN_DIR)/dipper_pep && { timeout $(SCAN_TIMEOUT) $(call gate_sim,files.f,tb_scan_shift, \
+		-DSCAN_TOP +cycles=$(SCAN_CYCLES) +dump=shift.dump) > sim.log 2>&1; echo $$? > sim.status; }
+	python3 scripts/scan_shift.py --level pep_lane $(SCAN_DIR)/pep_lane $(SCAN_LANE_CHAINS) \
+		--level dipper_pep $(SCAN_DIR)/dipper_pep $(SCAN_TOP_CHAINS) \
+		--partition dipper_pep $(SCAN_LANE_CHAINS) 4 | tee $(SCAN_DIR)/scan_shift.rpt
 
 # constraints and taps of each placed level, in every mode and corner
 early-lane: place-lane
