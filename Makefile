@@ -359,6 +359,18 @@ scan-shift: finish-top
 		--level dipper_pep $(SCAN_DIR)/dipper_pep $(SCAN_TOP_CHAINS) \
 		--partition dipper_pep $(SCAN_LANE_CHAINS) 4 | tee $(SCAN_DIR)/scan_shift.rpt
 
+# static drop of both levels against their shares, and current density on every supply segment,
+# from the files of the last sign-off runs
+POWER_GRID_LANE_RUN ?= $(BUILD)/signoff/pep_lane
+POWER_GRID_TOP_RUN  ?= $(BUILD)/signoff/dipper_pep
+POWER_GRID_FILES = $(foreach run,$(POWER_GRID_LANE_RUN) $(POWER_GRID_TOP_RUN),$(run)/report.json \
+	$(run)/layout/final.def $(run)/ir/VDD.current.csv $(run)/ir/VSS.current.csv)
+.PHONY: power-grid
+power-grid: $(POWER_GRID_FILES)
+	python3 scripts/check_power_grid.py --lane-run $(POWER_GRID_LANE_RUN) --top-run $(POWER_GRID_TOP_RUN) \
+		--tech-lef $(TECH_LEF) $(foreach lef,$(LANE_LEFS),--lane-lef $(lef)) \
+		$(foreach lef,$(TOP_LEFS),--top-lef $(lef))
+
 # constraints and taps of each placed level, in every mode and corner
 early-lane: place-lane
 	$(SIGNOFF) run signoff/pep_lane.toml --early $(LANE_DIR)/3_place.def --out $(CHECK_DIR)/pep_lane.early
@@ -366,8 +378,8 @@ early-lane: place-lane
 early-top: place-top
 	$(SIGNOFF) run signoff/dipper_pep.toml --early $(TOP_DIR)/3_place.def --out $(CHECK_DIR)/dipper_pep.early
 
-# the testbench on the RTL, with coverage and mutants as each level's configuration enables them
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# the testbench on the RTL, with mutants and, from RTL freeze on, coverage
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 function-lane:
 	$(SIGNOFF) run signoff/pep_lane.toml --only $(FUNCTION_CHECKS) --out $(CHECK_DIR)/pep_lane.function
 
@@ -376,10 +388,16 @@ function-top:
 
 ci: function-lane function-top xcheck place equiv-lane early-lane early-top check-floorplan-lane check-floorplan-top
 
-# every level from a clean checkout, then the sign-off of each, partition first
-signoff: finish-lane views-lane finish-top
-	$(SIGNOFF) run signoff/pep_lane.toml
-	$(SIGNOFF) run signoff/dipper_pep.toml
+# every level from a clean checkout, then the sign-off of each, partition first, and the project's
+# own checks; every step runs, and any failure fails the target at the end
+OWN_CHECKS := flat-timing gray-report-lane scan-shift power-grid xcheck check-floorplan-lane check-floorplan-top
+signoff: finish-lane views-lane finish-top handoff
+	@status=0; \
+	$(SIGNOFF) run signoff/pep_lane.toml || status=1; \
+	$(SIGNOFF) run signoff/dipper_pep.toml || status=1; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL $$check"; status=1; }; \
+	done; exit $$status
 
 clean-lane:
 	rm -rf $(LANE_DIR)

@@ -119,3 +119,53 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 workload = "test=workload +ring_load_ns=50"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+# The chip grid joins at the TopMetal2 strap ends on the outline, so the grid is fed there and not
+# along whole straps. The points are written by python3 scripts/power_sources.py.
+sources.VDD = [
+    ["TopMetal2", 20.16, 78.9], ["TopMetal2", 3915.84, 78.9], ["TopMetal2", 20.16, 138.9], ["TopMetal2", 3915.84, 138.9],
+    ["TopMetal2", 20.16, 198.9], ["TopMetal2", 3915.84, 198.9], ["TopMetal2", 20.16, 258.9], ["TopMetal2", 3915.84, 258.9],
+    ["TopMetal2", 20.16, 318.9], ["TopMetal2", 3915.84, 318.9], ["TopMetal2", 20.16, 378.9], ["TopMetal2", 3915.84, 378.9],
+    ["TopMetal2", 20.16, 438.9], ["TopMetal2", 3915.84, 438.9], ["TopMetal2", 20.16, 498.9], ["TopMetal2", 3915.84, 498.9],
+    ["TopMetal2", 20.16, 558.9], ["TopMetal2", 3915.84, 558.9], ["TopMetal2", 20.16, 618.9], ["TopMetal2", 3915.84, 618.9],
+    ["TopMetal2", 20.16, 678.9], ["TopMetal2", 3915.84, 678.9], ["TopMetal2", 20.16, 738.9], ["TopMetal2", 3915.84, 738.9],
+    ["TopMetal2", 20.16, 798.9], ["TopMetal2", 3915.84, 798.9], ["TopMetal2", 20.16, 858.9], ["TopMetal2", 3915.84, 858.9],
+    ["TopMetal2", 20.16, 918.9], ["TopMetal2", 3915.84, 918.9], ["TopMetal2", 20.16, 978.9], ["TopMetal2", 3915.84, 978.9],
+    ["TopMetal2", 20.16, 1038.9], ["TopMetal2", 3915.84, 1038.9], ["TopMetal2", 20.16, 1098.9], ["TopMetal2", 3915.84, 1098.9],
+    ["TopMetal2", 20.16, 1158.9], ["TopMetal2", 3915.84, 1158.9], ["TopMetal2", 20.16, 1218.9], ["TopMetal2", 3915.84, 1218.9],
+    ["TopMetal2", 20.16, 1278.9], ["TopMetal2", 3915.84, 1278.9], ["TopMetal2", 20.16, 1338.9], ["TopMetal2", 1966, 1338.9],
+    ["TopMetal2", 20.16, 1398.9], ["TopMetal2", 1966, 1398.9], ["TopMetal2", 20.16, 1458.9], ["TopMetal2", 1966, 1458.9],
+    ["TopMetal2", 20.16, 1518.9], ["TopMetal2", 1966, 1518.9], ["TopMetal2", 20.16, 1578.9], ["TopMetal2", 1966, 1578.9],
+    ["TopMetal2", 20.16, 1638.9], ["TopMetal2", 1966, 1638.9], ["TopMetal2", 20.16, 1698.9], ["TopMetal2", 1966, 1698.9],
+    ["TopMetal2", 20.16, 1758.9], ["TopMetal2", 1966, 1758.9], ["TopMetal2", 20.16, 1818.9], ["TopMetal2", 1966, 1818.9],
+    ["TopMetal2", 20.16, 1878.9], ["TopMetal2", 1966, 1878.9], ["TopMetal2", 20.16, 1938.9], ["TopMetal2", 1966, 1938.9],
+    ["TopMetal2", 20.16, 1998.9], ["TopMetal2", 1966, 1998.9], ["TopMetal2", 20.16, 2058.9], ["TopMetal2", 1966, 2058.9],
+    ["TopMetal2", 20.16, 2118.9], ["TopMetal2", 1966, 2118.9], ["TopMetal2", 20.16, 2178.9], ["TopMetal2", 1966, 2178.9],
+    ["TopMetal2", 20.16, 2238.9], ["TopMetal2", 1966, 2238.9], ["TopMetal2", 20.16, 2298.9], ["TopMetal2", 1966, 2298.9],
+    ["TopMetal2", 20.16, 2358.9], ["TopMetal2", 1966, 2358.9], ["TopMetal2", 20.16, 2418.9], ["TopMetal2", 1966, 2418.9],
+    ["TopMetal2", 20.16, 2478.9], ["TopMetal2", 1966, 2478.9], ["TopMetal2", 20.16, 2538.9], ["TopMetal2", 1966, 2538.9],
+    ["TopMetal2", 20.16, 2598.9], ["TopMetal2", 1966, 2598.9],
+]
+sources.VSS = [
+    ["TopMetal2", 20.16, 48.9], ["TopMetal2", 3915.84, 48.9], ["TopMetal2", 20.16, 108.9], ["TopMetal2", 3915.84, 108.9],
+    ["TopMetal2", 20.16, 168.9], ["TopMetal2", 3915.84, 168.9], ["TopMetal2", 20.16, 228.9], ["TopMetal2", 3915.84, 228.9],
+    ["TopMetal2", 20.16, 288.9], ["TopMetal2", 3915.84, 288.9], ["TopMetal2", 20.16, 348.9], ["TopMetal2", 3915.84, 348.9],
+    ["TopMetal2", 20.16, 408.9], ["TopMetal2", 3915.84, 408.9], ["TopMetal2", 20.16, 468.9], ["TopMetal2", 3915.84, 468.9],
+    ["TopMetal2", 20.16, 528.9], ["TopMetal2", 3915.84, 528.9], ["TopMetal2", 20.16, 588.9], ["TopMetal2", 3915.84, 588.9],
+    ["TopMetal2", 20.16, 648.9], ["TopMetal2", 3915.84, 648.9], ["TopMetal2", 20.16, 708.9], ["TopMetal2", 3915.84, 708.9],
+    ["TopMetal2", 20.16, 768.9], ["TopMetal2", 3915.84, 768.9], ["TopMetal2", 20.16, 828.9], ["TopMetal2", 3915.84, 828.9],
+    ["TopMetal2", 20.16, 888.9], ["TopMetal2", 3915.84, 888.9], ["TopMetal2", 20.16, 948.9], ["TopMetal2", 3915.84, 948.9],
+    ["TopMetal2", 20.16, 1008.9], ["TopMetal2", 3915.84, 1008.9], ["TopMetal2", 20.16, 1068.9], ["TopMetal2", 3915.84, 1068.9],
+    ["TopMetal2", 20.16, 1128.9], ["TopMetal2", 3915.84, 1128.9], ["TopMetal2", 20.16, 1188.9], ["TopMetal2", 3915.84, 1188.9],
+    ["TopMetal2", 20.16, 1248.9], ["TopMetal2", 3915.84, 1248.9], ["TopMetal2", 20.16, 1308.9], ["TopMetal2", 3915.84, 1308.9],
+    ["TopMetal2", 20.16, 1368.9], ["TopMetal2", 1966, 1368.9], ["TopMetal2", 20.16, 1428.9], ["TopMetal2", 1966, 1428.9],
+    ["TopMetal2", 20.16, 1488.9], ["TopMetal2", 1966, 1488.9], ["TopMetal2", 20.16, 1548.9], ["TopMetal2", 1966, 1548.9],
+    ["TopMetal2", 20.16, 1608.9], ["TopMetal2", 1966, 1608.9], ["TopMetal2", 20.16, 1668.9], ["TopMetal2", 1966, 1668.9],
+    ["TopMetal2", 20.16, 1728.9], ["TopMetal2", 1966, 1728.9], ["TopMetal2", 20.16, 1788.9], ["TopMetal2", 1966, 1788.9],
+    ["TopMetal2", 20.16, 1848.9], ["TopMetal2", 1966, 1848.9], ["TopMetal2", 20.16, 1908.9], ["TopMetal2", 1966, 1908.9],
+    ["TopMetal2", 20.16, 1968.9], ["TopMetal2", 1966, 1968.9], ["TopMetal2", 20.16, 2028.9], ["TopMetal2", 1966, 2028.9],
+    ["TopMetal2", 20.16, 2088.9], ["TopMetal2", 1966, 2088.9], ["TopMetal2", 20.16, 2148.9], ["TopMetal2", 1966, 2148.9],
+    ["TopMetal2", 20.16, 2208.9], ["TopMetal2", 1966, 2208.9], ["TopMetal2", 20.16, 2268.9], ["TopMetal2", 1966, 2268.9],
+    ["TopMetal2", 20.16, 2328.9], ["TopMetal2", 1966, 2328.9], ["TopMetal2", 20.16, 2388.9], ["TopMetal2", 1966, 2388.9],
+    ["TopMetal2", 20.16, 2448.9], ["TopMetal2", 1966, 2448.9], ["TopMetal2", 20.16, 2508.9], ["TopMetal2", 1966, 2508.9],
+    ["TopMetal2", 20.16, 2568.9], ["TopMetal2", 1966, 2568.9],
+]
