@@ -112,7 +112,9 @@
       "tb/tb_dipper_pep.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/model_pulses.hex"
+    ],
     "seconds": 30,
     "plusargs": [
       "+test=workload",
@@ -124,7 +126,7 @@
       "+test=backpressure",
       "+test=collision",
       "+test=stress",
-      "+test=midcapture",
+      "+test=midcapture +model_case",
       "+test=rejoin",
       "+test=ring"
     ]

@@ -82,7 +82,9 @@
       "tb/tb_dipper_pep.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/model_pulses.hex"
+    ],
     "seconds": 30,
     "plusargs": [
       "+test=workload",
@@ -94,7 +96,7 @@
       "+test=backpressure",
       "+test=collision",
       "+test=stress",
-      "+test=midcapture",
+      "+test=midcapture +model_case",
       "+test=rejoin",
       "+test=ring"
     ],

@@ -29,11 +29,13 @@ BENCH_PLUSARGS = [
     "+test=backpressure",
     "+test=collision",
     "+test=stress",
-    "+test=midcapture",
+    # the sign-off list takes twelve runs at most, so the model case follows midcapture
+    "+test=midcapture +model_case",
     "+test=rejoin",
     "+test=ring",
 ]
 BENCH_SECONDS = 30
+BENCH_DATA = ["tests/cases/model_pulses.hex"]
 
 CORE_CLOCK = {"port": "core_clk", "period_ns": 8.695, "target_ns": 8.695}
 RING_CLOCK = {"port": "ring_clk", "period_ns": 50.0, "target_ns": 50.0}
@@ -100,7 +102,7 @@ def macros(level, files):
 
 def bench(level):
     files = folder_files(BENCH_FOLDER, BENCH_TOP)
-    entry = {"top": BENCH_TOP, "files": files, "inc": [], "data": [], "seconds": BENCH_SECONDS,
+    entry = {"top": BENCH_TOP, "files": files, "inc": [], "data": BENCH_DATA, "seconds": BENCH_SECONDS,
              "plusargs": BENCH_PLUSARGS}
     if level == "pep_lane":
         # the partition is tested where it stands in the top's bench

@@ -130,6 +130,8 @@ package pep_tb_pkg;
     int unsigned seed;
     pulse_t pulses[TONES][$];
     int pulse_count;
+    // words given outright, by word number, in place of the tone's base, noise and pulses
+    int replaced[longint];
 
     function new(int lane_index);
       lane = lane_index;
@@ -167,6 +169,8 @@ package pep_tb_pkg;
       longint value;
       if (w < 0)
         return 0;
+      if (replaced.exists(w))
+        return replaced[w];
       tone = int'(w % TONES);
       frame = int'(w / TONES);
       value = base[tone] + noise(w);
@@ -1298,5 +1302,227 @@ package pep_tb_pkg;
   endclass
 
   scoreboard board;
+
+  // directed case of the reference model, read from its hex file
+
+  localparam int CASE_FRAMES = 8'h01;
+  localparam int CASE_LANES = 8'h10;
+  localparam int CASE_PIXELS = 8'h20;
+  localparam int CASE_MEMORY = 8'h30;
+  localparam int CASE_WORDS = 8'h40;
+  localparam int CASE_EVENTS = 8'h50;
+  localparam int CASE_COUNTERS = 8'h60;
+  localparam int CASE_END = 8'hff;
+
+  typedef struct {
+    int lane;
+    int frame;
+    int tone;
+    int phase;
+  } case_word_t;
+
+  typedef struct {
+    int node;
+    int address;
+    int value;
+  } case_counter_t;
+
+  class model_case;
+    int frames;
+    lane_config_t lanes[LANES];
+    int idle[LANES][TONES];
+    int pixel_data[LANES][TONES];
+    int memory_address[$];
+    longint unsigned memory_data[$];
+    case_word_t words[$];
+    longint unsigned events[$];
+    case_counter_t counters[$];
+    string problem;
+
+    logic [63:0] entries[$];
+    int line_of[$];
+
+    function bit error(string text);
+      if (problem == "")
+        problem = text;
+      return 0;
+    endfunction
+
+    function bit hex_word(string text, output logic [63:0] value);
+      value = '0;
+      if (text.len() != 16)
+        return 0;
+      for (int i = 0; i < 16; i++) begin
+        byte c = text.getc(i);
+        int digit;
+        if (c >= "0" && c <= "9")
+          digit = c - "0";
+        else if (c >= "a" && c <= "f")
+          digit = c - "a" + 10;
+        else if (c >= "A" && c <= "F")
+          digit = c - "A" + 10;
+        else
+          return 0;
+        value = (value << 4) | 64'(digit);
+      end
+      return 1;
+    endfunction
+
+    function bit read_lines(string path);
+      int fd = $fopen(path, "r");
+      string line;
+      int number = 0;
+      if (fd == 0)
+        return error($sformatf("case file %s cannot be opened", path));
+      while ($fgets(line, fd) > 0) begin
+        int stop = line.len();
+        int start = 0;
+        string text;
+        logic [63:0] value;
+        number++;
+        // comment and blanks off
+        for (int i = 0; i + 1 < line.len(); i++)
+          if (line.getc(i) == "/" && line.getc(i + 1) == "/") begin
+            stop = i;
+            break;
+          end
+        while (stop > 0 && line.getc(stop - 1) inside {" ", "\t", "\n", "\r"})
+          stop--;
+        while (start < stop && line.getc(start) inside {" ", "\t"})
+          start++;
+        if (start == stop)
+          continue;
+        text = line.substr(start, stop - 1);
+        if (!hex_word(text, value)) begin
+          $fclose(fd);
+          return error($sformatf("%s line %0d: '%s' is not 16 hex digits", path, number, text));
+        end
+        entries.push_back(value);
+        line_of.push_back(number);
+      end
+      $fclose(fd);
+      if (entries.size() == 0)
+        return error($sformatf("case file %s holds no words", path));
+      return 1;
+    endfunction
+
+    function bit read(string path);
+      bit seen[int];
+      bit lane_seen[LANES];
+      bit pixel_seen[LANES][TONES];
+      int position = 0;
+      problem = "";
+      entries.delete();
+      line_of.delete();
+      if (!read_lines(path))
+        return 0;
+      frames = -1;
+      for (int k = 0; k < LANES; k++) begin
+        lane_seen[k] = 0;
+        for (int t = 0; t < TONES; t++)
+          pixel_seen[k][t] = 0;
+      end
+
+      // sections, each a header and its entries
+      forever begin
+        logic [63:0] header;
+        int tag;
+        int count;
+        int size;
+        if (position >= entries.size())
+          return error($sformatf("%s: no end section", path));
+        header = entries[position];
+        tag = header[63:56];
+        count = header[31:0];
+        size = tag == CASE_MEMORY ? 2 * count : count;
+        if (seen.exists(tag))
+          return error($sformatf("%s line %0d: section 0x%02h appears twice", path, line_of[position], tag));
+        seen[tag] = 1;
+        if (tag == CASE_END) begin
+          if (count != 0 || position + 1 != entries.size())
+            return error($sformatf("%s line %0d: words after the end section", path, line_of[position]));
+          break;
+        end
+        if (count < 0 || count > entries.size() || position + 1 + size > entries.size())
+          return error($sformatf("%s line %0d: section 0x%02h runs past the end of the file", path,
+                                 line_of[position], tag));
+        for (int i = 0; i < size; i++) begin
+          logic [63:0] entry = entries[position + 1 + i];
+          int where = line_of[position + 1 + i];
+          case (tag)
+            CASE_FRAMES: begin
+              if (count != 1 || entry[15:0] == 0)
+                return error($sformatf("%s line %0d: case section must hold one frame count", path, where));
+              frames = entry[15:0];
+            end
+            CASE_LANES: begin
+              int lane = entry[63:60];
+              if (count != LANES || lane >= LANES || lane_seen[lane])
+                return error($sformatf("%s line %0d: lane entry out of place", path, where));
+              lane_seen[lane] = 1;
+              lanes[lane].shift = entry[43:40];
+              lanes[lane].holdoff = entry[37:32];
+              lanes[lane].slope_threshold = sign16(entry[15:0]);
+            end
+            CASE_PIXELS: begin
+              int lane = entry[63:60];
+              int tone = entry[54:48];
+              if (count != PIXELS || lane >= LANES || pixel_seen[lane][tone])
+                return error($sformatf("%s line %0d: pixel entry out of place", path, where));
+              pixel_seen[lane][tone] = 1;
+              idle[lane][tone] = sign16(entry[47:32]);
+              pixel_data[lane][tone] = entry[31:0];
+            end
+            CASE_MEMORY: begin
+              if (i % 2 == 0)
+                memory_address.push_back(entry[31:0]);
+              else
+                memory_data.push_back(entry);
+            end
+            CASE_WORDS: begin
+              case_word_t word;
+              word.lane = entry[63:60];
+              word.frame = entry[59:40];
+              word.tone = entry[38:32];
+              word.phase = sign16(entry[15:0]);
+              if (word.lane >= LANES || frames < 0 || word.frame >= frames)
+                return error($sformatf("%s line %0d: word outside the case's lanes and frames", path, where));
+              words.push_back(word);
+            end
+            CASE_EVENTS: begin
+              if (entry[7:0] != 0)
+                return error($sformatf("%s line %0d: event word with bits 7:0 set", path, where));
+              events.push_back(entry);
+            end
+            CASE_COUNTERS: begin
+              case_counter_t counter;
+              counter.node = entry[63:60];
+              counter.address = entry[47:32];
+              counter.value = entry[31:0];
+              if (counter.node > LANES)
+                return error($sformatf("%s line %0d: counter of node %0d", path, where, counter.node));
+              counters.push_back(counter);
+            end
+            default:
+              return error($sformatf("%s line %0d: unknown section 0x%02h", path, line_of[position], tag));
+          endcase
+        end
+        position += 1 + size;
+      end
+
+      if (frames <= 0)
+        return error($sformatf("%s: no frame count", path));
+      foreach (lane_seen[k])
+        if (!lane_seen[k])
+          return error($sformatf("%s: lane %0d has no set-up", path, k));
+      foreach (pixel_seen[k, t])
+        if (!pixel_seen[k][t])
+          return error($sformatf("%s: lane %0d tone %0d has no pixel entry", path, k, t));
+      if (!seen.exists(CASE_FRAMES) || !seen.exists(CASE_MEMORY) || !seen.exists(CASE_WORDS) ||
+          !seen.exists(CASE_EVENTS) || !seen.exists(CASE_COUNTERS))
+        return error($sformatf("%s: a section is missing", path));
+      return 1;
+    endfunction
+  endclass
 
 endpackage

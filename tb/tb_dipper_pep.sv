@@ -161,13 +161,23 @@ module tb_dipper_pep;
       note($sformatf("pulse frame %0d amplitude %0d", plan[lane].pulses[tone][i].frame, plan[lane].pulses[tone][i].amplitude));
   endtask
 
+  // the model case brings its own expected events and counters, so the bench's model stays out
+  bit board_checks = 1;
+  bit case_after = 0;
+
   task automatic finish_run();
-    if (!board.evaluated) begin
-      board.finish($realtime);
-      board.evaluate();
+    if (board_checks) begin
+      if (!board.evaluated) begin
+        board.finish($realtime);
+        board.evaluate();
+      end
+      board.check_readings();
+      dump_tone();
+      if (case_after) begin
+        note("model case after a second power-up");
+        test_model_case();
+      end
     end
-    board.check_readings();
-    dump_tone();
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -282,6 +292,10 @@ module tb_dipper_pep;
     ring_cycles(16);
   endtask
 
+  // when the latest snapshot packet went out and came back
+  real snapshot_sent_time = 0.0;
+  real snapshot_return_time = 0.0;
+
   // a snapshot read of several registers, recorded for the model check
   task automatic read_bank(int node, int addresses[$], output int values[$]);
     int ids[$];
@@ -297,6 +311,8 @@ module tb_dipper_pep;
         ids.push_back(u_ring.send(0, node, addresses[i], 0));
       u_ring.wait_packet(snap, status, value);
       taken = $realtime;
+      snapshot_sent_time = u_ring.sent_time.exists(snap) ? u_ring.sent_time[snap] : taken;
+      snapshot_return_time = taken;
       if (status >= 0 && status[2])
         expected_ring_refused[node]++;
       else
@@ -2520,6 +2536,196 @@ module tb_dipper_pep;
     check_top_counters(0, 0);
   endtask
 
+  // the reference model's directed case
+
+  string case_path = "tests/cases/model_pulses.hex";
+
+  // a pop can come this long after the latest lane sampled its word
+  localparam real POP_LATENCY_MAX = 400.0;
+
+  function automatic int latest_lane();
+    int latest = 0;
+    for (int k = 1; k < LANES; k++)
+      if (plan[k].delay > plan[latest].delay)
+        latest = k;
+    return latest;
+  endfunction
+
+  // frame index of bench frame n, from a FRAME_INDEX snapshot taken while frame n is popped
+  task automatic frame_index_of(int n, output int index, output bit placed);
+    int latest = latest_lane();
+    real capture_last;
+    longint word_low;
+    longint word_high;
+    wait_until(tone_time(latest, n, 0) + POP_LATENCY_MAX + 1.0);
+    ring_period = 20.0;
+    read_one(0, TOP_FRAME_INDEX, index);
+    // the bank is copied before the packet is back and 16 ring cycles have passed
+    capture_last = snapshot_return_time + 16.0 * ring_period;
+    ring_period = 50.0;
+    word_low = plan[latest].word_at(snapshot_sent_time - POP_LATENCY_MAX) + 1;
+    word_high = plan[latest].word_at(capture_last) + 1;
+    placed = word_low > longint'(n) * TONES && word_high < longint'(n + 1) * TONES;
+    note($sformatf("FRAME_INDEX %0d with the next pop between words %0d and %0d of frame %0d", index,
+                   word_low - longint'(n) * TONES, word_high - longint'(n) * TONES, n));
+  endtask
+
+  task automatic test_model_case();
+    model_case file = new();
+    bit following = test_name != "model_case";
+    load_item_t memory_items[$];
+    int nodes[$];
+    int addresses[$];
+    int values[$];
+    int status;
+    int latest;
+    int snapshot_frame;
+    int case_first;
+    int index;
+    bit placed;
+    int base_index;
+    int expected_count[longint unsigned];
+    int missing;
+    int first_event;
+    real case_end;
+
+    watchdog_ns = $realtime + 1.0e6;
+    board_checks = 0;
+    if ($value$plusargs("case=%s", case_path))
+      ;
+    if (!file.read(case_path)) begin
+      fail(file.problem);
+      return;
+    end
+    note($sformatf("case %s: %0d frames, %0d memory records, %0d words, %0d events, %0d counters", case_path,
+                   file.frames, file.memory_address.size(), file.words.size(), file.events.size(),
+                   file.counters.size()));
+
+    // after another run the sources are running, so its lane delays stay
+    if (!following)
+      random_delays(120.0);
+    for (int k = 0; k < LANES; k++) begin
+      plan[k].noise_low = 0;
+      plan[k].noise_high = 0;
+      plan[k].replaced.delete();
+      run_config[k] = file.lanes[k];
+      lane_enabled[k] = 0;
+      for (int t = 0; t < TONES; t++) begin
+        plan[k].pulses[t].delete();
+        plan[k].base[t] = file.idle[k][t];
+        board.pixels[k][t].baseline = sign16(file.pixel_data[k][t] >> 16);
+        board.pixels[k][t].threshold = sign16(file.pixel_data[k][t]);
+      end
+    end
+    foreach (file.memory_address[i]) begin
+      load_item_t item;
+      longint unsigned data = file.memory_data[i];
+      item.node = 0;
+      item.kind = file.memory_address[i][31] ? LOAD_TEMPLATE : LOAD_COEF;
+      item.address = file.memory_address[i] & 32'h7fff_ffff;
+      item.low = data[31:0];
+      item.high = data[63:32];
+      memory_items.push_back(item);
+    end
+
+    // step 1: pixel state, memories and lane registers with every lane disabled
+    start_lanes();
+    power_up();
+    zero_expected_counters();
+    mem_writes_known = 1;
+    first_event = board.received.size();
+    hold_lane_clocks(1);
+    ring_period = ring_load_period;
+    load_pixels(4'hf);
+    bulk_load(memory_items);
+    configure_lanes(4'hf);
+    ring_period = 50.0;
+    hold_lane_clocks(0);
+    note("case loaded");
+
+    // step 2: enable, idle frames until every lane is in the set
+    for (int k = 0; k < LANES; k++) begin
+      nodes.push_back(k + 1);
+      addresses.push_back(REG_CONTROL);
+      values.push_back(control_word(k, 1));
+      lane_enabled[k] = 1;
+    end
+    write_all(nodes, addresses, values);
+    for (int poll = 0; poll < 20; poll++) begin
+      wait_ns(FRAME_PERIOD);
+      read_one(0, TOP_STATUS, status);
+      if (status[7:4] == 4'hf)
+        break;
+    end
+    if (status[7:4] != 4'hf) begin
+      fail($sformatf("STATUS 0x%03h, not every lane in the set after enabling", status));
+      return;
+    end
+
+    // step 3: the case's frames on every lane back to back, one frame index read ahead of them
+    latest = latest_lane();
+    snapshot_frame = current_frame(latest) + 2;
+    case_first = snapshot_frame + 2;
+    foreach (file.words[i]) begin
+      case_word_t word = file.words[i];
+      plan[word.lane].replaced[longint'(case_first + word.frame) * TONES + word.tone] = word.phase;
+    end
+    frame_index_of(snapshot_frame, index, placed);
+    if (!placed) begin
+      fail("the FRAME_INDEX snapshot could not be placed inside one frame");
+      return;
+    end
+    base_index = (index + case_first - snapshot_frame) & 32'hfffff;
+    note($sformatf("file frame 0 is bench frame %0d, frame index %0d", case_first, base_index));
+
+    case_end = tone_time(latest, case_first + file.frames, 0);
+    wait_until(case_end);
+    for (int frames = 0; frames < 40 && board.received.size() - first_event < file.events.size(); frames++)
+      wait_ns(FRAME_PERIOD);
+    wait_ns(4.0 * FRAME_PERIOD);
+
+    // step 4: the events as a multiset, expected frames moved to the chip's frame index
+    foreach (file.events[i]) begin
+      logic [63:0] word = file.events[i];
+      word[54:35] = word[54:35] + base_index[19:0];
+      if (expected_count.exists(word))
+        expected_count[word]++;
+      else
+        expected_count[word] = 1;
+    end
+    for (int i = first_event; i < board.received.size(); i++) begin
+      longint unsigned word = board.received[i].word;
+      if (expected_count.exists(word) && expected_count[word] > 0)
+        expected_count[word]--;
+      else
+        fail($sformatf("unexpected event at %0t: %s", board.received[i].time_ns, event_text(word)));
+    end
+    missing = 0;
+    foreach (expected_count[word])
+      for (int n = 0; n < expected_count[word]; n++) begin
+        missing++;
+        fail($sformatf("missing event: %s", event_text(word)));
+      end
+    note($sformatf("events: %0d expected, %0d received, %0d missing", file.events.size(),
+                   board.received.size() - first_event, missing));
+
+    // step 5: a snapshot of every node, and the listed counters
+    final_checks(4'hf, 1);
+    foreach (file.counters[i]) begin
+      case_counter_t counter = file.counters[i];
+      int value;
+      if (counter.node == 0 && last_top_counters.exists(counter.address))
+        value = last_top_counters[counter.address];
+      else if (counter.node > 0 && last_lane_counters[counter.node - 1].exists(counter.address))
+        value = last_lane_counters[counter.node - 1][counter.address];
+      else
+        read_one(counter.node, counter.address, value);
+      if (value != counter.value)
+        fail($sformatf("node %0d register 0x%02h reads %0d, the case gives %0d", counter.node, counter.address,
+                       value, counter.value));
+    end
+  endtask
+
   // run selection
 
   initial begin
@@ -2532,6 +2738,8 @@ module tb_dipper_pep;
       ;
     if ($test$plusargs("verbose"))
       board_verbose = 1;
+    if ($test$plusargs("model_case"))
+      case_after = 1;
     if ($value$plusargs("dump=%s", text))
       void'($sscanf(text, "%d,%d", trace_lane, trace_tone));
     seed_random(seed);
@@ -2549,7 +2757,7 @@ module tb_dipper_pep;
     note($sformatf("test %s seed %0d core period %.3f ns", test_name, seed, core_period));
     case (test_name)
       "workload", "resets", "randstart", "laneclock", "backpressure", "collision", "stress",
-      "midcapture", "rejoin", "deskew", "reset_sweep", "ring": selected = 1;
+      "midcapture", "rejoin", "deskew", "reset_sweep", "ring", "model_case": selected = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -2571,5 +2779,6 @@ module tb_dipper_pep;
   initial begin wait (selected); if (test_name == "deskew") begin test_deskew(); finish_run(); end end
   initial begin wait (selected); if (test_name == "reset_sweep") begin test_reset_sweep(); finish_run(); end end
   initial begin wait (selected); if (test_name == "ring") begin test_ring(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "model_case") begin test_model_case(); finish_run(); end end
 
 endmodule
