@@ -329,7 +329,7 @@ flat-timing:
 	@mkdir -p $(CHECK_DIR)
 	status=0; for corner in slow fast; do for mode in func shift; do \
 		FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORT=$(CHECK_DIR)/flat_$${corner}_$$mode.rpt \
-			sta -no_init -exit scripts/flat_timing.tcl > $(CHECK_DIR)/flat_$${corner}_$$mode.log 2>&1 || status=1; \
+			$(call layout,scripts/flat_timing.tcl) > $(CHECK_DIR)/flat_$${corner}_$$mode.log 2>&1 || status=1; \
 		cat $(CHECK_DIR)/flat_$${corner}_$$mode.rpt || status=1; \
 		tail -1 $(CHECK_DIR)/flat_$${corner}_$$mode.log; \
 	done; done; exit $$status

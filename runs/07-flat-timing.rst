@@ -2,7 +2,7 @@ Flat timing across the levels
 =============================
 
 The first flat run of both levels read the top's and the partition's
-routed netlists into the router's timer, linked them with ``-hier`` and
+routed netlists into OpenROAD, linked them with ``-hier`` and
 read the flow's own SPEF of each level. It reported a hold miss into the
 coefficient memories' data inputs that neither level's sign-off showed::
 
@@ -17,10 +17,12 @@ hierarchical link the SPEF names did not match the nets, and
 so every wire had its pin load alone. The same path timed in the top alone
 had 0.98 ns clock to output and 0.74 ns of slack.
 
-The script now runs in OpenSTA (``sta``), which keeps the hierarchy: it
-links the partition's netlist under the top's, reads the top's parasitics
-and then each partition's with ``-path u_laneK``, and takes both from the
-sign-off runs' own extraction at the corner being timed. It fails when a
+The script now links the partition's netlist under the top's in a timer
+that keeps the hierarchy, reads the top's parasitics and then each
+partition's with ``-path u_laneK``, and takes both from the sign-off runs'
+own extraction at the corner being timed. It runs in the layout tool's
+timer (``tools/README.rst``) in 4 s a corner and mode, and OpenSTA
+(``sta``) gave the same slacks within 3 ps in about a minute. It fails when a
 driver that has a load is left without parasitics (outputs that drive
 nothing, such as unused memory ports, are left out), when a report line
 can't be read, or when a file is missing. It also adds the partition's own
@@ -41,12 +43,12 @@ partition's reset pins has no meaning once the hierarchy is flat.
      - -0.232 (slow -0.559)
      - 1.556 / 0.698
      - 80,690
-   * - sta, sign-off SPEF, func
-     - +0.147
+   * - hierarchy kept, sign-off SPEF, func
+     - +0.144
      - +0.052
-     - 2.180 / 0.563
+     - 2.181 / 0.564
      - 0
-   * - sta, sign-off SPEF, shift
+   * - hierarchy kept, sign-off SPEF, shift
      - +1.455
      - +0.052
      - \-
@@ -54,6 +56,7 @@ partition's reset pins has no meaning once the hierarchy is flat.
 
 The lane clocks measured flat have 1.106 to 1.124 ns of insertion and 0.145
 to 0.147 ns of skew. The script was seen to fail on a partition SPEF with
-its first 500 nets taken out (2,937 drivers without parasitics), and in
+its first 500 nets taken out (1,312 drivers without parasitics, 2,937 in
+OpenSTA), and in
 shift mode before the partition's crossing bounds were added (hold -0.534 ns
 into the first stage of a Gray-pointer synchronizer).

@@ -1,5 +1,5 @@
-# both levels timed flat in sta: the top's routed netlist with every partition's netlist in place,
-# each level with its own extracted parasitics of the corner
+# both levels timed flat: the top's routed netlist with every partition's netlist in place, each
+# level with its own extracted parasitics of the corner, in a timer that keeps the hierarchy
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set report_file $::env(FLAT_REPORT)
