@@ -271,7 +271,7 @@ views-top: finish-top
 
 # hand-off views of both levels, gathered under build/handoff
 HANDOFF_DIR := $(BUILD)/handoff
-handoff: views-lane views-top
+handoff: views-lane views-top gray-report-lane
 	@for level in pep_lane dipper_pep; do \
 		rm -rf $(HANDOFF_DIR)/$$level && mkdir -p $(HANDOFF_DIR)/$$level && \
 		cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_slow.lib \
@@ -280,6 +280,7 @@ handoff: views-lane views-top
 			$(BUILD)/$$level/6_final.spef constraints/$$level.func.sdc constraints/$$level.shift.sdc \
 			$(HANDOFF_DIR)/$$level/ || exit 1; \
 	done
+	@cp $(CHECK_DIR)/gray_buses.rpt $(HANDOFF_DIR)/pep_lane/
 	@ls -l $(HANDOFF_DIR)/*
 
 

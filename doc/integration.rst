@@ -93,10 +93,33 @@ tester with ``scan_en`` and ``test_mode`` high.
 Views
 -----
 
-The Makefile builds the hand-off views under ``build/``: for each level the
-synthesized and final netlists, the final DEF with its SPEF
-(``6_final.def``, ``6_final.spef``) and the merged GDS (``final.gds``), and
-for the partition its LEF and its slow, typical and fast Liberty views,
-written from the routed database one corner per run. The constraints of both
-modes are in ``constraints/``. The README lists what is closed and what is
-open.
+``make handoff`` builds the hand-off views and gathers them under
+``build/handoff/<level>/`` for ``dipper_pep`` and ``pep_lane``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``final.gds``
+     - the merged layout, the partition's cells included at the top
+   * - ``<level>.lef``
+     - the abstract, with its pins and obstructions
+   * - ``<level>_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing views written from the routed database with its extracted
+       parasitics, one corner per run, from constraints without the
+       ports' driving cell
+   * - ``1_synth.v``, ``6_final.v``
+     - the synthesized netlist and the final netlist with scan, clock
+       trees and repairs
+   * - ``6_final.def``, ``6_final.spef``
+     - the final layout and its extracted parasitics
+   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - the constraints of the functional and the scan shift mode
+
+The top's timing views hold the paths between its ports and its registers.
+The partitions are timed inside them through the partition's own views, so
+a path that lies wholly inside a partition is not in them. The partition's
+folder also holds its Gray-bus report (``gray_buses.rpt``), with the
+datapath delay and the arrival spread of each bus. The README lists what is
+closed and what is open.
