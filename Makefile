@@ -132,11 +132,17 @@ finish-lane: route-lane
 		env $(LANE_LAYOUT_ENV) $(call layout,flow/pep_lane/finish.tcl)
 	@$(STAMP) $(LANE_DIR)/6_gds.stamp --log $(LANE_DIR)/logs/6_gds.log \
 		--inputs $(LANE_DIR)/6_final.def $(LANE_LEFS) $(LANE_GDS_CELLS) $(PLATFORM)/sg13g2.map \
-		--outputs $(LANE_DIR)/final.gds -- \
-		strm2gds $(LANE_DIR)/6_final.def $(LANE_DIR)/final.gds --lefdef-no-implicit-lef \
+		--outputs $(LANE_DIR)/6_final.gds -- \
+		strm2gds $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.gds --lefdef-no-implicit-lef \
 		--lefdef-lefs $(subst $(space),$(comma),$(strip $(LANE_LEFS))) \
 		--lefdef-map $(PLATFORM)/sg13g2.map --lefdef-macro-resolution-mode 2 \
 		--lefdef-lef-layouts $(subst $(space),$(comma),$(strip $(LANE_GDS_CELLS)))
+	@# TopMetal2 is the top's, whose straps cross the partitions at three offsets, so the top fills it
+	@$(STAMP) $(LANE_DIR)/6_fill.stamp --log $(LANE_DIR)/logs/6_fill.log \
+		--inputs $(LANE_DIR)/6_final.gds scripts/metal_fill.py \
+		--outputs $(LANE_DIR)/final.gds -- \
+		klayout -b -r scripts/metal_fill.py -rd input=$(LANE_DIR)/6_final.gds -rd top=pep_lane \
+			-rd output=$(LANE_DIR)/final.gds -rd leave=TopMetal2 -rd threads=$(THREADS)
 	@$(STAMP) $(LANE_DIR)/6_final_picture.stamp --log $(LANE_DIR)/logs/6_final_picture.log \
 		--inputs $(LANE_DIR)/6_final.def flow/lib/picture.tcl --settings "$(LANE_MACROS)" \
 		--outputs $(LANE_DIR)/6_final.png -- \
@@ -231,7 +237,7 @@ eco-top: route-top
 		--outputs $(TOP_DIR)/5_3_eco.odb $(TOP_DIR)/5_3_eco.def -- \
 		env $(TOP_LAYOUT_ENV) $(call layout,flow/dipper_pep/eco.tcl)
 
-# the partitions come into the GDS as the layout of their own routed run
+# the partitions come into the GDS as the filled layout of their own routed run
 TOP_GDS_CELLS = $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(TOP_MACROS),$(call macro_view,$(macro),gds,.gds)) \
 	$(LANE_DIR)/final.gds
 finish-top: eco-top
@@ -243,11 +249,18 @@ finish-top: eco-top
 		env $(TOP_LAYOUT_ENV) $(call layout,flow/dipper_pep/finish.tcl)
 	@$(STAMP) $(TOP_DIR)/6_gds.stamp --log $(TOP_DIR)/logs/6_gds.log \
 		--inputs $(TOP_DIR)/6_final.def $(TOP_LEFS) $(TOP_GDS_CELLS) $(PLATFORM)/sg13g2.map \
-		--outputs $(TOP_DIR)/final.gds -- \
-		strm2gds $(TOP_DIR)/6_final.def $(TOP_DIR)/final.gds --lefdef-no-implicit-lef \
+		--outputs $(TOP_DIR)/6_final.gds -- \
+		strm2gds $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds --lefdef-no-implicit-lef \
 		--lefdef-lefs $(subst $(space),$(comma),$(strip $(TOP_LEFS))) \
 		--lefdef-map $(PLATFORM)/sg13g2.map --lefdef-macro-resolution-mode 2 \
 		--lefdef-lef-layouts $(subst $(space),$(comma),$(strip $(TOP_GDS_CELLS)))
+	@# density windows are counted over their part inside the notched die, since the notch is the
+	@# host-link block's
+	@$(STAMP) $(TOP_DIR)/6_fill.stamp --log $(TOP_DIR)/logs/6_fill.log \
+		--inputs $(TOP_DIR)/6_final.gds scripts/metal_fill.py \
+		--outputs $(TOP_DIR)/final.gds -- \
+		klayout -b -r scripts/metal_fill.py -rd input=$(TOP_DIR)/6_final.gds -rd top=dipper_pep \
+			-rd output=$(TOP_DIR)/final.gds -rd die_windows=1 -rd threads=$(THREADS)
 	@$(STAMP) $(TOP_DIR)/6_final_picture.stamp --log $(TOP_DIR)/logs/6_final_picture.log \
 		--inputs $(TOP_DIR)/6_final.def $(LANE_DIR)/pep_lane.lef flow/lib/picture.tcl --settings "$(TOP_MACROS)" \
 		--outputs $(TOP_DIR)/6_final.png -- \
@@ -372,6 +385,23 @@ power-grid: $(POWER_GRID_FILES)
 		--tech-lef $(TECH_LEF) $(foreach lef,$(LANE_LEFS),--lane-lef $(lef)) \
 		$(foreach lef,$(TOP_LEFS),--top-lef $(lef))
 
+# The kit's antenna deck takes a gate as protected by any diode on its net, even one that only a
+# higher metal joins, which hides nets that cross a partition's edge. A run-time copy of the deck
+# counts a diode only on the layers that already join it, and any marker in the top's GDS fails.
+KIT_DRC_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DIR   := $(CHECK_DIR)/antenna
+.PHONY: antenna-strict
+antenna-strict: finish-top
+	@mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC_DECKS)'|" $(KIT_DRC_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	rm -f $(ANTENNA_DIR)/dipper_pep.lyrdb
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(TOP_DIR)/final.gds -rd topcell=dipper_pep \
+		-rd report=$(ANTENNA_DIR)/dipper_pep.lyrdb > $(ANTENNA_DIR)/dipper_pep.log 2>&1
+	@grep -q "</report-database>" $(ANTENNA_DIR)/dipper_pep.lyrdb
+	@markers=$$(grep -c "<item>" $(ANTENNA_DIR)/dipper_pep.lyrdb); echo "antenna markers: $$markers"; \
+		test "$$markers" -eq 0 && echo "ANTENNA PASS" || { echo "ANTENNA FAIL"; exit 1; }
+
 # constraints and taps of each placed level, in every mode and corner
 early-lane: place-lane
 	$(SIGNOFF) run signoff/pep_lane.toml --early $(LANE_DIR)/3_place.def --out $(CHECK_DIR)/pep_lane.early
@@ -391,7 +421,8 @@ ci: function-lane function-top xcheck place equiv-lane early-lane early-top chec
 
 # every level from a clean checkout, then the sign-off of each, partition first, and the project's
 # own checks; every step runs, and any failure fails the target at the end
-OWN_CHECKS := flat-timing gray-report-lane scan-shift power-grid xcheck check-floorplan-lane check-floorplan-top
+OWN_CHECKS := flat-timing gray-report-lane scan-shift power-grid antenna-strict xcheck check-floorplan-lane \
+	check-floorplan-top
 signoff: finish-lane views-lane finish-top handoff
 	@status=0; \
 	$(SIGNOFF) run signoff/pep_lane.toml || status=1; \
