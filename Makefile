@@ -396,8 +396,8 @@ antenna-strict: finish-top
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC_DECKS)'|" $(KIT_DRC_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
 	rm -f $(ANTENNA_DIR)/dipper_pep.lyrdb
-	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(TOP_DIR)/final.gds -rd topcell=dipper_pep \
-		-rd report=$(ANTENNA_DIR)/dipper_pep.lyrdb > $(ANTENNA_DIR)/dipper_pep.log 2>&1
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(TOP_DIR)/final.gds) -rd topcell=dipper_pep \
+		-rd report=$(abspath $(ANTENNA_DIR)/dipper_pep.lyrdb) > $(ANTENNA_DIR)/dipper_pep.log 2>&1
 	@grep -q "</report-database>" $(ANTENNA_DIR)/dipper_pep.lyrdb
 	@markers=$$(grep -c "<item>" $(ANTENNA_DIR)/dipper_pep.lyrdb); echo "antenna markers: $$markers"; \
 		test "$$markers" -eq 0 && echo "ANTENNA PASS" || { echo "ANTENNA FAIL"; exit 1; }
