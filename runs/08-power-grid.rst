@@ -42,11 +42,12 @@ per cut and per um2 of cut area, and the stricter reading counts.
      - 1.0
    * - worst via (Via1 to Via3, per um2 of cut)
      - 0.40 of the limit
-     - not rerun
+     - 0.41 of the limit
      - 1.0
 
 The figures with strap-end sources come from a sign-off run of the ``ir``
-check alone on the same layout and power. The top's worst point is on the
+check alone on the same layout and power, and the whole sign-off run of the
+filled layout gave the same drops. The top's worst point is on the
 south edge about 1.5 mm from the west feed. The script was seen to fail on
 currents scaled by 1000, on a drop raised over its share, on an unparsed
 line, on a segment that matches no wire or via, on a cut layer without a

@@ -130,3 +130,63 @@ the clock tree. Area is the standard-cell area without fill, in um2.
      - 0
      - 515,600
      - SIGNOFF PASS, 30 checks (``signoff.csv``)
+   * - 12
+     - both levels
+     - flat timing (routed)
+     - +0.144
+     - 0
+     - +0.052
+     - \-
+     - \-
+     - \-
+     - `flat timing <07-flat-timing.rst>`_
+   * - 13
+     - both levels
+     - whole sign-off from a clean checkout
+     - +0.147
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 515,600
+     - SIGNOFF PASS at both levels, 38 min, same DEFs byte for byte
+   * - 14
+     - dipper_pep
+     - IR drop, strap-end sources
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `power grid across the levels <08-power-grid.rst>`_
+   * - 15
+     - both levels
+     - fill, density rules on
+     - \-
+     - \-
+     - \-
+     - \-
+     - drc fails on density only
+     - \-
+     - `fill and antennas <09-fill-antenna.rst>`_
+   * - 16
+     - pep_lane
+     - whole sign-off, filled GDS
+     - +1.273
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 401,620
+     - SIGNOFF PASS, 28 checks (``signoff.csv``)
+   * - 17
+     - dipper_pep
+     - whole sign-off, filled GDS
+     - +0.147
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 515,600
+     - SIGNOFF PASS, 30 checks (``signoff.csv``)
