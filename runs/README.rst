@@ -190,3 +190,13 @@ the clock tree. Area is the standard-cell area without fill, in um2.
      - 0
      - 515,600
      - SIGNOFF PASS, 30 checks (``signoff.csv``)
+   * - 18
+     - both levels
+     - ``make signoff`` from a clean checkout
+     - +0.147
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 515,600
+     - `clean sign-off <10-clean-signoff.rst>`_
