@@ -104,3 +104,9 @@ max = 16
 [[goal]]
 figure = "bench_pair_cycles"
 max = 32
+
+# outline fixed at RTL freeze: 3,936.00 x 2,630.88 um bounding box with the northeast quarter
+# notched out, 50% starting utilization of the top's own region
+[[goal]]
+figure = "die_area_um2"
+max = 10355144

@@ -47,3 +47,8 @@ name = ["ring_clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.5]
+
+# outline fixed at RTL freeze: 1,464.00 x 793.80 um, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1162124
