@@ -36,5 +36,9 @@ endef
 SIM_TOOL := poppy
 four_state = $(SIM_TOOL) sim -f $(1) -DFUNCTIONAL --top $(2) --timescale 1ns/1ps
 
+# the testbench on the RTL in four states: $(call bench_sim,file list,top,plusargs)
+bench_sim = $(SIM_TOOL) sim -f $(1) -DFUNCTIONAL --top $(2) --timescale 1ns/1ps --threads $(THREADS) \
+	--build-threads $(THREADS) $(3)
+
 # gate-level run of a routed netlist from X, without the cells' timing: $(call gate_sim,file list,top,more)
 gate_sim = $(SIM_TOOL) sim -f $(1) -DFUNCTIONAL -nospecify --top $(2) --timescale 1ns/1ps --threads $(THREADS) $(3)
