@@ -336,6 +336,27 @@ xcheck:
 	cd $(CHECK_DIR)/xcheck && $(call four_state,files.f,tb_dipper_pep_xcheck) | tee sim.log
 	grep -q "XCHECK PASS" $(CHECK_DIR)/xcheck/sim.log
 
+# The top fixes its fitter count at one, so the arbiter's grants to a second fitter run only here.
+# The testbench's collision run takes a copy of the top whose count is the bench's define.
+BENCH_FITTERS     := 2
+TWO_FITTERS_DIR   := $(CHECK_DIR)/two_fitters
+BENCH_FILES       := tb/pep_tb_pkg.sv tb/pep_event_sink.sv tb/pep_lane_source.sv tb/pep_ring_host.sv \
+	tb/tb_dipper_pep.sv
+BENCH_TIMEOUT     := 300
+.PHONY: bench-two-fitters
+bench-two-fitters:
+	@mkdir -p $(TWO_FITTERS_DIR)
+	@rm -f $(TWO_FITTERS_DIR)/dipper_pep.sv $(TWO_FITTERS_DIR)/sim.log
+	sed 's/^\( *localparam int N_FITTERS = \)1;/\1`TB_N_FITTERS;/' rtl/top/dipper_pep.sv > $(TWO_FITTERS_DIR)/dipper_pep.sv
+	grep -q 'N_FITTERS = `TB_N_FITTERS;' $(TWO_FITTERS_DIR)/dipper_pep.sv
+	@printf '%s\n' +define+TB_N_FITTERS=$(BENCH_FITTERS) \
+		$(abspath $(RTL_COMMON) $(LANE_RTL) $(filter-out rtl/top/dipper_pep.sv,$(TOP_RTL))) \
+		$(abspath $(TWO_FITTERS_DIR)/dipper_pep.sv) $(SIM_MODELS) $(abspath $(BENCH_FILES)) > $(TWO_FITTERS_DIR)/files.f
+	cd $(TWO_FITTERS_DIR) && { timeout $(BENCH_TIMEOUT) $(call bench_sim,files.f,tb_dipper_pep, \
+		+test=collision +period_ns=8.695) > sim.log 2>&1 || { tail -20 sim.log; exit 1; }; }
+	@grep -E "events received|jobs per fitter|CHECK FAILED|BENCH" $(TWO_FITTERS_DIR)/sim.log
+	@grep -q "^BENCH PASS" $(TWO_FITTERS_DIR)/sim.log
+
 # both levels timed flat in both modes at the slow and fast corners, from the layouts and parasitics
 # that the sign-off runs exported, with the flat insertion and skew of the core and lane clocks
 .PHONY: flat-timing
@@ -417,7 +438,7 @@ function-lane:
 function-top:
 	$(SIGNOFF) run signoff/dipper_pep.toml --only $(FUNCTION_CHECKS) --out $(CHECK_DIR)/dipper_pep.function
 
-ci: function-lane function-top xcheck place equiv-lane early-lane early-top check-floorplan-lane check-floorplan-top
+ci: function-lane function-top xcheck bench-two-fitters place equiv-lane early-lane early-top check-floorplan-lane check-floorplan-top
 
 # every level from a clean checkout, then the sign-off of each, partition first, and the project's
 # own checks; every step runs, and any failure fails the target at the end

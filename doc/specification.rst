@@ -446,8 +446,9 @@ never runs.
 Fitters
 ~~~~~~~
 
-``N_FITTERS`` fitters (parameter, 1 to 3) each hold two 16 x 16
-multiply-accumulate units and a two-sample template scaler. A job streams
+The top is built with one fitter (``N_FITTERS`` = 1, where the RTL accepts
+1 to 3). A fitter holds two 16 x 16 multiply-accumulate units and a
+two-sample template scaler. A job streams
 its window's 12 words, two samples a cycle, one sample on each unit,
 against the pixel's 24 coefficients. The coefficients ``c_0`` to ``c_23``
 (s16) come from the six coefficient macros at address ``{lane, tone}``
@@ -493,6 +494,16 @@ leg) and 12 for the stream. A retrigger job takes the same, since the
 template scaling runs ahead of the stream. A piled-up pair takes at most 32
 cycles over both jobs. Two single-product units alone would need 36 cycles
 for the 72 products of a pair, which is why each fitter has the scaler.
+
+The fitter count was chosen by trial synthesis against the estimate of
+17,000 cells for the top's own logic. With two fitters the top came to
+23,966 cells (run record *Top placement timing*), and with one it comes to
+16,772 (size check of the top's sign-off run at commit ``5a0a837``, run
+record *Sign-off from a clean checkout*). One fitter holds the stated rate.
+The four lanes bring 1.02 M pulses/s at 2,000 counts/s per pixel, and at
+16 cycles each they need 16.3 M of the 115 M core cycles/s, or 14%. A
+piled-up pair takes 32 cycles for its two pulses, which is the same 16
+cycles per pulse.
 
 Event queue and formatter
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -559,8 +570,9 @@ Throughput
    * - slot occupancy, pulses spread evenly
      - 28.2 us from trigger to sample 23, plus wait and fit, 7.3 of 16
        slots on average
-   * - fitter load
-     - 1.02 M pulses/s x 16 cycles against N_FITTERS x 115 M cycles/s
+   * - fitter load, one fitter
+     - 1.02 M pulses/s x 16 cycles = 16.3 M cycles/s against 115 M cycles/s
+       (14%)
    * - isolated job
      - at most 16 cycles
    * - piled-up pair
@@ -588,7 +600,7 @@ host-link block. ``u_lane1`` sits in the southwest corner, ``u_lane2`` and
 about the vertical axis) sits in the southeast corner. Plain channels
 between partitions are at most 30 um wide. The top's own logic fills the
 region between the partitions and the notch. The coefficient macros and the
-fitters sit in the south arm between ``u_lane1`` and ``u_lane0``, near the
+fitter sit in the south arm between ``u_lane1`` and ``u_lane0``, near the
 notch's inner corner, so the longest fetch legs (to ``u_lane3`` and
 ``u_lane0``) are about 1.5 mm. The event queue, the formatter and the ring
 top node sit at the notch's south-facing edge near the corner, and

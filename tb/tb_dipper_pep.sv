@@ -161,6 +161,54 @@ module tb_dipper_pep;
       note($sformatf("pulse frame %0d amplitude %0d", plan[lane].pulses[tone][i].frame, plan[lane].pulses[tone][i].amplitude));
   endtask
 
+  task automatic note_events();
+    int matched = 0;
+    foreach (board.received[i])
+      if (board.received[i].matched >= 0)
+        matched++;
+    note($sformatf("events received %0d, matched to the model %0d", board.received.size(), matched));
+  endtask
+
+`ifdef TB_N_FITTERS
+  // the top fixes its fitter count, so a build with another count compiles a copy of the top that
+  // takes `TB_N_FITTERS. Only here does the bench look inside the top, to see that the copy was
+  // taken, that every fitter ran jobs and that jobs ran side by side.
+  int fitter_jobs[`TB_N_FITTERS];
+  longint overlap_cycles = 0;
+  longint merge_cycles = 0;
+
+  always @(posedge core_clk) begin
+    for (int fitter = 0; fitter < `TB_N_FITTERS; fitter++)
+      if (dut.u_fitters.grant_fitter[fitter] === 1'b1)
+        fitter_jobs[fitter]++;
+    if ($countones(~dut.u_fitters.fitter_free) > 1)
+      overlap_cycles++;
+    if ($countones(dut.result_valid) > 1)
+      merge_cycles++;
+  end
+
+  // runs without pulses, such as deskew, give no job to judge
+  task automatic check_fitters();
+    string text = "";
+    int jobs = 0;
+    if (dut.N_FITTERS != `TB_N_FITTERS)
+      fail($sformatf("top built with %0d fitters, the bench with %0d", dut.N_FITTERS, `TB_N_FITTERS));
+    for (int fitter = 0; fitter < `TB_N_FITTERS; fitter++) begin
+      text = {text, $sformatf(" %0d", fitter_jobs[fitter])};
+      jobs += fitter_jobs[fitter];
+    end
+    note($sformatf("jobs per fitter%s, cycles with two or more fitters busy %0d, with two or more results %0d",
+                   text, overlap_cycles, merge_cycles));
+    if (jobs == 0)
+      return;
+    for (int fitter = 0; fitter < `TB_N_FITTERS; fitter++)
+      if (fitter_jobs[fitter] == 0)
+        fail($sformatf("fitter %0d took no job", fitter));
+    if (`TB_N_FITTERS > 1 && overlap_cycles == 0)
+      fail("no two jobs ran at once");
+  endtask
+`endif
+
   // the model case brings its own expected events and counters, so the bench's model stays out
   bit board_checks = 1;
   bit case_after = 0;
@@ -172,12 +220,16 @@ module tb_dipper_pep;
         board.evaluate();
       end
       board.check_readings();
+      note_events();
       dump_tone();
       if (case_after) begin
         note("model case after a second power-up");
         test_model_case();
       end
     end
+`ifdef TB_N_FITTERS
+    check_fitters();
+`endif
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
