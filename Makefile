@@ -120,6 +120,42 @@ route-lane: global-route-lane
 		--outputs $(LANE_DIR)/5_2_route.odb $(LANE_DIR)/5_2_route.def -- \
 		env $(LANE_LAYOUT_ENV) $(call layout,flow/pep_lane/route.tcl)
 
+# Parasitics of a routed level, without its fill and with it. The extraction reads the fill boxes
+# of the filled GDS, the level's and those of the blocks inside it, as one grounded net, which gives
+# each wire the most that floating fill can add. The corners scale the rules' nominal capacitance by
+# the sign-off extraction's factors.
+FILL_NOTE = metal fill included, drawn in the extraction as grounded metal from the filled GDS
+define extract_without_fill
+	@mkdir -p $(1)/parasitics
+	@$(STAMP) $(1)/6_1_extract.stamp --log $(1)/logs/6_1_extract.log \
+		--inputs $(1)/6_final.odb scripts/fill_extraction.tcl --settings "$(TOOL_VERSIONS)" \
+		--outputs $(1)/parasitics/without_fill.spef -- \
+		env EXTRACT_DB=$(1)/6_final.odb EXTRACT_SPEF=$(1)/parasitics/without_fill.spef \
+		$(call layout,scripts/fill_extraction.tcl)
+	@$(STAMP) $(1)/6_1_corners.stamp --log $(1)/logs/6_1_corners.log \
+		--inputs $(1)/parasitics/without_fill.spef scripts/fill_parasitics.py \
+		--outputs $(1)/parasitics/$(2)_slow_without_fill.spef -- \
+		python3 scripts/fill_parasitics.py corners --raw $(1)/parasitics/without_fill.spef --level $(2) \
+		--suffix _without_fill --out-dir $(1)/parasitics --note "metal fill not included"
+endef
+define extract_with_fill
+	@$(STAMP) $(1)/6_3_fill_shapes.stamp --log $(1)/logs/6_3_fill_shapes.log \
+		--inputs $(1)/final.gds scripts/fill_shapes.py \
+		--outputs $(1)/parasitics/fill_shapes.txt -- \
+		klayout -b -r scripts/fill_shapes.py -rd input=$(1)/final.gds -rd top=$(2) \
+		-rd output=$(1)/parasitics/fill_shapes.txt
+	@$(STAMP) $(1)/6_3_extract.stamp --log $(1)/logs/6_3_extract.log \
+		--inputs $(1)/6_final.odb $(1)/parasitics/fill_shapes.txt scripts/fill_extraction.tcl \
+		--settings "$(TOOL_VERSIONS)" --outputs $(1)/parasitics/with_fill.spef -- \
+		env EXTRACT_DB=$(1)/6_final.odb EXTRACT_SPEF=$(1)/parasitics/with_fill.spef \
+		EXTRACT_FILL=$(1)/parasitics/fill_shapes.txt $(call layout,scripts/fill_extraction.tcl)
+	@$(STAMP) $(1)/6_3_corners.stamp --log $(1)/logs/6_3_corners.log \
+		--inputs $(1)/parasitics/with_fill.spef scripts/fill_parasitics.py \
+		--outputs $(1)/parasitics/$(2)_slow.spef $(1)/parasitics/$(2)_typ.spef $(1)/parasitics/$(2)_fast.spef -- \
+		python3 scripts/fill_parasitics.py corners --raw $(1)/parasitics/with_fill.spef --level $(2) \
+		--out-dir $(1)/parasitics --note "$(FILL_NOTE)"
+endef
+
 # final database and netlist, then the GDS: cells and memories from their own layouts,
 # with pins on the drawing layer as well, so that the kit's rules see them as metal
 LANE_GDS_CELLS = $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(LANE_MACROS),$(call macro_view,$(macro),gds,.gds))
@@ -143,6 +179,8 @@ finish-lane: route-lane
 		--outputs $(LANE_DIR)/final.gds -- \
 		klayout -b -r scripts/metal_fill.py -rd input=$(LANE_DIR)/6_final.gds -rd top=pep_lane \
 			-rd output=$(LANE_DIR)/final.gds -rd leave=TopMetal2 -rd threads=$(THREADS)
+	$(call extract_without_fill,$(LANE_DIR),pep_lane)
+	$(call extract_with_fill,$(LANE_DIR),pep_lane)
 	@$(STAMP) $(LANE_DIR)/6_final_picture.stamp --log $(LANE_DIR)/logs/6_final_picture.log \
 		--inputs $(LANE_DIR)/6_final.def flow/lib/picture.tcl --settings "$(LANE_MACROS)" \
 		--outputs $(LANE_DIR)/6_final.png -- \
@@ -238,6 +276,7 @@ eco-top: route-top
 		env $(TOP_LAYOUT_ENV) $(call layout,flow/dipper_pep/eco.tcl)
 
 # the partitions come into the GDS as the filled layout of their own routed run
+CRITICAL_SLACK_NS := 0.8
 TOP_GDS_CELLS = $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(TOP_MACROS),$(call macro_view,$(macro),gds,.gds)) \
 	$(LANE_DIR)/final.gds
 finish-top: eco-top
@@ -256,11 +295,33 @@ finish-top: eco-top
 		--lefdef-lef-layouts $(subst $(space),$(comma),$(strip $(TOP_GDS_CELLS)))
 	@# density windows are counted over their part inside the notched die, since the notch is the
 	@# host-link block's
+	$(call extract_without_fill,$(TOP_DIR),dipper_pep)
+	@# Fill on and next to the wires of the paths nearest to failing took up to 0.37 ns from them at
+	@# the slow corner, so fill keeps away from the wires of every net on a setup path with less than
+	@# CRITICAL_SLACK_NS in flat timing without fill.
+	@$(STAMP) $(TOP_DIR)/6_2_critical.stamp --log $(TOP_DIR)/logs/6_2_critical.log \
+		--inputs $(LANE_DIR)/6_final.v $(TOP_DIR)/6_final.v $(LANE_DIR)/parasitics/pep_lane_slow_without_fill.spef \
+		$(TOP_DIR)/parasitics/dipper_pep_slow_without_fill.spef constraints/dipper_pep.func.sdc \
+		scripts/flat_timing.tcl --settings "$(TOOL_VERSIONS)" "$(CRITICAL_SLACK_NS)" \
+		--outputs $(TOP_DIR)/critical_nets.txt -- \
+		env FLAT_CORNER=slow FLAT_MODE=func FLAT_REPORT=$(TOP_DIR)/reports/6_2_critical.rpt \
+		FLAT_LANE_NETLIST=$(LANE_DIR)/6_final.v FLAT_TOP_NETLIST=$(TOP_DIR)/6_final.v \
+		FLAT_LANE_SPEF=$(LANE_DIR)/parasitics/pep_lane_slow_without_fill.spef \
+		FLAT_TOP_SPEF=$(TOP_DIR)/parasitics/dipper_pep_slow_without_fill.spef \
+		FLAT_CRITICAL_NETS=$(TOP_DIR)/critical_nets.txt FLAT_CRITICAL_SLACK=$(CRITICAL_SLACK_NS) \
+		$(call layout,scripts/flat_timing.tcl)
+	@$(STAMP) $(TOP_DIR)/6_2_wires.stamp --log $(TOP_DIR)/logs/6_2_wires.log \
+		--inputs $(TOP_DIR)/critical_nets.txt $(TOP_DIR)/6_final.def $(TECH_LEF) scripts/net_wires.py \
+		--outputs $(TOP_DIR)/critical_wires.txt -- \
+		python3 scripts/net_wires.py --def $(TOP_DIR)/6_final.def --tech-lef $(TECH_LEF) \
+		--nets $(TOP_DIR)/critical_nets.txt --out $(TOP_DIR)/critical_wires.txt
 	@$(STAMP) $(TOP_DIR)/6_fill.stamp --log $(TOP_DIR)/logs/6_fill.log \
-		--inputs $(TOP_DIR)/6_final.gds scripts/metal_fill.py \
+		--inputs $(TOP_DIR)/6_final.gds $(TOP_DIR)/critical_wires.txt scripts/metal_fill.py \
 		--outputs $(TOP_DIR)/final.gds -- \
 		klayout -b -r scripts/metal_fill.py -rd input=$(TOP_DIR)/6_final.gds -rd top=dipper_pep \
-			-rd output=$(TOP_DIR)/final.gds -rd die_windows=1 -rd threads=$(THREADS)
+			-rd output=$(TOP_DIR)/final.gds -rd die_windows=1 -rd threads=$(THREADS) \
+			-rd keep_away=$(TOP_DIR)/critical_wires.txt
+	$(call extract_with_fill,$(TOP_DIR),dipper_pep)
 	@$(STAMP) $(TOP_DIR)/6_final_picture.stamp --log $(TOP_DIR)/logs/6_final_picture.log \
 		--inputs $(TOP_DIR)/6_final.def $(LANE_DIR)/pep_lane.lef flow/lib/picture.tcl --settings "$(TOP_MACROS)" \
 		--outputs $(TOP_DIR)/6_final.png -- \
@@ -275,12 +336,19 @@ TOP_VIEW_BLOCKS = pep_lane $(LANE_DIR)/pep_lane.lef $(LANE_DIR)/pep_lane_slow.li
 views-top: finish-top
 	@for corner in slow fast typ; do \
 		$(STAMP) $(TOP_DIR)/7_views_$$corner.stamp --log $(TOP_DIR)/logs/7_views_$$corner.log \
-			--inputs $(TOP_DIR)/6_final.odb $(TOP_SDC) $(FLOW_LIB) $(LANE_DIR)/pep_lane_typ.lib flow/dipper_pep/abstract.tcl \
+			--inputs $(TOP_DIR)/6_final.odb $(TOP_DIR)/parasitics/dipper_pep_$$corner.spef $(TOP_SDC) $(FLOW_LIB) \
+			$(LANE_DIR)/pep_lane_typ.lib flow/dipper_pep/abstract.tcl \
 			--settings "$(TOOL_VERSIONS)" "$(TOP_LAYOUT_ENV)" \
-			--outputs $(TOP_DIR)/dipper_pep_$$corner.lib $(TOP_DIR)/dipper_pep.lef -- \
+			--outputs $(TOP_DIR)/dipper_pep_$$corner.lib $(TOP_DIR)/dipper_pep.box.lef -- \
 			env $(TOP_LAYOUT_ENV) BLOCK_VIEWS="$(TOP_VIEW_BLOCKS)" CORNER=$$corner \
 			$(call layout,flow/dipper_pep/abstract.tcl) || exit 1; \
 	done
+	@# a LEF macro is a rectangle, so only its obstructions can leave the notch to the host-link block
+	@$(STAMP) $(TOP_DIR)/7_lef.stamp --log $(TOP_DIR)/logs/7_lef.log \
+		--inputs $(TOP_DIR)/dipper_pep.box.lef $(TOP_DIR)/6_final.def scripts/outline_lef.py \
+		--outputs $(TOP_DIR)/dipper_pep.lef -- \
+		python3 scripts/outline_lef.py --lef $(TOP_DIR)/dipper_pep.box.lef --def $(TOP_DIR)/6_final.def \
+		--out $(TOP_DIR)/dipper_pep.lef
 
 # hand-off views of both levels, gathered under build/handoff
 HANDOFF_DIR := $(BUILD)/handoff
@@ -316,11 +384,12 @@ check-floorplan-top: place-top
 		--netlist $(TOP_DIR)/1_synth.v $(foreach lef,$(TOP_LEFS),--lef $(lef)) \
 		--settings flow/dipper_pep/setup.tcl --settings flow/dipper_pep/floorplan.tcl --keepout $(KEEPOUT_UM)
 
-# gray-coded pointer buses of the routed partition: datapath delay and arrival spread per bus
+# gray-coded pointer buses of the routed partition: datapath delay and arrival spread per bus, at
+# the slow corner with the metal fill
 .PHONY: gray-report-lane
 gray-report-lane: finish-lane
 	@mkdir -p $(CHECK_DIR)
-	GRAY_DEF=$(LANE_DIR)/6_final.def GRAY_SPEF=$(LANE_DIR)/6_final.spef GRAY_SDC=$(LANE_SDC) \
+	GRAY_DEF=$(LANE_DIR)/6_final.def GRAY_SPEF=$(LANE_DIR)/parasitics/pep_lane_slow.spef GRAY_SDC=$(LANE_SDC) \
 		GRAY_REPORT=$(CHECK_DIR)/gray_buses.rpt openroad -no_init -exit scripts/gray_bus_report.tcl
 
 # four-state simulation: no control output of the top is unknown once its resets have acted
@@ -368,6 +437,36 @@ flat-timing:
 		cat $(CHECK_DIR)/flat_$${corner}_$$mode.rpt || status=1; \
 		tail -1 $(CHECK_DIR)/flat_$${corner}_$$mode.log; \
 	done; done; exit $$status
+
+# both levels timed flat with their metal fill: the sign-off parasitics of each corner, with each
+# net's increment from the fill as the extraction with and without the fill gives it
+FILL_TIMING_DIR     := $(CHECK_DIR)/fill_timing
+FILL_TIMING_SIGNOFF ?= $(BUILD)/signoff
+FILL_TIMING_LANE    ?= $(LANE_DIR)/parasitics
+FILL_TIMING_TOP     ?= $(TOP_DIR)/parasitics
+fill_patch = python3 scripts/fill_parasitics.py patch --level $(1) --without-fill $(2)/without_fill.spef \
+	--with-fill $(2)/with_fill.spef --nets $(FILL_TIMING_DIR)/$(1)_nets.txt \
+	--base $(FILL_TIMING_SIGNOFF)/$(1)/parasitics/slow_1p08V_125C.spef --out $(FILL_TIMING_DIR)/$(1)_slow.spef \
+	--base $(FILL_TIMING_SIGNOFF)/$(1)/parasitics/fast_1p32V_m40C.spef --out $(FILL_TIMING_DIR)/$(1)_fast.spef
+.PHONY: fill-timing
+fill-timing:
+	@rm -rf $(FILL_TIMING_DIR) && mkdir -p $(FILL_TIMING_DIR)
+	$(call fill_patch,pep_lane,$(FILL_TIMING_LANE))
+	$(call fill_patch,dipper_pep,$(FILL_TIMING_TOP))
+	@for corner in slow fast; do for mode in func shift; do \
+		FLAT_SIGNOFF_DIR=$(FILL_TIMING_SIGNOFF) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+			FLAT_REPORT=$(FILL_TIMING_DIR)/flat_without_$${corner}_$$mode.rpt \
+			$(call layout,scripts/flat_timing.tcl) > $(FILL_TIMING_DIR)/flat_without_$${corner}_$$mode.log 2>&1 & \
+		FLAT_SIGNOFF_DIR=$(FILL_TIMING_SIGNOFF) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+			FLAT_LANE_SPEF=$(FILL_TIMING_DIR)/pep_lane_$$corner.spef FLAT_TOP_SPEF=$(FILL_TIMING_DIR)/dipper_pep_$$corner.spef \
+			FLAT_REPORT=$(FILL_TIMING_DIR)/flat_with_$${corner}_$$mode.rpt \
+			$(call layout,scripts/flat_timing.tcl) > $(FILL_TIMING_DIR)/flat_with_$${corner}_$$mode.log 2>&1 & \
+		wait; \
+	done; done
+	python3 scripts/fill_timing.py --dir $(FILL_TIMING_DIR) --signoff-dir $(FILL_TIMING_SIGNOFF) \
+		--layout pep_lane=$(LANE_DIR)/6_final.def --layout pep_lane=$(LANE_DIR)/final.gds \
+		--layout dipper_pep=$(TOP_DIR)/6_final.def --layout dipper_pep=$(TOP_DIR)/final.gds \
+		| tee $(FILL_TIMING_DIR)/fill_timing.rpt; exit $${PIPESTATUS[0]}
 
 # scan shift through every chain, of the partition alone and of the top with its partitions
 # 2,000 cycles fit the specification's longest chain (1,600 flops) with 400 cycles left to compare
@@ -442,7 +541,7 @@ ci: function-lane function-top xcheck bench-two-fitters place equiv-lane early-l
 
 # every level from a clean checkout, then the sign-off of each, partition first, and the project's
 # own checks; every step runs, and any failure fails the target at the end
-OWN_CHECKS := flat-timing gray-report-lane scan-shift power-grid antenna-strict xcheck check-floorplan-lane \
+OWN_CHECKS := flat-timing fill-timing gray-report-lane scan-shift power-grid antenna-strict xcheck check-floorplan-lane \
 	check-floorplan-top
 signoff: finish-lane views-lane finish-top handoff
 	@status=0; \

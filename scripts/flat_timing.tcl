@@ -16,9 +16,17 @@ set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set memories {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
     RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+# netlists and parasitics of the sign-off runs, unless a run names its own
+set lane_netlist $signoff_dir/pep_lane/layout/final.v
+set top_netlist $signoff_dir/dipper_pep/layout/final.v
+if {[info exists ::env(FLAT_LANE_NETLIST)]} { set lane_netlist $::env(FLAT_LANE_NETLIST) }
+if {[info exists ::env(FLAT_TOP_NETLIST)]} { set top_netlist $::env(FLAT_TOP_NETLIST) }
+set lane_spef $signoff_dir/pep_lane/parasitics/$extraction_view.spef
+set top_spef $signoff_dir/dipper_pep/parasitics/$extraction_view.spef
+if {[info exists ::env(FLAT_LANE_SPEF)]} { set lane_spef $::env(FLAT_LANE_SPEF) }
+if {[info exists ::env(FLAT_TOP_SPEF)]} { set top_spef $::env(FLAT_TOP_SPEF) }
 set inputs [list $platform_lib/sg13g2_stdcell_$cell_view.lib \
-    $signoff_dir/pep_lane/layout/final.v $signoff_dir/dipper_pep/layout/final.v \
-    $signoff_dir/pep_lane/parasitics/$extraction_view.spef $signoff_dir/dipper_pep/parasitics/$extraction_view.spef \
+    $lane_netlist $top_netlist $lane_spef $top_spef \
     constraints/dipper_pep.$mode.sdc]
 foreach memory $memories { lappend inputs $sram_lib/${memory}_$memory_view.lib }
 foreach file $inputs {
@@ -31,14 +39,14 @@ foreach file $inputs {
 # libraries and netlists
 read_liberty $platform_lib/sg13g2_stdcell_$cell_view.lib
 foreach memory $memories { read_liberty $sram_lib/${memory}_$memory_view.lib }
-read_verilog $signoff_dir/pep_lane/layout/final.v
-read_verilog $signoff_dir/dipper_pep/layout/final.v
+read_verilog $lane_netlist
+read_verilog $top_netlist
 link_design dipper_pep
 
 # parasitics: the top's own nets, then each partition's inside its instance
-read_spef $signoff_dir/dipper_pep/parasitics/$extraction_view.spef
+read_spef $top_spef
 foreach partition $partitions {
-    read_spef -path $partition $signoff_dir/pep_lane/parasitics/$extraction_view.spef
+    read_spef -path $partition $lane_spef
 }
 report_parasitic_annotation -report_unannotated > $report_file.annotation
 set channel [open $report_file.annotation]
@@ -91,6 +99,7 @@ if {$mode eq "func"} {
 # worst slack of each clock, setup and hold, recovery and removal included
 set out [open $report_file w]
 puts $out "corner $corner mode $mode"
+puts $out "parasitics $top_spef $lane_spef"
 puts $out "unannotated drivers with loads: [llength $unannotated]"
 set failures 0
 if {[llength $unannotated]} {
@@ -135,6 +144,23 @@ if {$mode eq "func" && $corner eq "slow"} {
     }
 }
 close $out
+
+# nets on the setup paths nearest to failing, for the fill's keep-away
+if {[info exists ::env(FLAT_CRITICAL_NETS)]} {
+    set critical_slack $::env(FLAT_CRITICAL_SLACK)
+    set critical {}
+    foreach path [find_timing_paths -path_delay max -slack_max $critical_slack -group_path_count 100000 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne ""} { dict set critical [get_full_name $net] 1 }
+        }
+    }
+    set channel [open $::env(FLAT_CRITICAL_NETS) w]
+    foreach name [dict keys $critical] { puts $channel $name }
+    close $channel
+    puts "critical nets below $critical_slack ns: [dict size $critical]"
+}
 
 report_checks -path_delay max -group_path_count 3 -digits 3 -format full_clock_expanded > $report_file.setup
 report_checks -path_delay min -group_path_count 3 -digits 3 -format full_clock_expanded > $report_file.hold

@@ -19,6 +19,12 @@ TILE_UM = 20.0
 # aim two points inside every limit
 MARGIN = 0.02
 BLOCK_HEIGHT_UM = 10.0
+# room left around the wires of nets near failing, on their own layer and on the layers next to it
+KEEP_AWAY_SAME_UM = 2.0
+KEEP_AWAY_ADJACENT_UM = 1.0
+# The chip's TopMetal2 joins the straps at their ends, 20.16 um inside the outline, so no TopMetal2
+# fill stands between them and the die edge.
+STRAP_ENTRY_UM = 25.0
 
 
 def stop(message):
@@ -86,7 +92,7 @@ class Block:
 
 
 class Design:
-    def __init__(self, path, top_name, threads):
+    def __init__(self, path, top_name, threads, keep_away=None):
         self.layout = db.Layout()
         self.layout.read(str(path))
         if not self.layout.has_cell(top_name):
@@ -110,6 +116,28 @@ class Design:
             elif any(not cell.bbox(index).empty() for index in self.layers_of(FRONT_END)):
                 self.cells.insert(box)
         self.cells.merge()
+        self.keep_away = self.critical_wires(keep_away) if keep_away else {}
+
+    def critical_wires(self, path):
+        """Wire rectangles of the critical nets, as LAYER X1 Y1 X2 Y2 in the DEF's nanometres."""
+        if not Path(path).is_file():
+            stop(f"no keep-away file {path}")
+        names = [layer.name for layer in LAYERS]
+        wires = {}
+        for line in Path(path).read_text().splitlines():
+            fields = line.split()
+            if len(fields) < 5 or fields[0] not in names:
+                stop(f"{path}: line not understood: {line}")
+            box = db.Box(*(self.um(int(value) / 1000.0) for value in fields[1:5]))
+            wires.setdefault(fields[0], db.Region()).insert(box)
+        metals = [name for name in names if "Metal" in name]
+        zones = {}
+        for at, name in enumerate(metals):
+            zone = wires.get(name, db.Region()).sized(self.um(KEEP_AWAY_SAME_UM))
+            for neighbour in metals[max(0, at - 1):at] + metals[at + 1:at + 2]:
+                zone += wires.get(neighbour, db.Region()).sized(self.um(KEEP_AWAY_ADJACENT_UM))
+            zones[name] = zone.merged()
+        return zones
 
     def um(self, value):
         return int(round(value / self.dbu))
@@ -160,7 +188,7 @@ class Design:
         return found
 
     def room(self, layer):
-        free = self.die.sized(-self.um(layer.edge))
+        free = self.die.sized(-self.um(STRAP_ENTRY_UM if layer.name == "TopMetal2" else layer.edge))
         free -= db.Region([block.box for block in self.blocks if layer.number in block.layers]).sized(self.um(layer.edge))
 
         # a cell's outline covers its own front-end shapes
@@ -169,6 +197,8 @@ class Design:
             free -= self.cells.sized(self.um(layer.edge))
         for number, distance in layer.keep.items():
             free -= self.drawn(number, own=front_end).sized(self.um(distance))
+        if layer.name in self.keep_away:
+            free -= self.keep_away[layer.name]
         return free
 
     def fill(self, room, layer, rung):
@@ -273,14 +303,14 @@ def limits_text(layer):
     return text
 
 
-def run(source, top_name, target, leave, threads, die_windows):
+def run(source, top_name, target, leave, threads, die_windows, keep_away=None):
     started = time.time()
     if not Path(source).is_file():
         stop(f"no input layout {source}")
     unknown = set(leave) - {layer.name for layer in LAYERS}
     if unknown:
         stop(f"no such layer to leave: {', '.join(sorted(unknown))}")
-    design = Design(source, top_name, threads)
+    design = Design(source, top_name, threads, keep_away)
     windows = design.windows(die_windows)
 
     # draw the die outline as prBoundary when the stream left it out, since the density deck
@@ -292,6 +322,9 @@ def run(source, top_name, target, leave, threads, die_windows):
     counted = "their part inside the die" if die_windows else "their whole area, as the kit's deck does"
     print(f"{top_name}: die {design.area * design.dbu ** 2 / 1e6:.3f} mm2, {len(windows)} windows of {WINDOW_UM:.0f} um "
           f"counted over {counted}, {len(design.blocks)} blocks, each kept out on the layers it draws")
+    if keep_away:
+        area = sum(zone.area() for zone in design.keep_away.values()) * design.dbu ** 2
+        print(f"keep-away around critical nets from {keep_away}: {area:.0f} um2 over all metals")
     print(f"{'layer':10} {'before %':>8} {'windows %':>14}  {'after %':>7} {'windows %':>14}  {'boxes':>8} {'s':>4}  "
           "limits %, result")
     failed = []
@@ -324,6 +357,7 @@ def run(source, top_name, target, leave, threads, die_windows):
         stop(f"{', '.join(failed)} cannot be filled to the density rules; nothing written")
     options = db.SaveLayoutOptions()
     options.write_context_info = False
+    options.gds2_write_timestamps = False
     design.layout.write(str(target), options)
     print(f"wrote {target} in {time.time() - started:.0f} s")
     return 0
@@ -335,7 +369,7 @@ def main():
     if "input" in given:
         leave = [name for name in given.get("leave", "").split(",") if name]
         return run(given["input"], given["top"], given["output"], leave, int(given.get("threads", 4)),
-                   given.get("die_windows", "0") == "1")
+                   given.get("die_windows", "0") == "1", given.get("keep_away"))
     parser = argparse.ArgumentParser(description="Metal and active fill to the kit's density rules.")
     parser.add_argument("input")
     parser.add_argument("top")
@@ -343,9 +377,10 @@ def main():
     parser.add_argument("--leave", action="append", default=[], help="a layer that the level above fills")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--die-windows", action="store_true", help="count each window over its part inside the die")
+    parser.add_argument("--keep-away", help="wires of critical nets, kept clear of fill")
     arguments = parser.parse_args()
     return run(arguments.input, arguments.top, arguments.output, arguments.leave, arguments.threads,
-               arguments.die_windows)
+               arguments.die_windows, arguments.keep_away)
 
 
 sys.exit(main())

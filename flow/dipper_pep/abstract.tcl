@@ -16,13 +16,15 @@ foreach line [split [read $sdc_in] \n] {
 close $sdc_in
 close $sdc_out
 
+# parasitics of the corner with the metal fill
 read_db $dir/6_final.odb
 read_parasitics_setup
 set ::env(SDC_FILE) $dir/abstract.$corner.sdc
-extract_routed $dir/abstract.$corner.spef
 read_constraints $dir/abstract.$corner.sdc
 read_constraints_after_tree ""
-read_spef $dir/abstract.$corner.spef
+read_spef $dir/parasitics/${design}_$corner.spef
 
 write_timing_model -corner $corner -library_name ${design}_$corner $dir/${design}_$corner.lib
-write_abstract_lef -bloat_occupied_layers $dir/$design.lef
+
+# obstructions over the bounding box, cut to the notched outline afterwards
+write_abstract_lef -bloat_occupied_layers $dir/$design.box.lef
