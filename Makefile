@@ -351,18 +351,103 @@ views-top: finish-top
 		--out $(TOP_DIR)/dipper_pep.lef
 
 # hand-off views of both levels, gathered under build/handoff
-HANDOFF_DIR := $(BUILD)/handoff
-handoff: views-lane views-top gray-report-lane
-	@for level in pep_lane dipper_pep; do \
-		rm -rf $(HANDOFF_DIR)/$$level && mkdir -p $(HANDOFF_DIR)/$$level && \
-		cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_slow.lib \
-			$(BUILD)/$$level/$${level}_typ.lib $(BUILD)/$$level/$${level}_fast.lib \
-			$(BUILD)/$$level/1_synth.v $(BUILD)/$$level/6_final.v $(BUILD)/$$level/6_final.def \
-			$(BUILD)/$$level/6_final.spef constraints/$$level.func.sdc constraints/$$level.shift.sdc \
-			$(HANDOFF_DIR)/$$level/ || exit 1; \
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_HELPER  := $(SIGNOFF_SDC_DIR)/sdc.tcl
+
+# the parasitics of each corner, from the level's parasitics stage
+HANDOFF_SPEF_DIR_pep_lane      ?= $(LANE_DIR)/parasitics
+HANDOFF_SPEF_DIR_dipper_pep    ?= $(TOP_DIR)/parasitics
+HANDOFF_SPEF_TARGET_pep_lane   ?= finish-lane
+HANDOFF_SPEF_TARGET_dipper_pep ?= finish-top
+handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_DIR_$(1))/$(1)_$(corner).spef)
+
+# netlist with supply connections, from the final database in the router
+# $(call supply_netlist,level dir)
+define supply_netlist
+	@$(STAMP) $(1)/7_supply_netlist.stamp --log $(1)/logs/7_supply_netlist.log \
+		--inputs $(1)/6_final.odb scripts/handoff_supply_netlist.tcl --settings "$(TOOL_VERSIONS)" \
+		--outputs $(1)/6_final_pg.v -- \
+		env SUPPLY_DB=$(1)/6_final.odb SUPPLY_NETLIST=$(1)/6_final_pg.v \
+		$(call layout,scripts/handoff_supply_netlist.tcl)
+endef
+
+# Constraints without the sign-off helper: each at_mean_arrival call is evaluated on the final
+# layout with the three corners' parasitics and written into the text with its reference pin and
+# the measured arrivals, then the plain text is read again and must give the same constraints and
+# port slacks. Both sessions run in OpenROAD, as the sign-off command's do, because the helper
+# takes another branch in the router.
+HANDOFF_SDC_ROOT ?= $(BUILD)
+handoff_sdc_dir = $(HANDOFF_SDC_ROOT)/$(1)/handoff_sdc
+plain_sdc_env = SDC_LEVEL=$(2) SDC_DEF=$(1)/6_final.def SDC_SOURCE=constraints/$(2).$(3).sdc \
+	SDC_HELPER=$(HANDOFF_HELPER) SDC_PLAIN=$(call handoff_sdc_dir,$(2))/$(2).$(3).sdc \
+	SDC_RECORD=$(call handoff_sdc_dir,$(2))/$(3).record SDC_MACROS="$(4)" SDC_BLOCKS="$(5)" \
+	SDC_SPEFS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_SPEF_DIR_$(2))/$(2)_$(corner).spef)"
+
+# $(call plain_sdc,level dir,level,mode,macros,block views,lefs)
+define plain_sdc
+	@mkdir -p $(call handoff_sdc_dir,$(2))
+	@$(STAMP) $(call handoff_sdc_dir,$(2))/$(3).stamp --log $(call handoff_sdc_dir,$(2))/$(3).log \
+		--inputs $(1)/6_final.def $(call handoff_spefs,$(2)) constraints/$(2).$(3).sdc $(HANDOFF_HELPER) \
+		scripts/handoff_sdc.tcl flow/lib/kit.tcl flow/lib/route.tcl $(6) $(wordlist 3,5,$(5)) \
+		--settings "$(4)" "$(5)" \
+		--outputs $(call handoff_sdc_dir,$(2))/$(2).$(3).sdc $(call handoff_sdc_dir,$(2))/$(3).record.original -- \
+		env SDC_STEP=evaluate $(call plain_sdc_env,$(1),$(2),$(3),$(4),$(5)) \
+		openroad -no_init -threads $(THREADS) -exit scripts/handoff_sdc.tcl
+	@$(STAMP) $(call handoff_sdc_dir,$(2))/$(3)_check.stamp --log $(call handoff_sdc_dir,$(2))/$(3)_check.log \
+		--inputs $(call handoff_sdc_dir,$(2))/$(2).$(3).sdc $(call handoff_sdc_dir,$(2))/$(3).record.original \
+		--outputs $(call handoff_sdc_dir,$(2))/$(3).record.plain -- \
+		env SDC_STEP=check $(call plain_sdc_env,$(1),$(2),$(3),$(4),$(5)) \
+		openroad -no_init -threads $(THREADS) -exit scripts/handoff_sdc.tcl
+	@grep -h "HANDOFF SDC\|compared" $(call handoff_sdc_dir,$(2))/$(3).log $(call handoff_sdc_dir,$(2))/$(3)_check.log
+endef
+
+# files of a level's hand-off with the target that writes each
+# $(call handoff_files,level dir,level,lane or top)
+handoff_files = $(1)/final.gds:finish-$(3) $(1)/$(2).lef:views-$(3) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).lib:views-$(3)) \
+	$(1)/1_synth.v:synth-$(3) $(1)/6_final.v:finish-$(3) $(1)/6_final_pg.v:handoff-netlists \
+	$(1)/6_final.def:finish-$(3) \
+	$(foreach spef,$(call handoff_spefs,$(2)),$(spef):$(HANDOFF_SPEF_TARGET_$(2))) \
+	$(call handoff_sdc_dir,$(2))/$(2).func.sdc:handoff-sdc $(call handoff_sdc_dir,$(2))/$(2).shift.sdc:handoff-sdc
+
+# $(call handoff_level,level dir,level,lane or top,more files)
+define handoff_level
+	@for spef in $(call handoff_spefs,$(2)); do \
+		test -f $$spef || { echo "HANDOFF FAIL: no $$spef from the parasitics stage"; exit 1; }; \
 	done
-	@cp $(CHECK_DIR)/gray_buses.rpt $(HANDOFF_DIR)/pep_lane/
-	@ls -l $(HANDOFF_DIR)/*
+	@rm -rf $(HANDOFF_DIR)/$(2) && mkdir -p $(HANDOFF_DIR)/$(2)
+	@cp $(foreach file,$(call handoff_files,$(1),$(2),$(3)) $(4),$(firstword $(subst :, ,$(file)))) $(HANDOFF_DIR)/$(2)/
+	@python3 scripts/handoff_notch_pins.py $(1)/6_final.def --outline $(HANDOFF_DIR)/$(2)/outline_pins.txt \
+		$(if $(filter top,$(3)),--notch $(HANDOFF_DIR)/$(2)/notch_pins.txt)
+	@python3 scripts/handoff_manifest.py --folder $(HANDOFF_DIR)/$(2) --out $(HANDOFF_DIR)/$(2)/manifest.txt \
+		$(foreach file,$(call handoff_files,$(1),$(2),$(3)) $(4),--file $(subst :, ,$(file))) \
+		--file outline_pins.txt handoff $(if $(filter top,$(3)),--file notch_pins.txt handoff)
+endef
+
+.PHONY: handoff-netlists handoff-sdc handoff-cross-check
+handoff-netlists: finish-lane finish-top
+	$(call supply_netlist,$(LANE_DIR))
+	$(call supply_netlist,$(TOP_DIR))
+
+handoff-sdc: finish-lane finish-top views-lane
+	$(call plain_sdc,$(LANE_DIR),pep_lane,func,$(LANE_MACROS),,$(LANE_LEFS))
+	$(call plain_sdc,$(LANE_DIR),pep_lane,shift,$(LANE_MACROS),,$(LANE_LEFS))
+	$(call plain_sdc,$(TOP_DIR),dipper_pep,func,$(TOP_MACROS),$(TOP_VIEW_BLOCKS),$(TOP_LEFS))
+	$(call plain_sdc,$(TOP_DIR),dipper_pep,shift,$(TOP_MACROS),$(TOP_VIEW_BLOCKS),$(TOP_LEFS))
+
+handoff: views-lane views-top gray-report-lane handoff-netlists handoff-sdc
+	$(call handoff_level,$(LANE_DIR),pep_lane,lane,$(CHECK_DIR)/gray_buses.rpt:gray-report-lane)
+	$(call handoff_level,$(TOP_DIR),dipper_pep,top)
+	@$(MAKE) --no-print-directory handoff-cross-check
+
+# the views of each level against each other, and the partition's cell in the top's GDS against its own
+handoff-cross-check:
+	python3 scripts/handoff_cross_check.py --threads $(THREADS) \
+		$(foreach level,pep_lane dipper_pep,--views $(level) $(addprefix $(HANDOFF_DIR)/$(level)/,$(level).lef \
+			6_final.def $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib))) \
+		--block $(HANDOFF_DIR)/dipper_pep/final.gds dipper_pep $(HANDOFF_DIR)/pep_lane/final.gds pep_lane 4 \
+		$(HANDOFF_DIR)/dipper_pep/6_final.def $(HANDOFF_DIR)/pep_lane/pep_lane.lef
 
 
 # project checks and sign-off
@@ -437,6 +522,27 @@ flat-timing:
 		cat $(CHECK_DIR)/flat_$${corner}_$$mode.rpt || status=1; \
 		tail -1 $(CHECK_DIR)/flat_$${corner}_$$mode.log; \
 	done; done; exit $$status
+
+# worst path of each timing class at both levels, in both modes at the slow and fast corners, from the
+# layouts and parasitics of the sign-off runs, with the core endpoints that a 10% faster core clock
+# would fail and each level's worst class drawn over its placement
+CLOSURE_RUN           ?= $(BUILD)/signoff
+CLOSURE_DIR           ?= $(CHECK_DIR)/closure
+CLOSURE_FASTER_PERIOD := 7.905
+CLOSURE_LEFS           = $(sort $(LANE_LEFS) $(TOP_LEFS))
+.PHONY: closure-report
+closure-report:
+	@rm -rf $(CLOSURE_DIR) && mkdir -p $(CLOSURE_DIR)
+	status=0; for level in pep_lane dipper_pep; do for corner in slow fast; do for mode in func shift; do \
+		report=$(CLOSURE_DIR)/$${level}_$${corner}_$$mode; \
+		CLOSURE_LEVEL=$$level CLOSURE_MODE=$$mode CLOSURE_CORNER=$$corner CLOSURE_OUT=$$report \
+			CLOSURE_SIGNOFF_DIR=$(CLOSURE_RUN) CLOSURE_LEFS="$(CLOSURE_LEFS)" \
+			CLOSURE_FASTER_PERIOD=$(CLOSURE_FASTER_PERIOD) \
+			$(call layout,scripts/closure_report.tcl) > $$report.log 2>&1 || status=1; \
+		tail -1 $$report.log; \
+	done; done; done; exit $$status
+	python3 scripts/closure_summary.py --run $(CLOSURE_RUN) --reports $(CLOSURE_DIR) \
+		--faster-period $(CLOSURE_FASTER_PERIOD) $(foreach lef,$(CLOSURE_LEFS),--lef $(lef))
 
 # both levels timed flat with their metal fill: the sign-off parasitics of each corner, with each
 # net's increment from the fill as the extraction with and without the fill gives it

@@ -3,123 +3,584 @@ Integration notes
 
 ``dipper_pep`` is delivered as a hard block with a notched outline. Its
 northeast quarter is left free for the host-link block, which meets it on
-the two inner edges of the notch. The figures below come from the routed
-layout of the current flow (``make finish-top``). They will move with the
-outline only if the RTL changes before freeze.
+the notch's two edges. The block holds four placed copies of the hardened
+partition ``pep_lane``. Both levels are signed off, and the figures below
+come from the routed and filled layouts that ``make signoff`` built (run
+record *Sign-off from a clean checkout*) unless a figure names another run.
+Coordinates are in um, with the lower-left corner of each level at (0, 0).
 
-Outline
--------
+Outline and partitions
+----------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - die, bounding box
-     - 3,936.00 x 2,630.88 um
-   * - notch (northeast quarter)
-     - x from 1,968.00 um, y from 1,315.44 um
-   * - partitions
-     - ``u_lane1`` (R0) southwest, ``u_lane2`` and ``u_lane3`` (R0) above it,
-       ``u_lane0`` (MY) southeast, each 1,464.00 x 793.80 um
-   * - channels between partitions
-     - 26.46 um
+   * - die of ``dipper_pep``, bounding box
+     - 3,936.00 x 2,630.88
+   * - notch
+     - the northeast quarter, from (1,968.00, 1,315.44) to the corner
+   * - core of ``dipper_pep``
+     - the die inset by 20.16 (x) and 18.90 (y)
+   * - die of ``pep_lane``
+     - 1,464.00 x 793.80, core inset by 9.60 and 7.56
+   * - channels between stacked partitions
+     - 26.46
 
-Pins on the notch edges
------------------------
+The outline is the DEF's ``DIEAREA`` polygon, and the GDS holds the same
+polygon on the boundary layer (189/0 and 189/4). The filled GDS has no shape
+inside the notch on any layer.
 
-Every pin lies on the die edge, with the lower-left corner of the die at
-(0, 0). Each pin shape is set 0.36 um inside the edge, so that none of it lies
-in the notch. The pitch is given for each run of pins.
-
-.. list-table:: South-facing edge of the notch (y = 1,315.44 um, Metal2, pin centres at 1,315.08 um)
+.. list-table:: Partitions, as placed in the routed DEF
    :header-rows: 1
 
-   * - Pins, west to east
-     - x
-   * - ``core_clk``
-     - 1,972.80
-   * - ``core_rst_n``
-     - 1,977.60
-   * - ``evt_valid``, ``evt_ready``
-     - 1,987.20 and 1,989.12
-   * - ``evt_data[0]`` to ``evt_data[63]``
-     - 1,991.04 to 2,112.00, pitch 1.92
+   * - Instance
+     - Orientation
+     - Lower-left corner
+     - Position
+   * - ``u_lane1``
+     - R0
+     - (20.16, 18.90)
+     - southwest corner
+   * - ``u_lane2``
+     - R0
+     - (20.16, 839.16)
+     - above ``u_lane1``
+   * - ``u_lane3``
+     - R0
+     - (20.16, 1,659.42)
+     - above ``u_lane2``, northwest corner
+   * - ``u_lane0``
+     - MY
+     - (2,451.84, 18.90)
+     - southeast corner, mirrored so that its interface edge faces the
+       top's logic
 
-.. list-table:: West-facing edge of the notch (x = 1,968.00 um, Metal3, pin centres at 1,967.64 um)
-   :header-rows: 1
-
-   * - Pins, south to north
-     - y
-   * - ``ring_clk``, ``ring_rst_n``
-     - 1,323.84 and 1,326.36
-   * - ``ring_din[0]`` to ``ring_din[7]``
-     - 1,328.88 to 1,346.52, pitch 2.52
-   * - ``ring_dout[0]`` to ``ring_dout[7]``
-     - 1,349.04 to 1,366.68
-   * - ``scan_en``, ``test_mode``
-     - 1,369.20 and 1,371.72
-   * - ``scan_in[0]`` to ``scan_in[21]``
-     - 1,374.24 to 1,427.16
-   * - ``scan_out[0]`` to ``scan_out[21]``
-     - 1,429.68 to 1,482.60
-
-Lanes 0 and 1 enter on the south edge beside their partitions' lane corners
-(``lane1_*`` from x = 1.92 um eastward, ``lane0_*`` from x = 3,934.08 um
-westward), and lanes 2 and 3 on the west edge beside ``u_lane2`` and
-``u_lane3``.
-
-Clocks, resets and the stream
------------------------------
-
-The host link must meet the event stream's ready latency of one cycle
-(interface description, "Event stream"). Its budgets are 3.5 ns of output
-delay on ``evt_data`` and ``evt_valid`` and 3.5 ns of input delay on
-``evt_ready``, counted from the mean arrival of ``core_clk`` at the block's
-registers. Each lane's data and frame mark must arrive between 1.0 and 4.5
-ns after the rising edge of its forwarded clock at the pin. Resets may be
-asserted at any time and must stay low for their minimum low time
-(specification, "Resets").
-
-Scan
+Pins
 ----
 
-The block has 22 chains, each in one clock domain. Chains ``4K`` to ``4K+3``
-belong to ``u_laneK`` (two on ``core_clk``, one on ``laneK_clk``, one on
-``ring_clk``), chains 16 to 20 to the top's core logic and chain 21 to its
-ring logic. In the scan shift mode every clock pin runs at 25 MHz from the
-tester with ``scan_en`` and ``test_mode`` high.
+Every signal pin lies on the die edge, with its shape reaching the edge
+from inside. Every pin shape is 0.72 um long at right angles to its edge
+and 0.20 um wide. Lanes 0 and 1 enter on the south edge beside their
+partitions' lane corners, lanes 2 and 3 on the west edge beside ``u_lane2``
+and ``u_lane3``, and the core clock, the event stream, the ring and the test
+ports on the notch's two edges. The north edge and the east edge carry no signal pin. The
+top's only supply pins are its TopMetal2 straps and the partition's its
+TopMetal1 straps (see the supply section).
 
-Views
------
+The tables give pin centres along the edge, and each bus with its bits in
+the order in which they lie along the edge. They are written by
+``scripts/pin_table.py`` from each level's routed DEF (``python3
+scripts/pin_table.py build/dipper_pep/6_final.def``). The pin order on the
+notch's edges, pin by pin, is in the hand-off folder's ``notch_pins`` table.
 
-``make handoff`` builds the hand-off views and gathers them under
-``build/handoff/<level>/`` for ``dipper_pep`` and ``pep_lane``.
+.. list-table:: South edge (y = 0.00 um), Metal2, pins west to east
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - First x
+     - Last x
+     - Pitch
+   * - ``lane1_clk``, ``lane1_rst_n``, ``lane1_frame``, ``lane1_data[0:15]``
+     - 19
+     - 1.92
+     - 19.20
+     - 0.96
+   * - ``lane0_data[15:0]``, ``lane0_frame``, ``lane0_rst_n``, ``lane0_clk``
+     - 19
+     - 3,916.80
+     - 3,934.08
+     - 0.96
+
+.. list-table:: West edge (x = 0.00 um), Metal3, pins south to north
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - First y
+     - Last y
+     - Pitch
+   * - ``lane2_clk``, ``lane2_rst_n``
+     - 2
+     - 876.96
+     - 879.48
+     - 2.52
+   * - ``lane2_frame``, ``lane2_data[0:15]``
+     - 17
+     - 892.08
+     - 932.40
+     - 2.52
+   * - ``lane3_clk``, ``lane3_rst_n``
+     - 2
+     - 1,697.22
+     - 1,699.74
+     - 2.52
+   * - ``lane3_frame``, ``lane3_data[0:15]``
+     - 17
+     - 1,712.34
+     - 1,752.66
+     - 2.52
+
+.. list-table:: South edge of the notch (y = 1,315.44 um), Metal2, pins west to east
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - First x
+     - Last x
+     - Pitch
+   * - ``core_clk``
+     - 1
+     - 1,972.80
+     - \-
+     - \-
+   * - ``core_rst_n``
+     - 1
+     - 1,977.60
+     - \-
+     - \-
+   * - ``evt_valid``, ``evt_ready``, ``evt_data[0:63]``
+     - 66
+     - 1,987.20
+     - 2,112.00
+     - 1.92
+
+.. list-table:: West edge of the notch (x = 1,968.00 um), Metal3, pins south to north
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - First y
+     - Last y
+     - Pitch
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_din[0:7]``, ``ring_dout[0:7]``, ``scan_en``, ``test_mode``, ``scan_in[0:21]``, ``scan_out[0:21]``
+     - 64
+     - 1,323.84
+     - 1,482.60
+     - 2.52
+
+The partition's lane pins are on its west edge and its interface pins on
+its east edge, in the partition's own coordinates.
+
+.. list-table:: West edge (x = 0.00 um), Metal3, pins south to north
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - First y
+     - Last y
+     - Pitch
+   * - ``lane_clk``, ``lane_rst_n``
+     - 2
+     - 37.80
+     - 40.32
+     - 2.52
+   * - ``lane_frame``, ``lane_data[0:15]``
+     - 17
+     - 52.92
+     - 93.24
+     - 2.52
+
+.. list-table:: East edge (x = 1,464.00 um), Metal3, pins south to north
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - First y
+     - Last y
+     - Pitch
+   * - ``dsk_at_frame``, ``dsk_avail``, ``dsk_joining``, ``dsk_lane_up``, ``dsk_pop``, ``dsk_frame_index[0:19]``, ``dsk_tone[0:6]``, buses interleaved bit by bit
+     - 32
+     - 178.92
+     - 257.04
+     - 2.52
+   * - ``win_aborted``, ``win_partner_valid``, ``win_retrig``, ``win_take``, ``win_valid``, ``win_frame[0:19]``, ``win_offset[0:4]``, ``win_partner[0:3]``, ``win_slot[0:3]``, ``win_tone[0:6]``, buses interleaved bit by bit
+     - 45
+     - 269.64
+     - 380.52
+     - 2.52
+   * - ``slot_free``, ``slot_rd_en``, ``slot_free_id[0:3]``, ``slot_rd_addr[0:7]``, ``slot_rd_data[0:31]``, buses interleaved bit by bit
+     - 46
+     - 393.12
+     - 506.52
+     - 2.52
+   * - ``core_clk``, ``core_rst_n``
+     - 2
+     - 519.12
+     - 521.64
+     - 2.52
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_din[0:7]``, ``ring_dout[0:7]``, buses interleaved bit by bit
+     - 18
+     - 534.24
+     - 577.08
+     - 2.52
+   * - ``scan_en``, ``test_mode``, ``scan_in[0:3]``, ``scan_out[0:3]``
+     - 10
+     - 589.68
+     - 612.36
+     - 2.52
+
+Port timing
+-----------
+
+Each lane's data and frame mark must arrive between 1.0 and 4.5 ns after the
+rising edge of its lane clock at the block's pin. The event stream is given
+3.5 ns outside the block on ``evt_data`` and ``evt_valid`` and 3.5 ns on
+``evt_ready``, and the ring 20 ns on ``ring_din`` and ``ring_dout``. These
+budgets count from the mean arrival of the port's clock at the block's
+registers. The routed top's own clock report (``reports/6_final.clocks``)
+gives the mean arrival at the top's registers as 1.858 ns (slow) and
+0.789 ns (fast) for ``core_clk`` and 1.569 ns and 0.681 ns for ``ring_clk``.
+The host link must also meet the stream's ready latency of one cycle
+(interface description, "Event stream"). The scan ports have 2.0 ns outside
+the block in the functional mode and 10.0 ns in the scan shift mode.
+
+Clocks
+------
+
+``core_clk`` enters on the notch's south edge 4.80 um from the notch's inner
+corner and ``ring_clk`` at the foot of the notch's west edge. Each lane clock
+enters beside its data and reaches only its own partition (1,152 flip-flops
+each). ``core_clk`` reaches 4,540 flip-flops and 8 memories at the top and
+2,825 clock pins in each partition, and ``ring_clk`` 253 flip-flops at the
+top and 198 in each partition.
+
+The insertion delay and skew against the specification's limits were
+measured in the flat timing check on the routed layouts of both levels
+with the sign-off extraction, in the functional mode at the slow corner,
+over every register and memory clock pin of both levels and with the 5%
+derates (run record *Flat timing across the levels*). That check measures
+the clocks at the slow corner only. The arrival ranges at both corners come
+from the routed top's clock report (``reports/6_final.flat_clocks``), which
+takes the mean of the early and late arrival at each pin, without derates,
+from the flow's own extraction, and adds the partition's arrivals from its
+own routed run.
 
 .. list-table::
    :header-rows: 1
 
-   * - File
+   * - Clock
+     - Flat check, slow: insertion / skew
+     - Limit
+     - Arrival, slow
+     - Arrival, fast
+   * - ``core_clk``
+     - 2.181 / 0.564
+     - 5.1 / 0.8
+     - 1.689 to 2.018
+     - 0.708 to 0.881
+   * - ``lane0_clk``
+     - 1.122 / 0.147
+     - 2.7 / 0.5
+     - 1.047 to 1.117
+     - 0.458 to 0.482
+   * - ``lane1_clk``
+     - 1.124 / 0.147
+     - 2.7 / 0.5
+     - 1.048 to 1.118
+     - 0.459 to 0.483
+   * - ``lane2_clk``
+     - 1.108 / 0.146
+     - 2.7 / 0.5
+     - 1.039 to 1.109
+     - 0.455 to 0.479
+   * - ``lane3_clk``
+     - 1.106 / 0.146
+     - 2.7 / 0.5
+     - 1.038 to 1.108
+     - 0.454 to 0.478
+   * - ``ring_clk``
+     - not measured
+     - none
+     - 1.398 to 1.587
+     - 0.596 to 0.687
+
+All figures are in ns from the clock pin of ``dipper_pep``. The chip's clock
+tree must allow for these insertion delays when it balances the block
+against the host link.
+
+Resets
+------
+
+Each domain has its own active-low reset pin, which the block synchronizes
+itself. The resets may be asserted at any time and in any order, alone or
+together, and each reset alone has the effect that the specification gives
+(specification, "Resets"). A reset must stay low for at least its minimum
+low time with the clocks that it reaches running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - After the release
+   * - ``core_rst_n``
+     - 200 ns (four ring cycles)
+     - ``evt_valid`` stays low for two core cycles (interface description,
+       "Event stream")
+   * - ``laneK_rst_n``
+     - 40 ns (four lane cycles)
+     - the two lane words that follow the release are not taken (interface
+       description, "Lane input")
+   * - ``ring_rst_n``
+     - 200 ns (four ring cycles)
+     - the ring takes a packet whose header arrives at the third rising edge
+       of ``ring_clk`` or later
+
+After a core or lane reset a lane takes words again only after its sweep of
+128 core cycles. At power-up the pixel state is undefined, so the host must
+write every pixel's baseline and threshold, and the coefficients and
+templates, before it enables a lane (specification, "Resets" and
+"Configuration"). In ``test_mode`` the reset synchronizers are bypassed and
+the pins drive the resets directly.
+
+Scan
+----
+
+The block has 22 scan chains, each in one clock domain. Chain ``4K + i`` is
+chain ``i`` of ``u_laneK``, and chains 16 to 21 are the top's own. In the
+scan shift mode the tester runs every clock pin at 25 MHz, holds
+``scan_en`` and ``test_mode`` high and holds every reset released. The
+lengths come from each level's chain report after placement
+(``reports/3_place.chains``), and the scan shift check measured the same
+lengths through every chain on the final netlists (26 chains, the
+partition's 4 alone and the top's 22).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops in each
+   * - ``4K`` and ``4K + 1`` (K = 0 to 3)
+     - ``core_clk``
+     - 1,412 and 1,413
+   * - ``4K + 2``
+     - ``laneK_clk``
+     - 1,152
+   * - ``4K + 3``
+     - ``ring_clk``
+     - 198
+   * - 16 to 20
+     - ``core_clk``
+     - 908
+   * - 21
+     - ``ring_clk``
+     - 253
+
+Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. The longest chain
+has 1,413 flip-flops. In the partition the chains are ``scan_in[3:0]`` to
+``scan_out[3:0]``.
+
+Supply
+------
+
+The block's supply pins are its TopMetal2 straps, which are also the chip's
+power grid over the block. They run east to west, 6.0 um wide, with VDD and
+VSS alternating every 30 um, so each rail has a pitch of 60 um
+(``flow/dipper_pep/pdn.tcl``). Each rail has 43 straps, VDD centred from
+y = 78.90 to 2,598.90 and VSS from 48.90 to 2,568.90. Below the notch the
+straps run from x = 20.16 to 3,915.84, and above it from x = 20.16 to
+1,966.00. Under them the top has TopMetal1 straps in its own regions, 4.0 um
+wide with each rail at a 50 um pitch. Each partition joins the TopMetal2
+straps through its own TopMetal1 straps, which are the partition's supply
+pins.
+
+The chip joins its grid to the ends of the straps, which are the block's
+supply sources, 86 points per rail: every west end at x = 20.16, and the
+east ends at x = 3,915.84 below the notch (21 VDD and 22 VSS) and at
+x = 1,966.00 on the notch's west edge above it (22 VDD and 21 VSS). The
+points are listed in the top's sign-off configuration (``[power]``
+sources, written by ``scripts/power_sources.py`` from the routed DEF). The
+TopMetal2 fill keeps 25 um from every edge of the die, so a chip strap can
+be brought in across any edge to the strap ends without meeting fill.
+
+The top was analyzed with the supply held ideal at these points and the
+partition at its TopMetal1 pins, so the drop of the chip's grid up to the
+strap ends adds to the block's. The
+specification's limit of 3% per rail is shared as 1.0% in the partition and
+2.0% at the top (specification, "Power grid"). The power-grid check added
+the two levels' worst drops from their sign-off runs (run record *Power grid
+across the levels*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drop
+     - VDD
+     - VSS
+     - Share
+   * - partition
+     - 0.032%
+     - 0.042%
+     - 1.0%
+   * - top, fed at the strap ends
+     - 0.140%
+     - 0.109%
+     - 2.0%
+   * - sum
+     - 0.172%
+     - 0.152%
+     - 3.0%
+
+A chip that holds 3% per rail at every cell can let its own grid
+drop up to 2.83% (VDD) and 2.85% (VSS) at the strap ends, provided that
+every strap end of both rails is fed. The top's worst point is on the south
+edge about 1.5 mm from the west feed.
+
+Routing layers and blockages
+----------------------------
+
+The top routes signals on Metal2 to TopMetal1 and leaves TopMetal2 to the
+chip's power, and the partitions route signals on Metal2 to Metal5 with
+their grid on Metal5 and TopMetal1 (``flow/*/setup.tcl`` and the
+``[routing]`` limits of each level's sign-off configuration). Together with
+the fill, the block occupies every metal layer over its whole outline, so
+the chip routes nothing over the block and reaches it only at its signal
+pins and its strap ends. The notch is free on every layer.
+
+A LEF macro is a rectangle, so the top's LEF gives the bounding box as the
+block's size. Its obstructions cover every layer, TopMetal2 included, over
+the notched outline only, as two rectangles, and leave the notch free for the
+host-link block (``scripts/outline_lef.py`` cuts them from the DEF's
+outline). The partition's LEF
+obstructs Metal1 to TopMetal1 over its outline and leaves TopMetal2 free for
+the top's straps.
+
+Fill and density
+----------------
+
+Both GDS files are filled on Activ and Metal1 to TopMetal2 in the level's
+top cell, on the fill datatype (22), where a layer needs it. The partition
+leaves TopMetal2 to the top, which fills it over the partitions, and the
+top's TopMetal1 needed no fill of its own. The chip's own fill must keep
+out of the block's outline.
+
+.. list-table:: Density of the top after fill, in %, from the fill step's log (``logs/6_fill.log``)
+   :header-rows: 1
+
+   * - Layer
+     - Whole die
+     - 800 um windows, over their part inside the die
+   * - Activ
+     - 37.5
+     - 33.5 to 39.5
+   * - Metal1
+     - 40.0
+     - 31.3 to 44.8
+   * - Metal2
+     - 39.2
+     - 28.0 to 50.8
+   * - Metal3
+     - 39.5
+     - 28.7 to 50.7
+   * - Metal4
+     - 44.4
+     - 28.0 to 54.1
+   * - Metal5
+     - 46.3
+     - 27.3 to 54.8
+   * - TopMetal1
+     - 30.5
+     - no window rule
+   * - TopMetal2
+     - 36.2
+     - no window rule
+
+Counted over its part inside the die, every 800 um window holds 27 to 55%.
+The fill keeps 2 um away from the wires of the top's 902 nets on setup paths
+with less than 0.8 ns, and 1 um on the layers next to them (run record
+*Timing with the metal fill*).
+The kit's deck, run with its density rules on (run record
+*Fill, density and antennas*), passes every global rule of the top but fails
+the 800 um windows that overlap the notch (rules AFil.g2 and M1Fil.h to
+M5Fil.h, 7 to 11 windows per rule), because it counts the notch as empty.
+In the chip these windows also take the host-link block's density, so the
+chip's own density run decides them.
+
+Parasitics
+----------
+
+The sign-off extraction and the flow's ``6_final.spef`` are extracted from
+the routed database, which holds no fill, so they do not include the fill.
+The hand-off SPEFs, one per corner, come from a parasitics stage that reads
+the fill boxes of the filled GDS and adds them to the routed database as one
+grounded net before extraction. Fill is floating metal, and drawing it as
+ground gives every wire the most capacitance that the fill can add and
+shields neighbouring wires from each other as grounded metal would. The
+capacitance of the rules' nominal values is scaled by 1.12 at the slow
+corner and 0.88 at the fast one, as in the sign-off extraction, and the
+header comment of each SPEF says that the fill is included.
+
+.. list-table:: Parasitics and the fill
+   :header-rows: 1
+
+   * - Parasitics
+     - Fill
+     - Read by
+   * - sign-off extraction
+     - not included
+     - the sign-off timing, power and IR drop, the flat timing check
+   * - ``6_final.spef`` of the flow
+     - not included
+     - the flow's own reports, the partition's timing views
+   * - ``parasitics/<level>_<corner>.spef``
+     - included
+     - the hand-off, the top's timing views, the Gray-bus report
+   * - sign-off extraction plus each net's increment from the fill
+     - included
+     - the fill timing check (``make fill-timing``)
+
+The fill adds 11.5% to the capacitance of the partition's nets and 6.2% to
+the top's. Timed flat with it, core setup at slow is +0.100 ns (against
++0.144 ns without), core hold at fast +0.084 ns, and the flat core clock
+insertion 2.246 ns with 0.542 ns of skew (run record *Timing with the metal
+fill*). The partition's timing views, which the top's timing reads, are
+written from parasitics without the fill.
+
+Hand-off files
+--------------
+
+``make handoff`` builds the hand-off views of both levels under
+``build/handoff/<level>/``, for ``dipper_pep`` and ``pep_lane``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
      - Contents
    * - ``final.gds``
-     - the merged layout, the partition's cells included at the top
+     - the filled layout, with the partition's cells included at the top
    * - ``<level>.lef``
      - the abstract, with its pins and obstructions
-   * - ``<level>_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing views written from the routed database with its extracted
-       parasitics, one corner per run, from constraints without the
-       ports' driving cell
-   * - ``1_synth.v``, ``6_final.v``
-     - the synthesized netlist and the final netlist with scan, clock
-       trees and repairs
-   * - ``6_final.def``, ``6_final.spef``
-     - the final layout and its extracted parasitics
+   * - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
+     - timing views written from the routed database, one corner each, from
+       constraints without the ports' driving cell
+   * - ``1_synth.v``
+     - the synthesized netlist
+   * - ``6_final.v``
+     - the final netlist, with scan, clock trees and repairs
+   * - final netlist with supply connections
+     - the final netlist with the supply connections of every instance
+   * - ``6_final.def``
+     - the routed layout, without fill
+   * - SPEF of each corner (slow, typical, fast)
+     - parasitics with the fill (see above)
    * - ``<level>.func.sdc``, ``<level>.shift.sdc``
-     - the constraints of the functional and the scan shift mode
+     - the constraints of the functional and the scan shift mode, as plain
+       SDC that reads without the sign-off command's helper
+   * - ``gray_buses.rpt`` (``pep_lane``)
+     - the datapath delay and arrival spread of each Gray-coded bus at the
+       slow corner with the fill, at most 0.588 ns and 0.157 ns
+   * - ``notch_pins`` (``dipper_pep``)
+     - the pin order on the notch's two edges for the host-link block, with
+       each pin's layer and position
+   * - manifest
+     - the checksum of every file in the folder
 
 The top's timing views hold the paths between its ports and its registers.
-The partitions are timed inside them through the partition's own views, so
-a path that lies wholly inside a partition is not in them. The partition's
-folder also holds its Gray-bus report (``gray_buses.rpt``), with the
-datapath delay and the arrival spread of each bus. The README lists what is
-closed and what is open.
+The partitions are timed inside them through the partition's own views, so a
+path that lies wholly inside a partition is not in them. The README lists
+what is closed and what is open.

@@ -149,8 +149,15 @@ close $out
 if {[info exists ::env(FLAT_CRITICAL_NETS)]} {
     set critical_slack $::env(FLAT_CRITICAL_SLACK)
     set critical {}
-    foreach path [find_timing_paths -path_delay max -slack_max $critical_slack -group_path_count 100000 -endpoint_path_count 1] {
-        foreach point [get_property $path points] {
+    set paths [find_timing_paths -path_delay max -slack_max $critical_slack -group_path_count 100000 -endpoint_path_count 1]
+    foreach path $paths {
+        set points [get_property $path points]
+        # the timer can return a path without its points, which would drop its nets unseen
+        if {![llength $points]} {
+            puts "FLAT TIMING FAIL: a path below $critical_slack ns came without its points"
+            exit 1
+        }
+        foreach point $points {
             set pin [get_property $point pin]
             set net [get_nets -quiet -of_objects $pin]
             if {$net ne ""} { dict set critical [get_full_name $net] 1 }
@@ -159,7 +166,7 @@ if {[info exists ::env(FLAT_CRITICAL_NETS)]} {
     set channel [open $::env(FLAT_CRITICAL_NETS) w]
     foreach name [dict keys $critical] { puts $channel $name }
     close $channel
-    puts "critical nets below $critical_slack ns: [dict size $critical]"
+    puts "critical nets below $critical_slack ns: [dict size $critical] on [llength $paths] paths"
 }
 
 report_checks -path_delay max -group_path_count 3 -digits 3 -format full_clock_expanded > $report_file.setup
