@@ -200,3 +200,53 @@ the clock tree. Area is the standard-cell area without fill, in um2.
      - 0
      - 515,600
      - `clean sign-off <10-clean-signoff.rst>`_
+   * - 19
+     - pep_lane
+     - whole sign-off, outline goal
+     - +1.273
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 401,620
+     - SIGNOFF PASS, 29 checks (``signoff.csv``)
+   * - 20
+     - dipper_pep
+     - whole sign-off, outline goal
+     - +0.147
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 515,570
+     - SIGNOFF PASS, 30 checks (``signoff.csv``)
+   * - 21
+     - both levels
+     - flat timing with the first fill
+     - -0.224
+     - \-
+     - +0.084
+     - \-
+     - \-
+     - \-
+     - `timing with fill <11-fill-timing.rst>`_
+   * - 22
+     - both levels
+     - flat timing, fill kept away from critical nets
+     - +0.100
+     - 0
+     - +0.084
+     - \-
+     - \-
+     - \-
+     - `timing with fill <11-fill-timing.rst>`_
+   * - 23
+     - both levels
+     - worst paths by class, sign-off runs 19 and 20
+     - +0.144
+     - 0
+     - +0.052
+     - \-
+     - \-
+     - \-
+     - `closure <12-closure.rst>`_
