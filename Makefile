@@ -379,7 +379,7 @@ endef
 # takes another branch in the router.
 HANDOFF_SDC_ROOT ?= $(BUILD)
 handoff_sdc_dir = $(HANDOFF_SDC_ROOT)/$(1)/handoff_sdc
-plain_sdc_env = SDC_LEVEL=$(2) SDC_DEF=$(1)/6_final.def SDC_SOURCE=constraints/$(2).$(3).sdc \
+plain_sdc_env = SDC_DEF=$(1)/6_final.def SDC_SOURCE=constraints/$(2).$(3).sdc \
 	SDC_HELPER=$(HANDOFF_HELPER) SDC_PLAIN=$(call handoff_sdc_dir,$(2))/$(2).$(3).sdc \
 	SDC_RECORD=$(call handoff_sdc_dir,$(2))/$(3).record SDC_MACROS="$(4)" SDC_BLOCKS="$(5)" \
 	SDC_SPEFS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_SPEF_DIR_$(2))/$(2)_$(corner).spef)"

@@ -73,7 +73,7 @@ The tables give pin centres along the edge, and each bus with its bits in
 the order in which they lie along the edge. They are written by
 ``scripts/pin_table.py`` from each level's routed DEF (``python3
 scripts/pin_table.py build/dipper_pep/6_final.def``). The pin order on the
-notch's edges, pin by pin, is in the hand-off folder's ``notch_pins`` table.
+notch's edges, pin by pin, is in the hand-off folder's ``notch_pins.txt`` table.
 
 .. list-table:: South edge (y = 0.00 um), Metal2, pins west to east
    :header-rows: 1
@@ -562,23 +562,26 @@ Hand-off files
      - the synthesized netlist
    * - ``6_final.v``
      - the final netlist, with scan, clock trees and repairs
-   * - final netlist with supply connections
-     - the final netlist with the supply connections of every instance
+   * - ``6_final_pg.v``
+     - the final netlist with the supply connections of every instance that
+       has a signal pin
    * - ``6_final.def``
      - the routed layout, without fill
-   * - SPEF of each corner (slow, typical, fast)
+   * - ``<level>_slow.spef``, ``<level>_typ.spef``, ``<level>_fast.spef``
      - parasitics with the fill (see above)
    * - ``<level>.func.sdc``, ``<level>.shift.sdc``
      - the constraints of the functional and the scan shift mode, as plain
-       SDC that reads without the sign-off command's helper
+       SDC that reads without the sign-off command's helper (each port
+       budget counts from the register pin that the helper chose, given
+       with ``-reference_pin``, with its measured arrivals in a comment)
    * - ``gray_buses.rpt`` (``pep_lane``)
      - the datapath delay and arrival spread of each Gray-coded bus at the
        slow corner with the fill, at most 0.588 ns and 0.157 ns
-   * - ``notch_pins`` (``dipper_pep``)
+   * - ``notch_pins.txt`` (``dipper_pep``), ``outline_pins.txt``
      - the pin order on the notch's two edges for the host-link block, with
        each pin's layer and position
-   * - manifest
-     - the checksum of every file in the folder
+   * - ``manifest.txt``
+     - the size, SHA-256 and writing target of every file, and the commit
 
 The top's timing views hold the paths between its ports and its registers.
 The partitions are timed inside them through the partition's own views, so a

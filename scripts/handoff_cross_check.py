@@ -5,6 +5,8 @@ import sys
 import time
 from pathlib import Path
 
+import klayout.db as db
+
 CORNERS = ("slow", "typ", "fast")
 POINT = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 DEF_SHAPE = re.compile(r"\+ LAYER (\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
@@ -196,16 +198,17 @@ def read_liberty(path, cell_name):
 
 
 # comparisons
-def compare_pins(label, first, second, fields):
+def compare_pins(first_name, first, second_name, second, fields):
     problems = []
     for name in sorted(set(first) - set(second)):
-        problems.append(f"{label}: pin {name} only in the first")
+        problems.append(f"pin {name} in the {first_name}, not in the {second_name}")
     for name in sorted(set(second) - set(first)):
-        problems.append(f"{label}: pin {name} only in the second")
+        problems.append(f"pin {name} in the {second_name}, not in the {first_name}")
     for name in sorted(set(first) & set(second)):
         for field in fields:
             if first[name][field] != second[name][field]:
-                problems.append(f"{label}: pin {name} {field} {first[name][field]} against {second[name][field]}")
+                problems.append(f"pin {name}: {field} {first[name][field]} in the {first_name}, "
+                                f"{second[name][field]} in the {second_name}")
     return problems
 
 
@@ -220,20 +223,20 @@ def check_views(level, lef_path, def_path, liberty_paths):
     box = layout["box"]
     if box[:2] != (0, 0) or lef["size"] != (box[2] - box[0], box[3] - box[1]):
         problems.append(f"{level}: LEF SIZE {lef['size']} against DEF DIEAREA box {box}")
-    problems += compare_pins(f"{level} LEF against DEF", lef["pins"], layout["pins"], ("direction", "use", "shapes"))
+    problems += compare_pins(f"{level} LEF", lef["pins"], f"{level} DEF", layout["pins"], ("direction", "use", "shapes"))
     print(f"{level}: LEF {lef_path} and DEF {def_path}: outline {lef['size'][0] / lef['units']:.2f} x "
           f"{lef['size'][1] / lef['units']:.2f} um, {len(lef['pins'])} and {len(layout['pins'])} pins, "
           f"{sum(len(pin['shapes']) for pin in lef['pins'].values())} and "
           f"{sum(len(pin['shapes']) for pin in layout['pins'].values())} pin shapes")
     for corner, path in liberty_paths.items():
         pins = read_liberty(path, level)
-        problems += compare_pins(f"{level} LEF against {corner} Liberty", lef["pins"], pins, ("direction", "use"))
+        problems += compare_pins(f"{level} LEF", lef["pins"], f"{level} {corner} Liberty", pins, ("direction", "use"))
         buses = {match.group(1) for name in pins if (match := BIT.match(name))}
         print(f"{level}: {corner} Liberty {path}: {len(pins)} pins, {len(buses)} buses expanded")
     return problems, lef, layout
 
 
-def layer_content(cell, layer_index, store, db):
+def layer_content(cell, layer_index, store):
     """The layer's shapes under the cell, as a hierarchical region, and its labels, flattened."""
     region = db.Region(cell.begin_shapes_rec(layer_index), store)
     texts = []
@@ -247,8 +250,6 @@ def layer_content(cell, layer_index, store, db):
 
 
 def check_block_gds(top_gds, top_name, block_gds, block_name, count, top_def, block_lef, threads):
-    import klayout.db as db
-
     problems = []
     for path in (top_gds, block_gds):
         if not Path(path).is_file():
@@ -298,20 +299,22 @@ def check_block_gds(top_gds, top_name, block_gds, block_name, count, top_def, bl
     store = db.DeepShapeStore()
     store.threads = threads
     compared = 0
+    labels = 0
     for (number, datatype), (top_index, block_index) in sorted(layers.items()):
-        first, first_texts = (layer_content(inside, top_index, store, db) if top_index is not None
+        first, first_texts = (layer_content(inside, top_index, store) if top_index is not None
                               else (db.Region(), []))
-        second, second_texts = (layer_content(alone, block_index, store, db) if block_index is not None
+        second, second_texts = (layer_content(alone, block_index, store) if block_index is not None
                                 else (db.Region(), []))
         if first.is_empty() and second.is_empty() and not first_texts and not second_texts:
             continue
         compared += 1
+        labels += len(first_texts)
         if not (first ^ second).is_empty():
             problems.append(f"layer {number}/{datatype}: the XOR of {block_name} in {top_gds} and in {block_gds} "
                             f"is not empty")
         if first_texts != second_texts:
             problems.append(f"layer {number}/{datatype}: {len(first_texts)} and {len(second_texts)} labels, not the same")
-    print(f"{block_name} in {top_gds} against {block_gds}: {compared} layers compared by XOR and labels "
+    print(f"{block_name} in {top_gds} against {block_gds}: {compared} layers compared by XOR, {labels} labels, "
           f"in {time.monotonic() - started:.0f} s, placed {placed} times")
     return problems
 
@@ -342,7 +345,7 @@ def main():
     for problem in problems[:40]:
         print(f"  {problem}")
     if problems:
-        print(f"HANDOFF CROSS-CHECK FAIL: {len(problems)} mismatches")
+        print(f"HANDOFF CROSS-CHECK FAIL: {len(problems)} mismatch{'es' if len(problems) > 1 else ''}")
         return 1
     print("HANDOFF CROSS-CHECK PASS")
     return 0

@@ -36,7 +36,7 @@ def spef_note(path):
             lines.append(line[2:].strip())
     if not any("fill" in line for line in lines):
         stop(f"{path} has no header comment that says whether the metal fill is included")
-    return " ".join(lines)
+    return ", ".join(lines)
 
 
 def main():

@@ -2,7 +2,6 @@ source flow/lib/kit.tcl
 source flow/lib/route.tcl
 
 set step $::env(SDC_STEP)
-set level $::env(SDC_LEVEL)
 set def_file $::env(SDC_DEF)
 set source_sdc $::env(SDC_SOURCE)
 set helper [file normalize $::env(SDC_HELPER)]
@@ -148,7 +147,7 @@ set sources 0
 set out {}
 foreach line [split [string trimright $text \n] \n] {
     if {[regexp {^\s*source\s+(\S+)\s*$} $line -> file] && [file normalize $file] eq $helper} {
-        set out [concat $out $lines]
+        lappend out {*}$lines
         incr sources
         continue
     }
