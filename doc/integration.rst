@@ -4,9 +4,10 @@ Integration notes
 ``dipper_pep`` is delivered as a hard block with a notched outline. Its
 northeast quarter is left free for the host-link block, which meets it on
 the notch's two edges. The block holds four placed copies of the hardened
-partition ``pep_lane``. Both levels are signed off, and the figures below
-come from the routed and filled layouts that ``make signoff`` built (run
-record *Sign-off from a clean checkout*) unless a figure names another run.
+partition ``pep_lane``. This is release 1.0. Both levels are signed off,
+and the figures below come from the routed and filled layouts that ``make
+signoff`` built from a clean checkout of commit ``6e1b3ea`` (run record
+*Release 1.0*) unless a figure names another run.
 Coordinates are in um, with the lower-left corner of each level at (0, 0).
 
 Outline and partitions

@@ -225,7 +225,7 @@ the clock tree. Area is the standard-cell area without fill, in um2.
      - flat timing with the first fill
      - -0.224
      - \-
-     - +0.084
+     - +0.056
      - \-
      - \-
      - \-
@@ -235,7 +235,7 @@ the clock tree. Area is the standard-cell area without fill, in um2.
      - flat timing, fill kept away from critical nets
      - +0.100
      - 0
-     - +0.084
+     - +0.056
      - \-
      - \-
      - \-
@@ -250,3 +250,33 @@ the clock tree. Area is the standard-cell area without fill, in um2.
      - \-
      - \-
      - `closure <12-closure.rst>`_
+   * - 24
+     - both levels
+     - ``make signoff`` from a clean checkout, redrawn fill
+     - +0.147
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 515,570
+     - SIGNOFF PASS at both levels, every own check passes, 69 min, same DEFs byte for byte (`release <13-release.rst>`_)
+   * - 25
+     - pep_lane
+     - release run
+     - +1.273
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 401,620
+     - SIGNOFF PASS, 30 checks (`release <13-release.rst>`_)
+   * - 26
+     - dipper_pep
+     - release run
+     - +0.147
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 515,570
+     - SIGNOFF PASS, 31 checks (`release <13-release.rst>`_)
