@@ -574,6 +574,26 @@ fill-timing:
 		--layout dipper_pep=$(TOP_DIR)/6_final.def --layout dipper_pep=$(TOP_DIR)/final.gds \
 		| tee $(FILL_TIMING_DIR)/fill_timing.rpt; exit $${PIPESTATUS[0]}
 
+# power of both levels flat at the typical corner, vectorless, with and without each net's fill
+# increment on the sign-off parasitics, and each level's sign-off drop scaled by its power ratio
+FILL_POWER_DIR := $(CHECK_DIR)/fill_power
+fill_power_patch = python3 scripts/fill_parasitics.py patch --level $(1) --without-fill $(2)/without_fill.spef \
+	--with-fill $(2)/with_fill.spef --nets $(FILL_POWER_DIR)/$(1)_nets.txt \
+	--base $(FILL_TIMING_SIGNOFF)/$(1)/parasitics/typ_1p20V_25C.spef --out $(FILL_POWER_DIR)/$(1)_typ.spef
+fill_power_run = POWER_LANE_NETLIST=$(FILL_TIMING_SIGNOFF)/pep_lane/layout/final.v \
+	POWER_TOP_NETLIST=$(FILL_TIMING_SIGNOFF)/dipper_pep/layout/final.v POWER_LANE_SPEF=$(1) POWER_TOP_SPEF=$(2) \
+	POWER_REPORT=$(FILL_POWER_DIR)/$(3).rpt $(call layout,scripts/fill_power.tcl) > $(FILL_POWER_DIR)/$(3).log 2>&1
+.PHONY: fill-power
+fill-power:
+	@rm -rf $(FILL_POWER_DIR) && mkdir -p $(FILL_POWER_DIR)
+	$(call fill_power_patch,pep_lane,$(FILL_TIMING_LANE))
+	$(call fill_power_patch,dipper_pep,$(FILL_TIMING_TOP))
+	$(call fill_power_run,$(FILL_TIMING_SIGNOFF)/pep_lane/parasitics/typ_1p20V_25C.spef,$(FILL_TIMING_SIGNOFF)/dipper_pep/parasitics/typ_1p20V_25C.spef,without)
+	$(call fill_power_run,$(FILL_POWER_DIR)/pep_lane_typ.spef,$(FILL_POWER_DIR)/dipper_pep_typ.spef,with)
+	python3 scripts/fill_power.py --without $(FILL_POWER_DIR)/without.rpt --with $(FILL_POWER_DIR)/with.rpt \
+		--lane-run $(FILL_TIMING_SIGNOFF)/pep_lane --top-run $(FILL_TIMING_SIGNOFF)/dipper_pep \
+		| tee $(FILL_POWER_DIR)/fill_power.rpt; exit $${PIPESTATUS[0]}
+
 # scan shift through every chain, of the partition alone and of the top with its partitions
 # 2,000 cycles fit the specification's longest chain (1,600 flops) with 400 cycles left to compare
 SCAN_DIR          ?= $(CHECK_DIR)/scan
@@ -647,7 +667,7 @@ ci: function-lane function-top xcheck bench-two-fitters place equiv-lane early-l
 
 # every level from a clean checkout, then the sign-off of each, partition first, and the project's
 # own checks; every step runs, and any failure fails the target at the end
-OWN_CHECKS := flat-timing fill-timing gray-report-lane scan-shift power-grid antenna-strict xcheck check-floorplan-lane \
+OWN_CHECKS := flat-timing fill-timing fill-power gray-report-lane scan-shift power-grid antenna-strict xcheck check-floorplan-lane \
 	check-floorplan-top
 signoff: finish-lane views-lane finish-top handoff
 	@status=0; \
