@@ -511,6 +511,26 @@ bench-two-fitters:
 	@grep -E "events received|jobs per fitter|CHECK FAILED|BENCH" $(TWO_FITTERS_DIR)/sim.log
 	@grep -q "^BENCH PASS" $(TWO_FITTERS_DIR)/sim.log
 
+# The signed-off top has one fitter and no whole-chip run brought two results into one cycle, so the
+# event queue's merge runs here alone, with two and with three fitters.
+EVENT_QUEUE_DIR    := $(CHECK_DIR)/event_queue
+EVENT_QUEUE_FILES  := rtl/common/pep_sram_1p_256x64.sv rtl/top/pep_event_queue.sv tb/tb_pep_event_queue.sv
+EVENT_QUEUE_COUNTS := 2 3
+.PHONY: bench-event-queue
+bench-event-queue:
+	@mkdir -p $(EVENT_QUEUE_DIR)
+	@rm -f $(EVENT_QUEUE_DIR)/files_*.f $(EVENT_QUEUE_DIR)/sim_*.log
+	@for fitters in $(EVENT_QUEUE_COUNTS); do \
+		printf '%s\n' +define+TB_N_FITTERS=$$fitters $(abspath $(EVENT_QUEUE_FILES)) $(SIM_MODELS) \
+			> $(EVENT_QUEUE_DIR)/files_$$fitters.f; \
+		echo "event queue bench with $$fitters fitters"; \
+		( cd $(EVENT_QUEUE_DIR) && timeout $(BENCH_TIMEOUT) \
+			$(call bench_sim,files_$$fitters.f,tb_pep_event_queue,) > sim_$$fitters.log 2>&1 ) || \
+			{ tail -20 $(EVENT_QUEUE_DIR)/sim_$$fitters.log; exit 1; }; \
+		grep -E "fill:|backlog:|^results|cycles with two|CHECK FAILED|BENCH" $(EVENT_QUEUE_DIR)/sim_$$fitters.log; \
+		grep -q "^BENCH PASS" $(EVENT_QUEUE_DIR)/sim_$$fitters.log || exit 1; \
+	done
+
 # both levels timed flat in both modes at the slow and fast corners, from the layouts and parasitics
 # that the sign-off runs exported, with the flat insertion and skew of the core and lane clocks
 .PHONY: flat-timing
@@ -663,7 +683,7 @@ function-lane:
 function-top:
 	$(SIGNOFF) run signoff/dipper_pep.toml --only $(FUNCTION_CHECKS) --out $(CHECK_DIR)/dipper_pep.function
 
-ci: function-lane function-top xcheck bench-two-fitters place equiv-lane early-lane early-top check-floorplan-lane check-floorplan-top
+ci: function-lane function-top xcheck bench-two-fitters bench-event-queue place equiv-lane early-lane early-top check-floorplan-lane check-floorplan-top
 
 # every level from a clean checkout, then the sign-off of each, partition first, and the project's
 # own checks; every step runs, and any failure fails the target at the end
