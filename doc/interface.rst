@@ -53,8 +53,9 @@ Top-level ports
    * - ``evt_ready``
      - in
      - ``core_clk``
-     - Host link accepts the word; a word transfers on a rising edge
-       where ``evt_valid`` and ``evt_ready`` are both high
+     - Host link can take a word. A word transfers at a rising edge
+       where ``evt_valid`` is high if ``evt_ready`` was high at the edge
+       before (ready latency of one cycle, see *Event stream*)
    * - ``ring_clk``
      - in
      - \-

@@ -511,7 +511,11 @@ Event queue and formatter
 Fitter results are merged into a 256-entry queue in the event macro, which
 is read by the formatter. The macro makes one access per cycle, and a write
 from the merge goes before a read. A result that finds the queue full is
-dropped and counted in ``EVENTS_DROPPED``.
+dropped and counted in ``EVENTS_DROPPED``. Results that fitters deliver in one
+cycle enter the queue in fitter order. A fitter delivers at most one result
+in 12 cycles and the merge buffer passes one result a cycle, so two entries
+(four with three fitters) are enough. With the stream stalled, the queue and
+the formatter's two-word skid buffer hold 258 results before one is dropped.
 
 .. list-table:: Event word
    :header-rows: 1
