@@ -181,6 +181,27 @@ Figures of the release runs
      - 21,713, 23 (654)
      - 25,887, 17 (532)
 
+Density rules on the released layout
+------------------------------------
+
+The sign-off configurations leave the kit's density rules out. After the
+release runs, the kit's DRC runner ran its density rules alone
+(``run_drc.py --density_only``, three threads) on both released GDS files,
+the first such run on the fill with the keep-away. The partition took 86 s,
+the top 20 minutes::
+
+   pep_lane    Violated rules are : {'TM2.c'}
+   dipper_pep  Violated rules are : {'M5Fil.h', 'M2Fil.h', 'M1Fil.h', 'M4Fil.h', 'M3Fil.h', 'AFil.g2'}
+
+The partition misses only the global TopMetal2 minimum, since it leaves
+that layer to the top. The top has 51 markers (Activ 11, Metal1 7, Metal2
+9, Metal3 8, Metal4 7, Metal5 9), all on 800 um windows that overlap the
+notch. The deck divides a window's metal by its whole area, notch included.
+Its own marker text gives the area inside the die and the ratio there, 27.3
+to 54.8%, all above the 25% minimum. Every global rule of the top passes.
+The figures are close to those of the first fill (28.3 to 55.6%), since the
+keep-away removed little fill.
+
 What the release leaves open
 ----------------------------
 
