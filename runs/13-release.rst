@@ -205,9 +205,15 @@ keep-away removed little fill.
 What the release leaves open
 ----------------------------
 
-Nothing is on the pending list. These limits of the evidence stand, as the
-README lists them: the sign-off extraction, power and IR drop exclude the
-metal fill (the fill-aware timing check covers timing only); the kit's
-density rules are not part of the sign-off configurations; the two-fitter
-bench never sees two results in one cycle; and the limits of the own
-checks that the README names.
+Nothing is on the pending list. At the release these limits of the
+evidence stood, and the README lists them. The sign-off extraction, power
+and IR drop exclude the metal fill, and the fill-aware check covered timing
+only. The kit's density rules are not part of the sign-off configurations.
+The whole-chip bench built with two fitters never saw two results in one
+cycle. The own checks have the limits that the README names.
+
+Two of them were narrowed after the release, without a change to the RTL
+or the layout. ``make fill-power`` estimates power and drop with the fill
+(vectorless, +1.50% at the top, +1.85% in a partition, drop sums 0.174% and
+0.154%), and ``make bench-event-queue`` runs the event queue alone with two
+and three fitters, with several hundred cycles of simultaneous results.
