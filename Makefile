@@ -411,6 +411,13 @@ handoff_files = $(1)/final.gds:finish-$(3) $(1)/$(2).lef:views-$(3) \
 	$(foreach spef,$(call handoff_spefs,$(2)),$(spef):$(HANDOFF_SPEF_TARGET_$(2))) \
 	$(call handoff_sdc_dir,$(2))/$(2).func.sdc:handoff-sdc $(call handoff_sdc_dir,$(2))/$(2).shift.sdc:handoff-sdc
 
+# scan order of a level, traced from its final netlist and checked against the scan stage
+# $(call scan_order,level dir,lane or top,table)
+scan_order = python3 scripts/scan_order.py --netlist $(1)/6_final.v --chains $(1)/reports/3_place.chains \
+	--placed $(1)/3_place.v \
+	$(if $(filter top,$(2)),--partition $(LANE_DIR)/6_final.v $(LANE_DIR)/reports/3_place.chains) \
+	--out $(3)
+
 # $(call handoff_level,level dir,level,lane or top,more files)
 define handoff_level
 	@for spef in $(call handoff_spefs,$(2)); do \
@@ -420,9 +427,11 @@ define handoff_level
 	@cp $(foreach file,$(call handoff_files,$(1),$(2),$(3)) $(4),$(firstword $(subst :, ,$(file)))) $(HANDOFF_DIR)/$(2)/
 	@python3 scripts/handoff_notch_pins.py $(1)/6_final.def --outline $(HANDOFF_DIR)/$(2)/outline_pins.txt \
 		$(if $(filter top,$(3)),--notch $(HANDOFF_DIR)/$(2)/notch_pins.txt)
+	@$(call scan_order,$(1),$(3),$(HANDOFF_DIR)/$(2)/scan_chains.txt)
 	@python3 scripts/handoff_manifest.py --folder $(HANDOFF_DIR)/$(2) --out $(HANDOFF_DIR)/$(2)/manifest.txt \
 		$(foreach file,$(call handoff_files,$(1),$(2),$(3)) $(4),--file $(subst :, ,$(file))) \
-		--file outline_pins.txt handoff $(if $(filter top,$(3)),--file notch_pins.txt handoff)
+		--file outline_pins.txt handoff --file scan_chains.txt handoff \
+		$(if $(filter top,$(3)),--file notch_pins.txt handoff)
 endef
 
 .PHONY: handoff-netlists handoff-sdc handoff-cross-check

@@ -375,6 +375,48 @@ Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. The longest chain
 has 1,413 flip-flops. In the partition the chains are ``scan_in[3:0]`` to
 ``scan_out[3:0]``.
 
+The order of every chain is in ``scan_chains.txt`` in the hand-off of each
+level. ``scripts/scan_order.py`` writes it while the hand-off is built, by
+following each chain in the final netlist from ``scan_in[c]`` through the
+scan data input of every flip-flop to ``scan_out[c]``. The file first gives
+one line for each chain, with its clock, length and first and last
+flip-flop. The order follows with one row for each cell on the way, giving
+its position, cell, kind and instance name as the timer prints it. A
+flip-flop's row also gives its bit, numbered from the scan input, and its
+clock port and clock net. In the top's file a partition chain is a single
+row with the partition's chain number and length, and the partition's own
+file gives its order, with the flip-flops under the instance name
+(``u_lane0/...``).
+
+The hand-off stops if a chain's length, first or last flip-flop or clock
+differs from the chain report of placement, or if its order differs from the
+netlist after placement. It also stops if a scan flip-flop is on no chain, or
+if a chain branches, loops or ends on a synchronizer's first stage. The
+figures below come from the final netlists of this release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flip-flops in each
+     - Other cells on the scan path
+   * - ``pep_lane``
+     - 4
+     - 1,412, 1,413, 1,152 and 198, 4,175 in all
+     - 153 buffers and 30 inverters
+   * - ``dipper_pep``
+     - 22
+     - chains 0 to 15 are the partitions' chains, 16 to 20 have 908 each and
+       21 has 253, 21,493 in all
+     - 1,141 buffers and 112 inverters outside the partitions
+
+No chain has a lockup latch, and every chain stays in one clock domain. Some
+scan paths pass through two or four inverters between neighbouring
+flip-flops, most of them added by timing repair, so every flip-flop still
+receives its scan data uninverted. Of the 1,210 cells on the top's own chains
+16 to 21, 920 are hold buffers.
+
 Supply
 ------
 
@@ -581,6 +623,9 @@ Hand-off files
    * - ``notch_pins.txt`` (``dipper_pep``), ``outline_pins.txt``
      - the pin order on the notch's two edges for the host-link block, with
        each pin's layer and position
+   * - ``scan_chains.txt``
+     - the order of every scan chain, traced from the final netlist (see
+       "Scan")
    * - ``manifest.txt``
      - the size, SHA-256 and writing target of every file, and the commit
 
