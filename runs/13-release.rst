@@ -202,6 +202,21 @@ to 54.8%, all above the 25% minimum. Every global rule of the top passes.
 The figures are close to those of the first fill (28.3 to 55.6%), since the
 keep-away removed little fill.
 
+After the release
+-----------------
+
+``make signoff`` ran again from a clean clone of commit ``8d724bd``, which
+holds the checks and documents added after the release, with an empty build
+folder. It took 67 minutes 59 seconds and passed at both levels and in
+every own check, the new ``fill-power`` and the scan chain order of the
+hand-off included. The routed DEFs, the filled GDS files and every file of
+the hand-off came out byte for byte equal to those in the release's build
+folder, to which ``make handoff`` had added the scan chain table after the
+release (manifests equal but for the commit line). The clone lay outside the
+project's usual folder, so the lock check had no locked files beside it and
+was not applicable (``pep_lane`` 29 checks, ``dipper_pep`` 30). The lock
+check passed in both release runs.
+
 What the release leaves open
 ----------------------------
 

@@ -280,3 +280,13 @@ the clock tree. Area is the standard-cell area without fill, in um2.
      - 0
      - 515,570
      - SIGNOFF PASS, 31 checks (`release <13-release.rst>`_)
+   * - 27
+     - both levels
+     - ``make signoff`` from a clean clone after the release
+     - +0.147
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 515,570
+     - SIGNOFF PASS at both levels, every own check passes, 68 min, hand-off byte for byte equal (`release <13-release.rst>`_)
