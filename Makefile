@@ -540,6 +540,36 @@ bench-event-queue:
 		grep -q "^BENCH PASS" $(EVENT_QUEUE_DIR)/sim_$$fitters.log || exit 1; \
 	done
 
+# The sign-off command runs each of the bench's runs with one seed. Here every run of the top's bench
+# takes four more seeds on the RTL, three runs at a time, and any failure fails the target.
+SEEDS_DIR   := $(CHECK_DIR)/bench_seeds
+BENCH_SEEDS := 2 3 4 5
+BENCH_RUNS  := workload deskew resets reset_sweep randstart laneclock backpressure collision stress \
+	midcapture rejoin ring
+.PHONY: bench-seeds
+bench-seeds:
+	@rm -rf $(SEEDS_DIR) && mkdir -p $(SEEDS_DIR)
+	@printf '%s\n' $(abspath $(RTL_COMMON) $(LANE_RTL) $(TOP_RTL)) $(SIM_MODELS) $(abspath $(BENCH_FILES)) \
+		> $(SEEDS_DIR)/files.f
+	@status=0; for seed in $(BENCH_SEEDS); do \
+		for run in $(BENCH_RUNS); do \
+			extra=; test $$run = midcapture && extra=+model_case; \
+			( timeout $(BENCH_TIMEOUT) $(call bench_sim,$(SEEDS_DIR)/files.f,tb_dipper_pep, \
+				+test=$$run +seed=$$seed $$extra) > $(SEEDS_DIR)/$${run}_$$seed.log 2>&1; \
+				echo $$? > $(SEEDS_DIR)/$${run}_$$seed.status ) & \
+			while test $$(jobs -r | wc -l) -ge 3; do sleep 1; done; \
+		done; \
+	done; wait; \
+	for seed in $(BENCH_SEEDS); do for run in $(BENCH_RUNS); do \
+		log=$(SEEDS_DIR)/$${run}_$$seed.log; \
+		if test "$$(cat $(SEEDS_DIR)/$${run}_$$seed.status 2>/dev/null)" = 0 && grep -q "^BENCH PASS" $$log; then \
+			echo "pass  $$run seed $$seed"; \
+		else \
+			echo "FAIL  $$run seed $$seed ($$log)"; grep -m 3 "CHECK FAILED" $$log; status=1; \
+		fi; \
+	done; done; \
+	test $$status = 0 && echo "BENCH SEEDS PASS" || { echo "BENCH SEEDS FAIL"; exit 1; }
+
 # both levels timed flat in both modes at the slow and fast corners, from the layouts and parasitics
 # that the sign-off runs exported, with the flat insertion and skew of the core and lane clocks
 .PHONY: flat-timing
@@ -696,7 +726,7 @@ ci: function-lane function-top xcheck bench-two-fitters bench-event-queue place 
 
 # every level from a clean checkout, then the sign-off of each, partition first, and the project's
 # own checks; every step runs, and any failure fails the target at the end
-OWN_CHECKS := flat-timing fill-timing fill-power gray-report-lane scan-shift power-grid antenna-strict xcheck check-floorplan-lane \
+OWN_CHECKS := flat-timing fill-timing fill-power bench-seeds gray-report-lane scan-shift power-grid antenna-strict xcheck check-floorplan-lane \
 	check-floorplan-top
 signoff: finish-lane views-lane finish-top handoff
 	@status=0; \
