@@ -217,6 +217,10 @@ project's usual folder, so the lock check had no locked files beside it and
 was not applicable (``pep_lane`` 29 checks, ``dipper_pep`` 30). The lock
 check passed in both release runs.
 
+The hand-off cross-check was seen to fail on a copy of the partition's LEF
+with its ``core_clk`` pin removed: it reported the pin in the DEF and in the
+three Liberty views but not in the LEF (4 mismatches) and exited 1.
+
 What the release leaves open
 ----------------------------
 
