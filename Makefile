@@ -1,6 +1,23 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
-BUILD := build
+
+# Speed grade: 115 (core clock 8.695 ns, released as 1.0) or 126 (7.905 ns). The grade names its
+# design files, its sign-off configurations and its build folder, and the constraints take the core
+# period from CORE_PERIOD_NS, read here from the grade's design file.
+GRADE ?= 115
+ifeq ($(filter 115 126,$(GRADE)),)
+$(error GRADE is 115 or 126, not $(GRADE))
+endif
+GRADE_SUFFIX := $(if $(filter 126,$(GRADE)),_126)
+BUILD := build$(if $(GRADE_SUFFIX),/grade126)
+# the layout of release 1.0 is revision 1; the grade's floorplan, read registers and spares are 2
+LAYOUT_REVISION := $(if $(GRADE_SUFFIX),2,1)
+LANE_NAME := pep_lane$(GRADE_SUFFIX)
+TOP_NAME  := dipper_pep$(GRADE_SUFFIX)
+export CORE_PERIOD_NS := $(shell python3 scripts/gen_design_json.py --core-period designs/$(TOP_NAME).json)
+ifeq ($(CORE_PERIOD_NS),)
+$(error no core clock period in designs/$(TOP_NAME).json)
+endif
 
 include tools/tools.mk
 
@@ -65,12 +82,12 @@ synth-lane: SYNTH_LEFS = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(LANE_MACROS
 synth-lane: $(LANE_DIR)/files.f
 	@$(STAMP) $(LANE_DIR)/1_synth.stamp --log $(LANE_DIR)/logs/1_synth.log \
 		--inputs tools/synth.tcl $(LANE_DIR)/files.f $(RTL_COMMON) $(LANE_RTL) $(LANE_SDC) \
-		--settings "$(TOOL_VERSIONS)" "$(SYNTH_LIBS)" "$(SYNTH_LEFS)" "$(DONT_USE)" \
+		--settings "$(TOOL_VERSIONS)" "$(SYNTH_LIBS)" "$(SYNTH_LEFS)" "$(DONT_USE)" "$(CORE_PERIOD_NS)" \
 		--outputs $(LANE_DIR)/1_synth.v $(LANE_DIR)/synth.stats -- \
 		$(call synthesize,$(LANE_DIR),pep_lane,$(LANE_DIR)/files.f,$(LANE_SDC))
 	@cat $(LANE_DIR)/synth.stats
 
-LANE_LAYOUT_ENV = LEVEL_DIR=$(LANE_DIR) SDC_FILE=$(LANE_SDC) MACROS="$(LANE_MACROS)"
+LANE_LAYOUT_ENV = LEVEL_DIR=$(LANE_DIR) SDC_FILE=$(LANE_SDC) CORE_PERIOD_NS=$(CORE_PERIOD_NS) LAYOUT_REVISION=$(LAYOUT_REVISION) MACROS="$(LANE_MACROS)"
 
 floorplan-lane: synth-lane
 	@$(STAMP) $(LANE_DIR)/2_floorplan.stamp --log $(LANE_DIR)/logs/2_floorplan.log \
@@ -209,13 +226,13 @@ synth-top: SYNTH_LEFS = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS))
 synth-top: $(TOP_DIR)/files.f
 	@$(STAMP) $(TOP_DIR)/1_synth.stamp --log $(TOP_DIR)/logs/1_synth.log \
 		--inputs tools/synth.tcl $(TOP_DIR)/files.f $(RTL_COMMON) $(LANE_RTL) $(TOP_RTL) $(TOP_SDC) \
-		--settings "$(TOOL_VERSIONS)" "$(SYNTH_LIBS)" "$(SYNTH_LEFS)" "$(DONT_USE)" \
+		--settings "$(TOOL_VERSIONS)" "$(SYNTH_LIBS)" "$(SYNTH_LEFS)" "$(DONT_USE)" "$(CORE_PERIOD_NS)" \
 		--outputs $(TOP_DIR)/1_synth.v $(TOP_DIR)/synth.stats -- \
 		$(call synthesize,$(TOP_DIR),dipper_pep,$(TOP_DIR)/files.f,$(TOP_SDC),pep_lane)
 	@cat $(TOP_DIR)/synth.stats
 
 LANE_VIEWS := $(LANE_DIR)/pep_lane.lef $(LANE_DIR)/pep_lane_slow.lib $(LANE_DIR)/pep_lane_fast.lib
-TOP_LAYOUT_ENV = LEVEL_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) MACROS="$(TOP_MACROS)" \
+TOP_LAYOUT_ENV = LEVEL_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) CORE_PERIOD_NS=$(CORE_PERIOD_NS) LAYOUT_REVISION=$(LAYOUT_REVISION) MACROS="$(TOP_MACROS)" \
 	BLOCK_VIEWS="pep_lane $(LANE_VIEWS)"
 
 floorplan-top: synth-top views-lane
@@ -709,18 +726,18 @@ antenna-strict: finish-top
 
 # constraints and taps of each placed level, in every mode and corner
 early-lane: place-lane
-	$(SIGNOFF) run signoff/pep_lane.toml --early $(LANE_DIR)/3_place.def --out $(CHECK_DIR)/pep_lane.early
+	$(SIGNOFF) run signoff/$(LANE_NAME).toml --early $(LANE_DIR)/3_place.def --out $(CHECK_DIR)/$(LANE_NAME).early
 
 early-top: place-top
-	$(SIGNOFF) run signoff/dipper_pep.toml --early $(TOP_DIR)/3_place.def --out $(CHECK_DIR)/dipper_pep.early
+	$(SIGNOFF) run signoff/$(TOP_NAME).toml --early $(TOP_DIR)/3_place.def --out $(CHECK_DIR)/$(TOP_NAME).early
 
 # the testbench on the RTL, with mutants and, from RTL freeze on, coverage
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 function-lane:
-	$(SIGNOFF) run signoff/pep_lane.toml --only $(FUNCTION_CHECKS) --out $(CHECK_DIR)/pep_lane.function
+	$(SIGNOFF) run signoff/$(LANE_NAME).toml --only $(FUNCTION_CHECKS) --out $(CHECK_DIR)/$(LANE_NAME).function
 
 function-top:
-	$(SIGNOFF) run signoff/dipper_pep.toml --only $(FUNCTION_CHECKS) --out $(CHECK_DIR)/dipper_pep.function
+	$(SIGNOFF) run signoff/$(TOP_NAME).toml --only $(FUNCTION_CHECKS) --out $(CHECK_DIR)/$(TOP_NAME).function
 
 ci: function-lane function-top xcheck bench-two-fitters bench-event-queue place equiv-lane early-lane early-top check-floorplan-lane check-floorplan-top
 
@@ -730,8 +747,8 @@ OWN_CHECKS := flat-timing fill-timing fill-power bench-seeds gray-report-lane sc
 	check-floorplan-top
 signoff: finish-lane views-lane finish-top handoff
 	@status=0; \
-	$(SIGNOFF) run signoff/pep_lane.toml || status=1; \
-	$(SIGNOFF) run signoff/dipper_pep.toml || status=1; \
+	$(SIGNOFF) run signoff/$(LANE_NAME).toml || status=1; \
+	$(SIGNOFF) run signoff/$(TOP_NAME).toml || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL $$check"; status=1; }; \
 	done; exit $$status

@@ -1,5 +1,8 @@
 # clocks
-create_clock -name core_clk -period 8.695 [get_ports core_clk]
+# The core period is the speed grade's (8.695 ns at 115 MHz, 7.905 ns at 126.5 MHz), given by the
+# mode's variable CORE_PERIOD_NS; every other clock is the same in both grades.
+set core_period $::env(CORE_PERIOD_NS)
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name lane0_clk -period 10.0 [get_ports lane0_clk]
 create_clock -name lane1_clk -period 10.0 [get_ports lane1_clk]
 create_clock -name lane2_clk -period 10.0 [get_ports lane2_clk]

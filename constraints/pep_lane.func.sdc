@@ -1,5 +1,8 @@
 # clocks
-create_clock -name core_clk -period 8.695 [get_ports core_clk]
+# The core period is the speed grade's (8.695 ns at 115 MHz, 7.905 ns at 126.5 MHz), given by the
+# mode's variable CORE_PERIOD_NS; every other clock is the same in both grades.
+set core_period $::env(CORE_PERIOD_NS)
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name lane_clk -period 10.0 [get_ports lane_clk]
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 
@@ -32,15 +35,18 @@ set_input_delay -clock lane_clk -max 4.5 $lane_inputs
 set_input_delay -clock lane_clk -min 1.0 $lane_inputs
 
 # deskew, ready queue and slot read
-# Each leg is one core cycle from a top flop to a flop at the partition pin, mostly wire. The top keeps
-# 6.0 ns of the 8.695 ns (69%) for its flop, up to 1.5 mm of wire and the skew between the levels. The
-# partition then has 2.45 ns after uncertainty for its pin buffer and the flop beside the pin.
+# Each leg is one core cycle from a top flop to a flop at the partition pin, mostly wire. The partition
+# keeps 2.445 ns after uncertainty for its pin buffer and the flop beside the pin in both speed grades,
+# so that one layout serves both, and the top keeps the rest for its flop, up to 1.5 mm of wire and the
+# skew between the levels: 6.0 ns of 8.695 ns at 115 MHz and 5.21 ns of 7.905 ns at 126.5 MHz.
+set partition_share 2.445
+set leg_outside [format %.3f [expr {$core_period - 0.25 - $partition_share}]]
 set core_outside [at_mean_arrival core_clk]
 set core_inputs [get_ports {dsk_pop dsk_tone[*] dsk_frame_index[*] win_take slot_rd_en slot_rd_addr[*] slot_free slot_free_id[*]}]
 set core_outputs [get_ports {dsk_lane_up dsk_joining dsk_at_frame dsk_avail win_valid win_slot[*] win_tone[*] win_frame[*] win_retrig win_offset[*] win_partner_valid win_partner[*] win_aborted slot_rd_data[*]}]
-set_input_delay {*}$core_outside -max 6.0 $core_inputs
+set_input_delay {*}$core_outside -max $leg_outside $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs
-set_output_delay {*}$core_outside -max 6.0 $core_outputs
+set_output_delay {*}$core_outside -max $leg_outside $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
 # control ring

@@ -35,9 +35,8 @@ set_input_delay -clock lane_clk -max 4.5 $lane_inputs
 set_input_delay -clock lane_clk -min 1.0 $lane_inputs
 
 # deskew, ready queue and slot read
-# Each leg is one core cycle from a top flop to a flop at the partition pin, mostly wire. The top keeps
-# 6.0 ns of the 8.695 ns (69%) for its flop, up to 1.5 mm of wire and the skew between the levels. The
-# partition then has 2.45 ns after uncertainty for its pin buffer and the flop beside the pin.
+# The legs keep the functional budget of the 115 MHz grade, 6.0 ns outside the partition, which the
+# tester's 40 ns cycle leaves far from binding in both speed grades.
 set core_outside [at_mean_arrival core_clk]
 set core_inputs [get_ports {dsk_pop dsk_tone[*] dsk_frame_index[*] win_take slot_rd_en slot_rd_addr[*] slot_free slot_free_id[*]}]
 set core_outputs [get_ports {dsk_lane_up dsk_joining dsk_at_frame dsk_avail win_valid win_slot[*] win_tone[*] win_frame[*] win_retrig win_offset[*] win_partner_valid win_partner[*] win_aborted slot_rd_data[*]}]

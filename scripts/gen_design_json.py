@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the design JSON of both levels from the rtl/ and tb/ trees."""
+"""Write the design JSON of both levels of each speed grade from the rtl/ and tb/ trees."""
 
 import argparse
 import json
@@ -37,7 +37,10 @@ BENCH_PLUSARGS = [
 BENCH_SECONDS = 30
 BENCH_DATA = ["tests/cases/model_pulses.hex"]
 
-CORE_CLOCK = {"port": "core_clk", "period_ns": 8.695, "target_ns": 8.695}
+# Speed grades: the core clock of each, and the suffix of its design files. The grade changes only the
+# core clock, so the bench, the gate simulation, the mutants, the throughput goals and the power
+# workload of a grade all run at its core period.
+GRADES = {"115": {"core_ns": 8.695, "suffix": ""}, "126": {"core_ns": 7.905, "suffix": "_126"}}
 RING_CLOCK = {"port": "ring_clk", "period_ns": 50.0, "target_ns": 50.0}
 
 
@@ -49,11 +52,16 @@ def reset(port):
     return {"port": port, "active": "low", "sync": False}
 
 
+def core_clock(grade):
+    period = GRADES[grade]["core_ns"]
+    return {"port": "core_clk", "period_ns": period, "target_ns": period}
+
+
 # the bench's +period_ns is the first clock's, so core_clk leads
-CLOCKS = {
-    "pep_lane": [CORE_CLOCK, lane_clock("lane_clk"), RING_CLOCK],
-    "dipper_pep": [CORE_CLOCK] + [lane_clock(f"lane{lane}_clk") for lane in range(4)] + [RING_CLOCK],
-}
+def clocks(level, grade):
+    if level == "pep_lane":
+        return [core_clock(grade), lane_clock("lane_clk"), RING_CLOCK]
+    return [core_clock(grade)] + [lane_clock(f"lane{lane}_clk") for lane in range(4)] + [RING_CLOCK]
 MORE_RESETS = {
     "pep_lane": [reset("lane_rst_n"), reset("ring_rst_n")],
     "dipper_pep": [reset(f"lane{lane}_rst_n") for lane in range(4)] + [reset("ring_rst_n")],
@@ -101,7 +109,9 @@ def macros(level, files):
 
 
 def bench(level):
-    files = folder_files(BENCH_FOLDER, BENCH_TOP)
+    # the folder's other benches (tb_*) test one unit each and are not part of this bench
+    files = [name for name in folder_files(BENCH_FOLDER, BENCH_TOP)
+             if not Path(name).stem.startswith("tb_") or Path(name).stem == BENCH_TOP]
     entry = {"top": BENCH_TOP, "files": files, "inc": [], "data": BENCH_DATA, "seconds": BENCH_SECONDS,
              "plusargs": BENCH_PLUSARGS}
     if level == "pep_lane":
@@ -113,7 +123,7 @@ def bench(level):
     return entry
 
 
-def design(level):
+def design(level, grade):
     files = rtl_files(level)
     # the partition's bench runs the whole top, so its memories count as the partition's too
     level_macros = macros("dipper_pep", rtl_files("dipper_pep"))
@@ -124,7 +134,7 @@ def design(level):
         "top": level,
         "files": files,
         "inc": [],
-        "clocks": CLOCKS[level],
+        "clocks": clocks(level, grade),
         "reset": reset("core_rst_n"),
         "more_resets": MORE_RESETS[level],
         "bench": bench(level),
@@ -138,25 +148,41 @@ def design(level):
     }
 
 
+def core_period(path):
+    # the core clock's period in a design file, for the build to pass to the constraints
+    for clock in json.loads(Path(path).read_text())["clocks"]:
+        if clock["port"] == "core_clk":
+            return clock["period_ns"]
+    sys.exit(f"{path}: no core_clk")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--grade", action="append", choices=sorted(GRADES),
+                        help="speed grade to write (repeatable; default every grade)")
     parser.add_argument("--check", action="store_true", help="write nothing, and fail if a committed file differs")
+    parser.add_argument("--core-period", metavar="JSON", help="print the core clock period of a design file and stop")
     args = parser.parse_args()
 
+    if args.core_period:
+        print(core_period(args.core_period))
+        return
+
     stale = []
-    for level in RTL_FOLDERS:
-        path = ROOT / "designs" / f"{level}.json"
-        content = design(level)
-        if not any(Path(name).stem == level for name in content["files"]):
-            sys.exit(f"{level}: no {level}.sv under {', '.join(RTL_FOLDERS[level])}")
-        text = json.dumps(content, indent=2) + "\n"
-        if args.check:
-            if not path.is_file() or path.read_text() != text:
-                stale.append(str(path.relative_to(ROOT)))
-            continue
-        path.parent.mkdir(exist_ok=True)
-        path.write_text(text)
-        print(f"wrote {path.relative_to(ROOT)}")
+    for grade in args.grade or sorted(GRADES):
+        for level in RTL_FOLDERS:
+            path = ROOT / "designs" / f"{level}{GRADES[grade]['suffix']}.json"
+            content = design(level, grade)
+            if not any(Path(name).stem == level for name in content["files"]):
+                sys.exit(f"{level}: no {level}.sv under {', '.join(RTL_FOLDERS[level])}")
+            text = json.dumps(content, indent=2) + "\n"
+            if args.check:
+                if not path.is_file() or path.read_text() != text:
+                    stale.append(str(path.relative_to(ROOT)))
+                continue
+            path.parent.mkdir(exist_ok=True)
+            path.write_text(text)
+            print(f"wrote {path.relative_to(ROOT)}")
 
     if stale:
         sys.exit(f"out of date, run {SCRIPT}: {' '.join(stale)}")

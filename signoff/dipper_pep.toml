@@ -9,6 +9,7 @@ gds = "build/dipper_pep/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/dipper_pep.func.sdc"]
+vars = { CORE_PERIOD_NS = "8.695" }
 
 [[mode]]
 name = "shift"
@@ -31,6 +32,8 @@ name = "pep_lane"
 lef = "build/pep_lane/pep_lane.lef"
 gds = "build/pep_lane/final.gds"
 lib = { slow = "build/pep_lane/pep_lane_slow.lib", typical = "build/pep_lane/pep_lane_typ.lib", fast = "build/pep_lane/pep_lane_fast.lib" }
+# the partition run of this grade, for the hierarchy check and the partition power
+report = "build/signoff/pep_lane/report.json"
 
 # the functional budgets hold in shift too
 [[timing.port]]

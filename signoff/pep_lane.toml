@@ -9,6 +9,7 @@ gds = "build/pep_lane/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/pep_lane.func.sdc"]
+vars = { CORE_PERIOD_NS = "8.695" }
 
 [[mode]]
 name = "shift"

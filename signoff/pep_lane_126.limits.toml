@@ -1,0 +1,56 @@
+# speed grade of 126.5 MHz: the same block with its core clock 10% faster than the
+# 115 MHz of the specification; every other clock, budget, goal and the outline as there
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 28000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[timing]
+max_delay_ns = 5.0
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 7.905   # 126.5 MHz
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["lane_clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 1.5]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["lane_clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.5]
+
+# outline fixed at RTL freeze: 1,464.00 x 793.80 um, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1162124
