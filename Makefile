@@ -87,7 +87,7 @@ synth-lane: $(LANE_DIR)/files.f
 		$(call synthesize,$(LANE_DIR),pep_lane,$(LANE_DIR)/files.f,$(LANE_SDC))
 	@cat $(LANE_DIR)/synth.stats
 
-LANE_LAYOUT_ENV = LEVEL_DIR=$(LANE_DIR) SDC_FILE=$(LANE_SDC) CORE_PERIOD_NS=$(CORE_PERIOD_NS) LAYOUT_REVISION=$(LAYOUT_REVISION) MACROS="$(LANE_MACROS)"
+LANE_LAYOUT_ENV = LEVEL_DIR=$(LANE_DIR) SDC_FILE=$(LANE_SDC) CORE_PERIOD_NS=$(CORE_PERIOD_NS) LAYOUT_REVISION=$(LAYOUT_REVISION) SPARE_CELLS=$(if $(filter 2,$(LAYOUT_REVISION)),1,0) MACROS="$(LANE_MACROS)"
 
 floorplan-lane: synth-lane
 	@$(STAMP) $(LANE_DIR)/2_floorplan.stamp --log $(LANE_DIR)/logs/2_floorplan.log \
@@ -232,7 +232,7 @@ synth-top: $(TOP_DIR)/files.f
 	@cat $(TOP_DIR)/synth.stats
 
 LANE_VIEWS := $(LANE_DIR)/pep_lane.lef $(LANE_DIR)/pep_lane_slow.lib $(LANE_DIR)/pep_lane_fast.lib
-TOP_LAYOUT_ENV = LEVEL_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) CORE_PERIOD_NS=$(CORE_PERIOD_NS) LAYOUT_REVISION=$(LAYOUT_REVISION) MACROS="$(TOP_MACROS)" \
+TOP_LAYOUT_ENV = LEVEL_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) CORE_PERIOD_NS=$(CORE_PERIOD_NS) LAYOUT_REVISION=$(LAYOUT_REVISION) SPARE_CELLS=$(if $(filter 2,$(LAYOUT_REVISION)),1,0) MACROS="$(TOP_MACROS)" \
 	BLOCK_VIEWS="pep_lane $(LANE_VIEWS)"
 
 floorplan-top: synth-top views-lane
@@ -394,29 +394,35 @@ endef
 # the measured arrivals, then the plain text is read again and must give the same constraints and
 # port slacks. Both sessions run in OpenROAD, as the sign-off command's do, because the helper
 # takes another branch in the router.
+# The plain text holds the grade's core period as a number. Its name, records and stamps end in the
+# grade's suffix (dipper_pep_126.func.sdc), so that the constraints of both grades can stand side by side.
 HANDOFF_SDC_ROOT ?= $(BUILD)
 handoff_sdc_dir = $(HANDOFF_SDC_ROOT)/$(1)/handoff_sdc
+# $(call plain_sdc_file,level,mode) and $(call plain_sdc_step,level,mode)
+plain_sdc_file = $(call handoff_sdc_dir,$(1))/$(1)$(GRADE_SUFFIX).$(2).sdc
+plain_sdc_step = $(call handoff_sdc_dir,$(1))/$(2)$(GRADE_SUFFIX)
 plain_sdc_env = SDC_DEF=$(1)/6_final.def SDC_SOURCE=constraints/$(2).$(3).sdc \
-	SDC_HELPER=$(HANDOFF_HELPER) SDC_PLAIN=$(call handoff_sdc_dir,$(2))/$(2).$(3).sdc \
-	SDC_RECORD=$(call handoff_sdc_dir,$(2))/$(3).record SDC_MACROS="$(4)" SDC_BLOCKS="$(5)" \
-	SDC_SPEFS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_SPEF_DIR_$(2))/$(2)_$(corner).spef)"
+	SDC_HELPER=$(HANDOFF_HELPER) SDC_PLAIN=$(call plain_sdc_file,$(2),$(3)) \
+	SDC_RECORD=$(call plain_sdc_step,$(2),$(3)).record SDC_MACROS="$(4)" SDC_BLOCKS="$(5)" \
+	SDC_SPEFS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_SPEF_DIR_$(2))/$(2)_$(corner).spef)" \
+	CORE_PERIOD_NS=$(CORE_PERIOD_NS)
 
 # $(call plain_sdc,level dir,level,mode,macros,block views,lefs)
 define plain_sdc
 	@mkdir -p $(call handoff_sdc_dir,$(2))
-	@$(STAMP) $(call handoff_sdc_dir,$(2))/$(3).stamp --log $(call handoff_sdc_dir,$(2))/$(3).log \
+	@$(STAMP) $(call plain_sdc_step,$(2),$(3)).stamp --log $(call plain_sdc_step,$(2),$(3)).log \
 		--inputs $(1)/6_final.def $(call handoff_spefs,$(2)) constraints/$(2).$(3).sdc $(HANDOFF_HELPER) \
 		scripts/handoff_sdc.tcl flow/lib/kit.tcl flow/lib/route.tcl $(6) $(wordlist 3,5,$(5)) \
-		--settings "$(4)" "$(5)" \
-		--outputs $(call handoff_sdc_dir,$(2))/$(2).$(3).sdc $(call handoff_sdc_dir,$(2))/$(3).record.original -- \
+		--settings "$(4)" "$(5)" "$(CORE_PERIOD_NS)" \
+		--outputs $(call plain_sdc_file,$(2),$(3)) $(call plain_sdc_step,$(2),$(3)).record.original -- \
 		env SDC_STEP=evaluate $(call plain_sdc_env,$(1),$(2),$(3),$(4),$(5)) \
 		openroad -no_init -threads $(THREADS) -exit scripts/handoff_sdc.tcl
-	@$(STAMP) $(call handoff_sdc_dir,$(2))/$(3)_check.stamp --log $(call handoff_sdc_dir,$(2))/$(3)_check.log \
-		--inputs $(call handoff_sdc_dir,$(2))/$(2).$(3).sdc $(call handoff_sdc_dir,$(2))/$(3).record.original \
-		--outputs $(call handoff_sdc_dir,$(2))/$(3).record.plain -- \
+	@$(STAMP) $(call plain_sdc_step,$(2),$(3))_check.stamp --log $(call plain_sdc_step,$(2),$(3))_check.log \
+		--inputs $(call plain_sdc_file,$(2),$(3)) $(call plain_sdc_step,$(2),$(3)).record.original \
+		--outputs $(call plain_sdc_step,$(2),$(3)).record.plain -- \
 		env SDC_STEP=check $(call plain_sdc_env,$(1),$(2),$(3),$(4),$(5)) \
 		openroad -no_init -threads $(THREADS) -exit scripts/handoff_sdc.tcl
-	@grep -h "HANDOFF SDC\|compared" $(call handoff_sdc_dir,$(2))/$(3).log $(call handoff_sdc_dir,$(2))/$(3)_check.log
+	@grep -h "HANDOFF SDC\|compared" $(call plain_sdc_step,$(2),$(3)).log $(call plain_sdc_step,$(2),$(3))_check.log
 endef
 
 # files of a level's hand-off with the target that writes each
@@ -426,7 +432,7 @@ handoff_files = $(1)/final.gds:finish-$(3) $(1)/$(2).lef:views-$(3) \
 	$(1)/1_synth.v:synth-$(3) $(1)/6_final.v:finish-$(3) $(1)/6_final_pg.v:handoff-netlists \
 	$(1)/6_final.def:finish-$(3) \
 	$(foreach spef,$(call handoff_spefs,$(2)),$(spef):$(HANDOFF_SPEF_TARGET_$(2))) \
-	$(call handoff_sdc_dir,$(2))/$(2).func.sdc:handoff-sdc $(call handoff_sdc_dir,$(2))/$(2).shift.sdc:handoff-sdc
+	$(call plain_sdc_file,$(2),func):handoff-sdc $(call plain_sdc_file,$(2),shift):handoff-sdc
 
 # scan order of a level, traced from its final netlist and checked against the scan stage
 # $(call scan_order,level dir,lane or top,table)
@@ -445,9 +451,12 @@ define handoff_level
 	@python3 scripts/handoff_notch_pins.py $(1)/6_final.def --outline $(HANDOFF_DIR)/$(2)/outline_pins.txt \
 		$(if $(filter top,$(3)),--notch $(HANDOFF_DIR)/$(2)/notch_pins.txt)
 	@$(call scan_order,$(1),$(3),$(HANDOFF_DIR)/$(2)/scan_chains.txt)
+	$(if $(filter 2,$(LAYOUT_REVISION)),@python3 scripts/spare_list.py --def $(1)/6_final.def --reference $(1)/3_place.def \
+		--lef $(CELL_LEF) --out $(HANDOFF_DIR)/$(2)/spare_cells.txt)
 	@python3 scripts/handoff_manifest.py --folder $(HANDOFF_DIR)/$(2) --out $(HANDOFF_DIR)/$(2)/manifest.txt \
 		$(foreach file,$(call handoff_files,$(1),$(2),$(3)) $(4),--file $(subst :, ,$(file))) \
 		--file outline_pins.txt handoff --file scan_chains.txt handoff \
+		$(if $(filter 2,$(LAYOUT_REVISION)),--file spare_cells.txt handoff) \
 		$(if $(filter top,$(3)),--file notch_pins.txt handoff)
 endef
 
@@ -483,17 +492,24 @@ KEEPOUT_UM := 10
 LANE_LEFS   = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(LANE_MACROS))
 TOP_LEFS    = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS)) $(LANE_DIR)/pep_lane.lef
 
+# sign-off runs of the grade, named after its configurations
+SIGNOFF_RUNS := build/signoff
+LANE_RUN     := $(SIGNOFF_RUNS)/$(LANE_NAME)
+TOP_RUN      := $(SIGNOFF_RUNS)/$(TOP_NAME)
+
 .PHONY: check-floorplan-lane check-floorplan-top early-lane early-top function-lane function-top \
 	ci signoff
 check-floorplan-lane: place-lane
 	python3 scripts/check_floorplan.py --level pep_lane --def $(LANE_DIR)/3_place.def \
 		--netlist $(LANE_DIR)/1_synth.v $(foreach lef,$(LANE_LEFS),--lef $(lef)) \
-		--settings flow/pep_lane/setup.tcl --settings flow/pep_lane/floorplan.tcl --keepout $(KEEPOUT_UM)
+		--settings flow/pep_lane/setup.tcl --settings flow/pep_lane/floorplan.tcl --keepout $(KEEPOUT_UM) \
+		$(if $(filter 2,$(LAYOUT_REVISION)),--spares)
 
 check-floorplan-top: place-top
 	python3 scripts/check_floorplan.py --level dipper_pep --def $(TOP_DIR)/3_place.def \
 		--netlist $(TOP_DIR)/1_synth.v $(foreach lef,$(TOP_LEFS),--lef $(lef)) \
-		--settings flow/dipper_pep/setup.tcl --settings flow/dipper_pep/floorplan.tcl --keepout $(KEEPOUT_UM)
+		--settings flow/dipper_pep/setup.tcl --settings flow/dipper_pep/floorplan.tcl --keepout $(KEEPOUT_UM) \
+		$(if $(filter 2,$(LAYOUT_REVISION)),--spares)
 
 # gray-coded pointer buses of the routed partition: datapath delay and arrival spread per bus, at
 # the slow corner with the metal fill
@@ -588,23 +604,27 @@ bench-seeds:
 	test $$status = 0 && echo "BENCH SEEDS PASS" || { echo "BENCH SEEDS FAIL"; exit 1; }
 
 # both levels timed flat in both modes at the slow and fast corners, from the layouts and parasitics
-# that the sign-off runs exported, with the flat insertion and skew of the core and lane clocks
+# that the grade's sign-off runs exported, with the flat insertion and skew of the core and lane clocks
+FLAT_TIMING_NAME := flat$(GRADE_SUFFIX)
 .PHONY: flat-timing
 flat-timing:
 	@mkdir -p $(CHECK_DIR)
 	status=0; for corner in slow fast; do for mode in func shift; do \
-		FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORT=$(CHECK_DIR)/flat_$${corner}_$$mode.rpt \
-			$(call layout,scripts/flat_timing.tcl) > $(CHECK_DIR)/flat_$${corner}_$$mode.log 2>&1 || status=1; \
-		cat $(CHECK_DIR)/flat_$${corner}_$$mode.rpt || status=1; \
-		tail -1 $(CHECK_DIR)/flat_$${corner}_$$mode.log; \
+		report=$(CHECK_DIR)/$(FLAT_TIMING_NAME)_$${corner}_$$mode; \
+		FLAT_LANE_RUN=$(LANE_RUN) FLAT_TOP_RUN=$(TOP_RUN) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+			FLAT_REPORT=$$report.rpt $(call layout,scripts/flat_timing.tcl) > $$report.log 2>&1 || status=1; \
+		cat $$report.rpt || status=1; \
+		tail -1 $$report.log; \
 	done; done; exit $$status
 
 # worst path of each timing class at both levels, in both modes at the slow and fast corners, from the
-# layouts and parasitics of the sign-off runs, with the core endpoints that a 10% faster core clock
+# layouts and parasitics of the grade's sign-off runs, with the core endpoints that a 10% faster core clock
 # would fail and each level's worst class drawn over its placement
-CLOSURE_RUN           ?= $(BUILD)/signoff
-CLOSURE_DIR           ?= $(CHECK_DIR)/closure
-CLOSURE_FASTER_PERIOD := 7.905
+CLOSURE_LANE_RUN      ?= $(LANE_RUN)
+CLOSURE_TOP_RUN       ?= $(TOP_RUN)
+CLOSURE_DIR           ?= $(CHECK_DIR)/closure$(GRADE_SUFFIX)
+# the period rounds up to the picosecond, so the clock is never more than 10% faster
+CLOSURE_FASTER_PERIOD := $(shell awk 'BEGIN { printf "%.3f", int((int($(CORE_PERIOD_NS) * 1000 + 0.5) * 10 + 10) / 11) / 1000 }')
 CLOSURE_LEFS           = $(sort $(LANE_LEFS) $(TOP_LEFS))
 .PHONY: closure-report
 closure-report:
@@ -612,62 +632,65 @@ closure-report:
 	status=0; for level in pep_lane dipper_pep; do for corner in slow fast; do for mode in func shift; do \
 		report=$(CLOSURE_DIR)/$${level}_$${corner}_$$mode; \
 		CLOSURE_LEVEL=$$level CLOSURE_MODE=$$mode CLOSURE_CORNER=$$corner CLOSURE_OUT=$$report \
-			CLOSURE_SIGNOFF_DIR=$(CLOSURE_RUN) CLOSURE_LEFS="$(CLOSURE_LEFS)" \
+			CLOSURE_LANE_RUN=$(CLOSURE_LANE_RUN) CLOSURE_TOP_RUN=$(CLOSURE_TOP_RUN) CLOSURE_LEFS="$(CLOSURE_LEFS)" \
 			CLOSURE_FASTER_PERIOD=$(CLOSURE_FASTER_PERIOD) \
 			$(call layout,scripts/closure_report.tcl) > $$report.log 2>&1 || status=1; \
 		tail -1 $$report.log; \
 	done; done; done; exit $$status
-	python3 scripts/closure_summary.py --run $(CLOSURE_RUN) --reports $(CLOSURE_DIR) \
+	python3 scripts/closure_summary.py --lane-run $(CLOSURE_LANE_RUN) --top-run $(CLOSURE_TOP_RUN) --reports $(CLOSURE_DIR) \
 		--faster-period $(CLOSURE_FASTER_PERIOD) $(foreach lef,$(CLOSURE_LEFS),--lef $(lef))
 
 # both levels timed flat with their metal fill: the sign-off parasitics of each corner, with each
 # net's increment from the fill as the extraction with and without the fill gives it
-FILL_TIMING_DIR     := $(CHECK_DIR)/fill_timing
-FILL_TIMING_SIGNOFF ?= $(BUILD)/signoff
-FILL_TIMING_LANE    ?= $(LANE_DIR)/parasitics
-FILL_TIMING_TOP     ?= $(TOP_DIR)/parasitics
+FILL_TIMING_DIR      := $(CHECK_DIR)/fill_timing$(GRADE_SUFFIX)
+FILL_TIMING_LANE_RUN ?= $(LANE_RUN)
+FILL_TIMING_TOP_RUN  ?= $(TOP_RUN)
+FILL_TIMING_LANE     ?= $(LANE_DIR)/parasitics
+FILL_TIMING_TOP      ?= $(TOP_DIR)/parasitics
+# $(call fill_patch,level,parasitics folder,sign-off run)
 fill_patch = python3 scripts/fill_parasitics.py patch --level $(1) --without-fill $(2)/without_fill.spef \
 	--with-fill $(2)/with_fill.spef --nets $(FILL_TIMING_DIR)/$(1)_nets.txt \
-	--base $(FILL_TIMING_SIGNOFF)/$(1)/parasitics/slow_1p08V_125C.spef --out $(FILL_TIMING_DIR)/$(1)_slow.spef \
-	--base $(FILL_TIMING_SIGNOFF)/$(1)/parasitics/fast_1p32V_m40C.spef --out $(FILL_TIMING_DIR)/$(1)_fast.spef
+	--base $(3)/parasitics/slow_1p08V_125C.spef --out $(FILL_TIMING_DIR)/$(1)_slow.spef \
+	--base $(3)/parasitics/fast_1p32V_m40C.spef --out $(FILL_TIMING_DIR)/$(1)_fast.spef
 .PHONY: fill-timing
 fill-timing:
 	@rm -rf $(FILL_TIMING_DIR) && mkdir -p $(FILL_TIMING_DIR)
-	$(call fill_patch,pep_lane,$(FILL_TIMING_LANE))
-	$(call fill_patch,dipper_pep,$(FILL_TIMING_TOP))
+	$(call fill_patch,pep_lane,$(FILL_TIMING_LANE),$(FILL_TIMING_LANE_RUN))
+	$(call fill_patch,dipper_pep,$(FILL_TIMING_TOP),$(FILL_TIMING_TOP_RUN))
 	@for corner in slow fast; do for mode in func shift; do \
-		FLAT_SIGNOFF_DIR=$(FILL_TIMING_SIGNOFF) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+		FLAT_LANE_RUN=$(FILL_TIMING_LANE_RUN) FLAT_TOP_RUN=$(FILL_TIMING_TOP_RUN) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
 			FLAT_REPORT=$(FILL_TIMING_DIR)/flat_without_$${corner}_$$mode.rpt \
 			$(call layout,scripts/flat_timing.tcl) > $(FILL_TIMING_DIR)/flat_without_$${corner}_$$mode.log 2>&1 & \
-		FLAT_SIGNOFF_DIR=$(FILL_TIMING_SIGNOFF) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+		FLAT_LANE_RUN=$(FILL_TIMING_LANE_RUN) FLAT_TOP_RUN=$(FILL_TIMING_TOP_RUN) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
 			FLAT_LANE_SPEF=$(FILL_TIMING_DIR)/pep_lane_$$corner.spef FLAT_TOP_SPEF=$(FILL_TIMING_DIR)/dipper_pep_$$corner.spef \
 			FLAT_REPORT=$(FILL_TIMING_DIR)/flat_with_$${corner}_$$mode.rpt \
 			$(call layout,scripts/flat_timing.tcl) > $(FILL_TIMING_DIR)/flat_with_$${corner}_$$mode.log 2>&1 & \
 		wait; \
 	done; done
-	python3 scripts/fill_timing.py --dir $(FILL_TIMING_DIR) --signoff-dir $(FILL_TIMING_SIGNOFF) \
+	python3 scripts/fill_timing.py --dir $(FILL_TIMING_DIR) --lane-run $(FILL_TIMING_LANE_RUN) --top-run $(FILL_TIMING_TOP_RUN) \
 		--layout pep_lane=$(LANE_DIR)/6_final.def --layout pep_lane=$(LANE_DIR)/final.gds \
 		--layout dipper_pep=$(TOP_DIR)/6_final.def --layout dipper_pep=$(TOP_DIR)/final.gds \
 		| tee $(FILL_TIMING_DIR)/fill_timing.rpt; exit $${PIPESTATUS[0]}
 
 # power of both levels flat at the typical corner, vectorless, with and without each net's fill
 # increment on the sign-off parasitics, and each level's sign-off drop scaled by its power ratio
-FILL_POWER_DIR := $(CHECK_DIR)/fill_power
+FILL_POWER_DIR := $(CHECK_DIR)/fill_power$(GRADE_SUFFIX)
+# $(call fill_power_patch,level,parasitics folder,sign-off run)
 fill_power_patch = python3 scripts/fill_parasitics.py patch --level $(1) --without-fill $(2)/without_fill.spef \
 	--with-fill $(2)/with_fill.spef --nets $(FILL_POWER_DIR)/$(1)_nets.txt \
-	--base $(FILL_TIMING_SIGNOFF)/$(1)/parasitics/typ_1p20V_25C.spef --out $(FILL_POWER_DIR)/$(1)_typ.spef
-fill_power_run = POWER_LANE_NETLIST=$(FILL_TIMING_SIGNOFF)/pep_lane/layout/final.v \
-	POWER_TOP_NETLIST=$(FILL_TIMING_SIGNOFF)/dipper_pep/layout/final.v POWER_LANE_SPEF=$(1) POWER_TOP_SPEF=$(2) \
+	--base $(3)/parasitics/typ_1p20V_25C.spef --out $(FILL_POWER_DIR)/$(1)_typ.spef
+fill_power_run = POWER_LANE_NETLIST=$(FILL_TIMING_LANE_RUN)/layout/final.v \
+	POWER_TOP_NETLIST=$(FILL_TIMING_TOP_RUN)/layout/final.v POWER_LANE_SPEF=$(1) POWER_TOP_SPEF=$(2) \
 	POWER_REPORT=$(FILL_POWER_DIR)/$(3).rpt $(call layout,scripts/fill_power.tcl) > $(FILL_POWER_DIR)/$(3).log 2>&1
 .PHONY: fill-power
 fill-power:
 	@rm -rf $(FILL_POWER_DIR) && mkdir -p $(FILL_POWER_DIR)
-	$(call fill_power_patch,pep_lane,$(FILL_TIMING_LANE))
-	$(call fill_power_patch,dipper_pep,$(FILL_TIMING_TOP))
-	$(call fill_power_run,$(FILL_TIMING_SIGNOFF)/pep_lane/parasitics/typ_1p20V_25C.spef,$(FILL_TIMING_SIGNOFF)/dipper_pep/parasitics/typ_1p20V_25C.spef,without)
+	$(call fill_power_patch,pep_lane,$(FILL_TIMING_LANE),$(FILL_TIMING_LANE_RUN))
+	$(call fill_power_patch,dipper_pep,$(FILL_TIMING_TOP),$(FILL_TIMING_TOP_RUN))
+	$(call fill_power_run,$(FILL_TIMING_LANE_RUN)/parasitics/typ_1p20V_25C.spef,$(FILL_TIMING_TOP_RUN)/parasitics/typ_1p20V_25C.spef,without)
 	$(call fill_power_run,$(FILL_POWER_DIR)/pep_lane_typ.spef,$(FILL_POWER_DIR)/dipper_pep_typ.spef,with)
 	python3 scripts/fill_power.py --without $(FILL_POWER_DIR)/without.rpt --with $(FILL_POWER_DIR)/with.rpt \
-		--lane-run $(FILL_TIMING_SIGNOFF)/pep_lane --top-run $(FILL_TIMING_SIGNOFF)/dipper_pep \
+		--lane-run $(FILL_TIMING_LANE_RUN) --top-run $(FILL_TIMING_TOP_RUN) --core-period $(CORE_PERIOD_NS) \
 		| tee $(FILL_POWER_DIR)/fill_power.rpt; exit $${PIPESTATUS[0]}
 
 # scan shift through every chain, of the partition alone and of the top with its partitions
@@ -696,15 +719,15 @@ scan-shift: finish-top
 		--partition dipper_pep $(SCAN_LANE_CHAINS) 4 | tee $(SCAN_DIR)/scan_shift.rpt
 
 # static drop of both levels against their shares, and current density on every supply segment,
-# from the files of the last sign-off runs
-POWER_GRID_LANE_RUN ?= $(BUILD)/signoff/pep_lane
-POWER_GRID_TOP_RUN  ?= $(BUILD)/signoff/dipper_pep
+# from the files of the grade's last sign-off runs
+POWER_GRID_LANE_RUN ?= $(LANE_RUN)
+POWER_GRID_TOP_RUN  ?= $(TOP_RUN)
 POWER_GRID_FILES = $(foreach run,$(POWER_GRID_LANE_RUN) $(POWER_GRID_TOP_RUN),$(run)/report.json \
 	$(run)/layout/final.def $(run)/ir/VDD.current.csv $(run)/ir/VSS.current.csv)
 .PHONY: power-grid
 power-grid: $(POWER_GRID_FILES)
 	python3 scripts/check_power_grid.py --lane-run $(POWER_GRID_LANE_RUN) --top-run $(POWER_GRID_TOP_RUN) \
-		--tech-lef $(TECH_LEF) $(foreach lef,$(LANE_LEFS),--lane-lef $(lef)) \
+		--core-period $(CORE_PERIOD_NS) --tech-lef $(TECH_LEF) $(foreach lef,$(LANE_LEFS),--lane-lef $(lef)) \
 		$(foreach lef,$(TOP_LEFS),--top-lef $(lef))
 
 # The kit's antenna deck takes a gate as protected by any diode on its net, even one that only a

@@ -507,15 +507,22 @@ def special_net(tokens, grid, definitions, lef_vias, layer_index, layer_types, p
     return net, pins
 
 
-def read_drops(path, level):
+def read_drops(path, level, period=None):
+    if not os.path.isdir(os.path.dirname(path)):
+        raise InputError("no sign-off run %s" % os.path.dirname(path))
     if not os.path.isfile(path):
         raise InputError("no sign-off report %s" % path)
     try:
         report = json.load(open(path))
     except ValueError as error:
         raise InputError("%s: %s" % (path, error))
-    if report.get("name") != level:
-        raise InputError("%s is the report of %s, not %s" % (path, report.get("name"), level))
+    if report.get("top") != level:
+        raise InputError("%s is the report of %s, not %s" % (path, report.get("top"), level))
+    # runs of both speed grades can share a layout, but not their currents
+    if period is not None:
+        timed = report.get("figures", {}).get("period_core_clk_ns")
+        if not isinstance(timed, (int, float)) or abs(timed - period) > 0.0005:
+            raise InputError("%s timed the core clock at %s ns, not %g ns" % (path, timed, period))
     check = report.get("checks", {}).get("ir")
     if check is None:
         raise InputError("%s has no ir check" % path)
@@ -682,6 +689,7 @@ def main():
     parser.add_argument("--top-def", help="default: the run folder's layout/final.def")
     parser.add_argument("--tech-lef", default=os.path.join(os.environ.get("FLOW_HOME", "$FLOW_HOME"),
                                                            "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
+    parser.add_argument("--core-period", type=float, help="core clock period in ns that the runs must have timed")
     parser.add_argument("--lane-lef", action="append", default=[], help="cell and macro LEFs of pep_lane")
     parser.add_argument("--top-lef", action="append", default=[], help="cell, macro and partition LEFs of dipper_pep")
     args = parser.parse_args()
@@ -696,7 +704,7 @@ def main():
     drops = {}
     for level, run, _, _ in levels:
         try:
-            drops[level] = read_drops(os.path.join(run, "report.json"), level)
+            drops[level] = read_drops(os.path.join(run, "report.json"), level, args.core_period)
         except InputError as error:
             problems.append(str(error))
     for rail in RAILS:

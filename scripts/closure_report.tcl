@@ -4,7 +4,8 @@ set corner $::env(CLOSURE_CORNER)
 set prefix $::env(CLOSURE_OUT)
 set lefs $::env(CLOSURE_LEFS)
 set faster_period $::env(CLOSURE_FASTER_PERIOD)
-set signoff_dir [expr {[info exists ::env(CLOSURE_SIGNOFF_DIR)] ? $::env(CLOSURE_SIGNOFF_DIR) : "build/signoff"}]
+set run(pep_lane) [expr {[info exists ::env(CLOSURE_LANE_RUN)] ? $::env(CLOSURE_LANE_RUN) : "build/signoff/pep_lane"}]
+set run(dipper_pep) [expr {[info exists ::env(CLOSURE_TOP_RUN)] ? $::env(CLOSURE_TOP_RUN) : "build/signoff/dipper_pep"}]
 set partitions {u_lane0 u_lane1 u_lane2 u_lane3}
 
 proc fail {message} {
@@ -26,8 +27,8 @@ set levels [expr {$level eq "dipper_pep" ? {pep_lane dipper_pep} : {pep_lane}}]
 set inputs [list $platform_lib/sg13g2_stdcell_$cell_view.lib constraints/$level.$mode.sdc]
 foreach memory $memories { lappend inputs $sram_lib/${memory}_$memory_view.lib }
 foreach name $levels {
-    lappend inputs $signoff_dir/$name/layout/final.v $signoff_dir/$name/layout/final.def \
-        $signoff_dir/$name/parasitics/$extraction_view.spef
+    lappend inputs $run($name)/layout/final.v $run($name)/layout/final.def \
+        $run($name)/parasitics/$extraction_view.spef
 }
 lappend inputs {*}$lefs
 foreach file $inputs {
@@ -37,13 +38,13 @@ foreach file $inputs {
 # libraries, netlists and parasitics, as the flat timing reads them
 read_liberty $platform_lib/sg13g2_stdcell_$cell_view.lib
 foreach memory $memories { read_liberty $sram_lib/${memory}_$memory_view.lib }
-foreach name $levels { read_verilog $signoff_dir/$name/layout/final.v }
+foreach name $levels { read_verilog $run($name)/layout/final.v }
 link_design $level
 
-read_spef $signoff_dir/$level/parasitics/$extraction_view.spef
+read_spef $run($level)/parasitics/$extraction_view.spef
 if {$level eq "dipper_pep"} {
     foreach partition $partitions {
-        read_spef -path $partition $signoff_dir/pep_lane/parasitics/$extraction_view.spef
+        read_spef -path $partition $run(pep_lane)/parasitics/$extraction_view.spef
     }
 }
 report_parasitic_annotation -report_unannotated > $prefix.annotation
@@ -479,7 +480,7 @@ set pin_pattern {^\s*-\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)
 set placements {}
 foreach name $levels {
     set space [expr {$name eq "pep_lane" && $level eq "dipper_pep" ? "lane/" : ""}]
-    lassign [read_section $signoff_dir/$name/layout/final.def COMPONENTS] units records
+    lassign [read_section $run($name)/layout/final.def COMPONENTS] units records
     foreach record $records {
         if {[regexp $component_pattern $record -> instance master x y orient]} {
             dict set placements $space[string map {\\ ""} $instance] \
@@ -487,7 +488,7 @@ foreach name $levels {
         }
     }
     if {$name ne $level} continue
-    lassign [read_section $signoff_dir/$name/layout/final.def PINS] units records
+    lassign [read_section $run($name)/layout/final.def PINS] units records
     foreach record $records {
         if {[regexp $pin_pattern $record -> port x y]} {
             dict set placements [string map {\\ ""} $port] [list port [expr {$x / double($units)}] [expr {$y / double($units)}] N]

@@ -48,20 +48,22 @@ def read_table(path):
     return rows
 
 
-def read_run(run_dir, level):
-    report = os.path.join(run_dir, level, "report.json")
+def read_run(folder):
+    if not os.path.isdir(folder):
+        fail(f"no sign-off run {folder}")
+    report = os.path.join(folder, "report.json")
     if not os.path.isfile(report):
         fail(f"no file {report}")
     with open(report) as handle:
         data = json.load(handle)
     stamp = datetime.datetime.fromtimestamp(os.path.getmtime(report), datetime.timezone.utc)
-    layout = os.path.join(run_dir, level, "layout", "final.def")
+    layout = os.path.join(folder, "layout", "final.def")
     if not os.path.isfile(layout):
         fail(f"no file {layout}")
     with open(layout, "rb") as handle:
         layout_hash = hashlib.sha256(handle.read()).hexdigest()[:12]
-    return {"verdict": data.get("verdict"), "version": data.get("version"), "finished": stamp.strftime("%Y-%m-%d %H:%M UTC"),
-            "def": layout_hash}
+    return {"folder": folder, "verdict": data.get("verdict"), "version": data.get("version"),
+            "finished": stamp.strftime("%Y-%m-%d %H:%M UTC"), "def": layout_hash}
 
 
 def read_reports(report_dir):
@@ -137,11 +139,11 @@ def describe(row, points):
     return lines
 
 
-def summary(runs, run_dir, classes, points, faster, clocks, faster_period):
+def summary(runs, classes, points, faster, clocks, faster_period):
     out = ["Timing closure by path class", ""]
     for level in LEVELS:
         run = runs[level]
-        out.append(f"{level}: {run_dir}/{level}, sign-off {run['verdict']} (version {run['version']}), "
+        out.append(f"{level}: {run['folder']}, sign-off {run['verdict']} (version {run['version']}), "
                    f"finished {run['finished']}, layout DEF {run['def']}")
     out.append("")
     for level in LEVELS:
@@ -254,7 +256,7 @@ def place(frame, px, py):
     fail(f"orientation {orient} is not used in this design")
 
 
-def draw(level, run_dir, sizes, paths, legend, out_file, width, note):
+def draw(level, folders, sizes, paths, legend, out_file, width, note):
     import klayout.db as kdb
     import klayout.lay as klay
 
@@ -263,7 +265,7 @@ def draw(level, run_dir, sizes, paths, legend, out_file, width, note):
     top = layout.create_cell(level)
     layer = {name: layout.layer(number, 0) for number, name in enumerate(
         ["die", "cells", "macros", "partitions", "others", "worst", "hold", "start", "end", "text"], 1)}
-    die, components = read_def(os.path.join(run_dir, level, "layout", "final.def"))
+    die, components = read_def(os.path.join(folders[level], "layout", "final.def"))
     top.shapes(layer["die"]).insert(kdb.DPolygon([kdb.DPoint(x, y) for x, y in die]))
 
     cells = kdb.Region()
@@ -276,7 +278,7 @@ def draw(level, run_dir, sizes, paths, legend, out_file, width, note):
         elif not master.startswith(skipped):
             cells.insert(box.to_itype(layout.dbu))
 
-    partition = read_def(os.path.join(run_dir, "pep_lane", "layout", "final.def"))[1] if level != "pep_lane" else []
+    partition = read_def(os.path.join(folders["pep_lane"], "layout", "final.def"))[1] if level != "pep_lane" else []
     for name, master, x, y, orient in components:
         if master not in sizes:
             fail(f"no LEF size of {master}")
@@ -358,7 +360,8 @@ def draw(level, run_dir, sizes, paths, legend, out_file, width, note):
 
 def main():
     parser = argparse.ArgumentParser(description="summary and pictures of the closure report")
-    parser.add_argument("--run", required=True, help="sign-off folder with one folder per level")
+    parser.add_argument("--lane-run", required=True, help="sign-off run folder of pep_lane")
+    parser.add_argument("--top-run", required=True, help="sign-off run folder of dipper_pep")
     parser.add_argument("--reports", required=True, help="folder of the timing class reports")
     parser.add_argument("--lef", action="append", default=[], help="LEF with the sizes of the placed masters")
     parser.add_argument("--faster-period", type=float, required=True)
@@ -368,9 +371,10 @@ def main():
     for lef in arguments.lef:
         if not os.path.isfile(lef):
             fail(f"no file {lef}")
-    runs = {level: read_run(arguments.run, level) for level in LEVELS}
+    folders = {"pep_lane": arguments.lane_run, "dipper_pep": arguments.top_run}
+    runs = {level: read_run(folders[level]) for level in LEVELS}
     classes, points, faster, clocks = read_reports(arguments.reports)
-    text = summary(runs, arguments.run, classes, points, faster, clocks, arguments.faster_period)
+    text = summary(runs, classes, points, faster, clocks, arguments.faster_period)
 
     sizes = lef_sizes(arguments.lef)
     for level in LEVELS:
@@ -399,7 +403,7 @@ def main():
                                f"sign-off run finished {run['finished']}"))
         note = (f"make closure-report (scripts/closure_summary.py): {level}, {CLASS_NAMES[name]} paths, "
                 f"sign-off run finished {run['finished']}, layout DEF {run['def']}")
-        draw(level, arguments.run, sizes, paths, legend, out_file, arguments.width, note)
+        draw(level, folders, sizes, paths, legend, out_file, arguments.width, note)
         text.append(f"{level} picture {out_file}: {CLASS_NAMES[name]}, {len(drawn)} worst setup paths "
                     f"({first['mode']}, slow) and the worst hold path")
         text.append(f"  worst setup {drawn[0]['slack']:+.3f} ns, from {drawn[0]['startpoint']} to {drawn[0]['endpoint']}")

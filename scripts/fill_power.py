@@ -46,13 +46,15 @@ def main():
     parser.add_argument("--with", dest="with_fill", required=True)
     parser.add_argument("--lane-run", required=True)
     parser.add_argument("--top-run", required=True)
+    parser.add_argument("--core-period", type=float, help="core clock period in ns that the runs must have timed")
     args = parser.parse_args()
 
     try:
         without = read_power(args.without)
         with_fill = read_power(args.with_fill)
         runs = {"pep_lane": args.lane_run, "dipper_pep": args.top_run}
-        drops = {level: read_drops(os.path.join(run, "report.json"), level) for level, run in runs.items()}
+        drops = {level: read_drops(os.path.join(run, "report.json"), level, args.core_period)
+                 for level, run in runs.items()}
         figures = {level: signoff_power(os.path.join(run, "report.json"), level) for level, run in runs.items()}
     except (InputError, OSError, ValueError) as error:
         print("FILL POWER FAIL: %s" % error)

@@ -53,17 +53,25 @@ def read_report(path, corner, mode, problems):
 def main():
     parser = argparse.ArgumentParser(description="Flat timing with and without the metal fill, compared.")
     parser.add_argument("--dir", required=True, help="folder of the flat reports and net tables")
-    parser.add_argument("--signoff-dir", required=True)
+    parser.add_argument("--lane-run", required=True, help="sign-off run folder of pep_lane")
+    parser.add_argument("--top-run", required=True, help="sign-off run folder of dipper_pep")
     parser.add_argument("--layout", action="append", default=[], metavar="LEVEL=FILE",
                         help="a layout file that the sign-off run of the level must have read")
     arguments = parser.parse_args()
     folder = Path(arguments.dir)
+    runs = {"pep_lane": Path(arguments.lane_run), "dipper_pep": Path(arguments.top_run)}
     problems = []
+    for level, run in runs.items():
+        if not run.is_dir():
+            problems.append(f"no sign-off run {run} of {level}")
 
     # the sign-off parasitics must be of the layout that was filled
     for entry in arguments.layout:
         level, _, name = entry.partition("=")
-        report = Path(arguments.signoff_dir) / level / "report.json"
+        if level not in runs:
+            problems.append(f"no sign-off run for level {level} of {name}")
+            continue
+        report = runs[level] / "report.json"
         if not report.is_file() or not Path(name).is_file():
             problems.append(f"no {report} or no {name}")
             continue

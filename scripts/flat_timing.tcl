@@ -3,7 +3,8 @@
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set report_file $::env(FLAT_REPORT)
-set signoff_dir [expr {[info exists ::env(FLAT_SIGNOFF_DIR)] ? $::env(FLAT_SIGNOFF_DIR) : "build/signoff"}]
+set lane_run [expr {[info exists ::env(FLAT_LANE_RUN)] ? $::env(FLAT_LANE_RUN) : "build/signoff/pep_lane"}]
+set top_run [expr {[info exists ::env(FLAT_TOP_RUN)] ? $::env(FLAT_TOP_RUN) : "build/signoff/dipper_pep"}]
 set partitions {u_lane0 u_lane1 u_lane2 u_lane3}
 
 set corner_views {
@@ -17,12 +18,12 @@ set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set memories {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
     RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 # netlists and parasitics of the sign-off runs, unless a run names its own
-set lane_netlist $signoff_dir/pep_lane/layout/final.v
-set top_netlist $signoff_dir/dipper_pep/layout/final.v
+set lane_netlist $lane_run/layout/final.v
+set top_netlist $top_run/layout/final.v
 if {[info exists ::env(FLAT_LANE_NETLIST)]} { set lane_netlist $::env(FLAT_LANE_NETLIST) }
 if {[info exists ::env(FLAT_TOP_NETLIST)]} { set top_netlist $::env(FLAT_TOP_NETLIST) }
-set lane_spef $signoff_dir/pep_lane/parasitics/$extraction_view.spef
-set top_spef $signoff_dir/dipper_pep/parasitics/$extraction_view.spef
+set lane_spef $lane_run/parasitics/$extraction_view.spef
+set top_spef $top_run/parasitics/$extraction_view.spef
 if {[info exists ::env(FLAT_LANE_SPEF)]} { set lane_spef $::env(FLAT_LANE_SPEF) }
 if {[info exists ::env(FLAT_TOP_SPEF)]} { set top_spef $::env(FLAT_TOP_SPEF) }
 set inputs [list $platform_lib/sg13g2_stdcell_$cell_view.lib \

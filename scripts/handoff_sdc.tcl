@@ -15,6 +15,14 @@ proc fail {message} {
     exit 1
 }
 
+# the grade's core period, which the plain text carries as a number
+if {$step eq "evaluate"} {
+    set core_period [expr {[info exists ::env(CORE_PERIOD_NS)] ? $::env(CORE_PERIOD_NS) : ""}]
+    if {![string is double -strict $core_period] || $core_period <= 0} {
+        fail "CORE_PERIOD_NS is '$core_period', not a core clock period"
+    }
+}
+
 set inputs [concat $def_file $source_sdc $helper [dict values $spefs]]
 if {$step eq "check"} { lappend inputs $plain_sdc $record.original }
 foreach file $inputs {
@@ -47,6 +55,8 @@ if {$step eq "evaluate"} {
     trace remove execution source leave record_helper
     if {![llength $::helper_calls]} { fail "$source_sdc never called at_mean_arrival" }
 } else {
+    # the plain text must stand without the grade's variable
+    unset -nocomplain ::env(CORE_PERIOD_NS)
     read_sdc $plain_sdc
 }
 
@@ -151,7 +161,14 @@ foreach line [split [string trimright $text \n] \n] {
         incr sources
         continue
     }
+    if {[regexp {^(\s*)set\s+core_period\s+\$::env\(CORE_PERIOD_NS\)\s*$} $line -> indent]} {
+        lappend out "${indent}set core_period $core_period"
+        continue
+    }
     lappend out [regsub -all {\[at_mean_arrival\s+([^\]\s]+)\]} $line {$clock_reference(\1)}]
+}
+foreach line $out {
+    if {[regexp {env\(} $line]} { fail "the plain text still reads the environment: [string trim $line]" }
 }
 set out [join $out \n]
 if {$sources != 1} { fail "$source_sdc sources $helper $sources times" }
@@ -159,7 +176,7 @@ foreach word [list at_mean_arrival mean_clock_arrival $helper] {
     if {[string first $word $out] >= 0} { fail "the plain text still holds $word" }
 }
 set channel [open $plain_sdc w]
-puts $channel "# written by scripts/handoff_sdc.tcl from $source_sdc on the routed layout; not edited by hand"
+puts $channel "# written by scripts/handoff_sdc.tcl from $source_sdc on the routed layout, core clock period $core_period ns; not edited by hand"
 puts $channel $out
 close $channel
 puts "wrote $plain_sdc: [dict size $references] clocks, [expr {[llength $::helper_calls] / 2}] helper calls replaced"
