@@ -13,6 +13,7 @@ TARGETS = {
         "outline": [(0.0, 0.0), (1464.0, 0.0), (1464.0, 793.8), (0.0, 793.8)],
         "routing_layers": ("Metal1", "Metal5"),
         "chains": {0: "core_clk", 1: "core_clk", 2: "lane_clk", 3: "ring_clk"},
+        "spare_units": ("trigger", "slot_manager", "counters", "ring_node"),
         "pin_sides": [
             (r"lane_(data|frame|clk|rst_n)", "W", "south_half"),
             (r"(dsk|win|slot|core|ring|scan|test)_.*|scan_en|test_mode", "E", None),
@@ -30,6 +31,7 @@ TARGETS = {
             + [(16 + index, "core_clk") for index in range(5)]
             + [(21, "ring_clk")]
         ),
+        "spare_units": ("deskew", "arbiter", "fitter_control", "event_queue", "formatter", "ring_node"),
         "pin_sides": [
             (r"lane[23]_.*", "W", None),
             (r"lane[01]_.*", "S", None),
@@ -41,6 +43,12 @@ TARGETS = {
 
 CHAIN_LIMIT = 1600
 ALLOWED_ORIENTATIONS = {"N", "S", "FN", "FS"}
+
+# spare cells of the layout flow: spare_<unit>_<group>_<n>, and the group's tie cells
+# spare_<unit>_<group>_tie_<lo|hi>_<n>; their share is of the level's other standard cells
+SPARE = re.compile(r"spare_(?P<unit>[a-z]+(?:_[a-z]+)*)_(?P<group>\d+)_(?P<part>\d+|tie_(?:lo|hi)_\d+)$")
+TIE_CELLS = {"sg13g2_tielo", "sg13g2_tiehi"}
+SPARE_SHARE = (0.005, 0.02)
 
 
 def fail(message):
@@ -204,6 +212,60 @@ def compass(polygon, index):
     if abs(y1 - max(ys)) < 1e-6:
         return "N"
     return "notch"
+
+
+def check_spares(level, design, masters, expected):
+    errors = 0
+    components = design["components"]
+    groups = defaultdict(lambda: {"gates": 0, "flops": 0, "ties": 0})
+    cells = 0
+    for name, component in components.items():
+        master = masters.get(component["master"], {})
+        if master.get("class") != "CORE" or re.match(r"sg13g2_(fill|decap)_", component["master"]):
+            continue
+        match = SPARE.match(name)
+        if not match:
+            cells += 1
+            continue
+        if not component["placed"]:
+            errors += fail("spare %s is not placed" % name)
+        group = groups[(match.group("unit"), int(match.group("group")))]
+        if match.group("part").startswith("tie_"):
+            group["ties"] += 1
+        elif re.match(r"sg13g2_s?df", component["master"]):
+            group["flops"] += 1
+        else:
+            group["gates"] += 1
+    spares = sum(group["gates"] + group["flops"] for group in groups.values())
+    ties = sum(group["ties"] for group in groups.values())
+    share = spares / cells if cells else 0.0
+    print("spares: %d gates and flops in %d groups, %.2f%% of %d cells, and %d tie cells" %
+          (spares, len(groups), 100 * share, cells, ties))
+    units = TARGETS[level]["spare_units"]
+    if groups:
+        print("spare groups by unit, as group:gates+flops+ties")
+    for unit in units + tuple(sorted({unit for unit, _ in groups} - set(units))):
+        found = sorted((number, group) for (name, number), group in groups.items() if name == unit)
+        if groups:
+            print("  %-15s %s" % (unit, " ".join("%d:%d+%d+%d" % (number, group["gates"], group["flops"], group["ties"])
+                                                 for number, group in found) or "-"))
+        if not expected:
+            continue
+        if unit not in units:
+            errors += fail("spare group of %s, which is no control unit of %s" % (unit, level))
+        elif not found:
+            errors += fail("control unit %s has no spare group" % unit)
+        for number, group in found:
+            if not group["ties"]:
+                errors += fail("spare group %s %d has no tie cell" % (unit, number))
+    if not expected:
+        return errors
+    if not spares:
+        errors += fail("no spare cells, though the layout was built with them")
+    elif not SPARE_SHARE[0] <= share <= SPARE_SHARE[1]:
+        errors += fail("spares are %.2f%% of the cells, not %.1f%% to %.1f%%" %
+                       (100 * share, 100 * SPARE_SHARE[0], 100 * SPARE_SHARE[1]))
+    return errors
 
 
 def check(level, design, masters, settings_text, keepout, start):
@@ -387,7 +449,19 @@ def check(level, design, masters, settings_text, keepout, start):
             net = next((n for n, conns in design["nets"].items() if (driver[0], inputs[0]) in conns), None)
         return None
 
+    # a spare flop, clock tied off or open, is on no chain
+    pin_nets = {connection: net for net, connections in design["nets"].items() for connection in connections}
+
+    def spare_flop(name):
+        net = pin_nets.get((name, "CLK"))
+        tied = net is None or components.get(drivers.get(net, ("",))[0], {}).get("master") in TIE_CELLS
+        return bool(SPARE.match(name)) and tied
+
     flops = [name for name, c in components.items() if re.match(r"sg13g2_(s?dfrbp|sdf|dfrbpq)", c["master"])]
+    spare_flops = {name for name in flops if spare_flop(name)}
+    flops = [name for name in flops if name not in spare_flops]
+    if spare_flops:
+        print("%d spare flops left out of the chains" % len(spare_flops))
     plain = [name for name in flops if not components[name]["master"].startswith("sg13g2_sdf")]
     if plain:
         errors += fail("%d flops are not scan flops, for example %s" % (len(plain), plain[0]))
@@ -475,12 +549,16 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", action="append", required=True)
     parser.add_argument("--keepout", type=float, required=True)
+    parser.add_argument("--spares", action="store_true",
+                        help="the layout was built with spare cells: every control unit needs a group, "
+                             "and the spares 0.5 to 2%% of the level's other cells")
     args = parser.parse_args()
     masters = read_lef(args.lef)
     design = read_def(args.def_file)
     settings_text = "\n".join(open(path).read() for path in args.settings)
     start = read_netlist(args.netlist)
     errors = check(args.level, design, masters, settings_text, args.keepout, start)
+    errors += check_spares(args.level, design, masters, args.spares)
     print("FLOORPLAN %s %s" % (args.level, "PASS" if errors == 0 else "FAIL (%d)" % errors))
     return 0 if errors == 0 else 1
 

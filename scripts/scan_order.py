@@ -24,6 +24,9 @@ LATCH = re.compile(r"sg13g2_s?dl[hl]\w+$")
 BUFFER = re.compile(r"sg13g2_(?:buf|clkbuf|dlygate\w+?)_\d+$")
 INVERTER = re.compile(r"sg13g2_(?:inv|clkinv)_\d+$")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
+TIE = re.compile(r"sg13g2_tie(?:lo|hi)$")
+# spare flops of the layout flow, whose clock is tied off, are on no chain
+SPARE = re.compile(r"spare_[a-z_]+_\d+_\d+$")
 OUTPUT_PIN = {"buffer": "X", "inverter": "Y"}
 LATCH_ENABLES = ("GATE", "GATE_N")
 
@@ -325,10 +328,17 @@ class Level:
 
     def index_instances(self):
         self.plain_sequential = 0
+        self.spares = 0
+        # nets from tie cells, and None for an open or constant pin
+        tied = {bits[0] for cell, connections in self.module.instances.values() if TIE.match(cell)
+                for bits in connections.values() if len(bits) == 1} | {None}
         for name, (cell, connections) in self.module.instances.items():
             pins = self.pin_bits(name, cell, connections)
             if cell in self.partitions:
                 kind = "partition"
+            elif SPARE.match(readable(name)) and SCAN_FLOP.match(cell) and pins.get("CLK") in tied:
+                kind = "spare"
+                self.spares += 1
             elif any(pin.startswith(self.scan_in + "[") or pin == self.scan_in for pin in pins):
                 raise Failure(f"{readable(name)} of {cell} has a {self.scan_in} pin, "
                               f"but no netlist of {cell} was given")
@@ -478,6 +488,8 @@ class Level:
                 self.failures.append(f"port {bit} is reached by no chain")
         if self.plain_sequential:
             self.notes.append(f"{self.plain_sequential} flip-flops or latches without scan")
+        if self.spares:
+            self.notes.append(f"{self.spares} spare flops with their clock tied off, on no chain")
         return self.chains
 
     def loops(self, claimed):

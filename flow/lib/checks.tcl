@@ -16,17 +16,24 @@ proc read_constraints {sdc} {
 }
 
 # unconstrained endpoints, missing clocks, loops; an endpoint that is reached only from
-# asynchronous inputs counts as constrained when a set_max_delay bounds its worst path
+# asynchronous inputs counts as constrained when a set_max_delay bounds its worst path, and a
+# spare flop's clock pin is tied off by design
 proc check_constraints {report} {
     utl::teeStringBegin
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
     set messages [utl::teeStringEnd]
     set faults {}
     set bounded {}
+    set tied {}
     foreach line [split $messages \n] {
         set item [string trim $line]
-        if {$item eq "" || [regexp {^Warning: There (are|is) \d+ unconstrained endpoints?\.$} $item]} continue
+        if {$item eq "" || [regexp {^Warning: There (are|is) \d+ (unconstrained endpoints?|unclocked register/latch pins?)\.$} $item]} continue
         set pin [get_pins -quiet [list $item]]
+        if {[llength $pin] == 1 && [string match spare_* [get_full_name [$pin instance]]]
+            && [sta::pin_sim_logic_value $pin] in {0 1}} {
+            lappend tied $item
+            continue
+        }
         if {[llength $pin] == 1} {
             set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
             if {$path ne "" && [$path is_path_delay]} {
@@ -39,6 +46,7 @@ proc check_constraints {report} {
     set out [open $report w]
     puts $out $messages
     foreach item $bounded { puts $out "bounded by set_max_delay: $item" }
+    foreach item $tied { puts $out "spare, clock tied off: $item" }
     close $out
     if {[llength $faults]} {
         stage_fail "check_setup reports problems (see $report):\n[join [lrange $faults 0 19] \n]"

@@ -13,6 +13,10 @@ global_placement -timing_driven -density $density -skip_initial_place
 estimate_parasitics -placement
 repair_design {*}$scan_enable_repair_options
 repair_timing -setup
+
+# spare gates and flops over the control logic, with SPARE_CELLS=1
+source flow/lib/spares.tcl
+if {[spare_cells_wanted]} { place_spare_groups $design }
 detailed_placement
 
 # legalizing moves cells off their repaired places, so one more round follows
