@@ -11,6 +11,7 @@ lassign [macro_size [lindex $coefficients 0]] sram_width coefficient_height
 set template_height [lindex [macro_size $template] 1]
 set event_height [lindex [macro_size $events] 1]
 
+set layout_revision $::env(LAYOUT_REVISION)
 set margin_x [expr {42 * $site_width}]
 set margin_y [expr {5 * $row_height}]
 set channel [expr {7 * $row_height}]
@@ -54,6 +55,7 @@ proc plan_macros {width height} {
 
     set bay_x [expr {$column_x + $sram_width + $clearance}]
     set bay_y [expr {$margin_y + $partition_height + $clearance}]
+    if {$::layout_revision >= 2} { return [plan_grouped_macros $column_x $bay_y $width $column_top] }
     while {$pairs < 3} {
         if {$bay_x + $sram_width > $width - $margin_x - $halo} { return "" }
         if {$bay_y + $pair_height > $column_top} { return "" }
@@ -62,6 +64,35 @@ proc plan_macros {width height} {
         set bay_x [expr {$bay_x + $sram_width + $clearance}]
         incr pairs
     }
+    return $plan
+}
+
+# Revision 2 keeps the six coefficient macros together round the fitter. One pair stands at the top
+# of the arm, a channel short of the notch, whose edge holds the event stream's pins, and the third
+# pair at the east end of the bay above u_lane0, level with it, so that the fitter's rows between
+# them face both pin edges. The template and the event memory face each other below the upper pair,
+# and the first pair stands at the foot. With the template and the event memory at the foot, the
+# first pair's channel could leave only westwards, and the nets out of the foot overflowed there.
+proc plan_grouped_macros {column_x bay_y width column_top} {
+    global margin_x margin_y halo face_channel back_gap sram_width coefficient_height template_height event_height
+    global notch_channel
+    set pair_height [expr {2 * $coefficient_height + $face_channel}]
+    set upper_y [expr {$column_top - $notch_channel - $pair_height}]
+    set lower_y [expr {$margin_y + $halo}]
+    set middle_y [expr {$lower_y + $pair_height + $back_gap}]
+    set middle_top [expr {$middle_y + $template_height + $face_channel + $event_height}]
+    if {$middle_top + $back_gap > $upper_y} { return "" }
+    set east_x [expr {floor(($width - $margin_x - $halo - $sram_width) / 0.48) * 0.48}]
+
+    set plan {}
+    lappend plan [list coefficient 0 $column_x $lower_y MX]
+    lappend plan [list coefficient 1 $column_x [expr {$lower_y + $coefficient_height + $face_channel}] R0]
+    lappend plan [list coefficient 2 $column_x $upper_y MX]
+    lappend plan [list coefficient 3 $column_x [expr {$upper_y + $coefficient_height + $face_channel}] R0]
+    lappend plan [list coefficient 4 $east_x $bay_y MX]
+    lappend plan [list coefficient 5 $east_x [expr {$bay_y + $coefficient_height + $face_channel}] R0]
+    lappend plan [list template 0 $column_x $middle_y MX]
+    lappend plan [list event 0 $column_x [expr {$middle_y + $template_height + $face_channel}] R0]
     return $plan
 }
 

@@ -224,3 +224,118 @@ proc buffer_weak_drivers {clock paths min_cap buffer} {
     puts "eco: [dict size $done] weak drivers of long wires on the worst $clock paths buffered: [dict keys $done]"
     return [dict size $done]
 }
+
+# sinks {x y iterm} split at the median of their longer side until each group has at most limit
+proc split_sinks {sinks limit} {
+    if {[llength $sinks] <= $limit} { return [list $sinks] }
+    set xs [lsort -real [lmap sink $sinks { lindex $sink 0 }]]
+    set ys [lsort -real [lmap sink $sinks { lindex $sink 1 }]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sorted [lsort -real -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+# Buffer tree of one net, built bottom up by splitting its sinks by location: every buffer drives
+# at most fanout pins. The tree's cells and nets are kept from later repair.
+proc build_fanout_tree {net buffer fanout prefix} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [inst_centre [$iterm getInst]] x y
+        lappend sinks [list $x $y $iterm]
+    }
+    set level 0
+    set count 0
+    set kept [list $net]
+    while {[llength $sinks] > $fanout} {
+        set next {}
+        set index 0
+        foreach group [split_sinks $sinks $fanout] {
+            set name ${prefix}_${level}_$index
+            set inst [odb::dbInst_create $block $master $name]
+            set branch [odb::dbNet_create $block ${name}_net]
+            set sum_x 0
+            set sum_y 0
+            foreach sink $group {
+                set iterm [lindex $sink 2]
+                $iterm disconnect
+                $iterm connect $branch
+                set sum_x [expr {$sum_x + [lindex $sink 0]}]
+                set sum_y [expr {$sum_y + [lindex $sink 1]}]
+            }
+            set x [expr {round($sum_x / [llength $group])}]
+            set y [expr {round($sum_y / [llength $group])}]
+            [$inst findITerm X] connect $branch
+            [$inst findITerm A] connect $net
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            lappend kept $inst $branch
+            lappend next [list $x $y [$inst findITerm A]]
+            incr index
+            incr count
+        }
+        set sinks $next
+        incr level
+    }
+    foreach object $kept { $object setDoNotTouch 1 }
+    puts "tree of [$net getName]: $count $buffer cells in $level levels"
+    return $count
+}
+
+proc is_buffer_cell {inst} {
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    return [expr {$cell ne "" && [get_property $cell is_buffer]}]
+}
+
+# The core reset after its synchronizer's test bypass reaches every core register of the level.
+# Repair grew it as chains of up to 45 buffers along the spread of revision 2, which left its
+# recovery checks the tightest setup paths, so it gets a tree of its own after global placement.
+proc build_reset_tree {sync_pattern buffer fanout prefix} {
+    set block [ord::get_db_block]
+    set flops [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] $sync_pattern]
+    if {[llength $flops] != 1} { stage_fail "expected one reset synchronizer output flop $sync_pattern, found [llength $flops]" }
+    set flop [$block findInst [lindex $flops 0]]
+    # the test bypass mux, reached through any buffers; a scan output buffer may sit beside it
+    set gates {}
+    set pending [list [[$flop findITerm Q] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_buffer_cell $inst]} {
+                lappend pending [[$inst findITerm X] getNet]
+            } elseif {![is_scan_flop $inst]} {
+                lappend gates $inst
+            }
+        }
+    }
+    if {[llength $gates] != 1} { stage_fail "reset synchronizer $sync_pattern feeds [llength $gates] gates, expected its bypass alone" }
+    set gate [lindex $gates 0]
+    set output ""
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+    }
+    # buffers that earlier steps put on the net go first
+    set buffers {}
+    set pending [list $output]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![is_buffer_cell $inst]} continue
+            lappend buffers [$inst getName]
+            lappend pending [[$inst findITerm X] getNet]
+        }
+    }
+    if {[llength $buffers]} { remove_buffers {*}$buffers }
+    set output ""
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+    }
+    return [build_fanout_tree $output $buffer $fanout $prefix]
+}

@@ -1,6 +1,7 @@
 # tool options beyond OpenROAD's, empty unless the tool's hook file sets them
 set scan_enable_repair_options {}
 set clock_tree_options {}
+set repair_cost_options {}
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 
 proc open_stage {design previous signal_layers} {
@@ -13,6 +14,9 @@ proc open_stage {design previous signal_layers} {
     }
     read_constraints $::env(SDC_FILE)
     read_parasitics_setup
+    if {[info exists ::priced_repair] && $::priced_repair && [llength $::repair_cost_options]} {
+        set_opt_config {*}$::repair_cost_options
+    }
     if {$previous ne ""} { set_routing_layers -signal $signal_layers }
     file mkdir $dir/reports
 }
