@@ -40,6 +40,7 @@ module pep_fit_engine (
     // job cycles, 1 in the cycle after the grant edge
     localparam logic [4:0] COPY_PHASE = 5'd3;
     localparam logic [4:0] FIRST_PAIR_PHASE = 5'd4;
+    localparam logic [4:0] LAST_PAIR_PHASE = 5'd15;
     localparam logic [4:0] FIRST_SUM_PHASE = 5'd6;
     localparam logic [4:0] LAST_WORD_PHASE = 5'd9;
     localparam logic [4:0] LAST_SHIFT_PHASE = 5'd13;
@@ -66,8 +67,12 @@ module pep_fit_engine (
     logic [12:0]       scale_q;
     logic [4:0]        partner_cycles_q;
 
+    logic [4:0]        next_phase;
+    logic [5:0]        coefficient_load_q;
+    logic              coefficient_shift_q;
     logic [383:0]      coefficient_q;
-    logic [31:0]       coefficient_pair;
+    logic [383:0]      coefficient_shifted;
+    logic [383:0]      coefficient_next;
     logic [31:0]       coefficient_pair_q;
 
     logic [3:0][63:0]  template_q;
@@ -113,7 +118,7 @@ module pep_fit_engine (
 
     pep_clock_gate u_coefficient_gate (
         .clk        (clk),
-        .enable     (phase_q == COPY_PHASE),
+        .enable     (coefficient_load_q[0] | coefficient_shift_q),
         .test_enable(test_enable),
         .gated_clk  (clk_coefficients)
     );
@@ -148,11 +153,26 @@ module pep_fit_engine (
     end
 
     // job phase, held at 0 by the gate between jobs
+    assign next_phase = phase_q == FINAL_PHASE ? 5'd0 : phase_q + 5'd1;
+
     always_ff @(posedge clk_active or negedge rst_n) begin
         if (!rst_n) begin
             phase_q <= '0;
         end else begin
-            phase_q <= phase_q == FINAL_PHASE ? 5'd0 : phase_q + 5'd1;
+            phase_q <= next_phase;
+        end
+    end
+
+    // Coefficient copy controls, decoded from the next phase so that they hold in the copy phase and
+    // in the twelve pair phases. The load select has one copy for each coefficient macro's 64 bits,
+    // because one register could not reach all 384 across the six macros' channels in a cycle.
+    always_ff @(posedge clk_active or negedge rst_n) begin
+        if (!rst_n) begin
+            coefficient_load_q <= '0;
+            coefficient_shift_q <= 1'b0;
+        end else begin
+            coefficient_load_q <= {6{next_phase == COPY_PHASE}};
+            coefficient_shift_q <= next_phase >= FIRST_PAIR_PHASE && next_phase <= LAST_PAIR_PHASE;
         end
     end
 
@@ -164,21 +184,26 @@ module pep_fit_engine (
     assign release_valid = phase_q == RELEASE_PHASE;
     assign release_slot = slot_q;
 
-    // coefficient copy
+    // The coefficient copy moves down by one pair after each pair phase, so the pair in use is
+    // always its lowest 32 bits and is zero outside the pair phases. A select among the twelve
+    // pairs had to gather bits from all six coefficient macros' registers in one cycle.
+    assign coefficient_shifted = {32'd0, coefficient_q[383:32]};
+
+    always_comb begin
+        for (int macro = 0; macro < 6; macro++) begin
+            if (coefficient_load_q[macro]) begin
+                coefficient_next[64*macro+:64] = coefficient_data[64*macro+:64];
+            end else begin
+                coefficient_next[64*macro+:64] = coefficient_shifted[64*macro+:64];
+            end
+        end
+    end
+
     always_ff @(posedge clk_coefficients or negedge rst_n) begin
         if (!rst_n) begin
             coefficient_q <= '0;
         end else begin
-            coefficient_q <= coefficient_data;
-        end
-    end
-
-    always_comb begin
-        coefficient_pair = '0;
-        for (int pair = 0; pair < 12; pair++) begin
-            if (phase_q == FIRST_PAIR_PHASE + 5'(pair)) begin
-                coefficient_pair = coefficient_q[32*pair+:32];
-            end
+            coefficient_q <= coefficient_next;
         end
     end
 
@@ -246,7 +271,7 @@ module pep_fit_engine (
         if (!rst_n) begin
             coefficient_pair_q <= '0;
         end else begin
-            coefficient_pair_q <= coefficient_pair;
+            coefficient_pair_q <= coefficient_q[31:0];
         end
     end
 
