@@ -1,23 +1,29 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-# Speed grade: 115 (core clock 8.695 ns, released as 1.0) or 126 (7.905 ns). The grade names its
-# design files, its sign-off configurations and its build folder, and the constraints take the core
-# period from CORE_PERIOD_NS, read here from the grade's design file.
-GRADE ?= 115
-ifeq ($(filter 115 126,$(GRADE)),)
+# Speed grades: 115 (core clock 8.695 ns) and 126 (7.905 ns), each with its design files and sign-off
+# configurations. One layout serves both. It is built with the 126.5 MHz constraints, which read the
+# core period from CORE_PERIOD_NS. GRADE chooses the grade whose sign-off runs and core period the
+# project's own checks and the function targets take.
+GRADES := 115 126
+GRADE ?= 126
+ifeq ($(filter $(GRADES),$(GRADE)),)
 $(error GRADE is 115 or 126, not $(GRADE))
 endif
-GRADE_SUFFIX := $(if $(filter 126,$(GRADE)),_126)
-BUILD := build$(if $(GRADE_SUFFIX),/grade126)
-# the layout of release 1.0 is revision 1; the grade's floorplan, read registers and spares are 2
-LAYOUT_REVISION := $(if $(GRADE_SUFFIX),2,1)
+grade_suffix = $(if $(filter 126,$(1)),_126)
+grade_period = $(shell python3 scripts/gen_design_json.py --core-period designs/dipper_pep$(call grade_suffix,$(1)).json)
+GRADE_SUFFIX := $(call grade_suffix,$(GRADE))
 LANE_NAME := pep_lane$(GRADE_SUFFIX)
 TOP_NAME  := dipper_pep$(GRADE_SUFFIX)
-export CORE_PERIOD_NS := $(shell python3 scripts/gen_design_json.py --core-period designs/$(TOP_NAME).json)
-ifeq ($(CORE_PERIOD_NS),)
+LAYOUT_PERIOD_NS := $(call grade_period,126)
+export CORE_PERIOD_NS := $(call grade_period,$(GRADE))
+ifeq ($(strip $(LAYOUT_PERIOD_NS)),)
+$(error no core clock period in designs/dipper_pep_126.json)
+endif
+ifeq ($(strip $(CORE_PERIOD_NS)),)
 $(error no core clock period in designs/$(TOP_NAME).json)
 endif
+BUILD := build
 
 include tools/tools.mk
 
@@ -82,12 +88,12 @@ synth-lane: SYNTH_LEFS = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(LANE_MACROS
 synth-lane: $(LANE_DIR)/files.f
 	@$(STAMP) $(LANE_DIR)/1_synth.stamp --log $(LANE_DIR)/logs/1_synth.log \
 		--inputs tools/synth.tcl $(LANE_DIR)/files.f $(RTL_COMMON) $(LANE_RTL) $(LANE_SDC) \
-		--settings "$(TOOL_VERSIONS)" "$(SYNTH_LIBS)" "$(SYNTH_LEFS)" "$(DONT_USE)" "$(CORE_PERIOD_NS)" \
+		--settings "$(TOOL_VERSIONS)" "$(SYNTH_LIBS)" "$(SYNTH_LEFS)" "$(DONT_USE)" "$(LAYOUT_PERIOD_NS)" \
 		--outputs $(LANE_DIR)/1_synth.v $(LANE_DIR)/synth.stats -- \
-		$(call synthesize,$(LANE_DIR),pep_lane,$(LANE_DIR)/files.f,$(LANE_SDC))
+		env CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS) $(call synthesize,$(LANE_DIR),pep_lane,$(LANE_DIR)/files.f,$(LANE_SDC))
 	@cat $(LANE_DIR)/synth.stats
 
-LANE_LAYOUT_ENV = LEVEL_DIR=$(LANE_DIR) SDC_FILE=$(LANE_SDC) CORE_PERIOD_NS=$(CORE_PERIOD_NS) LAYOUT_REVISION=$(LAYOUT_REVISION) SPARE_CELLS=$(if $(filter 2,$(LAYOUT_REVISION)),1,0) MACROS="$(LANE_MACROS)"
+LANE_LAYOUT_ENV = LEVEL_DIR=$(LANE_DIR) SDC_FILE=$(LANE_SDC) CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS) MACROS="$(LANE_MACROS)"
 
 floorplan-lane: synth-lane
 	@$(STAMP) $(LANE_DIR)/2_floorplan.stamp --log $(LANE_DIR)/logs/2_floorplan.log \
@@ -226,13 +232,13 @@ synth-top: SYNTH_LEFS = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS))
 synth-top: $(TOP_DIR)/files.f
 	@$(STAMP) $(TOP_DIR)/1_synth.stamp --log $(TOP_DIR)/logs/1_synth.log \
 		--inputs tools/synth.tcl $(TOP_DIR)/files.f $(RTL_COMMON) $(LANE_RTL) $(TOP_RTL) $(TOP_SDC) \
-		--settings "$(TOOL_VERSIONS)" "$(SYNTH_LIBS)" "$(SYNTH_LEFS)" "$(DONT_USE)" "$(CORE_PERIOD_NS)" \
+		--settings "$(TOOL_VERSIONS)" "$(SYNTH_LIBS)" "$(SYNTH_LEFS)" "$(DONT_USE)" "$(LAYOUT_PERIOD_NS)" \
 		--outputs $(TOP_DIR)/1_synth.v $(TOP_DIR)/synth.stats -- \
-		$(call synthesize,$(TOP_DIR),dipper_pep,$(TOP_DIR)/files.f,$(TOP_SDC),pep_lane)
+		env CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS) $(call synthesize,$(TOP_DIR),dipper_pep,$(TOP_DIR)/files.f,$(TOP_SDC),pep_lane)
 	@cat $(TOP_DIR)/synth.stats
 
 LANE_VIEWS := $(LANE_DIR)/pep_lane.lef $(LANE_DIR)/pep_lane_slow.lib $(LANE_DIR)/pep_lane_fast.lib
-TOP_LAYOUT_ENV = LEVEL_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) CORE_PERIOD_NS=$(CORE_PERIOD_NS) LAYOUT_REVISION=$(LAYOUT_REVISION) SPARE_CELLS=$(if $(filter 2,$(LAYOUT_REVISION)),1,0) MACROS="$(TOP_MACROS)" \
+TOP_LAYOUT_ENV = LEVEL_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS) MACROS="$(TOP_MACROS)" \
 	BLOCK_VIEWS="pep_lane $(LANE_VIEWS)"
 
 floorplan-top: synth-top views-lane
@@ -319,9 +325,9 @@ finish-top: eco-top
 	@$(STAMP) $(TOP_DIR)/6_2_critical.stamp --log $(TOP_DIR)/logs/6_2_critical.log \
 		--inputs $(LANE_DIR)/6_final.v $(TOP_DIR)/6_final.v $(LANE_DIR)/parasitics/pep_lane_slow_without_fill.spef \
 		$(TOP_DIR)/parasitics/dipper_pep_slow_without_fill.spef constraints/dipper_pep.func.sdc \
-		scripts/flat_timing.tcl --settings "$(TOOL_VERSIONS)" "$(CRITICAL_SLACK_NS)" \
+		scripts/flat_timing.tcl --settings "$(TOOL_VERSIONS)" "$(CRITICAL_SLACK_NS)" "$(LAYOUT_PERIOD_NS)" \
 		--outputs $(TOP_DIR)/critical_nets.txt -- \
-		env FLAT_CORNER=slow FLAT_MODE=func FLAT_REPORT=$(TOP_DIR)/reports/6_2_critical.rpt \
+		env CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS) FLAT_CORNER=slow FLAT_MODE=func FLAT_REPORT=$(TOP_DIR)/reports/6_2_critical.rpt \
 		FLAT_LANE_NETLIST=$(LANE_DIR)/6_final.v FLAT_TOP_NETLIST=$(TOP_DIR)/6_final.v \
 		FLAT_LANE_SPEF=$(LANE_DIR)/parasitics/pep_lane_slow_without_fill.spef \
 		FLAT_TOP_SPEF=$(TOP_DIR)/parasitics/dipper_pep_slow_without_fill.spef \
@@ -398,31 +404,32 @@ endef
 # grade's suffix (dipper_pep_126.func.sdc), so that the constraints of both grades can stand side by side.
 HANDOFF_SDC_ROOT ?= $(BUILD)
 handoff_sdc_dir = $(HANDOFF_SDC_ROOT)/$(1)/handoff_sdc
-# $(call plain_sdc_file,level,mode) and $(call plain_sdc_step,level,mode)
-plain_sdc_file = $(call handoff_sdc_dir,$(1))/$(1)$(GRADE_SUFFIX).$(2).sdc
-plain_sdc_step = $(call handoff_sdc_dir,$(1))/$(2)$(GRADE_SUFFIX)
+# $(call plain_sdc_file,level,mode,grade) and $(call plain_sdc_step,level,mode,grade)
+plain_sdc_file = $(call handoff_sdc_dir,$(1))/$(1)$(call grade_suffix,$(3)).$(2).sdc
+plain_sdc_step = $(call handoff_sdc_dir,$(1))/$(2)$(call grade_suffix,$(3))
 plain_sdc_env = SDC_DEF=$(1)/6_final.def SDC_SOURCE=constraints/$(2).$(3).sdc \
-	SDC_HELPER=$(HANDOFF_HELPER) SDC_PLAIN=$(call plain_sdc_file,$(2),$(3)) \
-	SDC_RECORD=$(call plain_sdc_step,$(2),$(3)).record SDC_MACROS="$(4)" SDC_BLOCKS="$(5)" \
+	SDC_HELPER=$(HANDOFF_HELPER) SDC_PLAIN=$(call plain_sdc_file,$(2),$(3),$(6)) \
+	SDC_RECORD=$(call plain_sdc_step,$(2),$(3),$(6)).record SDC_MACROS="$(4)" SDC_BLOCKS="$(5)" \
 	SDC_SPEFS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_SPEF_DIR_$(2))/$(2)_$(corner).spef)" \
-	CORE_PERIOD_NS=$(CORE_PERIOD_NS)
+	CORE_PERIOD_NS=$(call grade_period,$(6))
 
-# $(call plain_sdc,level dir,level,mode,macros,block views,lefs)
+# $(call plain_sdc,level dir,level,mode,macros,block views,lefs,grade)
 define plain_sdc
 	@mkdir -p $(call handoff_sdc_dir,$(2))
-	@$(STAMP) $(call plain_sdc_step,$(2),$(3)).stamp --log $(call plain_sdc_step,$(2),$(3)).log \
+	@$(STAMP) $(call plain_sdc_step,$(2),$(3),$(7)).stamp --log $(call plain_sdc_step,$(2),$(3),$(7)).log \
 		--inputs $(1)/6_final.def $(call handoff_spefs,$(2)) constraints/$(2).$(3).sdc $(HANDOFF_HELPER) \
 		scripts/handoff_sdc.tcl flow/lib/kit.tcl flow/lib/route.tcl $(6) $(wordlist 3,5,$(5)) \
-		--settings "$(4)" "$(5)" "$(CORE_PERIOD_NS)" \
-		--outputs $(call plain_sdc_file,$(2),$(3)) $(call plain_sdc_step,$(2),$(3)).record.original -- \
-		env SDC_STEP=evaluate $(call plain_sdc_env,$(1),$(2),$(3),$(4),$(5)) \
+		--settings "$(4)" "$(5)" "$(call grade_period,$(7))" \
+		--outputs $(call plain_sdc_file,$(2),$(3),$(7)) $(call plain_sdc_step,$(2),$(3),$(7)).record.original -- \
+		env SDC_STEP=evaluate $(call plain_sdc_env,$(1),$(2),$(3),$(4),$(5),$(7)) \
 		openroad -no_init -threads $(THREADS) -exit scripts/handoff_sdc.tcl
-	@$(STAMP) $(call plain_sdc_step,$(2),$(3))_check.stamp --log $(call plain_sdc_step,$(2),$(3))_check.log \
-		--inputs $(call plain_sdc_file,$(2),$(3)) $(call plain_sdc_step,$(2),$(3)).record.original \
-		--outputs $(call plain_sdc_step,$(2),$(3)).record.plain -- \
-		env SDC_STEP=check $(call plain_sdc_env,$(1),$(2),$(3),$(4),$(5)) \
+	@$(STAMP) $(call plain_sdc_step,$(2),$(3),$(7))_check.stamp --log $(call plain_sdc_step,$(2),$(3),$(7))_check.log \
+		--inputs $(call plain_sdc_file,$(2),$(3),$(7)) $(call plain_sdc_step,$(2),$(3),$(7)).record.original \
+		--outputs $(call plain_sdc_step,$(2),$(3),$(7)).record.plain -- \
+		env SDC_STEP=check $(call plain_sdc_env,$(1),$(2),$(3),$(4),$(5),$(7)) \
 		openroad -no_init -threads $(THREADS) -exit scripts/handoff_sdc.tcl
-	@grep -h "HANDOFF SDC\|compared" $(call plain_sdc_step,$(2),$(3)).log $(call plain_sdc_step,$(2),$(3))_check.log
+	@grep -h "HANDOFF SDC\|compared" $(call plain_sdc_step,$(2),$(3),$(7)).log $(call plain_sdc_step,$(2),$(3),$(7))_check.log
+
 endef
 
 # files of a level's hand-off with the target that writes each
@@ -432,7 +439,8 @@ handoff_files = $(1)/final.gds:finish-$(3) $(1)/$(2).lef:views-$(3) \
 	$(1)/1_synth.v:synth-$(3) $(1)/6_final.v:finish-$(3) $(1)/6_final_pg.v:handoff-netlists \
 	$(1)/6_final.def:finish-$(3) \
 	$(foreach spef,$(call handoff_spefs,$(2)),$(spef):$(HANDOFF_SPEF_TARGET_$(2))) \
-	$(call plain_sdc_file,$(2),func):handoff-sdc $(call plain_sdc_file,$(2),shift):handoff-sdc
+	$(foreach grade,$(GRADES),$(call plain_sdc_file,$(2),func,$(grade)):handoff-sdc \
+		$(call plain_sdc_file,$(2),shift,$(grade)):handoff-sdc)
 
 # scan order of a level, traced from its final netlist and checked against the scan stage
 # $(call scan_order,level dir,lane or top,table)
@@ -451,12 +459,12 @@ define handoff_level
 	@python3 scripts/handoff_notch_pins.py $(1)/6_final.def --outline $(HANDOFF_DIR)/$(2)/outline_pins.txt \
 		$(if $(filter top,$(3)),--notch $(HANDOFF_DIR)/$(2)/notch_pins.txt)
 	@$(call scan_order,$(1),$(3),$(HANDOFF_DIR)/$(2)/scan_chains.txt)
-	$(if $(filter 2,$(LAYOUT_REVISION)),@python3 scripts/spare_list.py --def $(1)/6_final.def --reference $(1)/3_place.def \
-		--lef $(CELL_LEF) --out $(HANDOFF_DIR)/$(2)/spare_cells.txt)
+	@python3 scripts/spare_list.py --def $(1)/6_final.def --reference $(1)/3_place.def \
+		--lef $(CELL_LEF) --out $(HANDOFF_DIR)/$(2)/spare_cells.txt
 	@python3 scripts/handoff_manifest.py --folder $(HANDOFF_DIR)/$(2) --out $(HANDOFF_DIR)/$(2)/manifest.txt \
 		$(foreach file,$(call handoff_files,$(1),$(2),$(3)) $(4),--file $(subst :, ,$(file))) \
 		--file outline_pins.txt handoff --file scan_chains.txt handoff \
-		$(if $(filter 2,$(LAYOUT_REVISION)),--file spare_cells.txt handoff) \
+		--file spare_cells.txt handoff \
 		$(if $(filter top,$(3)),--file notch_pins.txt handoff)
 endef
 
@@ -466,10 +474,9 @@ handoff-netlists: finish-lane finish-top
 	$(call supply_netlist,$(TOP_DIR))
 
 handoff-sdc: finish-lane finish-top views-lane
-	$(call plain_sdc,$(LANE_DIR),pep_lane,func,$(LANE_MACROS),,$(LANE_LEFS))
-	$(call plain_sdc,$(LANE_DIR),pep_lane,shift,$(LANE_MACROS),,$(LANE_LEFS))
-	$(call plain_sdc,$(TOP_DIR),dipper_pep,func,$(TOP_MACROS),$(TOP_VIEW_BLOCKS),$(TOP_LEFS))
-	$(call plain_sdc,$(TOP_DIR),dipper_pep,shift,$(TOP_MACROS),$(TOP_VIEW_BLOCKS),$(TOP_LEFS))
+	$(foreach grade,$(GRADES),$(foreach mode,func shift,\
+		$(call plain_sdc,$(LANE_DIR),pep_lane,$(mode),$(LANE_MACROS),,$(LANE_LEFS),$(grade))\
+		$(call plain_sdc,$(TOP_DIR),dipper_pep,$(mode),$(TOP_MACROS),$(TOP_VIEW_BLOCKS),$(TOP_LEFS),$(grade))))
 
 handoff: views-lane views-top gray-report-lane handoff-netlists handoff-sdc
 	$(call handoff_level,$(LANE_DIR),pep_lane,lane,$(CHECK_DIR)/gray_buses.rpt:gray-report-lane)
@@ -503,13 +510,13 @@ check-floorplan-lane: place-lane
 	python3 scripts/check_floorplan.py --level pep_lane --def $(LANE_DIR)/3_place.def \
 		--netlist $(LANE_DIR)/1_synth.v $(foreach lef,$(LANE_LEFS),--lef $(lef)) \
 		--settings flow/pep_lane/setup.tcl --settings flow/pep_lane/floorplan.tcl --keepout $(KEEPOUT_UM) \
-		$(if $(filter 2,$(LAYOUT_REVISION)),--spares)
+		--spares
 
 check-floorplan-top: place-top
 	python3 scripts/check_floorplan.py --level dipper_pep --def $(TOP_DIR)/3_place.def \
 		--netlist $(TOP_DIR)/1_synth.v $(foreach lef,$(TOP_LEFS),--lef $(lef)) \
 		--settings flow/dipper_pep/setup.tcl --settings flow/dipper_pep/floorplan.tcl --keepout $(KEEPOUT_UM) \
-		$(if $(filter 2,$(LAYOUT_REVISION)),--spares)
+		--spares
 
 # gray-coded pointer buses of the routed partition: datapath delay and arrival spread per bus, at
 # the slow corner with the metal fill
@@ -549,7 +556,7 @@ bench-two-fitters:
 		$(abspath $(RTL_COMMON) $(LANE_RTL) $(filter-out rtl/top/dipper_pep.sv,$(TOP_RTL))) \
 		$(abspath $(TWO_FITTERS_DIR)/dipper_pep.sv) $(SIM_MODELS) $(abspath $(BENCH_FILES)) > $(TWO_FITTERS_DIR)/files.f
 	cd $(TWO_FITTERS_DIR) && { timeout $(BENCH_TIMEOUT) $(call bench_sim,files.f,tb_dipper_pep, \
-		+test=collision +period_ns=8.695) > sim.log 2>&1 || { tail -20 sim.log; exit 1; }; }
+		+test=collision +period_ns=$(CORE_PERIOD_NS)) > sim.log 2>&1 || { tail -20 sim.log; exit 1; }; }
 	@grep -E "events received|jobs per fitter|CHECK FAILED|BENCH" $(TWO_FITTERS_DIR)/sim.log
 	@grep -q "^BENCH PASS" $(TWO_FITTERS_DIR)/sim.log
 
@@ -575,7 +582,7 @@ bench-event-queue:
 
 # The sign-off command runs each of the bench's runs with one seed. Here every run of the top's bench
 # takes four more seeds on the RTL, three runs at a time, and any failure fails the target.
-SEEDS_DIR   := $(CHECK_DIR)/bench_seeds
+SEEDS_DIR   := $(CHECK_DIR)/bench_seeds$(GRADE_SUFFIX)
 BENCH_SEEDS := 2 3 4 5
 BENCH_RUNS  := workload deskew resets reset_sweep randstart laneclock backpressure collision stress \
 	midcapture rejoin ring
@@ -588,7 +595,7 @@ bench-seeds:
 		for run in $(BENCH_RUNS); do \
 			extra=; test $$run = midcapture && extra=+model_case; \
 			( timeout $(BENCH_TIMEOUT) $(call bench_sim,$(SEEDS_DIR)/files.f,tb_dipper_pep, \
-				+test=$$run +seed=$$seed $$extra) > $(SEEDS_DIR)/$${run}_$$seed.log 2>&1; \
+				+test=$$run +seed=$$seed +period_ns=$(CORE_PERIOD_NS) $$extra) > $(SEEDS_DIR)/$${run}_$$seed.log 2>&1; \
 				echo $$? > $(SEEDS_DIR)/$${run}_$$seed.status ) & \
 			while test $$(jobs -r | wc -l) -ge 3; do sleep 1; done; \
 		done; \
@@ -764,17 +771,26 @@ function-top:
 
 ci: function-lane function-top xcheck bench-two-fitters bench-event-queue place equiv-lane early-lane early-top check-floorplan-lane check-floorplan-top
 
-# every level from a clean checkout, then the sign-off of each, partition first, and the project's
-# own checks; every step runs, and any failure fails the target at the end
-OWN_CHECKS := flat-timing fill-timing fill-power bench-seeds gray-report-lane scan-shift power-grid antenna-strict xcheck check-floorplan-lane \
-	check-floorplan-top
+# Every level from a clean checkout, then the sign-off of the one layout under each grade's
+# configurations, partition first, and the project's own checks: those that time or power the layout
+# or run the bench once for each grade, the others once. Every step runs, and any failure fails the
+# target at the end. The sign-off runs stand on lines without $(MAKE), so that make -n leaves them out.
+GRADE_CHECKS  := flat-timing fill-timing fill-power power-grid bench-seeds
+LAYOUT_CHECKS := gray-report-lane scan-shift antenna-strict xcheck check-floorplan-lane check-floorplan-top
+SIGNOFF_FAILED = $(CHECK_DIR)/signoff.failed
 signoff: finish-lane views-lane finish-top handoff
-	@status=0; \
-	$(SIGNOFF) run signoff/$(LANE_NAME).toml || status=1; \
-	$(SIGNOFF) run signoff/$(TOP_NAME).toml || status=1; \
-	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL $$check"; status=1; }; \
-	done; exit $$status
+	@mkdir -p $(CHECK_DIR) && rm -f $(SIGNOFF_FAILED)
+	@for grade in $(GRADES); do for level in pep_lane dipper_pep; do \
+		config=$$level$$(test $$grade = 126 && echo _126); \
+		$(SIGNOFF) run signoff/$$config.toml || echo "SIGNOFF FAIL $$config" >> $(SIGNOFF_FAILED); \
+	done; done
+	@for grade in $(GRADES); do for check in $(GRADE_CHECKS); do \
+		$(MAKE) --no-print-directory GRADE=$$grade $$check || echo "OWN CHECK FAIL $$check (grade $$grade)" >> $(SIGNOFF_FAILED); \
+	done; done; \
+	for check in $(LAYOUT_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || echo "OWN CHECK FAIL $$check" >> $(SIGNOFF_FAILED); \
+	done
+	@if test -s $(SIGNOFF_FAILED); then cat $(SIGNOFF_FAILED); exit 1; fi
 
 clean-lane:
 	rm -rf $(LANE_DIR)

@@ -1,11 +1,11 @@
-# speed grade of 126.5 MHz: the layout of the grade, with the core clock at 7.905 ns
+# speed grade of 126.5 MHz: the one layout, timed with the core clock at 7.905 ns
 include = "signoff/dipper_pep_126.limits.toml"
 design = "designs/dipper_pep_126.json"
 
 [files]
-synth = "build/grade126/dipper_pep/1_synth.v"
-def = "build/grade126/dipper_pep/6_final.def"
-gds = "build/grade126/dipper_pep/final.gds"
+synth = "build/dipper_pep/1_synth.v"
+def = "build/dipper_pep/6_final.def"
+gds = "build/dipper_pep/final.gds"
 
 [[mode]]
 name = "func"
@@ -30,9 +30,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "pep_lane"
-lef = "build/grade126/pep_lane/pep_lane.lef"
-gds = "build/grade126/pep_lane/final.gds"
-lib = { slow = "build/grade126/pep_lane/pep_lane_slow.lib", typical = "build/grade126/pep_lane/pep_lane_typ.lib", fast = "build/grade126/pep_lane/pep_lane_fast.lib" }
+lef = "build/pep_lane/pep_lane.lef"
+gds = "build/pep_lane/final.gds"
+lib = { slow = "build/pep_lane/pep_lane_slow.lib", typical = "build/pep_lane/pep_lane_typ.lib", fast = "build/pep_lane/pep_lane_fast.lib" }
 # the partition run of this grade, for the hierarchy check and the partition power
 report = "build/signoff/pep_lane_126/report.json"
 

@@ -1,11 +1,11 @@
-# speed grade of 126.5 MHz: the layout of the grade, with the core clock at 7.905 ns
+# speed grade of 126.5 MHz: the one layout, timed with the core clock at 7.905 ns
 include = "signoff/pep_lane_126.limits.toml"
 design = "designs/pep_lane_126.json"
 
 [files]
-synth = "build/grade126/pep_lane/1_synth.v"
-def = "build/grade126/pep_lane/6_final.def"
-gds = "build/grade126/pep_lane/final.gds"
+synth = "build/pep_lane/1_synth.v"
+def = "build/pep_lane/6_final.def"
+gds = "build/pep_lane/final.gds"
 
 [[mode]]
 name = "func"

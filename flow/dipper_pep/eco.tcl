@@ -29,19 +29,17 @@ fill_rows {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 detailed_route -output_drc $reports/5_3_eco.drc.rpt -verbose 1
 
 # Hold buffers and the router's detours can take a few long nets past their slew and load limits
-# again, which sign-off reads with 12% more capacitance. Revision 2 spreads the coefficient memories
-# further, so its routed nets are extracted once more and any such net repaired and routed again.
-if {$::env(LAYOUT_REVISION) >= 2} {
-    extract_routed $dir/5_3_eco_limits.spef
-    report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco.limits_routed.rpt
-    remove_fillers
-    global_route -start_incremental
-    repair_design -slew_margin 30 -cap_margin 30 {*}$scan_enable_repair_options
-    detailed_placement
-    global_route -end_incremental
-    fill_rows {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    detailed_route -output_drc $reports/5_3_eco.drc.rpt -verbose 1
-}
+# again, which sign-off reads with 12% more capacitance, so the routed nets are extracted once more
+# and any such net repaired and routed again.
+extract_routed $dir/5_3_eco_limits.spef
+report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco.limits_routed.rpt
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 30 -cap_margin 30 {*}$scan_enable_repair_options
+detailed_placement
+global_route -end_incremental
+fill_rows {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+detailed_route -output_drc $reports/5_3_eco.drc.rpt -verbose 1
 
 close_stage 5_3_eco
 set die [[ord::get_db_block] getDieArea]

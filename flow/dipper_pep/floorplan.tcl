@@ -11,7 +11,6 @@ lassign [macro_size [lindex $coefficients 0]] sram_width coefficient_height
 set template_height [lindex [macro_size $template] 1]
 set event_height [lindex [macro_size $events] 1]
 
-set layout_revision $::env(LAYOUT_REVISION)
 set margin_x [expr {42 * $site_width}]
 set margin_y [expr {5 * $row_height}]
 set channel [expr {7 * $row_height}]
@@ -21,12 +20,14 @@ set face_channel 60.48
 set back_gap 20.16
 set notch_channel 60.48
 
-# macro plan for an outline: coefficient pairs (MX under R0, pins face to face) up the south
-# arm between u_lane1 and u_lane0, then the template (MX) facing the event memory (R0), which
-# sits under the notch's south-facing edge; pairs that do not fit go to the bay above u_lane0.
-# The column keeps to the arm's east side and stops a channel short of the notch, because the
-# logic north of the arm reaches its memories only through the gap beside u_lane2 and along
-# the notch's edge.
+# Macro plan for an outline, built round the fitter, which copies a coefficient set from all six
+# coefficient macros at once. The arm between u_lane1 and u_lane0 holds a column of face-to-face
+# pairs (MX under R0) on its east side: the first coefficient pair at the foot, the template (MX)
+# facing the event memory (R0) above it, and the second pair at the top, a channel short of the
+# notch, whose edge holds the event stream's pins. The third pair stands at the east end of the bay
+# above u_lane0, level with the second, so that the fitter's rows between them face both pin
+# edges. With the template and the event memory at the foot, the first pair's channel could leave
+# only westwards, and the nets out of the foot overflowed there.
 proc plan_macros {width height} {
     global margin_x margin_y partition_width partition_height clearance halo face_channel back_gap notch_channel
     global sram_width coefficient_height template_height event_height
@@ -34,55 +35,17 @@ proc plan_macros {width height} {
     set arm_x1 [expr {$width - $margin_x - $partition_width - $clearance}]
     if {$arm_x1 - $arm_x0 < $sram_width} { return "" }
     set column_x [expr {floor(($arm_x1 - $sram_width) / 0.48) * 0.48}]
-    set notch_y [expr {$height / 2 - $margin_y}]
-    set column_top [expr {$notch_y - $halo}]
-    set stack_top [expr {$column_top - $notch_channel}]
-    set pair_height [expr {2 * $coefficient_height + $face_channel}]
-    set top_height [expr {$template_height + $face_channel + $event_height}]
-
-    set plan {}
-    set y [expr {$margin_y + $halo}]
-    set pairs 0
-    while {$pairs < 3 && $y + $pair_height + $back_gap + $top_height <= $stack_top} {
-        lappend plan [list coefficient [expr {2 * $pairs}] $column_x $y MX]
-        lappend plan [list coefficient [expr {2 * $pairs + 1}] $column_x [expr {$y + $coefficient_height + $face_channel}] R0]
-        set y [expr {$y + $pair_height + $back_gap}]
-        incr pairs
-    }
-    if {$y + $top_height > $stack_top} { return "" }
-    lappend plan [list event 0 $column_x [expr {$stack_top - $event_height}] R0]
-    lappend plan [list template 0 $column_x [expr {$stack_top - $event_height - $face_channel - $template_height}] MX]
-
-    set bay_x [expr {$column_x + $sram_width + $clearance}]
+    set column_top [expr {$height / 2 - $margin_y - $halo}]
     set bay_y [expr {$margin_y + $partition_height + $clearance}]
-    if {$::layout_revision >= 2} { return [plan_grouped_macros $column_x $bay_y $width $column_top] }
-    while {$pairs < 3} {
-        if {$bay_x + $sram_width > $width - $margin_x - $halo} { return "" }
-        if {$bay_y + $pair_height > $column_top} { return "" }
-        lappend plan [list coefficient [expr {2 * $pairs}] $bay_x $bay_y MX]
-        lappend plan [list coefficient [expr {2 * $pairs + 1}] $bay_x [expr {$bay_y + $coefficient_height + $face_channel}] R0]
-        set bay_x [expr {$bay_x + $sram_width + $clearance}]
-        incr pairs
-    }
-    return $plan
-}
-
-# Revision 2 keeps the six coefficient macros together round the fitter. One pair stands at the top
-# of the arm, a channel short of the notch, whose edge holds the event stream's pins, and the third
-# pair at the east end of the bay above u_lane0, level with it, so that the fitter's rows between
-# them face both pin edges. The template and the event memory face each other below the upper pair,
-# and the first pair stands at the foot. With the template and the event memory at the foot, the
-# first pair's channel could leave only westwards, and the nets out of the foot overflowed there.
-proc plan_grouped_macros {column_x bay_y width column_top} {
-    global margin_x margin_y halo face_channel back_gap sram_width coefficient_height template_height event_height
-    global notch_channel
     set pair_height [expr {2 * $coefficient_height + $face_channel}]
+
     set upper_y [expr {$column_top - $notch_channel - $pair_height}]
     set lower_y [expr {$margin_y + $halo}]
     set middle_y [expr {$lower_y + $pair_height + $back_gap}]
     set middle_top [expr {$middle_y + $template_height + $face_channel + $event_height}]
     if {$middle_top + $back_gap > $upper_y} { return "" }
     set east_x [expr {floor(($width - $margin_x - $halo - $sram_width) / 0.48) * 0.48}]
+    if {$east_x < $column_x + $sram_width + $clearance} { return "" }
 
     set plan {}
     lappend plan [list coefficient 0 $column_x $lower_y MX]

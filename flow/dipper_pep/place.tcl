@@ -5,10 +5,8 @@ set density 0.55
 
 set memories [concat [find_macros $coefficient_sram $coefficient_pattern 6] \
     [find_macros $template_sram $template_pattern 1] [find_macros $event_sram $event_pattern 1]]
-if {$::env(LAYOUT_REVISION) >= 2} {
-    place_read_registers $memories
-    place_port_registers {evt_data* evt_valid}
-}
+place_read_registers $memories
+place_port_registers {evt_data* evt_valid}
 
 # a first placement gives the flops their places for stitching
 global_placement -density $density
@@ -17,14 +15,14 @@ global_connect
 
 # the placement proper, timed; scan enable gets its own buffer tree from the repair
 global_placement -timing_driven -density $density -skip_initial_place
-if {$::env(LAYOUT_REVISION) >= 2} { build_reset_tree u_core_reset.stage2_q* sg13g2_buf_8 8 core_reset_tree }
+build_reset_tree u_core_reset.stage2_q* sg13g2_buf_8 8 core_reset_tree
 estimate_parasitics -placement
 repair_design {*}$scan_enable_repair_options
 repair_timing -setup
 
-# spare gates and flops over the control logic, with SPARE_CELLS=1
+# spare gates and flops over the control logic
 source flow/lib/spares.tcl
-if {[spare_cells_wanted]} { place_spare_groups $design }
+place_spare_groups $design
 detailed_placement
 
 # legalizing moves cells off their repaired places, so one more round follows
@@ -32,7 +30,7 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement -verbose -report_file_name $reports/3_place.placement
-if {$::env(LAYOUT_REVISION) >= 2} { release_pinned_registers }
+release_pinned_registers
 
 estimate_parasitics -placement
 check_constraints $reports/3_place.constraints

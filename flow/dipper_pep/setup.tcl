@@ -17,8 +17,8 @@ set event_pattern *event*
 set chain_clocks {{16 core_clk} {17 core_clk} {18 core_clk} {19 core_clk} {20 core_clk} {21 ring_clk}}
 set sync_first_stage *stage1_q*
 
-# repair may spend more area on slack in revision 2, whose top has room to spare
-set priced_repair [expr {$::env(LAYOUT_REVISION) >= 2}]
+# repair may spend more area on slack, since the top has room to spare
+set priced_repair 1
 
 set block_views [list $::env(BLOCK_VIEWS)]
 read_kit $srams $block_views

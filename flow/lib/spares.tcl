@@ -28,15 +28,6 @@ set spare_group_size 10
 set spare_line_width 30.0
 set spare_tie_fanout 8
 
-proc spare_cells_wanted {} {
-    if {![info exists ::env(SPARE_CELLS)]} { return 0 }
-    switch -- $::env(SPARE_CELLS) {
-        "" - 0 { return 0 }
-        1 { return 1 }
-    }
-    stage_fail "SPARE_CELLS is 1 or 0, not $::env(SPARE_CELLS)"
-}
-
 # standard cells as the stage summary counts them
 proc level_cell_count {} {
     set count 0

@@ -14,9 +14,9 @@ estimate_parasitics -placement
 repair_design {*}$scan_enable_repair_options
 repair_timing -setup
 
-# spare gates and flops over the control logic, with SPARE_CELLS=1
+# spare gates and flops over the control logic
 source flow/lib/spares.tcl
-if {[spare_cells_wanted]} { place_spare_groups $design }
+place_spare_groups $design
 detailed_placement
 
 # legalizing moves cells off their repaired places, so one more round follows
