@@ -7,7 +7,9 @@ fix that the specification now carries, and the test or run that covers it.
 Rows R1 to R13 come from the first review of the plan. Rows S1 to S5 come
 from a second review. Its fixes changed the elastic-buffer depth, the
 deskew's rejoin rules and the pixel-state fields, and row S6 records the
-field budget that the last change had to meet.
+field budget that the last change had to meet. Rows SG1 to SG5 come from a
+review of the plan for the 126.5 MHz speed grade, which builds one layout
+for both grades.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +190,45 @@ field budget that the last change had to meet.
      - bench ``test=workload`` and ``test=backpressure`` (every event
        matches the testbench's model bit for bit), and the reference
        model's unit tests
+   * - SG1
+     - The grade's bench, throughput goals and power workload would run at
+       8.695 ns from the 115 MHz design files, so nothing would test the
+       function at 7.905 ns.
+     - serious
+     - Each grade has its own design files, written by the generator with
+       the grade as an option; the 126.5 MHz ones give ``core_clk``
+       7.905 ns as period and target.
+     - sign-off runs of ``pep_lane_126`` and ``dipper_pep_126`` (bench,
+       gate simulation, mutants, goals and power at 7.905 ns)
+   * - SG2
+     - The top's hierarchy check and power would take whichever partition
+       run was last, of either grade.
+     - serious
+     - Each top configuration names the partition run of its own grade as
+       the ``report`` of its ``pep_lane`` macro.
+     - sign-off runs of ``dipper_pep`` and ``dipper_pep_126`` (check
+       levels)
+   * - SG3
+     - One layout under four configurations could carry two typed periods,
+       silent changes to the 115 MHz configurations and figures recorded
+       for only two of them.
+     - moderate
+     - The core period comes from the mode variable ``CORE_PERIOD_NS`` of
+       each configuration; the 115 MHz configurations change only in that
+       variable, the partition report and file paths; figures are recorded
+       for all four.
+     - the recorded sign-off runs of the four configurations
+   * - SG4
+     - Two fetch-leg splits, one per grade, would need two partition
+       layouts.
+     - serious
+     - The partition keeps 2.445 ns of each leg in both grades and the top
+       the rest (6.0 ns at 115 MHz, 5.21 ns at 126.5 MHz).
+     - flat timing of both grades on the one layout (``make flat-timing``)
+   * - SG5
+     - The locked pending row matches every configuration, so a failing
+       115 MHz item could be parked as pending.
+     - serious
+     - The 115 MHz configurations are never listed as pending; they run
+       and pass at every landing.
+     - sign-off runs of ``pep_lane`` and ``dipper_pep`` at each landing

@@ -366,7 +366,7 @@ partition's 4 alone and the top's 22).
      - 198
    * - 16 to 20
      - ``core_clk``
-     - 908
+     - 909 or 910
    * - 21
      - ``ring_clk``
      - 253
@@ -404,18 +404,63 @@ figures below come from the final netlists of this release.
    * - ``pep_lane``
      - 4
      - 1,412, 1,413, 1,152 and 198, 4,175 in all
-     - 153 buffers and 30 inverters
+     - 302 buffers and 36 inverters
    * - ``dipper_pep``
      - 22
-     - chains 0 to 15 are the partitions' chains, 16 to 20 have 908 each and
-       21 has 253, 21,493 in all
-     - 1,141 buffers and 112 inverters outside the partitions
+     - chains 0 to 15 are the partitions' chains, 16 to 20 have 909 or 910
+       (4,547) and 21 has 253, 21,500 in all
+     - 495 buffers and 174 inverters outside the partitions
 
 No chain has a lockup latch, and every chain stays in one clock domain. Some
 scan paths pass through two or four inverters between neighbouring
 flip-flops, most of them added by timing repair, so every flip-flop still
-receives its scan data uninverted. Of the 1,210 cells on the top's own chains
-16 to 21, 920 are hold buffers.
+receives its scan data uninverted. Of the 628 cells on the top's own chains
+16 to 21, 355 are hold buffers. The spare flip-flops are on no chain (see
+*Spare cells*).
+
+Spare cells
+-----------
+
+Both levels carry spare cells for later metal-only changes: groups of eight
+gates (``sg13g2_nand2_2``, ``nor2_2``, ``inv_2``, ``a21oi_2``,
+``o21ai_1``, ``xor2_1``, ``mux2_2`` and ``buf_2``) and two scan flip-flops
+(``sg13g2_sdfrbpq_1``), about 1% of each level's cells. Every input is tied
+through tie cells of the group, the flip-flops' ``CLK`` low and ``RESET_B``
+high, so that they join no clock tree and no scan chain, and every output
+is open. The groups stand among the control logic that a change is most
+likely to touch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+   * - ``pep_lane``
+     - trigger 6, slot manager 6, counters 3, ring node 1
+     - 128 gates, 32 flip-flops, 80 tie cells
+   * - ``dipper_pep``
+     - deskew 3, arbiter 1, fitter control 7, event queue 5, formatter 5,
+       ring node 2
+     - 183 gates, 46 flip-flops, 114 tie cells
+
+``spare_cells.txt`` in each level's hand-off lists every spare with its
+group, cell, role, location and orientation, from the final DEF. The
+hand-off stops if a spare of the placed layout is missing, unplaced or has
+an input that is not tied, or if a spare's output drives anything. A spare
+that a later change uses must leave the list.
+
+Speed grades
+------------
+
+The block has two speed grades on the one layout: 115 MHz (``core_clk`` at
+8.695 ns) and 126.5 MHz (7.905 ns). Everything else is the same in both
+grades, including every port budget in ns. The hand-off holds the plain
+constraints of each grade, ``<level>.<mode>.sdc`` for 115 MHz and
+``<level>_126.<mode>.sdc`` for 126.5 MHz, each with the grade's core period
+written as a number, and one set of LEF, Liberty, netlists and parasitics.
+The partition's own constraints give it 2.445 ns of each fetch leg after
+uncertainty in both grades (interface description, "Partition ports").
 
 Supply
 ------

@@ -113,6 +113,32 @@ partition output comes from a flip-flop, so each leg between the top and a
 partition is one core cycle (register to register). The top likewise
 registers what it sends and receives next to its own logic.
 
+The cycle of each leg is split between the levels, and the partition's
+share is the same in both speed grades, so that one partition layout serves
+both. The partition keeps 2.445 ns after the 0.25 ns setup uncertainty for
+its pin buffer and the flip-flop beside the pin. The top keeps the rest,
+which its constraints give as the partition's port delay.
+
+.. list-table:: Fetch-leg budgets (``dsk_*``, ``win_*`` and ``slot_*``)
+   :header-rows: 1
+
+   * - Grade
+     - Core period
+     - Top (port delay in the partition's constraints)
+     - Partition, after uncertainty
+   * - 115 MHz
+     - 8.695 ns
+     - 6.0 ns
+     - 2.445 ns
+   * - 126.5 MHz
+     - 7.905 ns
+     - 5.21 ns
+     - 2.445 ns
+
+In the scan shift mode the legs keep the 115 MHz budget of 6.0 ns at the
+top in both grades. The sign-off of each level does not compare the two
+sides, so flat timing of both levels checks that each leg's sum holds.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 6 10 60

@@ -603,14 +603,13 @@ host-link block. ``u_lane1`` sits in the southwest corner, ``u_lane2`` and
 ``u_lane3`` are stacked above it on the west edge, and ``u_lane0`` (mirrored
 about the vertical axis) sits in the southeast corner. Plain channels
 between partitions are at most 30 um wide. The top's own logic fills the
-region between the partitions and the notch. The coefficient macros and the
-fitter sit in the south arm between ``u_lane1`` and ``u_lane0``, near the
-notch's inner corner, so the longest fetch legs (to ``u_lane3`` and
-``u_lane0``) are about 1.5 mm. The event queue, the formatter and the ring
-top node sit at the notch's south-facing edge near the corner, and
-``evt_*``, ``ring_*`` and ``core_clk`` are on the notch's inner edges. Lanes
-2 and 3 enter on the west edge beside their partitions. Lanes 0 and 1 enter
-on the south edge beside their partitions' lane corners.
+region between the partitions and the notch: the south arm between
+``u_lane1`` and ``u_lane0``, the bay above ``u_lane0`` under the notch, and
+the strip beside ``u_lane2`` and ``u_lane3``. The longest fetch legs (to
+``u_lane3`` and ``u_lane0``) are about 1.5 mm. ``evt_*``, ``ring_*`` and
+``core_clk`` are on the notch's inner edges. Lanes 2 and 3 enter on the west
+edge beside their partitions. Lanes 0 and 1 enter on the south edge beside
+their partitions' lane corners.
 
 Macros and partitions are placed in R0, MX, MY or R180 only. A 90-degree
 rotation would turn the Metal5, TopMetal1 and TopMetal2 directions, so that
@@ -623,9 +622,76 @@ Inside the partition data flows west to east. Capture and the elastic buffer
 sit at the lane pins on the west edge near the south end. The pixel-state
 macros lie along the north edge (R0) and the south edge (MX) with their pins
 facing the trigger pipeline between them. The window macro sits at the east
-end near the interface pins, which are on the east edge. At the top the
-coefficient macros stand in face-to-face pairs (MX under R0) with one
-channel of logic between the two pin edges of each pair.
+end near the interface pins, which are on the east edge.
+
+The top's macros are arranged for the fitter. Each job copies a 384-bit
+coefficient set from all six coefficient macros at once and then multiplies
+32 bits of it in each of 12 cycles, so the six macros stand close together.
+They form three face-to-face pairs (MX under R0) with one channel of logic
+between the two pin edges of each pair, in a column on the arm's east side
+and at the bay's east end. From the foot of the arm up, the column holds the
+first coefficient pair, the template macro (MX) facing the event macro (R0),
+and the second coefficient pair, which stops a 60 um channel short of the
+notch, whose edge carries the event stream's pins. The third pair stands at
+the east end of the bay, level with the second, which leaves 690 um of rows
+between their pin edges under the notch.
+
+Window words enter from the partitions' slot read ports on the arm's west
+side (``u_lane1`` to ``u_lane3``) and its east side (``u_lane0``). Each
+coefficient macro's read data is registered in its pair's face channel, and
+the fitter copies the set into its own registers. That copy moves down by
+one pair after each pair phase, so the multiply-accumulate units always
+take its lowest 32 bits and no select reaches across the six macros.
+Template words come from the template's read registers in the middle of
+the arm, and results go to the event macro beside them. The formatter's
+output registers stand under the notch's edge beside the ``evt_data`` and
+``evt_valid`` pins. Registers that take a memory's read data directly are
+placed in the row in front of the pin that drives them before global
+placement, and so are the event stream's output registers beside their
+pins. Both are released after the first legal placement.
+The rest of the fitter, the arbiter, the deskew and the ring registers are
+placed by timing in the arm, the bay and the strip.
+
+.. image:: images/dipper_pep_floorplan.png
+   :width: 700
+   :alt: placed top with its partitions, the coefficient pairs in the arm and the bay, and the template and event macros between the arm's pairs
+
+The picture shows the placed top of commit ``879c776``, drawn by ``make
+doc-pictures``.
+
+This arrangement is the top's layout revision 2, which both speed grades
+use. Release 1.0 (revision 1) kept the template and event macros at the top
+of the arm and the third pair at the west end of the bay, 0.4 mm above the
+arm's upper pair, and its placer pulled the read registers towards their
+loads. The table gives the cause of each of its tightest path classes that
+revision 2 removes. With the template and event macros at the foot of the
+arm instead, the first pair's channel could leave only westwards, and
+global routing overflowed there (run record *Speed grade 126.5 MHz*).
+
+.. list-table:: Tightest top classes of release 1.0 and revision 2
+   :header-rows: 1
+
+   * - Class (release 1.0 endpoint)
+     - Cause in release 1.0
+     - Revision 2
+   * - multiply-accumulate (``coefficient_pair_q``, +0.144 ns at
+       8.695 ns)
+     - ``phase_q`` drove the pair select about 1.2 mm east to
+       ``coefficient_q`` beside the bay pair's read registers, and the pair
+       came back, 3.9 mm in all
+     - the copy shifts down a pair a cycle and the pair in use is its
+       lowest 32 bits, so each bit moves one step in a cycle
+   * - SRAM access (coefficient ``data_q``, +0.329 ns)
+     - read registers up to 0.9 mm from the pin after the 6.77 ns access
+     - read registers in the row in front of their pin
+   * - other (arbiter ``head_slot_q`` into the coefficient address,
+       +0.755 ns)
+     - 1.8 mm down the central column to the address register and back
+     - the address register drives six macros that stand together
+   * - bay macros
+     - two coefficient macros 0.4 mm above and beside the other four
+     - the second and third pairs level, with the fitter's rows between
+       their pin edges
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -683,6 +749,16 @@ both levels, measured flat. Each lane clock reaches only its partition's
 capture registers and the write side of the elastic buffer (about 1,150
 sinks), with at most 2.7 ns of insertion delay and 0.5 ns of skew. The ring
 clock reaches the five ring nodes.
+
+The core clock runs at 8.695 ns (115 MHz) or 7.905 ns (126.5 MHz), the two
+speed grades of the block. Both grades use the same layout, which is built
+with the 7.905 ns constraints, and only the core clock differs between
+them. The top's core reset, after its synchronizer and test bypass, reaches
+about 4,700 registers across the arm, the bay and the strip. In revision 2
+it has a buffer tree of its own, built by location after global placement
+with a fan-out of at most 8, and kept from later repair. The repair had
+grown it into chains of up to 45 buffers, which left its recovery checks
+the tightest setup paths of the top.
 
 Every crossing is bounded in both directions by a maximum data-path delay of
 5.0 ns, which covers the two-flop synchronizers, the held data of the
