@@ -77,11 +77,23 @@ Runs
      - one copy of the load select for each coefficient macro; the one
        layout, built in ``build/`` at commit ``879c776``
      - setup +0.438 ns, hold +0.205 ns, core skew 0.765 ns, insertion
-       2.467 ns
+       2.467 ns; the first whole sign-off of ``dipper_pep`` failed only its
+       electrical checks
+     - the reset tree's top level, eight buffers across the die driven by
+       the synchronizer's bypass mux: 812.6 fF on the mux (600 fF allowed)
+       and 2.93 ns of slew at the buffers (2.507 ns allowed)
+   * - 7
+     - a root buffer (``sg13g2_buf_16``) beside the bypass mux drives the
+       tree's top level
+     - setup +0.345 ns, hold +0.205 ns, core skew 0.702 ns, insertion
+       2.406 ns; sign-off timing and electrical checks of
+       ``dipper_pep_126`` pass (setup +0.426 ns, hold +0.111 ns)
      - \-
 
 The flat figures of runs 0 to 5 read the layouts in ``build/grade126``,
-those of run 6 the layout in ``build/``. Runs 4a and 4b stopped at global
+those of runs 6 and 7 the layout in ``build/``. The sign-off run of run 6
+was part of a clean ``make signoff`` at commit ``4213442``, stopped after
+that failure; every other check of that run had passed up to then. Runs 4a and 4b stopped at global
 route. Every run repeated exactly from the same inputs: run 6's stages up
 to global route gave the same summaries as run 5's scratch copy.
 

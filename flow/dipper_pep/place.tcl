@@ -15,7 +15,7 @@ global_connect
 
 # the placement proper, timed; scan enable gets its own buffer tree from the repair
 global_placement -timing_driven -density $density -skip_initial_place
-build_reset_tree u_core_reset.stage2_q* sg13g2_buf_8 8 core_reset_tree
+build_reset_tree u_core_reset.stage2_q* sg13g2_buf_8 sg13g2_buf_16 8 core_reset_tree
 estimate_parasitics -placement
 repair_design {*}$scan_enable_repair_options
 repair_timing -setup

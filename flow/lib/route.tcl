@@ -238,8 +238,9 @@ proc split_sinks {sinks limit} {
 }
 
 # Buffer tree of one net, built bottom up by splitting its sinks by location: every buffer drives
-# at most fanout pins. The tree's cells and nets are kept from later repair.
-proc build_fanout_tree {net buffer fanout prefix} {
+# at most fanout pins, and a root buffer beside the driver drives the top level. The tree's cells
+# and nets are kept from later repair.
+proc build_fanout_tree {net buffer root_buffer fanout prefix} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer]
     set sinks {}
@@ -281,6 +282,24 @@ proc build_fanout_tree {net buffer fanout prefix} {
         set sinks $next
         incr level
     }
+    # the driver, a small gate, then sees only the root buffer beside it
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster $root_buffer] ${prefix}_root]
+    set trunk [odb::dbNet_create $block ${prefix}_root_net]
+    foreach sink $sinks {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $trunk
+    }
+    [$root findITerm X] connect $trunk
+    [$root findITerm A] connect $net
+    set driver_location ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver_location [inst_centre [$iterm getInst]] }
+    }
+    $root setLocation {*}$driver_location
+    $root setPlacementStatus PLACED
+    lappend kept $root $trunk
+    incr count
     foreach object $kept { $object setDoNotTouch 1 }
     puts "tree of [$net getName]: $count $buffer cells in $level levels"
     return $count
@@ -294,7 +313,7 @@ proc is_buffer_cell {inst} {
 # The core reset after its synchronizer's test bypass reaches every core register of the level.
 # Repair grew it as chains of up to 45 buffers along the spread of revision 2, which left its
 # recovery checks the tightest setup paths, so it gets a tree of its own after global placement.
-proc build_reset_tree {sync_pattern buffer fanout prefix} {
+proc build_reset_tree {sync_pattern buffer root_buffer fanout prefix} {
     set block [ord::get_db_block]
     set flops [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] $sync_pattern]
     if {[llength $flops] != 1} { stage_fail "expected one reset synchronizer output flop $sync_pattern, found [llength $flops]" }
@@ -337,5 +356,5 @@ proc build_reset_tree {sync_pattern buffer fanout prefix} {
     foreach iterm [$gate getITerms] {
         if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
     }
-    return [build_fanout_tree $output $buffer $fanout $prefix]
+    return [build_fanout_tree $output $buffer $root_buffer $fanout $prefix]
 }
