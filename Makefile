@@ -778,11 +778,13 @@ ci: function-lane function-top xcheck bench-two-fitters bench-event-queue place 
 GRADE_CHECKS  := flat-timing fill-timing fill-power power-grid bench-seeds
 LAYOUT_CHECKS := gray-report-lane scan-shift antenna-strict xcheck check-floorplan-lane check-floorplan-top
 SIGNOFF_FAILED = $(CHECK_DIR)/signoff.failed
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs once a layout is final
+SIGNOFF_FLAGS ?=
 signoff: finish-lane views-lane finish-top handoff
 	@mkdir -p $(CHECK_DIR) && rm -f $(SIGNOFF_FAILED)
 	@for grade in $(GRADES); do for level in pep_lane dipper_pep; do \
 		config=$$level$$(test $$grade = 126 && echo _126); \
-		$(SIGNOFF) run signoff/$$config.toml || echo "SIGNOFF FAIL $$config" >> $(SIGNOFF_FAILED); \
+		$(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || echo "SIGNOFF FAIL $$config" >> $(SIGNOFF_FAILED); \
 	done; done
 	@for grade in $(GRADES); do for check in $(GRADE_CHECKS); do \
 		$(MAKE) --no-print-directory GRADE=$$grade $$check || echo "OWN CHECK FAIL $$check (grade $$grade)" >> $(SIGNOFF_FAILED); \
