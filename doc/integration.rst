@@ -4,10 +4,12 @@ Integration notes
 ``dipper_pep`` is delivered as a hard block with a notched outline. Its
 northeast quarter is left free for the host-link block, which meets it on
 the notch's two edges. The block holds four placed copies of the hardened
-partition ``pep_lane``. This is release 1.0. Both levels are signed off,
-and the figures below come from the routed and filled layouts that ``make
-signoff`` built from a clean checkout of commit ``6e1b3ea`` (run record
-*Release 1.0*) unless a figure names another run.
+partition ``pep_lane``. It comes in two speed grades on one layout, 115 MHz
+and 126.5 MHz (see *Speed grades*). The figures below come from the routed
+and filled layout of revision 2 that ``make signoff`` built from a clean
+checkout of commit ``9198db8`` (run records *Speed grade 126.5 MHz* and
+*Release 2.0*) unless a figure names another run. Release 1.0, with its
+own layout, is described by these notes as of commit ``caf194e``.
 Coordinates are in um, with the lower-left corner of each level at (0, 0).
 
 Outline and partitions
@@ -231,9 +233,10 @@ rising edge of its lane clock at the block's pin. The event stream is given
 3.5 ns outside the block on ``evt_data`` and ``evt_valid`` and 3.5 ns on
 ``evt_ready``, and the ring 20 ns on ``ring_din`` and ``ring_dout``. These
 budgets count from the mean arrival of the port's clock at the block's
-registers. The routed top's own clock report (``reports/6_final.clocks``)
-gives the mean arrival at the top's registers as 1.858 ns (slow) and
-0.789 ns (fast) for ``core_clk`` and 1.569 ns and 0.681 ns for ``ring_clk``.
+registers. The sign-off run of the top gives the mean arrival at the top's
+registers as 2.106 ns (slow), 1.332 ns (typical) and 0.890 ns (fast) for
+``core_clk`` and 1.667, 1.059 and 0.714 ns for ``ring_clk``, the same in
+both grades.
 The host link must also meet the stream's ready latency of one cycle
 (interface description, "Event stream"). The scan ports have 2.0 ns outside
 the block in the functional mode and 10.0 ns in the scan shift mode.
@@ -244,7 +247,7 @@ Clocks
 ``core_clk`` enters on the notch's south edge 4.80 um from the notch's inner
 corner and ``ring_clk`` at the foot of the notch's west edge. Each lane clock
 enters beside its data and reaches only its own partition (1,152 flip-flops
-each). ``core_clk`` reaches 4,540 flip-flops and 8 memories at the top and
+each). ``core_clk`` reaches 4,547 flip-flops and 8 memories at the top and
 2,825 clock pins in each partition, and ``ring_clk`` 253 flip-flops at the
 top and 198 in each partition.
 
@@ -252,7 +255,7 @@ The insertion delay and skew against the specification's limits were
 measured in the flat timing check on the routed layouts of both levels
 with the sign-off extraction, in the functional mode at the slow corner,
 over every register and memory clock pin of both levels and with the 5%
-derates (run record *Flat timing across the levels*). That check measures
+derates (``make flat-timing``). That check measures
 the clocks at the slow corner only. The arrival ranges at both corners come
 from the routed top's clock report (``reports/6_final.flat_clocks``), which
 takes the mean of the early and late arrival at each pin, without derates,
@@ -268,35 +271,35 @@ own routed run.
      - Arrival, slow
      - Arrival, fast
    * - ``core_clk``
-     - 2.181 / 0.564
+     - 2.428 / 0.701
      - 5.1 / 0.8
-     - 1.689 to 2.018
-     - 0.708 to 0.881
+     - 1.769 to 2.196
+     - 0.765 to 0.959
    * - ``lane0_clk``
-     - 1.122 / 0.147
+     - 1.120 / 0.151
      - 2.7 / 0.5
-     - 1.047 to 1.117
-     - 0.458 to 0.482
+     - 1.057 to 1.100
+     - 0.454 to 0.476
    * - ``lane1_clk``
-     - 1.124 / 0.147
+     - 1.122 / 0.152
      - 2.7 / 0.5
-     - 1.048 to 1.118
-     - 0.459 to 0.483
+     - 1.058 to 1.101
+     - 0.454 to 0.476
    * - ``lane2_clk``
-     - 1.108 / 0.146
+     - 1.106 / 0.150
      - 2.7 / 0.5
-     - 1.039 to 1.109
-     - 0.455 to 0.479
+     - 1.048 to 1.091
+     - 0.450 to 0.472
    * - ``lane3_clk``
-     - 1.106 / 0.146
+     - 1.104 / 0.150
      - 2.7 / 0.5
-     - 1.038 to 1.108
-     - 0.454 to 0.478
+     - 1.047 to 1.090
+     - 0.449 to 0.471
    * - ``ring_clk``
      - not measured
      - none
-     - 1.398 to 1.587
-     - 0.596 to 0.687
+     - 1.443 to 1.606
+     - 0.615 to 0.682
 
 All figures are in ns from the clock pin of ``dipper_pep``. The chip's clock
 tree must allow for these insertion delays when it balances the block
@@ -442,7 +445,7 @@ likely to touch.
    * - ``dipper_pep``
      - deskew 3, arbiter 1, fitter control 7, event queue 5, formatter 5,
        ring node 2
-     - 183 gates, 46 flip-flops, 114 tie cells
+     - 184 gates, 46 flip-flops, 115 tie cells
 
 ``spare_cells.txt`` in each level's hand-off lists every spare with its
 group, cell, role, location and orientation, from the final DEF. The
@@ -490,33 +493,41 @@ partition at its TopMetal1 pins, so the drop of the chip's grid up to the
 strap ends adds to the block's. The
 specification's limit of 3% per rail is shared as 1.0% in the partition and
 2.0% at the top (specification, "Power grid"). The power-grid check added
-the two levels' worst drops from their sign-off runs (run record *Power grid
-across the levels*).
+the two levels' worst drops from the sign-off runs of each grade (``make
+power-grid``).
 
 .. list-table::
    :header-rows: 1
 
    * - Drop
-     - VDD
-     - VSS
+     - VDD, 115 MHz
+     - VSS, 115 MHz
+     - VDD, 126.5 MHz
+     - VSS, 126.5 MHz
      - Share
    * - partition
-     - 0.032%
-     - 0.042%
+     - 0.046%
+     - 0.038%
+     - 0.050%
+     - 0.039%
      - 1.0%
    * - top, fed at the strap ends
-     - 0.140%
-     - 0.109%
+     - 0.144%
+     - 0.112%
+     - 0.143%
+     - 0.112%
      - 2.0%
    * - sum
-     - 0.172%
-     - 0.152%
+     - 0.190%
+     - 0.150%
+     - 0.193%
+     - 0.151%
      - 3.0%
 
-A chip that holds 3% per rail at every cell can let its own grid
-drop up to 2.83% (VDD) and 2.85% (VSS) at the strap ends, provided that
-every strap end of both rails is fed. The top's worst point is on the south
-edge about 1.5 mm from the west feed.
+A chip that holds 3% per rail at every cell can let its own grid drop up to
+2.80% (VDD) and 2.84% (VSS) at the strap ends, provided that every strap
+end of both rails is fed. The top's worst point is on the south edge near
+the arm's foot, about 1.5 mm from the west feed.
 
 Routing layers and blockages
 ----------------------------

@@ -656,7 +656,7 @@ placed by timing in the arm, the bay and the strip.
    :width: 700
    :alt: placed top with its partitions, the coefficient pairs in the arm and the bay, and the template and event macros between the arm's pairs
 
-The picture shows the placed top of commit ``879c776``, drawn by ``make
+The picture shows the placed top of commit ``9198db8``, drawn by ``make
 doc-pictures``.
 
 This arrangement is the top's layout revision 2, which both speed grades
@@ -692,6 +692,11 @@ global routing overflowed there (run record *Speed grade 126.5 MHz*).
      - two coefficient macros 0.4 mm above and beside the other four
      - the second and third pairs level, with the fitter's rows between
        their pin edges
+
+At 7.905 ns the signed-off layout keeps +0.426 ns on the multiply-accumulate
+class (now the multiplier itself), +0.519 ns on the coefficient reads and
++0.456 ns on the other class (run record *Timing closure by path class at
+126.5 MHz*).
 
 .. list-table:: Sizes
    :header-rows: 1

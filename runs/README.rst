@@ -290,3 +290,123 @@ the clock tree. Area is the standard-cell area without fill, in um2.
      - 0
      - 515,570
      - SIGNOFF PASS at both levels, every own check passes, 68 min, hand-off byte for byte equal (`release <13-release.rst>`_)
+   * - 28
+     - dipper_pep
+     - route, 7.905 ns, release 1.0 floorplan
+     - -0.563
+     - \-
+     - +0.196
+     - \-
+     - \-
+     - \-
+     - pair select, multiply and coefficient reads miss (`grade <14-grade-126.rst>`_, run 0)
+   * - 29
+     - dipper_pep
+     - route, revision 2 first form
+     - -0.927
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - event stream registers 1 mm from their pins (run 1)
+   * - 30
+     - dipper_pep
+     - route, notch channel, port registers
+     - +0.073
+     - 0
+     - +0.114
+     - 0
+     - \-
+     - \-
+     - reset recovery limits; sign-off electrical fails (run 2)
+   * - 31
+     - dipper_pep
+     - route, reset tree, spares
+     - +0.266
+     - 0
+     - +0.205
+     - 0
+     - \-
+     - \-
+     - core skew 0.826 ns over 0.8 (run 3)
+   * - 32
+     - dipper_pep
+     - global route, one-hot select
+     - \-
+     - \-
+     - \-
+     - 929 nets over 762 tracks
+     - \-
+     - \-
+     - memories at the arm's foot overflow (run 4)
+   * - 33
+     - dipper_pep
+     - route, shifting coefficient copy
+     - -0.272
+     - \-
+     - +0.205
+     - 0
+     - \-
+     - \-
+     - load select over 2.69 mm (run 5)
+   * - 34
+     - dipper_pep
+     - route, load select per macro, root buffer
+     - +0.345
+     - 0
+     - +0.205
+     - 0
+     - 0
+     - \-
+     - flat at 7.905 ns, skew 0.702 ns (runs 6 and 7)
+   * - 35
+     - both levels
+     - ``make signoff`` from a clean checkout, four configurations
+     - +0.426
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 537,523
+     - SIGNOFF PASS under all four configurations, every own check of both grades passes (`release 2.0 <16-release-2.rst>`_)
+   * - 36
+     - pep_lane
+     - release run
+     - +1.178
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 405,997
+     - SIGNOFF PASS, 30 checks (`release 2.0 <16-release-2.rst>`_)
+   * - 37
+     - dipper_pep
+     - release run
+     - +1.216
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 537,523
+     - SIGNOFF PASS, 31 checks
+   * - 38
+     - pep_lane_126
+     - release run
+     - +1.178
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 405,997
+     - SIGNOFF PASS, 30 checks
+   * - 39
+     - dipper_pep_126
+     - release run
+     - +0.426
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 537,523
+     - SIGNOFF PASS, 31 checks
