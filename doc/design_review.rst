@@ -232,3 +232,77 @@ for both grades.
      - The 115 MHz configurations are never listed as pending; they run
        and pass at every landing.
      - sign-off runs of ``pep_lane`` and ``dipper_pep`` at each landing
+
+Metal-only change of release 2.1
+--------------------------------
+
+Release 2.1 adds the *drop before* bit of the event word as a metal-only
+change, made with spare cells on the release 2.0 layout. Its plan was
+reviewed by reading it against the requirements on metal-only changes and
+the checks of release 2.0. Rows ECO1 to ECO5 give the failing cases found,
+and each names the check or run that covers its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO1
+     - The start check compares the routed DEF alone with release 2.0. A
+       kit cell GDS, a macro GDS or the partition GDS that has drifted since
+       then passes it, so the mask XOR would compare release 2.1 with a base
+       other than release 2.0.
+     - serious
+     - The change is refused at its start unless both routed DEFs, the
+       partition GDS and the kit's cell and macro GDS match the figures
+       recorded for release 2.0 in the run records.
+     - ``scripts/eco_start_check.py``, which must refuse one substituted
+       kit cell GDS while the DEF still matches (run record of release 2.1)
+   * - ECO2
+     - Incremental routing on the routed top also moves nets that the change
+       does not touch, and the clock trunks with them, because neither a
+       fixed wire type nor ``dont_touch`` holds them. The core clock's skew
+       (0.702 ns of 0.8 ns at 126.5 MHz) and the masks from Metal2 to
+       TopMetal1 would change.
+     - serious
+     - The changed nets are routed in a scratch session read from the DEF,
+       with every other net held as special wiring, and spliced back into
+       the routed layout.
+     - a goal on the frozen figure ``nets_rerouted`` at the number of
+       touched nets, and the XOR area of each layer in the mask record
+   * - ECO3
+     - The top's testbench already has twelve runs, the most that the
+       sign-off bench takes, so a thirteenth run for the mark fails the
+       bench check. The goals of the workload run forbid drops.
+     - moderate
+     - The case that stalls the stream until results are dropped rides on
+       an existing run behind a plusarg, and all runs together stay under
+       40 s.
+     - the bench at both grades, which must catch mutants of
+       ``drop_mark_q`` (stuck, clear lost, reset lost)
+   * - ECO4
+     - Renaming the spare flip-flop after the RTL register removes a cell
+       of the starting placement, so the frozen placement check fails. The
+       hand-off's spare list stops on a spare whose output drives a net.
+     - serious
+     - The spare keeps its name, and equivalence checking pairs it with
+       ``drop_mark_q`` by function. The spare list takes the spares in use
+       from a list committed with the change's script.
+     - the frozen check of sign-off and ``make handoff`` on the layout of
+       the change
+   * - ECO5
+     - The floorplan check reads release 2.0's placement and synthesized
+       netlist, so it reports release 2.0's spare and chain figures
+       whatever the change did. A spare put to use but left off the scan
+       chains fails the scan order check and the rule that every register
+       shifts.
+     - serious
+     - The new register is stitched into one of the top's core-clock
+       chains, and the floorplan, scan and spare checks read the layout of
+       the change.
+     - each of these checks, which must fail on a layout of the change with
+       the used spare left off the chains

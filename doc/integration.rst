@@ -241,6 +241,19 @@ The host link must also meet the stream's ready latency of one cycle
 (interface description, "Event stream"). The scan ports have 2.0 ns outside
 the block in the functional mode and 10.0 ns in the scan shift mode.
 
+Event word of release 2.1
+-------------------------
+
+Release 2.1 is a metal-only change of the release 2.0 layout, made with
+spare cells. It sets bit 7 of the event word (*drop before*) in the first
+word that enters the event queue after results were dropped at the full
+queue, where release 2.0 sends bits 7:0 as zero (interface description,
+"Event stream"). ``EVENTS_DROPPED`` shows that results were lost, and the
+mark shows where in the stream. The other fields, the event order, the
+counters, the ports and the pins are unchanged, so a host link that ignores
+bit 7 sees no difference between the releases. Release 2.0 can still be
+rebuilt from commit ``9198db8`` and release 1.0 from commit ``6e1b3ea``.
+
 Clocks
 ------
 

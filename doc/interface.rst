@@ -275,6 +275,84 @@ buffer inside the formatter absorbs the words that its pipeline has in
 flight when ``evt_ready`` falls. During a core reset and for two cycles
 after it ``evt_valid`` is low.
 
+Each word is one event. Events leave in the order in which they entered the
+event queue (specification, "Event queue and formatter").
+
+.. list-table:: Event word
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Bits
+     - Field
+     - Content
+   * - 63:62
+     - lane
+     - lane of the pixel, 0 to 3
+   * - 61:55
+     - tone
+     - tone of the pixel, 0 to 127
+   * - 54:35
+     - trigger frame index
+     - frame index of the window's trigger sample (sample 1)
+   * - 34:11
+     - energy
+     - s24
+   * - 10
+     - retrigger
+     - the window is a retrigger window
+   * - 9
+     - partner dropped
+     - a retrigger fitted without its partner's energy
+   * - 8
+     - saturated
+     - a term of the retrigger's fit saturated
+   * - 7
+     - drop before
+     - results were dropped at the full event queue between the previous
+       word and this one
+   * - 6:0
+     - zero
+     - \-
+
+A fitter result that finds the 256-entry event queue full is dropped and
+counted in ``EVENTS_DROPPED``. Bit 7 is 1 in the first word that enters the
+queue after one or more results were dropped since the previous word entered
+it, and 0 in every other word. A word with bit 7 set therefore tells the host
+link where in the stream results were lost, and ``EVENTS_DROPPED`` tells how
+many were lost in all. The number of words with bit 7 set never exceeds the
+increase of ``EVENTS_DROPPED``. A core reset empties the queue and clears
+the counter and a pending mark, so the first word after a core reset has bit
+7 set only if a result was dropped after the reset. Bit 7 is new in release
+2.1, and release 2.0 sends bits 7:0 as zero.
+
+.. list-table:: Drop mark in particular cases
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Words sent
+   * - no result dropped
+     - bit 7 is 0 in every word
+   * - a result dropped in one cycle and the next result written in the
+       following cycle
+     - that word has bit 7 set
+   * - several results dropped, then one written
+     - that word alone has bit 7 set, and ``EVENTS_DROPPED`` rises by the
+       number dropped
+   * - a result dropped, then a core reset before the next write
+     - no word carries a mark for that drop, and the reset clears
+       ``EVENTS_DROPPED``
+   * - stream throttled so that the queue stays at the full boundary
+     - every word written after a run of drops has bit 7 set, one mark for
+       each run. Marked words can follow one another, each after its own gap,
+       and no result was lost between a word without the mark and the word
+       before it
+   * - two results in one cycle (``N_FITTERS`` of 2 or 3) with the queue one
+       entry from full
+     - the first, from the lower-numbered fitter, is written and has bit 7
+       set only if an earlier drop is still unmarked. The second is dropped,
+       and the next word written has bit 7 set
+
 Lane input
 ----------
 
@@ -594,6 +672,9 @@ Conflicts and their outcome
      - The write goes first. The read waits a cycle.
    * - event queue, two results in one cycle
      - Both are kept, in fitter order, by the merge buffer.
+   * - event queue, a result and a full queue
+     - The result is dropped and counted in ``EVENTS_DROPPED``, and the next
+       word written into the queue has bit 7 set (see *Event stream*).
    * - arbiter, several ready lanes
      - Round robin from the lane after the last one granted.
    * - fitters, several free

@@ -536,11 +536,40 @@ the formatter's two-word skid buffer hold 258 results before one is dropped.
      - partner dropped
    * - 8
      - saturated
-   * - 7:0
+   * - 7
+     - drop before
+   * - 6:0
      - zero
 
 The order of events is the order in which their jobs end. Events of
 different pixels can leave in any order relative to their trigger times.
+
+The *drop before* bit marks the place in the stream where results were
+lost. The result at the head of the merge buffer leaves the buffer in every
+cycle in which the buffer holds one, and is either written into the queue or
+dropped, never both in one cycle. A mark register (``drop_mark_q``) is set by
+a drop and cleared by a write, and each word takes the register's value into
+bit 7 as it is written. Bit 7 is therefore 1 in the first word written after
+one or more results were dropped since the previous write, and 0 in every
+other word. A core reset clears the register together with the queue, so a
+drop that no write follows before the reset leaves no mark. The rule gives
+these outcomes:
+
+* A drop in one cycle and a write in the next give the mark to that word.
+* Several drops and then a write give a single mark, on that word, while
+  ``EVENTS_DROPPED`` counts every drop.
+* With two fitters delivering in one cycle (``N_FITTERS`` of 2 or 3) and
+  the queue one entry from full, the first result is written, with bit 7
+  set only if an earlier drop is still unmarked, and the second is dropped.
+  The next word written carries the mark.
+
+Words leave the queue in the order in which they entered it, so the lost
+results lie between a marked word and the word before it in the stream.
+
+Release 2.1 adds the *drop before* bit as a metal-only change, made with
+spare cells on the release 2.0 layout. In release 2.0 bits 7:0 are zero.
+Fields, event order, cycle counts, counters, ports and pins are the same in
+both releases.
 
 Fitter statistics
 ~~~~~~~~~~~~~~~~~

@@ -1,3 +1,4 @@
+from collections import deque
 from dataclasses import dataclass, field
 
 LANES = 4
@@ -177,32 +178,137 @@ class Event:
     retrigger: bool = False
     partner_dropped: bool = False
     saturated: bool = False
+    drop_before: bool = False
 
     def word(self):
         return pack_event(self.lane, self.tone, self.frame, self.energy,
-                          self.retrigger, self.partner_dropped, self.saturated)
+                          self.retrigger, self.partner_dropped, self.saturated,
+                          self.drop_before)
 
 
 def pack_event(lane, tone, frame, energy, retrigger=False, partner_dropped=False,
-               saturated=False):
+               saturated=False, drop_before=False):
     require(0 <= lane < LANES, f"lane {lane} outside 0 to 3")
     require(0 <= tone < TONES, f"tone {tone} outside 0 to 127")
     require(0 <= frame <= FRAME_MASK, f"frame index {frame} is not u20")
     require(in_range(energy, 24), f"energy {energy} is not s24")
     return (lane << 62 | tone << 55 | frame << 35 | unsigned(energy, 24) << 11
-            | int(retrigger) << 10 | int(partner_dropped) << 9 | int(saturated) << 8)
+            | int(retrigger) << 10 | int(partner_dropped) << 9 | int(saturated) << 8
+            | int(drop_before) << 7)
 
 
 def unpack_event(word):
     require(0 <= word < 1 << 64, "an event word has 64 bits")
-    require(word & 0xFF == 0, f"event word {word:016x} has bits 7:0 set")
+    require(word & 0x7F == 0, f"event word {word:016x} has bits 6:0 set")
     return Event(lane=word >> 62,
                  tone=(word >> 55) & 0x7F,
                  frame=(word >> 35) & FRAME_MASK,
                  energy=signed(word >> 11, 24),
                  retrigger=bool(word >> 10 & 1),
                  partner_dropped=bool(word >> 9 & 1),
-                 saturated=bool(word >> 8 & 1))
+                 saturated=bool(word >> 8 & 1),
+                 drop_before=bool(word >> 7 & 1))
+
+
+# event queue and formatter
+
+QUEUE_DEPTH = 256
+SKID_DEPTH = 2
+DROP_BEFORE = 1 << 7
+
+
+class EventQueue:
+    # One call of step is one core cycle, and ready is evt_ready at the edge
+    # that ends it. Fitter results are words that the model passes through,
+    # apart from bit 7, which the queue writes.
+    def __init__(self, fitters=1):
+        require(1 <= fitters <= 3, f"{fitters} fitters, where 1 to 3 are allowed")
+        self.fitters = fitters
+        self.merge_depth = 4 if fitters > 2 else 2
+        self.cycle = 0
+        self.log = []
+        self.reset()
+
+    def reset(self):
+        self.merge = deque()
+        self.queue = deque()
+        self.drop_mark = False
+        self.read_pending = False
+        self.read_word = 0
+        self.data_valid = False
+        self.data = 0
+        self.skid = []
+        self.outstanding = 0
+        self.ready = False
+        self.valid = False
+        self.word = 0
+        self.drop_counted_late = False
+        self.sent = 0
+        self.dropped = 0
+        self.log.append((self.cycle, "reset", None))
+
+    def step(self, results=(), ready=False):
+        results = list(results)
+        require(len(results) <= self.fitters,
+                f"{len(results)} results in one cycle from {self.fitters} fitters")
+
+        # merge head, written or dropped
+        head = self.merge[0] if self.merge else None
+        full = len(self.queue) == QUEUE_DEPTH
+        write = head is not None and not full
+        drop = head is not None and full
+
+        # formatter
+        load = self.ready and (bool(self.skid) or self.data_valid)
+        read = not write and bool(self.queue) and self.outstanding - load < SKID_DEPTH
+        transferred = self.word if self.valid and self.ready else None
+
+        # queue and drop mark
+        if write:
+            written = head & ~DROP_BEFORE | int(self.drop_mark) << 7
+            self.queue.append(written)
+            self.log.append((self.cycle, "write", written))
+        if drop:
+            self.log.append((self.cycle, "drop", head))
+        self.drop_mark = drop or (self.drop_mark and not write)
+        if head is not None:
+            self.merge.popleft()
+        self.merge.extend(results)
+        require(len(self.merge) <= self.merge_depth, "merge buffer overflow")
+
+        # read pipeline
+        returned = self.read_pending
+        returned_word = self.read_word
+        if read:
+            self.read_word = self.queue.popleft()
+        self.read_pending = read
+
+        # skid buffer and port
+        if self.ready:
+            self.valid = load
+            if load:
+                self.word = self.skid[0] if self.skid else self.data
+        push = self.data_valid and not (load and not self.skid)
+        if load and self.skid:
+            self.skid.pop(0)
+        if push:
+            self.skid.append(self.data)
+        require(len(self.skid) <= SKID_DEPTH, "skid buffer overflow")
+        self.outstanding += read - load
+        self.data_valid = returned
+        if returned:
+            self.data = returned_word
+        self.ready = ready
+
+        # counters, the drop a cycle late as in the chip
+        if transferred is not None:
+            self.sent += 1
+            self.log.append((self.cycle, "transfer", transferred))
+        self.dropped += self.drop_counted_late
+        self.drop_counted_late = drop
+
+        self.cycle += 1
+        return transferred
 
 
 # memory words

@@ -1,9 +1,12 @@
 import unittest
 
+import random
+
 from pep_model import (
-    LaneConfig, LaneInput, PixelState, TONES, clip, coefficient_address, coefficient_words,
-    fit, frame_words, pack_event, pixel_data, run_block, sat16, signed, step_pixel,
-    template_address, template_words, trigger, unpack_event, window_start_word, window_words,
+    EventQueue, LaneConfig, LaneInput, PixelState, QUEUE_DEPTH, SKID_DEPTH, TONES, clip,
+    coefficient_address, coefficient_words, fit, frame_words, pack_event, pixel_data, run_block,
+    sat16, signed, step_pixel, template_address, template_words, trigger, unpack_event,
+    window_start_word, window_words,
 )
 
 QUIET = 0x7FFF
@@ -260,6 +263,16 @@ class Words(unittest.TestCase):
         self.assertEqual(pack_event(0, 0, 0, 0, partner_dropped=True), 0x200)
         self.assertEqual(pack_event(0, 0, 0, 0, saturated=True), 0x100)
 
+    def test_event_drop_before(self):
+        self.assertEqual(pack_event(0, 0, 0, 0, drop_before=True), 0x80)
+        self.assertEqual(pack_event(3, 127, 0xFFFFF, -1, True, True, True, True),
+                         0xFFFFFFFFFFFFFF80)
+        self.assertTrue(unpack_event(0x180).drop_before)
+        self.assertFalse(unpack_event(0x100).drop_before)
+        for word in (0x01, 0x40, 0xC0):
+            with self.assertRaises(ValueError):
+                unpack_event(word)
+
     def test_event_round_trip(self):
         word = pack_event(2, 77, 123456, -4321, True, False, True)
         event = unpack_event(word)
@@ -482,6 +495,237 @@ class Lane(unittest.TestCase):
                           runs=[frame_words(0, pulse_frames(30, [(1, 5, 1000)]))])
         with self.assertRaises(ValueError):
             run_lane0(lane)
+
+
+def result_word(serial):
+    return pack_event(0, 0, serial, 0)
+
+
+def serial_of(word):
+    return unpack_event(word).frame
+
+
+def marked(word):
+    return unpack_event(word).drop_before
+
+
+class Stream:
+    def __init__(self, fitters=1):
+        self.queue = EventQueue(fitters)
+        self.serial = 0
+        self.words = []
+
+    def tick(self, ready, results=()):
+        word = self.queue.step(results, ready)
+        if word is not None:
+            self.words.append(word)
+
+    def deliver(self, count=1, ready=False):
+        results = [result_word(self.serial + number) for number in range(count)]
+        self.serial += count
+        self.tick(ready, results)
+        return [serial_of(word) for word in results]
+
+    def idle(self, cycles, ready):
+        for _ in range(cycles):
+            self.tick(ready)
+
+    def fill(self, results):
+        # one result in 12 cycles, the fitter's fastest, with the host link stalled
+        for _ in range(results):
+            self.deliver()
+            self.idle(11, ready=False)
+
+    def drain(self):
+        self.idle(4 * QUEUE_DEPTH, ready=True)
+
+    def entries(self, kind):
+        return [(cycle, word) for cycle, name, word in self.queue.log if name == kind]
+
+    def serials(self):
+        return [serial_of(word) for word in self.words]
+
+    def marks(self):
+        return [serial_of(word) for word in self.words if marked(word)]
+
+
+def gap_marks(serials):
+    # a word must be marked exactly where results are missing before it
+    expected = []
+    previous = -1
+    for serial in serials:
+        if serial != previous + 1:
+            expected.append(serial)
+        previous = serial
+    return expected
+
+
+class EventQueueDropMark(unittest.TestCase):
+    held = QUEUE_DEPTH + SKID_DEPTH
+
+    def test_no_drop_no_mark(self):
+        stream = Stream(fitters=2)
+        for _ in range(300):
+            stream.deliver(2, ready=True)
+            stream.idle(11, ready=True)
+        stream.drain()
+        self.assertEqual(stream.serials(), list(range(600)))
+        self.assertEqual(stream.marks(), [])
+        self.assertEqual((stream.queue.sent, stream.queue.dropped), (600, 0))
+
+    def test_stalled_stream_holds_258_results(self):
+        stream = Stream()
+        stream.fill(self.held + 1)
+        self.assertEqual([serial_of(word) for _, word in stream.entries("drop")], [self.held])
+        self.assertEqual(stream.queue.dropped, 1)
+        stream.drain()
+        self.assertEqual(stream.serials(), list(range(self.held)))
+        stream.deliver(ready=True)
+        stream.drain()
+        self.assertEqual(stream.serials()[-1], self.held + 1)
+        self.assertEqual(stream.marks(), [self.held + 1])
+
+    def test_drop_then_write_in_the_next_cycle(self):
+        stream = Stream(fitters=2)
+        stream.fill(self.held)
+
+        # the host link takes a word, so the read in the drop cycle frees an entry
+        first, second = stream.deliver(2, ready=True)
+        stream.idle(2, ready=False)
+        (drop_cycle, dropped), = stream.entries("drop")
+        write_cycle, written = stream.entries("write")[-1]
+        self.assertEqual((serial_of(dropped), serial_of(written)), (first, second))
+        self.assertEqual(write_cycle, drop_cycle + 1)
+        self.assertTrue(marked(written))
+
+        stream.drain()
+        stream.deliver(ready=True)
+        stream.drain()
+        self.assertEqual(stream.serials(), list(range(self.held)) + [second, second + 1])
+        self.assertEqual(stream.marks(), [second])
+
+    def test_several_drops_give_one_mark(self):
+        stream = Stream()
+        stream.fill(self.held + 3)
+        self.assertEqual(stream.queue.dropped, 3)
+        stream.drain()
+        for _ in range(3):
+            stream.deliver(ready=True)
+            stream.idle(11, ready=True)
+        stream.drain()
+        self.assertEqual(stream.serials(), list(range(self.held)) + [261, 262, 263])
+        self.assertEqual(stream.marks(), [261])
+        self.assertEqual((stream.queue.sent, stream.queue.dropped), (self.held + 3, 3))
+
+    def test_core_reset_clears_a_pending_mark(self):
+        stream = Stream()
+        stream.fill(self.held + 1)
+        self.assertTrue(stream.queue.drop_mark)
+        stream.queue.reset()
+        stream.words = []
+        for _ in range(3):
+            stream.deliver(ready=True)
+            stream.idle(11, ready=True)
+        stream.drain()
+        self.assertEqual(stream.serials(), [259, 260, 261])
+        self.assertEqual(stream.marks(), [])
+        self.assertEqual((stream.queue.sent, stream.queue.dropped), (3, 0))
+
+    def test_drop_after_core_reset_marks_the_first_word(self):
+        stream = Stream()
+        stream.fill(5)
+        stream.queue.reset()
+        stream.words = []
+        stream.fill(self.held + 1)
+        stream.drain()
+        stream.deliver(ready=True)
+        stream.drain()
+        self.assertEqual(stream.serials()[0], 5)
+        self.assertEqual(stream.marks(), [5 + self.held + 1])
+
+    def test_throttled_stream_at_the_full_boundary(self):
+        stream = Stream(fitters=2)
+        for cycle in range(20000):
+            ready = cycle % 10 == 0
+            if cycle % 12 == 0:
+                stream.deliver(1, ready)
+            elif cycle % 12 == 5:
+                stream.deliver(1, ready)
+            else:
+                stream.tick(ready)
+        stream.drain()
+        serials = stream.serials()
+        marks = stream.marks()
+        self.assertEqual(marks, gap_marks(serials))
+        self.assertEqual(stream.queue.dropped, stream.serial - len(serials))
+        self.assertEqual(stream.queue.sent, len(serials))
+
+        # each gap has its own mark, so marks fall on neighbouring words
+        positions = [number for number, word in enumerate(stream.words) if marked(word)]
+        self.assertGreater(len(marks), 300)
+        self.assertTrue(any(later == earlier + 1 for earlier, later in zip(positions, positions[1:])))
+        self.assertTrue(any(later > earlier + 1 for earlier, later in zip(positions, positions[1:])))
+
+    def test_two_results_one_entry_from_full(self):
+        stream = Stream(fitters=2)
+        stream.fill(self.held - 1)
+        first, second = stream.deliver(2)
+        stream.idle(3, ready=False)
+        write_cycle, written = stream.entries("write")[-1]
+        (drop_cycle, dropped), = stream.entries("drop")
+        self.assertEqual((serial_of(written), serial_of(dropped)), (first, second))
+        self.assertEqual(drop_cycle, write_cycle + 1)
+        self.assertFalse(marked(written))
+        stream.drain()
+        stream.deliver(ready=True)
+        stream.drain()
+        self.assertEqual(stream.serials(), list(range(self.held)) + [second + 1])
+        self.assertEqual(stream.marks(), [second + 1])
+
+    def test_two_results_one_entry_from_full_with_a_drop_pending(self):
+        stream = Stream(fitters=2)
+        stream.fill(self.held + 1)
+
+        # one word to the port, so the queue is one entry from full with the mark pending
+        stream.tick(ready=True)
+        stream.idle(4, ready=False)
+        self.assertEqual(len(stream.queue.queue), QUEUE_DEPTH - 1)
+        self.assertTrue(stream.queue.drop_mark)
+
+        first, second = stream.deliver(2)
+        stream.idle(3, ready=False)
+        write_cycle, written = stream.entries("write")[-1]
+        drop_cycle, dropped = stream.entries("drop")[-1]
+        self.assertEqual((serial_of(written), serial_of(dropped)), (first, second))
+        self.assertEqual(drop_cycle, write_cycle + 1)
+        self.assertTrue(marked(written))
+        stream.drain()
+        stream.deliver(ready=True)
+        stream.drain()
+        self.assertEqual(stream.marks(), [first, second + 1])
+        self.assertEqual(stream.queue.dropped, 2)
+
+    def test_random_traffic_marks_every_gap(self):
+        rng = random.Random(21)
+        for fitters in (1, 2, 3):
+            stream = Stream(fitters)
+            next_free = [0] * fitters
+            while stream.queue.cycle < 30000:
+                # phases of stalled, throttled and open host link
+                rate = rng.choice((0.0, 0.0, 0.02, 0.1, 0.5, 1.0))
+                for _ in range(rng.randint(1, 6000)):
+                    cycle = stream.queue.cycle
+                    count = 0
+                    for fitter in range(fitters):
+                        if cycle >= next_free[fitter] and rng.random() < 0.5:
+                            next_free[fitter] = cycle + 12
+                            count += 1
+                    stream.deliver(count, rng.random() < rate)
+            stream.drain()
+            serials = stream.serials()
+            self.assertEqual(stream.marks(), gap_marks(serials), f"{fitters} fitters")
+            self.assertEqual(stream.queue.dropped, stream.serial - len(serials))
+            self.assertGreater(stream.queue.dropped, 0)
 
 
 class CaseFile(unittest.TestCase):
