@@ -902,6 +902,7 @@ eco-layout: eco-start
 		eco/finish.tcl $(ECO_SPARES) --settings "$(TOOL_VERSIONS)" "$(ECO_LAYOUT_ENV)" \
 		--outputs $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v -- \
 		env $(ECO_LAYOUT_ENV) $(call layout,eco/finish.tcl)
+	python3 eco/spef_connected.py --spef $(ECO_DIR)/6_final.spef --nets $(ECO_DIR)/eco_nets.txt
 	@$(STAMP) $(ECO_DIR)/eco_chains.stamp --log $(ECO_DIR)/logs/eco_chains.log \
 		--inputs $(TOP_DIR)/reports/3_place.chains $(TOP_DIR)/6_final.v $(LANE_DIR)/6_final.v \
 		$(LANE_DIR)/reports/3_place.chains $(ECO_DIR)/reports/eco_edit.rpt eco/eco_chains.py scripts/scan_order.py \

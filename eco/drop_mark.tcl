@@ -65,23 +65,23 @@ proc eco_free_clock_leaf {net} {
 set drop_flop [eco_inst {u_events.drop_q$_DFF_PP0_}]
 set event_ram [eco_inst u_events.u_events.u_ram]
 set drop_net [eco_pin_net $drop_flop D]
-set write_net [eco_pin_net $event_ram A_WEN]
+set read_enable_net [eco_pin_net $event_ram A_REN]
 set data_pin [$event_ram findITerm {A_DIN[7]}]
 set old_data_net [eco_pin_net $event_ram {A_DIN[7]}]
 set fanout_limit 8
 
-# The spares come from the event queue's group nearest the driver of the macro's write enable, which
+# The spares come from the event queue's group nearest the driver of the macro's read enable, which
 # takes one more load, and that is also the group nearest the data pin among those beside the queue.
-set write_driver [eco_driver $write_net]
+set read_enable_driver [eco_driver $read_enable_net]
 set best ""
 foreach inst [$block getInsts] {
     if {![regexp {^spare_(event_queue|formatter)_(\d+)_0$} [$inst getName] -> unit number]} continue
-    set distance [eco_distance $inst $write_driver]
+    set distance [eco_distance $inst $read_enable_driver]
     if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance spare_${unit}_$number] }
 }
 if {$best eq ""} { stage_fail "no spare group in the event queue" }
 set group [lindex $best 1]
-set roles {mark_flop sg13g2_sdfrbpq_1 mark_nor sg13g2_nor2_2 mark_a21oi sg13g2_a21oi_2 mark_delay_nand sg13g2_nand2_2
+set roles {mark_flop sg13g2_sdfrbpq_1 mark_a21oi sg13g2_a21oi_2 mark_inverter sg13g2_inv_2 mark_delay_nand sg13g2_nand2_2
     mark_delay_o21ai sg13g2_o21ai_1 mark_buffer sg13g2_buf_2}
 set cells {}
 foreach inst [$block getInsts] {
@@ -94,8 +94,8 @@ foreach {role master} $roles {
     if {![dict exists $cells $role]} { stage_fail "spare group $group has no free $master" }
 }
 set mark_flop [dict get $cells mark_flop]
-set nor_gate [dict get $cells mark_nor]
 set and_or_gate [dict get $cells mark_a21oi]
+set inverter [dict get $cells mark_inverter]
 set delay_nand [dict get $cells mark_delay_nand]
 set delay_o21ai [dict get $cells mark_delay_o21ai]
 set buffer [dict get $cells mark_buffer]
@@ -159,15 +159,15 @@ set chain_next [lindex $best 1]
 set scan_in_net [eco_pin_net $chain_next SCD]
 set scan_enable_net [eco_pin_net $chain_next SCE]
 
-foreach net [list $clock_net $scan_enable_net $write_net $drop_net] {
+foreach net [list $clock_net $scan_enable_net $read_enable_net $drop_net] {
     if {[eco_sinks $net] >= $fanout_limit} { stage_fail "[$net getName] has [eco_sinks $net] loads, no room for one more" }
 }
 
 # A net that gains a pin and has wire above the ECO's layers keeps its wiring and gets a branch from
 # its nearest pin to the new pin. Every other net whose pins change is drawn again whole, on the
 # ECO's layers.
-set extended [lmap net [list $drop_net $write_net $clock_net $reset_net] { $net getName }]
-set new_pin [dict create [$drop_net getName] [$nor_gate getName]/A [$write_net getName] [$and_or_gate getName]/B1 \
+set extended [lmap net [list $drop_net $read_enable_net $clock_net $reset_net] { $net getName }]
+set new_pin [dict create [$drop_net getName] [$and_or_gate getName]/B1 [$read_enable_net getName] [$and_or_gate getName]/A2 \
     [$clock_net getName] [$mark_flop getName]/CLK [$reset_net getName] [$mark_flop getName]/RESET_B]
 set rerouted {}
 set lost_pin {}
@@ -181,16 +181,15 @@ foreach inst [dict values $cells] {
     }
 }
 set mark_net [odb::dbNet_create $block u_events.drop_mark_q]
-set mark_held_net [odb::dbNet_create $block u_events.drop_mark_held]
+set mark_low_net [odb::dbNet_create $block u_events.drop_mark_low]
 set mark_next_net [odb::dbNet_create $block u_events.drop_mark_next]
 set mark_data_net [odb::dbNet_create $block u_events.drop_mark_data]
 set delay_nets [list [odb::dbNet_create $block u_events.drop_mark_delay_0] [odb::dbNet_create $block u_events.drop_mark_delay_1]]
 
-# next mark = !write & (drop | mark); a drop never meets a write, and the a21oi takes the nor's
-# output on both of its and-inputs
-foreach {inst pin net} [list $nor_gate A $drop_net $nor_gate B $mark_net $nor_gate Y $mark_held_net \
-        $and_or_gate A1 $mark_held_net $and_or_gate A2 $mark_held_net $and_or_gate B1 $write_net \
-        $and_or_gate Y $mark_next_net $mark_flop D $mark_next_net $mark_flop CLK $clock_net \
+# next mark = drop | (mark & read enable), the read enable being the inverse of the write
+foreach {inst pin net} [list $and_or_gate A1 $mark_net $and_or_gate A2 $read_enable_net $and_or_gate B1 $drop_net \
+        $and_or_gate Y $mark_low_net $inverter A $mark_low_net $inverter Y $mark_next_net \
+        $mark_flop D $mark_next_net $mark_flop CLK $clock_net \
         $mark_flop RESET_B $reset_net $mark_flop Q $mark_net] {
     [$inst findITerm $pin] connect $net
 }
@@ -226,7 +225,7 @@ if {$stitch} {
     [$mark_flop findITerm SCE] connect $tie
     [$mark_flop findITerm SCD] connect $tie
 }
-lappend rerouted [$mark_net getName] [$mark_held_net getName] [$mark_next_net getName] [$mark_data_net getName] \
+lappend rerouted [$mark_net getName] [$mark_low_net getName] [$mark_next_net getName] [$mark_data_net getName] \
     {*}[lmap net $delay_nets { $net getName }] [$old_data_net getName]
 lappend lost_pin [$old_data_net getName]
 set rerouted [lsort -unique $rerouted]
@@ -259,7 +258,7 @@ foreach {role inst} [concat $cells [list chain_next $chain_next]] {
     puts $report [format "%-14s %-44s %-18s at %.2f %.2f" $role [$inst getName] [[$inst getMaster] getName] \
         [microns $x] [microns $y]]
 }
-foreach {role net} [list drop $drop_net write_enable $write_net clock $clock_net reset $reset_net \
+foreach {role net} [list drop $drop_net read_enable $read_enable_net clock $clock_net reset $reset_net \
         scan_enable $scan_enable_net scan_in $scan_in_net old_data $old_data_net] {
     puts $report [format "%-14s %-44s %d loads" $role [$net getName] [eco_sinks $net]]
 }

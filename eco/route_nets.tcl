@@ -83,9 +83,9 @@ foreach net [$block getNets] {
 }
 puts "eco: pass $pass, $held nets held as special wiring with $shapes shapes, [llength $touched] nets to route"
 
-# a via of the branch whose cut overlaps or nears one of the net's own cuts that the branch's start
-# let go, without being that very cut
-proc eco_cut_clash {branch kept} {
+# A cut of the branch that nears a cut of its net on the starting pin without being that cut
+# breaks the cut rules once both are one net again.
+proc eco_branch_fault {branch kept} {
     set wire [$branch getWire]
     if {$wire eq "NULL"} { return "no wire" }
     set shape [odb::dbShape]
@@ -97,8 +97,9 @@ proc eco_cut_clash {branch kept} {
         foreach entry $kept {
             if {[lindex $entry 0] ne "via"} continue
             lassign [lrange $entry 2 3] other_x other_y
-            if {$x == $other_x && $y == $other_y} continue
-            if {abs($x - $other_x) < [dbu 0.5] && abs($y - $other_y) < [dbu 0.5]} { return "[microns $x] [microns $y]" }
+            if {($x != $other_x || $y != $other_y) && abs($x - $other_x) < [dbu 0.5] && abs($y - $other_y) < [dbu 0.5]} {
+                return "a cut beside the net's own at [microns $x] [microns $y]"
+            }
         }
     }
     return ""
@@ -116,8 +117,9 @@ if {$pass eq "rerouted"} {
 } else {
     # One branch at a time, each with its own net's wiring on the starting pin let go, so that it
     # can reach the pin, while the other branches and every other net's wiring stay in its way. A
-    # branch whose cut on that pin lands beside the net's own cut, not on it, is drawn again from the
-    # next pin.
+    # branch that puts a cut beside the net's own is drawn again from the next pin. A branch can
+    # also come apart from its net in extraction (one that ran along its net's Metal2 into the net's
+    # cut did), so the finish step checks that every changed net is extracted whole.
     foreach {branch name hops} $branches { [$block findNet $branch] setSpecial }
     foreach {branch name hops} $branches {
         set branch_net [$block findNet $branch]
@@ -143,11 +145,11 @@ if {$pass eq "rerouted"} {
             }
             eco_route
             foreach entry $kept { odb::dbSBox_create [dict get $specials $name] {*}[lrange $entry 1 end] NONE }
-            set clash [eco_cut_clash $branch_net $kept]
-            puts "eco: branch $branch of $name from [[$hop getInst] getName]/[[$hop getMTerm] getName]: [expr {$clash eq "" ? "routed" : "cut beside the net's own at $clash"}]"
+            set fault [eco_branch_fault $branch_net $kept]
+            puts "eco: branch $branch of $name from [[$hop getInst] getName]/[[$hop getMTerm] getName]: [expr {$fault eq "" ? "routed" : $fault}]"
             $hop disconnect
             $hop connect $net
-            if {$clash eq ""} {
+            if {$fault eq ""} {
                 set done 1
                 break
             }
