@@ -590,7 +590,7 @@ bench-event-queue: eco-source
 		( cd $(EVENT_QUEUE_DIR) && timeout $(BENCH_TIMEOUT) \
 			$(call bench_sim,files_$$fitters.f,tb_pep_event_queue,) > sim_$$fitters.log 2>&1 ) || \
 			{ tail -20 $(EVENT_QUEUE_DIR)/sim_$$fitters.log; exit 1; }; \
-		grep -E "fill:|backlog:|^results|cycles with two|CHECK FAILED|BENCH" $(EVENT_QUEUE_DIR)/sim_$$fitters.log; \
+		grep -E "fill:|backlog:|^results|cycles with two|boundary:|one short of full:|drop then reset:|CHECK FAILED|BENCH" $(EVENT_QUEUE_DIR)/sim_$$fitters.log; \
 		grep -q "^BENCH PASS" $(EVENT_QUEUE_DIR)/sim_$$fitters.log || exit 1; \
 	done
 
@@ -608,7 +608,7 @@ bench-seeds: eco-source
 		> $(SEEDS_DIR)/files.f
 	@status=0; for seed in $(BENCH_SEEDS); do \
 		for run in $(BENCH_RUNS); do \
-			extra=; test $$run = midcapture && extra=+model_case; \
+			extra=; test $$run = midcapture && extra=+model_case; test $$run = collision && extra=+queue_drops; \
 			( timeout $(BENCH_TIMEOUT) $(call bench_sim,$(SEEDS_DIR)/files.f,tb_dipper_pep, \
 				+test=$$run +seed=$$seed +period_ns=$(CORE_PERIOD_NS) $$extra) > $(SEEDS_DIR)/$${run}_$$seed.log 2>&1; \
 				echo $$? > $(SEEDS_DIR)/$${run}_$$seed.status ) & \

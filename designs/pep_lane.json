@@ -94,7 +94,7 @@
       "+test=randstart +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=laneclock",
       "+test=backpressure",
-      "+test=collision",
+      "+test=collision +queue_drops",
       "+test=stress",
       "+test=midcapture +model_case",
       "+test=rejoin",

@@ -27,9 +27,10 @@ BENCH_PLUSARGS = [
     "+test=randstart +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
     "+test=laneclock",
     "+test=backpressure",
-    "+test=collision",
+    "+test=collision +queue_drops",
     "+test=stress",
-    # the sign-off list takes twelve runs at most, so the model case follows midcapture
+    # the sign-off list takes twelve runs at most, so the model case follows midcapture and the
+    # stall-and-drop case follows collision, since the goals on the workload run forbid drops
     "+test=midcapture +model_case",
     "+test=rejoin",
     "+test=ring",
