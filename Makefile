@@ -486,9 +486,9 @@ handoff-sdc: finish-lane finish-eco views-lane
 		$(call plain_sdc,$(LANE_DIR),pep_lane,$(mode),$(LANE_MACROS),,$(LANE_LEFS),$(grade))\
 		$(call plain_sdc,$(ECO_DIR),dipper_pep,$(mode),$(TOP_MACROS),$(TOP_VIEW_BLOCKS),$(TOP_LEFS),$(grade))))
 
-handoff: views-lane views-eco synth-eco gray-report-lane handoff-netlists handoff-sdc
+handoff: views-lane views-eco synth-eco gray-report-lane handoff-netlists handoff-sdc mask-record
 	$(call handoff_level,$(LANE_DIR),pep_lane,lane,$(CHECK_DIR)/gray_buses.rpt:gray-report-lane)
-	$(call handoff_level,$(ECO_DIR),dipper_pep,top,,$(TOP_DIR))
+	$(call handoff_level,$(ECO_DIR),dipper_pep,top,$(ECO_XOR_DIR)/mask_xor.rpt:mask-record,$(TOP_DIR))
 	@$(MAKE) --no-print-directory handoff-cross-check
 
 # the views of each level against each other, and the partition's cell in the top's GDS against its own
@@ -793,7 +793,7 @@ ci: function-lane function-top xcheck bench-two-fitters bench-event-queue place 
 # target at the end. The sign-off runs stand on lines without $(MAKE), so that make -n leaves them out.
 GRADE_CHECKS  := flat-timing fill-timing fill-power power-grid bench-seeds
 LAYOUT_CHECKS := gray-report-lane scan-shift antenna-strict xcheck check-floorplan-lane check-floorplan-top \
-	mask-record eco-scan-miss
+	eco-scan-miss
 SIGNOFF_FAILED = $(CHECK_DIR)/signoff.failed
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs once a layout is final
 SIGNOFF_FLAGS ?=
