@@ -16,14 +16,14 @@ dipper_pep,core_area_um2,1.01018e+07
 dipper_pep,die_area_um2,1.03551e+07
 dipper_pep,excepted_endpoints,532
 dipper_pep,exceptions,17
-dipper_pep,hold_slack_ns,0.110993
+dipper_pep,hold_slack_ns,0.081831
 dipper_pep,max_delays_ns,5
 dipper_pep,period_ns,8.695
-dipper_pep,power_mw,112.58
+dipper_pep,power_mw,112.586
 dipper_pep,setup_slack_ns,1.21573
-dipper_pep,synth_cells,17433
-dipper_pep,timed_endpoints,25922
-dipper_pep,wire_length_um,2.8024e+06
+dipper_pep,synth_cells,17426
+dipper_pep,timed_endpoints,25927
+dipper_pep,wire_length_um,2.80294e+06
 dipper_pep_126,bench_deskew_align_fails,12
 dipper_pep_126,bench_fit_cycles,16
 dipper_pep_126,bench_pair_cycles,32
@@ -41,14 +41,14 @@ dipper_pep_126,core_area_um2,1.01018e+07
 dipper_pep_126,die_area_um2,1.03551e+07
 dipper_pep_126,excepted_endpoints,532
 dipper_pep_126,exceptions,17
-dipper_pep_126,hold_slack_ns,0.110993
+dipper_pep_126,hold_slack_ns,0.081831
 dipper_pep_126,max_delays_ns,5
 dipper_pep_126,period_ns,7.905
-dipper_pep_126,power_mw,111.173
+dipper_pep_126,power_mw,111.179
 dipper_pep_126,setup_slack_ns,0.425732
-dipper_pep_126,synth_cells,17433
-dipper_pep_126,timed_endpoints,25922
-dipper_pep_126,wire_length_um,2.8024e+06
+dipper_pep_126,synth_cells,17426
+dipper_pep_126,timed_endpoints,25927
+dipper_pep_126,wire_length_um,2.80294e+06
 pep_lane,bench_deskew_align_fails,12
 pep_lane,bench_fit_cycles,16
 pep_lane,bench_pair_cycles,32
