@@ -260,8 +260,8 @@ and each names the check or run that covers its fix.
      - The change is refused at its start unless both routed DEFs, the
        partition GDS and the kit's cell and macro GDS match the figures
        recorded for release 2.0 in the run records.
-     - ``scripts/eco_start_check.py``, which must refuse one substituted
-       kit cell GDS while the DEF still matches (run record of release 2.1)
+     - the start check of ``make eco-start``, which refused one substituted kit cell GDS
+       while both DEFs still matched (run record of the ECO)
    * - ECO2
      - Incremental routing on the routed top also moves nets that the change
        does not touch, and the clock trunks with them, because neither a
@@ -280,10 +280,12 @@ and each names the check or run that covers its fix.
        bench check. The goals of the workload run forbid drops.
      - moderate
      - The case that stalls the stream until results are dropped rides on
-       an existing run behind a plusarg, and all runs together stay under
-       40 s.
-     - the bench at both grades, which must catch mutants of
-       ``drop_mark_q`` (stuck, clear lost, reset lost)
+       the collision run behind ``+queue_drops``, and all runs together
+       should stay under 40 s. They take 40 s at 115 MHz and 42 s at
+       126.5 MHz under the sign-off command, a listed miss.
+     - the bench at both grades, which catches hand-made mutants of
+       ``drop_mark_q`` (stuck at 0 and 1, clear lost, reset lost) in the
+       top's case and in the event queue bench
    * - ECO4
      - Renaming the spare flip-flop after the RTL register removes a cell
        of the starting placement, so the frozen placement check fails. The
@@ -304,5 +306,5 @@ and each names the check or run that covers its fix.
      - The new register is stitched into one of the top's core-clock
        chains, and the floorplan, scan and spare checks read the layout of
        the change.
-     - each of these checks, which must fail on a layout of the change with
-       the used spare left off the chains
+     - ``make eco-scan-miss``, in which each of these checks fails on a
+       layout of the change with the used spare left off the chains

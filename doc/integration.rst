@@ -8,7 +8,8 @@ partition ``pep_lane``. It comes in two speed grades on one layout, 115 MHz
 and 126.5 MHz (see *Speed grades*). The figures below come from the routed
 and filled layout of revision 2 that ``make signoff`` built from a clean
 checkout of commit ``9198db8`` (run records *Speed grade 126.5 MHz* and
-*Release 2.0*) unless a figure names another run. Release 1.0, with its
+*Release 2.0*) unless a figure names another run, and they hold for
+release 2.1 except where release 2.1 is named. Release 1.0, with its
 own layout, is described by these notes as of commit ``caf194e``.
 Coordinates are in um, with the lower-left corner of each level at (0, 0).
 
@@ -254,6 +255,17 @@ counters, the ports and the pins are unchanged, so a host link that ignores
 bit 7 sees no difference between the releases. Release 2.0 can still be
 rebuilt from commit ``9198db8`` and release 1.0 from commit ``6e1b3ea``.
 
+The layout of release 2.1 is release 2.0's with six spare cells of the
+top's formatter group 0 rewired and 17 nets routed anew on Metal1 to Metal3.
+No cell is added, removed, moved or resized, the outline, the pins and
+their order are those of 2.0, and the partition and its views are
+unchanged. Only the masks of Via1, Metal2, Via2 and Metal3 change; every
+base layer, its fill included, is that of 2.0. The hand-off of the top
+holds ``mask_xor.rpt``, the layer-by-layer XOR of the filled GDS of both
+releases, for the mask order. Its views, netlists, SPEF, plain SDC, scan
+order (chain 16 is one flip-flop longer) and spare list are those of the
+changed layout, and its synthesized netlist is that of the patched RTL.
+
 Clocks
 ------
 
@@ -424,7 +436,7 @@ figures below come from the final netlists of this release.
    * - ``dipper_pep``
      - 22
      - chains 0 to 15 are the partitions' chains, 16 to 20 have 909 or 910
-       (4,547) and 21 has 253, 21,500 in all
+       (4,548) and 21 has 253, 21,501 in all
      - 495 buffers and 174 inverters outside the partitions
 
 No chain has a lockup latch, and every chain stays in one clock domain. Some
@@ -432,7 +444,8 @@ scan paths pass through two or four inverters between neighbouring
 flip-flops, most of them added by timing repair, so every flip-flop still
 receives its scan data uninverted. Of the 628 cells on the top's own chains
 16 to 21, 355 are hold buffers. The spare flip-flops are on no chain (see
-*Spare cells*).
+*Spare cells*), except ``spare_formatter_0_0``, which release 2.1 stitches
+into chain 16 ahead of ``u_events.data_q[29]`` as the drop mark register.
 
 Spare cells
 -----------
@@ -464,7 +477,11 @@ likely to touch.
 group, cell, role, location and orientation, from the final DEF. The
 hand-off stops if a spare of the placed layout is missing, unplaced or has
 an input that is not tied, or if a spare's output drives anything. A spare
-that a later change uses must leave the list.
+that a later change uses must leave the list. Release 2.1 uses six spares
+of the top's formatter group 0 (``spare_formatter_0_0``, ``_1``, ``_3``,
+``_4``, ``_5`` and ``_9``), which ``eco/spares_used.txt`` lists and the
+hand-off's list leaves off: 179 gates and 45 flip-flops of the top remain
+free.
 
 Speed grades
 ------------
