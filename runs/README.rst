@@ -410,3 +410,103 @@ the clock tree. Area is the standard-cell area without fill, in um2.
      - 0
      - 537,523
      - SIGNOFF PASS, 31 checks
+   * - 40
+     - dipper_pep_126
+     - ECO, spares beside the drop register, changed nets drawn again on Metal2 and Metal3
+     - +0.426
+     - 0
+     - \-
+     - 0
+     - 0
+     - 537,523
+     - slew 1.836 ns at the event macro's data pin, ten masks change (`release 2.1 ECO <17-eco-2-1.rst>`_)
+   * - 41
+     - dipper_pep_126
+     - ECO, kept wiring with the layers open
+     - \-
+     - \-
+     - \-
+     - 0
+     - 26
+     - 537,523
+     - branches on Metal4 and Metal5, the drop net moved
+   * - 42
+     - dipper_pep_126
+     - ECO, formatter group, buffer alone to the data pin
+     - +0.426
+     - 0
+     - -0.028
+     - 0
+     - 0
+     - 537,523
+     - hold at the data pin
+   * - 43
+     - dipper_pep_126
+     - ECO, write enable with a branch
+     - +0.426
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 537,523
+     - one net partial in extraction
+   * - 44
+     - dipper_pep_126
+     - ECO, read enable, hold delay, branches one at a time
+     - +0.426
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 537,523
+     - SIGNOFF PASS in the working build
+   * - 45
+     - both levels
+     - ``make signoff`` from a clean checkout, four configurations
+     - +0.426
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 537,523
+     - SIGNOFF PASS under all four configurations, every own check of both grades passes (`release 2.1 <18-release-2-1.rst>`_)
+   * - 46
+     - pep_lane
+     - release run
+     - +1.178
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 405,997
+     - SIGNOFF PASS, 30 checks (`release 2.1 <18-release-2-1.rst>`_)
+   * - 47
+     - dipper_pep
+     - release run
+     - +1.216
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 537,523
+     - SIGNOFF PASS, 32 checks, frozen included
+   * - 48
+     - pep_lane_126
+     - release run
+     - +1.178
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 405,997
+     - SIGNOFF PASS, 30 checks
+   * - 49
+     - dipper_pep_126
+     - release run
+     - +0.426
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 537,523
+     - SIGNOFF PASS, 32 checks, frozen included
