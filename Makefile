@@ -380,9 +380,9 @@ HANDOFF_HELPER  := $(SIGNOFF_SDC_DIR)/sdc.tcl
 
 # the parasitics of each corner, from the level's parasitics stage
 HANDOFF_SPEF_DIR_pep_lane      ?= $(LANE_DIR)/parasitics
-HANDOFF_SPEF_DIR_dipper_pep    ?= $(ECO_DIR)/parasitics
+HANDOFF_SPEF_DIR_dipper_pep    ?= $(TOP_DIR)/parasitics
 HANDOFF_SPEF_TARGET_pep_lane   ?= finish-lane
-HANDOFF_SPEF_TARGET_dipper_pep ?= finish-eco
+HANDOFF_SPEF_TARGET_dipper_pep ?= finish-top
 handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_DIR_$(1))/$(1)_$(corner).spef)
 
 # netlist with supply connections, from the final database in the router
@@ -403,7 +403,7 @@ endef
 # The plain text holds the grade's core period as a number. Its name, records and stamps end in the
 # grade's suffix (dipper_pep_126.func.sdc), so that the constraints of both grades can stand side by side.
 HANDOFF_SDC_ROOT ?= $(BUILD)
-handoff_sdc_dir = $(if $(filter dipper_pep,$(1)),$(ECO_BUILD),$(HANDOFF_SDC_ROOT))/$(1)/handoff_sdc
+handoff_sdc_dir = $(HANDOFF_SDC_ROOT)/$(1)/handoff_sdc
 # $(call plain_sdc_file,level,mode,grade) and $(call plain_sdc_step,level,mode,grade)
 plain_sdc_file = $(call handoff_sdc_dir,$(1))/$(1)$(call grade_suffix,$(3)).$(2).sdc
 plain_sdc_step = $(call handoff_sdc_dir,$(1))/$(2)$(call grade_suffix,$(3))
@@ -434,31 +434,22 @@ endef
 
 # files of a level's hand-off with the target that writes each
 # $(call handoff_files,level dir,level,lane or top)
-# the top's come from the ECO, whose synthesized netlist is that of the patched RTL
-handoff_stage = $(if $(filter top,$(1)),eco,$(1))
-handoff_files = $(1)/final.gds:finish-$(call handoff_stage,$(3)) $(1)/$(2).lef:views-$(call handoff_stage,$(3)) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).lib:views-$(call handoff_stage,$(3))) \
-	$(if $(filter top,$(3)),$(ECO_SYNTH_DIR),$(1))/1_synth.v:synth-$(call handoff_stage,$(3)) \
-	$(1)/6_final.v:finish-$(call handoff_stage,$(3)) $(1)/6_final_pg.v:handoff-netlists \
-	$(1)/6_final.def:finish-$(call handoff_stage,$(3)) \
+handoff_files = $(1)/final.gds:finish-$(3) $(1)/$(2).lef:views-$(3) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).lib:views-$(3)) \
+	$(1)/1_synth.v:synth-$(3) $(1)/6_final.v:finish-$(3) $(1)/6_final_pg.v:handoff-netlists \
+	$(1)/6_final.def:finish-$(3) \
 	$(foreach spef,$(call handoff_spefs,$(2)),$(spef):$(HANDOFF_SPEF_TARGET_$(2))) \
 	$(foreach grade,$(GRADES),$(call plain_sdc_file,$(2),func,$(grade)):handoff-sdc \
 		$(call plain_sdc_file,$(2),shift,$(grade)):handoff-sdc)
 
-# scan order of a level, traced from its final netlist and checked against the scan stage; an ECO
-# layout keeps the placed order of the layout it started from, with the ECO's register added
-# $(call scan_order,level dir,lane or top,table,start layout dir of an ECO)
+# scan order of a level, traced from its final netlist and checked against the scan stage
+# $(call scan_order,level dir,lane or top,table)
 scan_order = python3 scripts/scan_order.py --netlist $(1)/6_final.v --chains $(1)/reports/3_place.chains \
-	--placed $(or $(4),$(1))/3_place.v $(if $(4),--eco-edit $(1)/reports/eco_edit.rpt) \
+	--placed $(1)/3_place.v \
 	$(if $(filter top,$(2)),--partition $(LANE_DIR)/6_final.v $(LANE_DIR)/reports/3_place.chains) \
 	--out $(3)
 
-# spares of a level; those that an ECO used are left off
-# $(call spare_list,level dir,table,start layout dir of an ECO)
-spare_list = python3 scripts/spare_list.py --def $(1)/6_final.def --reference $(or $(3),$(1))/3_place.def \
-	$(if $(3),--used $(ECO_SPARES)) --lef $(CELL_LEF) --out $(2)
-
-# $(call handoff_level,level dir,level,lane or top,more files,start layout dir of an ECO)
+# $(call handoff_level,level dir,level,lane or top,more files)
 define handoff_level
 	@for spef in $(call handoff_spefs,$(2)); do \
 		test -f $$spef || { echo "HANDOFF FAIL: no $$spef from the parasitics stage"; exit 1; }; \
@@ -467,8 +458,9 @@ define handoff_level
 	@cp $(foreach file,$(call handoff_files,$(1),$(2),$(3)) $(4),$(firstword $(subst :, ,$(file)))) $(HANDOFF_DIR)/$(2)/
 	@python3 scripts/handoff_notch_pins.py $(1)/6_final.def --outline $(HANDOFF_DIR)/$(2)/outline_pins.txt \
 		$(if $(filter top,$(3)),--notch $(HANDOFF_DIR)/$(2)/notch_pins.txt)
-	@$(call scan_order,$(1),$(3),$(HANDOFF_DIR)/$(2)/scan_chains.txt,$(5))
-	@$(call spare_list,$(1),$(HANDOFF_DIR)/$(2)/spare_cells.txt,$(5))
+	@$(call scan_order,$(1),$(3),$(HANDOFF_DIR)/$(2)/scan_chains.txt)
+	@python3 scripts/spare_list.py --def $(1)/6_final.def --reference $(1)/3_place.def \
+		--lef $(CELL_LEF) --out $(HANDOFF_DIR)/$(2)/spare_cells.txt
 	@python3 scripts/handoff_manifest.py --folder $(HANDOFF_DIR)/$(2) --out $(HANDOFF_DIR)/$(2)/manifest.txt \
 		$(foreach file,$(call handoff_files,$(1),$(2),$(3)) $(4),--file $(subst :, ,$(file))) \
 		--file outline_pins.txt handoff --file scan_chains.txt handoff \
@@ -477,18 +469,18 @@ define handoff_level
 endef
 
 .PHONY: handoff-netlists handoff-sdc handoff-cross-check
-handoff-netlists: finish-lane finish-eco
+handoff-netlists: finish-lane finish-top
 	$(call supply_netlist,$(LANE_DIR))
-	$(call supply_netlist,$(ECO_DIR))
+	$(call supply_netlist,$(TOP_DIR))
 
-handoff-sdc: finish-lane finish-eco views-lane
+handoff-sdc: finish-lane finish-top views-lane
 	$(foreach grade,$(GRADES),$(foreach mode,func shift,\
 		$(call plain_sdc,$(LANE_DIR),pep_lane,$(mode),$(LANE_MACROS),,$(LANE_LEFS),$(grade))\
-		$(call plain_sdc,$(ECO_DIR),dipper_pep,$(mode),$(TOP_MACROS),$(TOP_VIEW_BLOCKS),$(TOP_LEFS),$(grade))))
+		$(call plain_sdc,$(TOP_DIR),dipper_pep,$(mode),$(TOP_MACROS),$(TOP_VIEW_BLOCKS),$(TOP_LEFS),$(grade))))
 
-handoff: views-lane views-eco synth-eco gray-report-lane handoff-netlists handoff-sdc mask-record
+handoff: views-lane views-top gray-report-lane handoff-netlists handoff-sdc
 	$(call handoff_level,$(LANE_DIR),pep_lane,lane,$(CHECK_DIR)/gray_buses.rpt:gray-report-lane)
-	$(call handoff_level,$(ECO_DIR),dipper_pep,top,$(ECO_XOR_DIR)/mask_xor.rpt:mask-record,$(TOP_DIR))
+	$(call handoff_level,$(TOP_DIR),dipper_pep,top)
 	@$(MAKE) --no-print-directory handoff-cross-check
 
 # the views of each level against each other, and the partition's cell in the top's GDS against its own
@@ -520,16 +512,11 @@ check-floorplan-lane: place-lane
 		--settings flow/pep_lane/setup.tcl --settings flow/pep_lane/floorplan.tcl --keepout $(KEEPOUT_UM) \
 		--spares
 
-# The top's spares and chains are counted on the ECO layout, without the spares that the ECO used.
-# The utilization still starts from the synthesized netlist, since the ECO adds no cell.
-# $(call floorplan_top,layout DEF)
-floorplan_top = python3 scripts/check_floorplan.py --level dipper_pep --def $(1) \
-	--netlist $(TOP_DIR)/1_synth.v $(foreach lef,$(TOP_LEFS),--lef $(lef)) \
-	--settings flow/dipper_pep/setup.tcl --settings flow/dipper_pep/floorplan.tcl --keepout $(KEEPOUT_UM) \
-	--spares --used-spares $(ECO_SPARES)
-
-check-floorplan-top: eco-layout
-	$(call floorplan_top,$(ECO_DIR)/6_final.def)
+check-floorplan-top: place-top
+	python3 scripts/check_floorplan.py --level dipper_pep --def $(TOP_DIR)/3_place.def \
+		--netlist $(TOP_DIR)/1_synth.v $(foreach lef,$(TOP_LEFS),--lef $(lef)) \
+		--settings flow/dipper_pep/setup.tcl --settings flow/dipper_pep/floorplan.tcl --keepout $(KEEPOUT_UM) \
+		--spares
 
 # gray-coded pointer buses of the routed partition: datapath delay and arrival spread per bus, at
 # the slow corner with the metal fill
@@ -545,10 +532,10 @@ SIM_MODELS = $(wildcard $(SRAM_DIR)/verilog/RM_IHPSG13_*_bm_bist.v) \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 .PHONY: xcheck
-xcheck: eco-source
+xcheck:
 	@mkdir -p $(CHECK_DIR)/xcheck
-	@printf '%s\n' $(abspath $(addprefix $(ECO_SRC)/,$(RTL_COMMON) $(LANE_RTL) $(TOP_RTL))) $(SIM_MODELS) \
-		$(abspath $(ECO_SRC)/tb/xcheck/tb_dipper_pep_xcheck.sv) > $(CHECK_DIR)/xcheck/files.f
+	@printf '%s\n' $(abspath $(RTL_COMMON) $(LANE_RTL) $(TOP_RTL)) $(SIM_MODELS) \
+		$(abspath tb/xcheck/tb_dipper_pep_xcheck.sv) > $(CHECK_DIR)/xcheck/files.f
 	cd $(CHECK_DIR)/xcheck && $(call four_state,files.f,tb_dipper_pep_xcheck) | tee sim.log
 	grep -q "XCHECK PASS" $(CHECK_DIR)/xcheck/sim.log
 
@@ -560,15 +547,14 @@ BENCH_FILES       := tb/pep_tb_pkg.sv tb/pep_event_sink.sv tb/pep_lane_source.sv
 	tb/tb_dipper_pep.sv
 BENCH_TIMEOUT     := 300
 .PHONY: bench-two-fitters
-bench-two-fitters: eco-source
+bench-two-fitters:
 	@mkdir -p $(TWO_FITTERS_DIR)
 	@rm -f $(TWO_FITTERS_DIR)/dipper_pep.sv $(TWO_FITTERS_DIR)/sim.log
-	sed 's/^\( *localparam int N_FITTERS = \)1;/\1`TB_N_FITTERS;/' $(ECO_SRC)/rtl/top/dipper_pep.sv > $(TWO_FITTERS_DIR)/dipper_pep.sv
+	sed 's/^\( *localparam int N_FITTERS = \)1;/\1`TB_N_FITTERS;/' rtl/top/dipper_pep.sv > $(TWO_FITTERS_DIR)/dipper_pep.sv
 	grep -q 'N_FITTERS = `TB_N_FITTERS;' $(TWO_FITTERS_DIR)/dipper_pep.sv
 	@printf '%s\n' +define+TB_N_FITTERS=$(BENCH_FITTERS) \
-		$(abspath $(addprefix $(ECO_SRC)/,$(RTL_COMMON) $(LANE_RTL) $(filter-out rtl/top/dipper_pep.sv,$(TOP_RTL)))) \
-		$(abspath $(TWO_FITTERS_DIR)/dipper_pep.sv) $(SIM_MODELS) $(abspath $(addprefix $(ECO_SRC)/,$(BENCH_FILES))) \
-		> $(TWO_FITTERS_DIR)/files.f
+		$(abspath $(RTL_COMMON) $(LANE_RTL) $(filter-out rtl/top/dipper_pep.sv,$(TOP_RTL))) \
+		$(abspath $(TWO_FITTERS_DIR)/dipper_pep.sv) $(SIM_MODELS) $(abspath $(BENCH_FILES)) > $(TWO_FITTERS_DIR)/files.f
 	cd $(TWO_FITTERS_DIR) && { timeout $(BENCH_TIMEOUT) $(call bench_sim,files.f,tb_dipper_pep, \
 		+test=collision +period_ns=$(CORE_PERIOD_NS)) > sim.log 2>&1 || { tail -20 sim.log; exit 1; }; }
 	@grep -E "events received|jobs per fitter|CHECK FAILED|BENCH" $(TWO_FITTERS_DIR)/sim.log
@@ -580,11 +566,11 @@ EVENT_QUEUE_DIR    := $(CHECK_DIR)/event_queue
 EVENT_QUEUE_FILES  := rtl/common/pep_sram_1p_256x64.sv rtl/top/pep_event_queue.sv tb/tb_pep_event_queue.sv
 EVENT_QUEUE_COUNTS := 2 3
 .PHONY: bench-event-queue
-bench-event-queue: eco-source
+bench-event-queue:
 	@mkdir -p $(EVENT_QUEUE_DIR)
 	@rm -f $(EVENT_QUEUE_DIR)/files_*.f $(EVENT_QUEUE_DIR)/sim_*.log
 	@for fitters in $(EVENT_QUEUE_COUNTS); do \
-		printf '%s\n' +define+TB_N_FITTERS=$$fitters $(abspath $(addprefix $(ECO_SRC)/,$(EVENT_QUEUE_FILES))) $(SIM_MODELS) \
+		printf '%s\n' +define+TB_N_FITTERS=$$fitters $(abspath $(EVENT_QUEUE_FILES)) $(SIM_MODELS) \
 			> $(EVENT_QUEUE_DIR)/files_$$fitters.f; \
 		echo "event queue bench with $$fitters fitters"; \
 		( cd $(EVENT_QUEUE_DIR) && timeout $(BENCH_TIMEOUT) \
@@ -601,10 +587,9 @@ BENCH_SEEDS := 2 3 4 5
 BENCH_RUNS  := workload deskew resets reset_sweep randstart laneclock backpressure collision stress \
 	midcapture rejoin ring
 .PHONY: bench-seeds
-bench-seeds: eco-source
+bench-seeds:
 	@rm -rf $(SEEDS_DIR) && mkdir -p $(SEEDS_DIR)
-	@printf '%s\n' $(abspath $(addprefix $(ECO_SRC)/,$(RTL_COMMON) $(LANE_RTL) $(TOP_RTL))) $(SIM_MODELS) \
-		$(abspath $(addprefix $(ECO_SRC)/,$(BENCH_FILES))) \
+	@printf '%s\n' $(abspath $(RTL_COMMON) $(LANE_RTL) $(TOP_RTL)) $(SIM_MODELS) $(abspath $(BENCH_FILES)) \
 		> $(SEEDS_DIR)/files.f
 	@status=0; for seed in $(BENCH_SEEDS); do \
 		for run in $(BENCH_RUNS); do \
@@ -634,8 +619,7 @@ flat-timing:
 	status=0; for corner in slow fast; do for mode in func shift; do \
 		report=$(CHECK_DIR)/$(FLAT_TIMING_NAME)_$${corner}_$$mode; \
 		FLAT_LANE_RUN=$(LANE_RUN) FLAT_TOP_RUN=$(TOP_RUN) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
-			FLAT_ECO_SPARES=$(ECO_SPARES) FLAT_REPORT=$$report.rpt \
-			$(call layout,scripts/flat_timing.tcl) > $$report.log 2>&1 || status=1; \
+			FLAT_REPORT=$$report.rpt $(call layout,scripts/flat_timing.tcl) > $$report.log 2>&1 || status=1; \
 		cat $$report.rpt || status=1; \
 		tail -1 $$report.log; \
 	done; done; exit $$status
@@ -669,7 +653,7 @@ FILL_TIMING_DIR      := $(CHECK_DIR)/fill_timing$(GRADE_SUFFIX)
 FILL_TIMING_LANE_RUN ?= $(LANE_RUN)
 FILL_TIMING_TOP_RUN  ?= $(TOP_RUN)
 FILL_TIMING_LANE     ?= $(LANE_DIR)/parasitics
-FILL_TIMING_TOP      ?= $(ECO_DIR)/parasitics
+FILL_TIMING_TOP      ?= $(TOP_DIR)/parasitics
 # $(call fill_patch,level,parasitics folder,sign-off run)
 fill_patch = python3 scripts/fill_parasitics.py patch --level $(1) --without-fill $(2)/without_fill.spef \
 	--with-fill $(2)/with_fill.spef --nets $(FILL_TIMING_DIR)/$(1)_nets.txt \
@@ -692,7 +676,7 @@ fill-timing:
 	done; done
 	python3 scripts/fill_timing.py --dir $(FILL_TIMING_DIR) --lane-run $(FILL_TIMING_LANE_RUN) --top-run $(FILL_TIMING_TOP_RUN) \
 		--layout pep_lane=$(LANE_DIR)/6_final.def --layout pep_lane=$(LANE_DIR)/final.gds \
-		--layout dipper_pep=$(ECO_DIR)/6_final.def --layout dipper_pep=$(ECO_DIR)/final.gds \
+		--layout dipper_pep=$(TOP_DIR)/6_final.def --layout dipper_pep=$(TOP_DIR)/final.gds \
 		| tee $(FILL_TIMING_DIR)/fill_timing.rpt; exit $${PIPESTATUS[0]}
 
 # power of both levels flat at the typical corner, vectorless, with and without each net's fill
@@ -720,13 +704,13 @@ fill-power:
 # 2,000 cycles fit the specification's longest chain (1,600 flops) with 400 cycles left to compare
 SCAN_DIR          ?= $(CHECK_DIR)/scan
 SCAN_LANE_NETLIST ?= $(LANE_DIR)/6_final.v
-SCAN_TOP_NETLIST  ?= $(ECO_DIR)/6_final.v
+SCAN_TOP_NETLIST  ?= $(TOP_DIR)/6_final.v
 SCAN_LANE_CHAINS  ?= $(LANE_DIR)/reports/3_place.chains
-SCAN_TOP_CHAINS   ?= $(ECO_DIR)/reports/3_place.chains
+SCAN_TOP_CHAINS   ?= $(TOP_DIR)/reports/3_place.chains
 SCAN_CYCLES       := 2000
 SCAN_TIMEOUT      := 600
 .PHONY: scan-shift
-scan-shift: eco-layout
+scan-shift: finish-top
 	@mkdir -p $(SCAN_DIR)/pep_lane $(SCAN_DIR)/dipper_pep
 	@rm -f $(SCAN_DIR)/*/sim.status $(SCAN_DIR)/*/sim.log $(SCAN_DIR)/*/shift.dump
 	@printf '%s\n' $(abspath $(SCAN_LANE_NETLIST)) $(SIM_MODELS) $(abspath tb/scan/tb_scan_shift.sv) \
@@ -759,12 +743,12 @@ power-grid: $(POWER_GRID_FILES)
 KIT_DRC_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_DIR   := $(CHECK_DIR)/antenna
 .PHONY: antenna-strict
-antenna-strict: finish-eco
+antenna-strict: finish-top
 	@mkdir -p $(ANTENNA_DIR)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC_DECKS)'|" $(KIT_DRC_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
 	rm -f $(ANTENNA_DIR)/dipper_pep.lyrdb
-	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ECO_DIR)/final.gds) -rd topcell=dipper_pep \
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(TOP_DIR)/final.gds) -rd topcell=dipper_pep \
 		-rd report=$(abspath $(ANTENNA_DIR)/dipper_pep.lyrdb) > $(ANTENNA_DIR)/dipper_pep.log 2>&1
 	@grep -q "</report-database>" $(ANTENNA_DIR)/dipper_pep.lyrdb
 	@markers=$$(grep -c "<item>" $(ANTENNA_DIR)/dipper_pep.lyrdb); echo "antenna markers: $$markers"; \
@@ -779,10 +763,10 @@ early-top: place-top
 
 # the testbench on the RTL, with mutants and, from RTL freeze on, coverage
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
-function-lane: eco-source
+function-lane:
 	$(SIGNOFF) run signoff/$(LANE_NAME).toml --only $(FUNCTION_CHECKS) --out $(CHECK_DIR)/$(LANE_NAME).function
 
-function-top: eco-source
+function-top:
 	$(SIGNOFF) run signoff/$(TOP_NAME).toml --only $(FUNCTION_CHECKS) --out $(CHECK_DIR)/$(TOP_NAME).function
 
 ci: function-lane function-top xcheck bench-two-fitters bench-event-queue place equiv-lane early-lane early-top check-floorplan-lane check-floorplan-top
@@ -792,12 +776,11 @@ ci: function-lane function-top xcheck bench-two-fitters bench-event-queue place 
 # or run the bench once for each grade, the others once. Every step runs, and any failure fails the
 # target at the end. The sign-off runs stand on lines without $(MAKE), so that make -n leaves them out.
 GRADE_CHECKS  := flat-timing fill-timing fill-power power-grid bench-seeds
-LAYOUT_CHECKS := gray-report-lane scan-shift antenna-strict xcheck check-floorplan-lane check-floorplan-top \
-	eco-scan-miss
+LAYOUT_CHECKS := gray-report-lane scan-shift antenna-strict xcheck check-floorplan-lane check-floorplan-top
 SIGNOFF_FAILED = $(CHECK_DIR)/signoff.failed
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs once a layout is final
 SIGNOFF_FLAGS ?=
-signoff: finish-lane views-lane finish-eco views-eco synth-eco handoff
+signoff: finish-lane views-lane finish-top handoff
 	@mkdir -p $(CHECK_DIR) && rm -f $(SIGNOFF_FAILED)
 	@for grade in $(GRADES); do for level in pep_lane dipper_pep; do \
 		config=$$level$$(test $$grade = 126 && echo _126); \
@@ -826,165 +809,5 @@ doc_picture = env MACROS="$(1)" $(if $(2),BLOCK_LEFS=$(2)) DEF_FILE=$(3) PICTURE
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/doc_picture.tcl
 doc-pictures:
 	$(call doc_picture,$(TOP_MACROS),$(LANE_DIR)/pep_lane.lef,$(TOP_DIR)/3_place.def,doc/images/dipper_pep_floorplan.png,5.2)
-	$(call doc_picture,$(TOP_MACROS),$(LANE_DIR)/pep_lane.lef,$(ECO_DIR)/6_final.def,doc/images/dipper_pep_routed.png,5.2)
+	$(call doc_picture,$(TOP_MACROS),$(LANE_DIR)/pep_lane.lef,$(TOP_DIR)/6_final.def,doc/images/dipper_pep_routed.png,5.2)
 	$(call doc_picture,$(LANE_MACROS),,$(LANE_DIR)/6_final.def,doc/images/pep_lane_routed.png,2.6)
-
-# Release 2.1 is a metal-only ECO on the layout that the targets above build. Its RTL and bench are
-# the frozen sources with the patches of eco/, applied to a copy under build/eco/src.
-ECO_BUILD   := $(BUILD)/eco
-ECO_SRC     := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-.PHONY: eco-source
-eco-source:
-	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
-	@cp -r rtl tb $(ECO_SRC).new/
-	@for patch in $(ECO_PATCHES); do \
-		patch -d $(ECO_SRC).new -p1 -F0 -N -s --no-backup-if-mismatch < $$patch || \
-			{ echo "ECO SOURCE FAIL: $$patch does not apply"; exit 1; }; \
-	done
-	@if diff -r -q $(ECO_SRC).new $(ECO_SRC) > /dev/null 2>&1; then rm -rf $(ECO_SRC).new; \
-		else rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC); fi
-	@echo "eco source: $(ECO_PATCHES) applied in $(ECO_SRC)"
-
-# The ECO starts from the release 2.0 top that the targets above rebuild from the frozen sources,
-# once every file that its GDS is made from matches the figures recorded at that release.
-ECO_DIR         ?= $(ECO_BUILD)/dipper_pep
-ECO_SYNTH_DIR   := $(ECO_BUILD)/synth
-ECO_START       := runs/release-2.0-layout.txt
-ECO_SPARES      := eco/spares_used.txt
-ECO_SCAN_STITCH ?= 1
-# the changed nets keep to Metal2 and Metal3, which the cells' pins reach through Via1
-ECO_LAYERS      := Metal2-Metal3
-ECO_SCRIPTS     := eco/drop_mark.tcl eco/route_nets.tcl eco/splice_nets.py eco/finish.tcl
-ECO_LAYOUT_ENV   = LEVEL_DIR=$(ECO_DIR) SDC_FILE=$(TOP_SDC) CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS) MACROS="$(TOP_MACROS)" \
-	BLOCK_VIEWS="pep_lane $(LANE_VIEWS)" ECO_START_DEF=$(TOP_DIR)/6_final.def ECO_SPARES=$(ECO_SPARES) \
-	ECO_LAYERS=$(ECO_LAYERS) ECO_SCAN_STITCH=$(ECO_SCAN_STITCH)
-
-# $(call eco_route,pass,input DEF,routed DEF,kind of net,spliced DEF)
-define eco_route
-	@$(STAMP) $(ECO_DIR)/eco_route_$(1).stamp --log $(ECO_DIR)/logs/eco_route_$(1).log \
-		--inputs $(ECO_DIR)/$(2) $(ECO_DIR)/eco_nets.txt $(LANE_VIEWS) $(FLOW_LIB) flow/dipper_pep/setup.tcl \
-		eco/route_nets.tcl --settings "$(TOOL_VERSIONS)" "$(ECO_LAYOUT_ENV)" \
-		--outputs $(ECO_DIR)/$(3) $(ECO_DIR)/eco_branches_$(1).txt -- \
-		env $(ECO_LAYOUT_ENV) ECO_ROUTE_PASS=$(1) ECO_ROUTE_INPUT=$(2) ECO_ROUTE_OUTPUT=$(3) \
-		$(call layout,eco/route_nets.tcl)
-	@$(STAMP) $(ECO_DIR)/eco_splice_$(1).stamp --log $(ECO_DIR)/logs/eco_splice_$(1).log \
-		--inputs $(ECO_DIR)/$(2) $(ECO_DIR)/$(3) $(ECO_DIR)/eco_nets.txt $(ECO_DIR)/eco_branches_$(1).txt \
-		eco/splice_nets.py --outputs $(ECO_DIR)/$(5) -- \
-		python3 eco/splice_nets.py --edited $(ECO_DIR)/$(2) --routed $(ECO_DIR)/$(3) \
-		--nets $(ECO_DIR)/eco_nets.txt --kind $(4) --branches $(ECO_DIR)/eco_branches_$(1).txt --out $(ECO_DIR)/$(5)
-endef
-
-# Mask record of the ECO: a layer-by-layer XOR of the filled GDS of release 2.0 and of the ECO. It fails
-# on any change to a base layer.
-ECO_XOR_DIR := $(ECO_BUILD)/mask_record
-.PHONY: mask-record
-mask-record: finish-eco
-	@mkdir -p $(ECO_XOR_DIR)
-	python3 scripts/mask_xor.py --old $(TOP_DIR)/final.gds --new $(ECO_DIR)/final.gds --top dipper_pep \
-		--report $(ECO_XOR_DIR)/mask_xor.rpt --threads $(THREADS)
-
-.PHONY: eco-start eco-layout finish-eco views-eco synth-eco
-eco-start: finish-lane views-lane finish-top
-	python3 scripts/eco_start_check.py --record $(ECO_START)
-
-eco-layout: eco-start
-	@mkdir -p $(ECO_DIR)/logs
-	@$(STAMP) $(ECO_DIR)/eco_edit.stamp --log $(ECO_DIR)/logs/eco_edit.log \
-		--inputs $(TOP_DIR)/6_final.def $(LANE_VIEWS) $(TOP_SDC) $(FLOW_LIB) flow/dipper_pep/setup.tcl \
-		eco/drop_mark.tcl $(ECO_SPARES) --settings "$(TOOL_VERSIONS)" "$(ECO_LAYOUT_ENV)" \
-		--outputs $(ECO_DIR)/eco_edit.def $(ECO_DIR)/eco_nets.txt -- \
-		env $(ECO_LAYOUT_ENV) $(call layout,eco/drop_mark.tcl)
-	$(call eco_route,branches,eco_edit.def,eco_branches.def,extend,eco_edit_branches.def)
-	$(call eco_route,rerouted,eco_edit_branches.def,eco_rerouted.def,reroute,eco_spliced.def)
-	@$(STAMP) $(ECO_DIR)/6_final.stamp --log $(ECO_DIR)/logs/6_final.log \
-		--inputs $(ECO_DIR)/eco_spliced.def $(LANE_VIEWS) $(TOP_SDC) $(FLOW_LIB) flow/dipper_pep/setup.tcl \
-		eco/finish.tcl $(ECO_SPARES) --settings "$(TOOL_VERSIONS)" "$(ECO_LAYOUT_ENV)" \
-		--outputs $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v -- \
-		env $(ECO_LAYOUT_ENV) $(call layout,eco/finish.tcl)
-	python3 eco/spef_connected.py --spef $(ECO_DIR)/6_final.spef --nets $(ECO_DIR)/eco_nets.txt
-	@$(STAMP) $(ECO_DIR)/eco_chains.stamp --log $(ECO_DIR)/logs/eco_chains.log \
-		--inputs $(TOP_DIR)/reports/3_place.chains $(TOP_DIR)/6_final.v $(LANE_DIR)/6_final.v \
-		$(LANE_DIR)/reports/3_place.chains $(ECO_DIR)/reports/eco_edit.rpt eco/eco_chains.py scripts/scan_order.py \
-		--outputs $(ECO_DIR)/reports/3_place.chains -- \
-		python3 eco/eco_chains.py --chains $(TOP_DIR)/reports/3_place.chains --netlist $(TOP_DIR)/6_final.v \
-		--partition $(LANE_DIR)/6_final.v $(LANE_DIR)/reports/3_place.chains \
-		--edit $(ECO_DIR)/reports/eco_edit.rpt --out $(ECO_DIR)/reports/3_place.chains
-	@cat $(ECO_DIR)/reports/eco_edit.rpt $(ECO_DIR)/logs/eco_chains.log $(ECO_DIR)/reports/6_final.summary
-
-# The ECO once more with its register's scan pins left tied, off the chains: the floorplan check,
-# scan order, spare list and scan shift must each fail on it with their own message.
-ECO_MISS_DIR := $(ECO_BUILD)/unstitched
-.PHONY: eco-scan-miss
-eco-scan-miss: eco-start
-	$(MAKE) --no-print-directory ECO_DIR=$(ECO_MISS_DIR) ECO_SCAN_STITCH=0 -o eco-start eco-layout
-	@rm -rf $(ECO_MISS_DIR)/checks && mkdir -p $(ECO_MISS_DIR)/checks
-	@mark=$$(awk '$$1 == "mark_flop" { print $$2 }' $(ECO_MISS_DIR)/reports/eco_edit.rpt); \
-	test -n "$$mark" || { echo "ECO SCAN MISS FAIL: no mark_flop in $(ECO_MISS_DIR)/reports/eco_edit.rpt"; exit 1; }; \
-	expect_fail() { \
-		log=$(ECO_MISS_DIR)/checks/$$1.log; message=$$2; shift 2; \
-		if "$$@" > $$log 2>&1; then echo "ECO SCAN MISS FAIL: $$log shows a pass"; return 1; fi; \
-		grep -F -m1 -- "$$message" $$log || { echo "ECO SCAN MISS FAIL: $$log lacks '$$message'"; return 1; }; \
-	}; \
-	failed=0; \
-	expect_fail floorplan "scan flops are on no chain, for example $$mark" \
-		$(call floorplan_top,$(ECO_MISS_DIR)/6_final.def) || failed=1; \
-	expect_fail scan_order "scan flops on no chain: $$mark" \
-		$(call scan_order,$(ECO_MISS_DIR),top,$(ECO_MISS_DIR)/checks/scan_chains.txt,$(TOP_DIR)) || failed=1; \
-	expect_fail spare_list "$$mark/SCD is still tied" \
-		$(call spare_list,$(ECO_MISS_DIR),$(ECO_MISS_DIR)/checks/spare_cells.txt,$(TOP_DIR)) || failed=1; \
-	expect_fail scan_shift "shift delay differs from the reported length" \
-		$(MAKE) --no-print-directory ECO_DIR=$(ECO_MISS_DIR) ECO_SCAN_STITCH=0 SCAN_DIR=$(ECO_MISS_DIR)/checks/scan \
-		-o eco-start scan-shift || failed=1; \
-	test $$failed = 0 && echo "ECO SCAN MISS PASS: every check fails where $$mark is off the chains"
-
-# the GDS as at release 2.0, with the released fill kept where the new wiring leaves room for it
-finish-eco: eco-layout
-	@$(STAMP) $(ECO_DIR)/6_gds.stamp --log $(ECO_DIR)/logs/6_gds.log \
-		--inputs $(ECO_DIR)/6_final.def $(TOP_LEFS) $(TOP_GDS_CELLS) $(PLATFORM)/sg13g2.map \
-		--outputs $(ECO_DIR)/6_final.gds -- \
-		strm2gds $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.gds --lefdef-no-implicit-lef \
-		--lefdef-lefs $(subst $(space),$(comma),$(strip $(TOP_LEFS))) \
-		--lefdef-map $(PLATFORM)/sg13g2.map --lefdef-macro-resolution-mode 2 \
-		--lefdef-lef-layouts $(subst $(space),$(comma),$(strip $(TOP_GDS_CELLS)))
-	$(call extract_without_fill,$(ECO_DIR),dipper_pep)
-	@$(STAMP) $(ECO_DIR)/6_fill.stamp --log $(ECO_DIR)/logs/6_fill.log \
-		--inputs $(ECO_DIR)/6_final.gds $(TOP_DIR)/final.gds $(TOP_DIR)/6_final.gds eco/eco_fill.py \
-		--outputs $(ECO_DIR)/final.gds -- \
-		klayout -b -r eco/eco_fill.py -rd start_filled=$(TOP_DIR)/final.gds -rd start_plain=$(TOP_DIR)/6_final.gds \
-			-rd changed_plain=$(ECO_DIR)/6_final.gds -rd top=dipper_pep -rd output=$(ECO_DIR)/final.gds
-	$(call extract_with_fill,$(ECO_DIR),dipper_pep)
-	@$(STAMP) $(ECO_DIR)/6_final_picture.stamp --log $(ECO_DIR)/logs/6_final_picture.log \
-		--inputs $(ECO_DIR)/6_final.def $(LANE_DIR)/pep_lane.lef flow/lib/picture.tcl --settings "$(TOP_MACROS)" \
-		--outputs $(ECO_DIR)/6_final.png -- \
-		env $(ECO_LAYOUT_ENV) BLOCK_LEFS=$(LANE_DIR)/pep_lane.lef DEF_FILE=$(ECO_DIR)/6_final.def \
-		PICTURE=$(ECO_DIR)/6_final.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl
-
-views-eco: finish-eco
-	@for corner in slow fast typ; do \
-		$(STAMP) $(ECO_DIR)/7_views_$$corner.stamp --log $(ECO_DIR)/logs/7_views_$$corner.log \
-			--inputs $(ECO_DIR)/6_final.odb $(ECO_DIR)/parasitics/dipper_pep_$$corner.spef $(TOP_SDC) $(FLOW_LIB) \
-			$(LANE_DIR)/pep_lane_typ.lib flow/dipper_pep/abstract.tcl \
-			--settings "$(TOOL_VERSIONS)" "$(ECO_LAYOUT_ENV)" \
-			--outputs $(ECO_DIR)/dipper_pep_$$corner.lib $(ECO_DIR)/dipper_pep.box.lef -- \
-			env $(ECO_LAYOUT_ENV) BLOCK_VIEWS="$(TOP_VIEW_BLOCKS)" CORNER=$$corner \
-			$(call layout,flow/dipper_pep/abstract.tcl) || exit 1; \
-	done
-	@$(STAMP) $(ECO_DIR)/7_lef.stamp --log $(ECO_DIR)/logs/7_lef.log \
-		--inputs $(ECO_DIR)/dipper_pep.box.lef $(ECO_DIR)/6_final.def scripts/outline_lef.py \
-		--outputs $(ECO_DIR)/dipper_pep.lef -- \
-		python3 scripts/outline_lef.py --lef $(ECO_DIR)/dipper_pep.box.lef --def $(ECO_DIR)/6_final.def \
-		--out $(ECO_DIR)/dipper_pep.lef
-
-# the patched RTL synthesized as the frozen top was, the reference of the equivalence check
-ECO_TOP_FILES = $(addprefix $(ECO_SRC)/,$(RTL_COMMON) $(LANE_RTL) $(TOP_RTL))
-synth-eco: SYNTH_LIBS = $(SLOW_LIB) $(call macro_slow_libs,$(TOP_MACROS))
-synth-eco: SYNTH_LEFS = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS))
-synth-eco: eco-source
-	@mkdir -p $(ECO_SYNTH_DIR)
-	@printf "%s\n" $(ECO_TOP_FILES) > $(ECO_SYNTH_DIR)/files.f
-	@$(STAMP) $(ECO_SYNTH_DIR)/1_synth.stamp --log $(ECO_SYNTH_DIR)/logs/1_synth.log \
-		--inputs tools/synth.tcl $(ECO_SYNTH_DIR)/files.f $(ECO_TOP_FILES) $(TOP_SDC) \
-		--settings "$(TOOL_VERSIONS)" "$(SYNTH_LIBS)" "$(SYNTH_LEFS)" "$(DONT_USE)" "$(LAYOUT_PERIOD_NS)" \
-		--outputs $(ECO_SYNTH_DIR)/1_synth.v $(ECO_SYNTH_DIR)/synth.stats -- \
-		env CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS) $(call synthesize,$(ECO_SYNTH_DIR),dipper_pep,$(ECO_SYNTH_DIR)/files.f,$(TOP_SDC),pep_lane)

@@ -2,40 +2,40 @@
   "generated_by": "scripts/gen_design_json.py",
   "top": "dipper_pep",
   "files": [
-    "build/eco/src/rtl/common/pep_clock_gate.sv",
-    "build/eco/src/rtl/common/pep_reset_sync.sv",
-    "build/eco/src/rtl/common/pep_ring_bridge.sv",
-    "build/eco/src/rtl/common/pep_ring_node.sv",
-    "build/eco/src/rtl/common/pep_ring_snapshot.sv",
-    "build/eco/src/rtl/common/pep_sram_1p_256x64.sv",
-    "build/eco/src/rtl/common/pep_sram_1p_512x64.sv",
-    "build/eco/src/rtl/common/pep_sram_1p_64x64.sv",
-    "build/eco/src/rtl/common/pep_sram_2p_256x32.sv",
-    "build/eco/src/rtl/common/pep_sync2.sv",
-    "build/eco/src/rtl/lane/pep_lane_capture.sv",
-    "build/eco/src/rtl/lane/pep_lane_counter.sv",
-    "build/eco/src/rtl/lane/pep_lane_counters.sv",
-    "build/eco/src/rtl/lane/pep_lane_deskew.sv",
-    "build/eco/src/rtl/lane/pep_lane_elastic_buffer.sv",
-    "build/eco/src/rtl/lane/pep_lane_registers.sv",
-    "build/eco/src/rtl/lane/pep_lane_ring_position.sv",
-    "build/eco/src/rtl/lane/pep_lane_slots.sv",
-    "build/eco/src/rtl/lane/pep_lane_trigger.sv",
-    "build/eco/src/rtl/lane/pep_lane_window.sv",
-    "build/eco/src/rtl/lane/pep_lane.sv",
-    "build/eco/src/rtl/top/pep_arbiter.sv",
-    "build/eco/src/rtl/top/pep_deskew.sv",
-    "build/eco/src/rtl/top/pep_event_queue.sv",
-    "build/eco/src/rtl/top/pep_fit_coef_store.sv",
-    "build/eco/src/rtl/top/pep_fit_energy_table.sv",
-    "build/eco/src/rtl/top/pep_fit_engine.sv",
-    "build/eco/src/rtl/top/pep_fit_mac.sv",
-    "build/eco/src/rtl/top/pep_fit_scaler.sv",
-    "build/eco/src/rtl/top/pep_fit_stats.sv",
-    "build/eco/src/rtl/top/pep_fit_template_store.sv",
-    "build/eco/src/rtl/top/pep_fitters.sv",
-    "build/eco/src/rtl/top/pep_top_regs.sv",
-    "build/eco/src/rtl/top/dipper_pep.sv"
+    "rtl/common/pep_clock_gate.sv",
+    "rtl/common/pep_reset_sync.sv",
+    "rtl/common/pep_ring_bridge.sv",
+    "rtl/common/pep_ring_node.sv",
+    "rtl/common/pep_ring_snapshot.sv",
+    "rtl/common/pep_sram_1p_256x64.sv",
+    "rtl/common/pep_sram_1p_512x64.sv",
+    "rtl/common/pep_sram_1p_64x64.sv",
+    "rtl/common/pep_sram_2p_256x32.sv",
+    "rtl/common/pep_sync2.sv",
+    "rtl/lane/pep_lane_capture.sv",
+    "rtl/lane/pep_lane_counter.sv",
+    "rtl/lane/pep_lane_counters.sv",
+    "rtl/lane/pep_lane_deskew.sv",
+    "rtl/lane/pep_lane_elastic_buffer.sv",
+    "rtl/lane/pep_lane_registers.sv",
+    "rtl/lane/pep_lane_ring_position.sv",
+    "rtl/lane/pep_lane_slots.sv",
+    "rtl/lane/pep_lane_trigger.sv",
+    "rtl/lane/pep_lane_window.sv",
+    "rtl/lane/pep_lane.sv",
+    "rtl/top/pep_arbiter.sv",
+    "rtl/top/pep_deskew.sv",
+    "rtl/top/pep_event_queue.sv",
+    "rtl/top/pep_fit_coef_store.sv",
+    "rtl/top/pep_fit_energy_table.sv",
+    "rtl/top/pep_fit_engine.sv",
+    "rtl/top/pep_fit_mac.sv",
+    "rtl/top/pep_fit_scaler.sv",
+    "rtl/top/pep_fit_stats.sv",
+    "rtl/top/pep_fit_template_store.sv",
+    "rtl/top/pep_fitters.sv",
+    "rtl/top/pep_top_regs.sv",
+    "rtl/top/dipper_pep.sv"
   ],
   "inc": [],
   "clocks": [
@@ -105,11 +105,11 @@
   "bench": {
     "top": "tb_dipper_pep",
     "files": [
-      "build/eco/src/tb/pep_tb_pkg.sv",
-      "build/eco/src/tb/pep_event_sink.sv",
-      "build/eco/src/tb/pep_lane_source.sv",
-      "build/eco/src/tb/pep_ring_host.sv",
-      "build/eco/src/tb/tb_dipper_pep.sv"
+      "tb/pep_tb_pkg.sv",
+      "tb/pep_event_sink.sv",
+      "tb/pep_lane_source.sv",
+      "tb/pep_ring_host.sv",
+      "tb/tb_dipper_pep.sv"
     ],
     "inc": [],
     "data": [

@@ -141,14 +141,6 @@ def read_def(path):
     return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets}
 
 
-def read_used(path):
-    try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        raise SystemExit("FAIL no list of used spares: %s" % error)
-    return {line.strip() for line in lines if line.strip() and not line.startswith("#")}
-
-
 def read_netlist(path):
     cells = {}
     for match in re.finditer(r"^\s*(sg13g2_\w+|RM_IHPSG13\w+|pep_lane)\s+(\S+)\s*\(", open(path).read(), re.M):
@@ -222,25 +214,11 @@ def compass(polygon, index):
     return "notch"
 
 
-def check_spares(level, design, masters, expected, used):
+def check_spares(level, design, masters, expected):
     errors = 0
     components = design["components"]
     groups = defaultdict(lambda: {"gates": 0, "flops": 0, "ties": 0})
     cells = 0
-    loads = defaultdict(int)
-    for connections in design["nets"].values():
-        for connection in connections:
-            loads[connection] = len(connections) - 1
-    for name in sorted(used or ()):
-        if not SPARE.match(name) or name not in components or SPARE.match(name).group("part").startswith("tie_"):
-            errors += fail("used spare %s is no spare gate or flop of the layout" % name)
-            continue
-        outputs = [pin for pin, shape in masters.get(components[name]["master"], {}).get("pins", {}).items()
-                   if shape["direction"] == "OUTPUT"]
-        if not any(loads[(name, pin)] for pin in outputs):
-            errors += fail("used spare %s drives nothing" % name)
-    if used:
-        print("%d spares in use, taken off the count: %s" % (len(used), " ".join(sorted(used))))
     for name, component in components.items():
         master = masters.get(component["master"], {})
         if master.get("class") != "CORE" or re.match(r"sg13g2_(fill|decap)_", component["master"]):
@@ -248,8 +226,6 @@ def check_spares(level, design, masters, expected, used):
         match = SPARE.match(name)
         if not match:
             cells += 1
-            continue
-        if name in (used or ()):
             continue
         if not component["placed"]:
             errors += fail("spare %s is not placed" % name)
@@ -292,7 +268,7 @@ def check_spares(level, design, masters, expected, used):
     return errors
 
 
-def check(level, design, masters, settings_text, keepout, start, used):
+def check(level, design, masters, settings_text, keepout, start):
     targets = TARGETS[level]
     errors = 0
     components = design["components"]
@@ -453,21 +429,15 @@ def check(level, design, masters, settings_text, keepout, start, used):
     for net, (instance, pin) in drivers.items():
         output_net[(instance, pin)] = net
     net_of_port = {name: pin["net"] for name, pin in design["pins"].items()}
-    port_of_net = {}
-    for name, net in net_of_port.items():
-        port_of_net.setdefault(net, name)
-    pin_nets = {}
-    for net, connections in design["nets"].items():
-        for connection in connections:
-            pin_nets.setdefault(connection, net)
 
     def clock_root(instance):
-        net = pin_nets.get((instance, "CLK"))
+        net = next((n for n, conns in design["nets"].items() if (instance, "CLK") in conns), None)
         for _ in range(64):
             if net is None:
                 return None
-            if net in port_of_net:
-                return port_of_net[net]
+            port = next((name for name, n in net_of_port.items() if n == net), None)
+            if port is not None:
+                return port
             driver = drivers.get(net)
             if driver is None:
                 return None
@@ -476,23 +446,22 @@ def check(level, design, masters, settings_text, keepout, start, used):
             inputs = [p for p, d in master["pins"].items() if d["direction"] == "INPUT" and p in ("A", "CLK")]
             if not inputs:
                 return None
-            net = pin_nets.get((driver[0], inputs[0]))
+            net = next((n for n, conns in design["nets"].items() if (driver[0], inputs[0]) in conns), None)
         return None
 
-    # a spare flop, clock tied off or open, is on no chain, unless an ECO put it to use
+    # a spare flop, clock tied off or open, is on no chain
+    pin_nets = {connection: net for net, connections in design["nets"].items() for connection in connections}
+
     def spare_flop(name):
         net = pin_nets.get((name, "CLK"))
         tied = net is None or components.get(drivers.get(net, ("",))[0], {}).get("master") in TIE_CELLS
         return bool(SPARE.match(name)) and tied
 
     flops = [name for name, c in components.items() if re.match(r"sg13g2_(s?dfrbp|sdf|dfrbpq)", c["master"])]
-    spare_flops = {name for name in flops if spare_flop(name) and name not in (used or ())}
+    spare_flops = {name for name in flops if spare_flop(name)}
     flops = [name for name in flops if name not in spare_flops]
     if spare_flops:
         print("%d spare flops left out of the chains" % len(spare_flops))
-    for name in sorted(flops):
-        if used is not None and SPARE.match(name) and name not in used:
-            errors += fail("spare flop %s is clocked, but not in the list of used spares" % name)
     plain = [name for name in flops if not components[name]["master"].startswith("sg13g2_sdf")]
     if plain:
         errors += fail("%d flops are not scan flops, for example %s" % (len(plain), plain[0]))
@@ -517,7 +486,7 @@ def check(level, design, masters, settings_text, keepout, start, used):
             for _ in range(24):
                 following = []
                 for current, parity in frontier:
-                    port = port_of_net.get(current)
+                    port = next((name for name, n in net_of_port.items() if n == current), None)
                     if port is not None and port.startswith("scan_out"):
                         ends.append((current, parity))
                     for instance, pin in sinks.get(current, []):
@@ -546,7 +515,7 @@ def check(level, design, masters, settings_text, keepout, start, used):
             else:
                 net = ends[0] if ends else None
                 break
-        end_port = port_of_net.get(net)
+        end_port = next((name for name, n in net_of_port.items() if n == net), None)
         if end_port != "scan_out[%d]" % index:
             errors += fail("chain %d does not end on scan_out[%d] (ends on %s)" % (index, index, end_port))
         if length == 0 or length > CHAIN_LIMIT:
@@ -583,17 +552,13 @@ def main():
     parser.add_argument("--spares", action="store_true",
                         help="the layout was built with spare cells: every control unit needs a group, "
                              "and the spares 0.5 to 2%% of the level's other cells")
-    parser.add_argument("--used-spares",
-                        help="spares that an ECO put to use, one a line: they leave the spare count, and a "
-                             "used flop must be on a chain")
     args = parser.parse_args()
-    used = read_used(args.used_spares) if args.used_spares else None
     masters = read_lef(args.lef)
     design = read_def(args.def_file)
     settings_text = "\n".join(open(path).read() for path in args.settings)
     start = read_netlist(args.netlist)
-    errors = check(args.level, design, masters, settings_text, args.keepout, start, used)
-    errors += check_spares(args.level, design, masters, args.spares, used)
+    errors = check(args.level, design, masters, settings_text, args.keepout, start)
+    errors += check_spares(args.level, design, masters, args.spares)
     print("FLOORPLAN %s %s" % (args.level, "PASS" if errors == 0 else "FAIL (%d)" % errors))
     return 0 if errors == 0 else 1
 

@@ -144,28 +144,6 @@ if {$mode eq "func" && $corner eq "slow"} {
             $name $high $insertion_limit $skew $skew_limit $verdict]
     }
 }
-# worst setup and hold through each output of the spares that an ECO put to use
-if {[info exists ::env(FLAT_ECO_SPARES)]} {
-    set channel [open $::env(FLAT_ECO_SPARES)]
-    set spares [lsearch -all -inline -not [split [string trim [read $channel]] \n] {#*}]
-    close $channel
-    foreach spare $spares {
-        set outputs [get_pins -quiet $spare/* -filter "direction == output"]
-        if {![llength $outputs]} {
-            puts $out "FAIL eco spare $spare has no output in the netlist"
-            incr failures
-            continue
-        }
-        foreach pin $outputs {
-            set slacks {}
-            foreach kind {max min} {
-                set paths [find_timing_paths -path_delay $kind -through $pin -group_path_count 1]
-                lappend slacks [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
-            }
-            puts $out [format "eco    %-28s setup %8s  hold %8s" [get_full_name $pin] {*}$slacks]
-        }
-    }
-}
 close $out
 
 # nets on the setup paths nearest to failing, for the fill's keep-away

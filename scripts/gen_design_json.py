@@ -72,12 +72,8 @@ KIT_MACRO = re.compile(r"^RM_IHPSG13_\w+$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s*(?:#\s*\(|[A-Za-z_]\w*\s*\()", re.MULTILINE)
 
 
-# the tree that rtl/ and tb/ are read from, relative to the project; an ECO's is the patched copy
-SOURCE_ROOT = Path(".")
-
-
 def folder_files(folder, top=None):
-    files = sorted((ROOT / SOURCE_ROOT / folder).glob("*.sv"))
+    files = sorted((ROOT / folder).glob("*.sv"))
     packages = [path for path in files if path.stem.endswith("_pkg")]
     last = [path for path in files if path.stem == top]
     middle = [path for path in files if path not in packages and path not in last]
@@ -167,14 +163,7 @@ def main():
                         help="speed grade to write (repeatable; default every grade)")
     parser.add_argument("--check", action="store_true", help="write nothing, and fail if a committed file differs")
     parser.add_argument("--core-period", metavar="JSON", help="print the core clock period of a design file and stop")
-    parser.add_argument("--source-root", metavar="DIR", default=".",
-                        help="folder that holds rtl/ and tb/, relative to the project (default: the project)")
     args = parser.parse_args()
-
-    global SOURCE_ROOT
-    SOURCE_ROOT = Path(args.source_root)
-    if SOURCE_ROOT.is_absolute() or not (ROOT / SOURCE_ROOT / "rtl").is_dir():
-        sys.exit(f"no rtl/ under {args.source_root} in the project")
 
     if args.core_period:
         print(core_period(args.core_period))

@@ -261,29 +261,6 @@ def read_report(path):
     return chains
 
 
-# an ECO's edit report: the register it adds and the flop that this now precedes on a chain
-def read_eco_edit(path):
-    if not Path(path).is_file():
-        raise Failure(f"no file {path}")
-    roles = {}
-    stitched = None
-    for number, line in enumerate(Path(path).read_text().splitlines(), start=1):
-        fields = line.split()
-        if fields[:1] in (["mark_flop"], ["chain_next"]) and len(fields) == 6 or \
-                fields[:1] == ["scan_in"] and len(fields) == 4:
-            roles[fields[0]] = unescape_report(fields[1])
-        elif fields[:2] == ["scan", "stitched"]:
-            if len(fields) != 3 or fields[2] not in ("0", "1"):
-                raise Failure(f"{path}:{number}: unparsed line '{line}'")
-            stitched = fields[2] == "1"
-    for role in ("mark_flop", "chain_next", "scan_in"):
-        if role not in roles:
-            raise Failure(f"{path} names no {role}")
-    if stitched is None:
-        raise Failure(f"{path} does not say whether the register was stitched")
-    return roles, stitched
-
-
 # tracing
 def polarity(inverted):
     return "yes" if inverted else "no"
@@ -663,33 +640,22 @@ def sequence(chain):
             if row["kind"] not in ("buffer", "inverter")]
 
 
-def compare_order(level, placed, path, insertion=None):
+def compare_order(level, placed, path):
     """The final netlist keeps the order that the scan stage stitched, which the placed netlist holds."""
     if placed.failures:
         level.failures += [f"{path}: {failure}" for failure in placed.failures]
         return
-    expected = {index: sequence(chain) for index, chain in placed.chains.items()}
-    if insertion:
-        mark, following = insertion
-        holding = [index for index, rows in expected.items() if ("flop", following, "") in rows]
-        if len(holding) != 1:
-            level.failures.append(f"{following}, which the ECO's register precedes, is on {len(holding)} "
-                                  f"chains of {path}, not on one")
-            return
-        rows = expected[holding[0]]
-        rows.insert(rows.index(("flop", following, "")), ("flop", mark, ""))
-    for index in sorted(set(level.chains) | set(expected)):
+    for index in sorted(set(level.chains) | set(placed.chains)):
         final = sequence(level.chains[index]) if index in level.chains else []
-        before = expected.get(index, [])
+        before = sequence(placed.chains[index]) if index in placed.chains else []
         if final == before:
             continue
         position = next((at for at, (one, two) in enumerate(zip(final, before)) if one != two),
                         min(len(final), len(before)))
         now = final[position][1] if position < len(final) else "the chain end"
         then = before[position][1] if position < len(before) else "the chain end"
-        placement = "placement with the ECO's register" if insertion else "placement"
         level.failures.append(f"chain {index} differs from the placed netlist at flop or segment {position + 1}: "
-                              f"{now} where {placement} had {then}")
+                              f"{now} where placement had {then}")
 
 
 # output
@@ -717,11 +683,9 @@ def columns(rows):
     return [" ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip() for row in rows]
 
 
-def write_table(path, level, netlist, report, placed, edit):
+def write_table(path, level, netlist, report, placed):
     name = level.module.name
     checked = f"{report} and the order of {placed}" if placed else report
-    if placed and edit:
-        checked += f" with the register that {edit} adds"
     lines = [f"scan chains of {name}, traced from {netlist} and checked against {checked}", ""]
     if level.partitions:
         lines += ["A partition row stands for one chain of the partition. Its flip-flops are those of the "
@@ -751,16 +715,12 @@ def main():
     parser.add_argument("--partition", nargs=2, action="append", default=[], metavar=("NETLIST", "CHAINS"),
                         help="final netlist and chain report of a partition that the level instantiates")
     parser.add_argument("--placed", help="the level's netlist after placement, whose chain order must be kept")
-    parser.add_argument("--eco-edit", help="an ECO's edit report, whose register joins a chain ahead of the flop "
-                                           "that the report names; the placed netlist is that of the start layout")
     parser.add_argument("--out", help="the table to write")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--sync-pattern", default="*stage1_q*",
                         help="instance names of synchronizer first stages, which must not end a chain")
     arguments = parser.parse_args()
-    if arguments.eco_edit and not arguments.placed:
-        parser.error("--eco-edit needs --placed")
 
     if arguments.out and Path(arguments.out).exists():
         Path(arguments.out).unlink()
@@ -785,15 +745,11 @@ def main():
         level = Level(module, partitions, arguments.scan_in, arguments.scan_out, arguments.sync_pattern)
         level.trace()
         level.compare(read_report(arguments.chains))
-        insertion = None
-        if arguments.eco_edit:
-            roles, _ = read_eco_edit(arguments.eco_edit)
-            insertion = (roles["mark_flop"], roles["chain_next"])
         if arguments.placed:
             placed = Level(read_module(arguments.placed, partitions), partitions, arguments.scan_in,
                            arguments.scan_out, arguments.sync_pattern)
             placed.trace()
-            compare_order(level, placed, arguments.placed, insertion)
+            compare_order(level, placed, arguments.placed)
         report_level(level)
         failures += level.failures
     except Failure as error:
@@ -805,7 +761,7 @@ def main():
     if failures:
         return 1
     if arguments.out:
-        write_table(arguments.out, level, arguments.netlist, arguments.chains, arguments.placed, arguments.eco_edit)
+        write_table(arguments.out, level, arguments.netlist, arguments.chains, arguments.placed)
     print(f"{module.name}: {len(level.chains)} chains, lengths "
           f"{' '.join(str(chain['length']) for _, chain in sorted(level.chains.items()))}")
     print("SCAN ORDER PASS")

@@ -74,22 +74,7 @@ def read_pins(paths):
     return pins
 
 
-def read_used(path):
-    if not Path(path).is_file():
-        raise Failure(f"no file {path}")
-    used = set()
-    for number, line in enumerate(Path(path).read_text().splitlines(), start=1):
-        name = line.strip()
-        if not name or name.startswith("#"):
-            continue
-        match = SPARE.match(name)
-        if not match or match.group("level") or len(line.split()) != 1:
-            raise Failure(f"{path}:{number}: '{line}' names no spare gate or flop")
-        used.add(name)
-    return used
-
-
-def check(components, masters, nets, pins, reference, used=frozenset()):
+def check(components, masters, nets, pins, reference):
     problems = []
     if not components:
         problems.append("no spare cells in the layout")
@@ -119,9 +104,6 @@ def check(components, masters, nets, pins, reference, used=frozenset()):
             if (master, "L_LO" if match.group("level") == "lo" else "L_HI") not in TIE_OUTPUTS:
                 problems.append(f"{name} is named a tie cell but is a {master}")
             continue
-        if name in used:
-            problems += check_used(name, master, pins[master], net_of, nets, held)
-            continue
         for pin, direction in sorted(pins[master].items()):
             net = net_of.get((name, pin))
             if direction == "OUTPUT":
@@ -133,9 +115,6 @@ def check(components, masters, nets, pins, reference, used=frozenset()):
                 problems.append(f"{name}/{pin} is not tied" + (f" (net {net})" if net else " (open)"))
             elif FLOP.match(master) and pin in FLOP_LEVELS and level != FLOP_LEVELS[pin]:
                 problems.append(f"{name}/{pin} is tied {level}, not {FLOP_LEVELS[pin]}")
-
-    for name in sorted(used - set(components)):
-        problems.append(f"{name} is listed as used, but the layout has no such spare")
 
     # every group numbered from 0 without a gap, with tie cells of its own
     groups = defaultdict(list)
@@ -163,27 +142,10 @@ def check(components, masters, nets, pins, reference, used=frozenset()):
     return problems
 
 
-# a spare that an ECO put to use drives a load, and no input is left on a tie or open
-def check_used(name, master, master_pins, net_of, nets, held):
-    problems = []
-    for pin, direction in sorted(master_pins.items()):
-        net = net_of.get((name, pin))
-        if direction == "OUTPUT":
-            if net is None or len(nets[net]) < 2:
-                problems.append(f"{name}/{pin} drives nothing, so the listed spare is not in use")
-        elif net is None:
-            problems.append(f"{name}/{pin} is open, though the spare is listed as used")
-        elif net in held:
-            chain = ", so the flop is on no scan chain" if FLOP.match(master) and pin in ("SCD", "SCE") else ""
-            problems.append(f"{name}/{pin} is still tied {held[net]} (net {net}){chain}")
-    return problems
-
-
-def write_list(path, design, source, components, used=frozenset()):
+def write_list(path, design, source, components):
     rows = [("instance", "cell", "unit", "group", "role", "x_um", "y_um", "orientation")]
     counts = defaultdict(lambda: [0, 0, 0])
-    free = {name: component for name, component in components.items() if name not in used}
-    for name, component in sorted(free.items(), key=lambda item: spare_key(item[0])):
+    for name, component in sorted(components.items(), key=lambda item: spare_key(item[0])):
         match = SPARE.match(name)
         role = f"tie_{match.group('level')}" if match.group("level") else \
             "flop" if FLOP.match(component["master"]) else "gate"
@@ -200,9 +162,6 @@ def write_list(path, design, source, components, used=frozenset()):
              "Every input is tied low through a tie cell of its group, and the flip-flops' RESET_B high, so "
              "that their clocks join no tree. Outputs are open. The place is the lower left corner of the "
              "cell in um, as the DEF gives it.", ""]
-    if used:
-        lines += [f"{len(used)} spares are in use and left off the list: "
-                  f"{', '.join(sorted(used, key=spare_key))}.", ""]
     lines += columns(summary) + [""] + columns(rows)
     Path(path).parent.mkdir(parents=True, exist_ok=True)
     Path(path).write_text("\n".join(lines) + "\n")
@@ -226,17 +185,15 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the level's final DEF")
     parser.add_argument("--lef", action="append", required=True, help="LEF of the standard cells")
     parser.add_argument("--reference", help="the DEF after placement, whose spares must all be in the final one")
-    parser.add_argument("--used", help="the spares that an ECO put to use, one a line, which the list leaves off")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     if Path(arguments.out).exists():
         Path(arguments.out).unlink()
     try:
-        used = read_used(arguments.used) if arguments.used else set()
         design, components, masters, nets = read_def(arguments.def_file)
         reference = read_def(arguments.reference)[1] if arguments.reference else None
-        problems = check(components, masters, nets, read_pins(arguments.lef), reference, used)
+        problems = check(components, masters, nets, read_pins(arguments.lef), reference)
     except Failure as failure:
         problems = [str(failure)]
     for problem in problems[:40]:
@@ -245,9 +202,9 @@ def main():
         if len(problems) > 40:
             print(f"SPARE LIST FAIL: {len(problems) - 40} more")
         return 1
-    gates, flops, ties, groups = write_list(arguments.out, design, arguments.def_file, components, used)
+    gates, flops, ties, groups = write_list(arguments.out, design, arguments.def_file, components)
     print(f"{design}: {gates} spare gates and {flops} spare flops in {groups} groups, {ties} tie cells, "
-          f"listed in {arguments.out}" + (f", {len(used)} used spares left off" if used else ""))
+          f"listed in {arguments.out}")
     print("SPARE LIST PASS")
     return 0
 

@@ -110,3 +110,16 @@ max = 32
 [[goal]]
 figure = "die_area_um2"
 max = 10355144
+
+# power of the workload's sustained window at the typical corner, the same for every release
+[power]
+workload = "test=workload +ring_load_ns=50"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+mode = "func"
+corner = "typ_1p20V_25C"
+
+# power recovery: 10% below release 2.1 (112.59 mW), partitions included
+[[goal]]
+figure = "power_mw"
+max = 101.3

@@ -1,40 +1,10 @@
 include = "signoff/dipper_pep.limits.toml"
 design = "designs/dipper_pep.json"
 
-# release 2.1: the metal-only ECO of the release 2.0 top, with the patched RTL synthesized as the reference
 [files]
-synth = "build/eco/synth/1_synth.v"
-def = "build/eco/dipper_pep/6_final.def"
-gds = "build/eco/dipper_pep/final.gds"
-
-[frozen]
-start = "build/dipper_pep/6_final.def"
-keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
-# the masks that the ECO leaves as they were; it draws only on Metal1 to Metal3 and the cuts between them
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "drop mark of event word bit 7 from spare cells of the event queue, a metal-only change on the release 2.0 top"
-
-# no cell of the start layout is added, removed, moved or resized, and only the nets that the ECO
-# record lists are routed again
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 17
+synth = "build/dipper_pep/1_synth.v"
+def = "build/dipper_pep/6_final.def"
+gds = "build/dipper_pep/final.gds"
 
 [[mode]]
 name = "func"
@@ -147,11 +117,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-# power from the workload's sustained window, where every clock runs at its nominal period
+# the workload, its window, mode and corner stand in the limits
 [power]
-workload = "test=workload +ring_load_ns=50"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
 # The chip grid joins at the TopMetal2 strap ends on the outline, so the grid is fed there and not
 # along whole straps. The points are written by python3 scripts/power_sources.py.
 sources.VDD = [

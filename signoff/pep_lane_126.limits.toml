@@ -54,3 +54,11 @@ uncertainty_ns = [0.05, 1.5]
 [[goal]]
 figure = "die_area_um2"
 max = 1162124
+
+# power of the workload's sustained window at the typical corner, the same for every release
+[power]
+workload = "test=workload +ring_load_ns=50"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+mode = "func"
+corner = "typ_1p20V_25C"

@@ -124,8 +124,5 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-# power from the workload's sustained window, where every clock runs at its nominal period
+# the workload, its window, mode and corner stand in the limits
 [power]
-workload = "test=workload +ring_load_ns=50"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"

@@ -12,6 +12,7 @@ module pep_event_sink (
   localparam int ALWAYS = 0;
   localparam int RANDOM = 1;
   localparam int STALLS = 2;
+  localparam int HOLD = 3;
 
   int mode = ALWAYS;
   int ready_percent = 50;
@@ -92,6 +93,7 @@ module pep_event_sink (
         phase_left--;
         ready = !stalled;
       end
+      HOLD: ready = 0;
       default: ready = 1;
     endcase
   end

@@ -19,6 +19,13 @@ package pep_tb_pkg;
   localparam real FREE_MARGIN = 50.0;
   // events of windows that end this close to a core reset may be lost with it
   localparam real CORE_RESET_REACH = 2000.0;
+  // results that the event queue and the formatter hold with the stream stalled
+  localparam int QUEUE_HOLD = 258;
+  // while the stream stalls no event leaves, so a slot is taken as free this long after its window
+  // ends; the fitter releases it after its job, and the stall runs keep the fitter far from busy
+  localparam real SLOT_RELEASE = 2000.0;
+  // a result whose window ends this soon after the host returns may still find the queue full
+  localparam real STALL_REACH = 2000.0;
 
   // time of word 0 on a lane with no delay
   real start_time = 2000.0;
@@ -291,6 +298,7 @@ package pep_tb_pkg;
     bit uncertain;
     bit optional;
     bit fitted;
+    bit queue_dropped;
     int g;
     bit g_filed;
     longint unsigned event_word;
@@ -310,6 +318,7 @@ package pep_tb_pkg;
       uncertain = 0;
       optional = 0;
       fitted = 0;
+      queue_dropped = 0;
       g = 0;
       g_filed = 0;
       event_word = 0;
@@ -331,6 +340,9 @@ package pep_tb_pkg;
     value[8] = saturated;
     return value;
   endfunction
+
+  // bit 7 of an event, set on the first event written into the queue after results were dropped
+  localparam longint unsigned DROP_MARK = 64'h80;
 
   function automatic string event_text(longint unsigned value);
     logic [23:0] energy = value[34:11];
@@ -378,6 +390,16 @@ package pep_tb_pkg;
     bit retrigger;
     int outcome;
   } fire_t;
+
+  // a stretch with evt_ready low, from an idle stream; it ends when the host returns or at a core reset
+  typedef struct {
+    real start_ns;
+    real end_ns;
+    int first_index;
+    int epoch;
+    bit reset_end;
+    int dropped;
+  } stall_t;
 
   localparam int TAKEN = 0;
   localparam int DROP_THIRD = 1;
@@ -625,6 +647,8 @@ package pep_tb_pkg;
     int by_tone[longint][$];
     bit evaluated;
     bit verbose = 0;
+    stall_t stalls[$];
+    real release_from = 1.0e18;
 
     function new();
       core_epoch = 0;
@@ -665,9 +689,21 @@ package pep_tb_pkg;
 
     // a core reset ends the chip's frame count and every event in flight
     function void begin_core_epoch(real time_ns);
+      real cut = time_ns;
+      // a reset during a stall also clears every result that the queue held
+      foreach (stalls[i])
+        if (stalls[i].epoch == core_epoch && stalls[i].end_ns < 0.0) begin
+          stalls[i].end_ns = time_ns;
+          stalls[i].reset_end = 1;
+          cut = stalls[i].start_ns;
+        end
+      if (cut < time_ns)
+        foreach (episodes[i])
+          if (episodes[i].core_epoch == core_epoch && episodes[i].core_cut > cut)
+            episodes[i].core_cut = cut;
       for (int k = 0; k < LANES; k++)
         if (open[k] != null) begin
-          open[k].core_cut = time_ns;
+          open[k].core_cut = cut;
           close_episode(k, time_ns, time_ns + 60.0);
         end
       core_epoch++;
@@ -728,6 +764,31 @@ package pep_tb_pkg;
           open[k].exit_time = time_ns;
           open[k] = null;
         end
+    endfunction
+
+    // evt_ready falls with the queue and the formatter empty
+    function void begin_stall(real time_ns);
+      stall_t s;
+      s.start_ns = time_ns;
+      s.end_ns = -1.0;
+      s.first_index = received.size();
+      s.epoch = core_epoch;
+      s.reset_end = 0;
+      s.dropped = 0;
+      stalls.push_back(s);
+    endfunction
+
+    function void end_stall(real time_ns);
+      stalls[stalls.size() - 1].end_ns = time_ns;
+    endfunction
+
+    // a stall that the host ended, in which a missing event was dropped at the full queue
+    function int stall_of(int epoch, real done_ns);
+      foreach (stalls[i])
+        if (stalls[i].epoch == epoch && !stalls[i].reset_end && stalls[i].end_ns >= 0.0 &&
+            done_ns >= stalls[i].start_ns && done_ns <= stalls[i].end_ns + STALL_REACH)
+          return i;
+      return -1;
     endfunction
 
     function void record_reading(int node, int address, int value, real time_ns);
@@ -845,6 +906,8 @@ package pep_tb_pkg;
         end else begin
           int index = lookup(e.core_epoch, h.lane, h.tone, h.frame - offset);
           if (index >= 0 && received[index].time_ns + FREE_MARGIN < ts)
+            freed = 1;
+          if (h.done_time >= release_from && ts > h.done_time + SLOT_RELEASE)
             freed = 1;
         end
         if (!freed) begin
@@ -999,8 +1062,9 @@ package pep_tb_pkg;
       end
     endfunction
 
+    // the drop mark is judged apart, by check_marks
     function bit payload_equal(longint unsigned a, longint unsigned b);
-      return (a & ~FRAME_FIELD) == (b & ~FRAME_FIELD);
+      return (a & ~FRAME_FIELD & ~DROP_MARK) == (b & ~FRAME_FIELD & ~DROP_MARK);
     endfunction
 
     function bit payload_matches(window win, longint unsigned word);
@@ -1131,6 +1195,11 @@ package pep_tb_pkg;
         index = lookup(e.core_epoch, win.lane, win.tone, chip);
         if (index < 0 && win.optional)
           continue;
+        if (index < 0 && stall_of(e.core_epoch, win.done_time) >= 0) begin
+          win.queue_dropped = 1;
+          stalls[stall_of(e.core_epoch, win.done_time)].dropped++;
+          continue;
+        end
         if (index < 0) begin
           e.mismatches++;
           fail($sformatf("missing event (%s): lane %0d tone %0d bench frame %0d chip frame %0d, expected %s",
@@ -1178,7 +1247,60 @@ package pep_tb_pkg;
         if (received[i].matched < 0)
           fail($sformatf("unexpected event at %0t: %s", received[i].time_ns, event_text(received[i].word)));
       check_offsets();
+      check_marks();
       evaluated = 1;
+    endfunction
+
+    // After a stall from an idle stream that dropped results, the first result written once the host
+    // is back follows the QUEUE_HOLD results held, and only it carries the mark. Every other event
+    // has bit 7 clear, also after a reset that fell while dropped results left the mark pending.
+    function void check_marks();
+      bit marked[int];
+      foreach (stalls[i]) begin
+        int index = stalls[i].first_index + QUEUE_HOLD;
+        if (stalls[i].reset_end)
+          continue;
+        if (stalls[i].dropped == 0) begin
+          fail($sformatf("the stall at %0t dropped no event", stalls[i].start_ns));
+          continue;
+        end
+        if (index >= received.size() || received[index].epoch != stalls[i].epoch) begin
+          fail($sformatf("no event arrived after the %0d held by the stall at %0t", QUEUE_HOLD,
+                         stalls[i].start_ns));
+          continue;
+        end
+        marked[index] = 1;
+        note($sformatf("stall at %0t: %0d events dropped, %0d held, the mark on %s", stalls[i].start_ns,
+                       stalls[i].dropped, QUEUE_HOLD, event_text(received[index].word)));
+      end
+      foreach (received[i])
+        if (received[i].word[7] != marked.exists(i))
+          fail($sformatf("event at %0t has bit 7 %0d, expected %0d: %s", received[i].time_ns,
+                         received[i].word[7], marked.exists(i), event_text(received[i].word)));
+    endfunction
+
+    // results dropped at the full queue by a reading at limit: the missing events of the stalls that
+    // the host ended, and in a stall still on, the results beyond those held
+    function int dropped_expected(real limit, int epoch);
+      int n = 0;
+      foreach (stalls[i]) begin
+        int results = 0;
+        if (stalls[i].epoch != epoch || stalls[i].start_ns >= limit)
+          continue;
+        if (!stalls[i].reset_end && stalls[i].end_ns >= 0.0 && stalls[i].end_ns < limit) begin
+          n += stalls[i].dropped;
+          continue;
+        end
+        foreach (episodes[j])
+          if (episodes[j].core_epoch == epoch)
+            foreach (episodes[j].windows[k])
+              if (episodes[j].windows[k].fitted && episodes[j].windows[k].done_time >= stalls[i].start_ns &&
+                  episodes[j].windows[k].done_time < limit)
+                results++;
+        if (results > QUEUE_HOLD)
+          n += results - QUEUE_HOLD;
+      end
+      return n;
     endfunction
 
     // every lane of one set leaves on the same frame index
@@ -1250,7 +1372,7 @@ package pep_tb_pkg;
               n++;
           return n;
         end
-        TOP_EVENTS_DROPPED: return 0;
+        TOP_EVENTS_DROPPED: return dropped_expected(limit, epoch);
         default: ;
       endcase
       foreach (episodes[i]) begin

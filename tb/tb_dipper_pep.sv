@@ -212,8 +212,15 @@ module tb_dipper_pep;
   // the model case brings its own expected events and counters, so the bench's model stays out
   bit board_checks = 1;
   bit case_after = 0;
+  bit drops_after = 0;
 
   task automatic finish_run();
+    if (drops_after) begin
+      if (board.evaluated)
+        fail($sformatf("+queue_drops cannot follow %s, whose model has run", test_name));
+      else
+        test_queue_drops();
+    end
     if (board_checks) begin
       if (!board.evaluated) begin
         board.finish($realtime);
@@ -829,8 +836,12 @@ module tb_dipper_pep;
     if (ring_refused_known && values[TOP_RING_REFUSED - TOP_JOBS_ISOLATED] != expected_ring_refused[0])
       fail($sformatf("top RING_REFUSED %0d, expected %0d", values[TOP_RING_REFUSED - TOP_JOBS_ISOLATED],
                      expected_ring_refused[0]));
-    if (values[TOP_EVENTS_DROPPED - TOP_JOBS_ISOLATED] != 0)
+    // after a stall the model judges the count
+    if (board.stalls.size() == 0 && values[TOP_EVENTS_DROPPED - TOP_JOBS_ISOLATED] != 0)
       fail($sformatf("EVENTS_DROPPED %0d", values[TOP_EVENTS_DROPPED - TOP_JOBS_ISOLATED]));
+    if (values[TOP_ALIGN_FAILS - TOP_JOBS_ISOLATED] > values[TOP_ALIGN_ATTEMPTS - TOP_JOBS_ISOLATED])
+      fail($sformatf("ALIGN_FAILS %0d above ALIGN_ATTEMPTS %0d", values[TOP_ALIGN_FAILS - TOP_JOBS_ISOLATED],
+                     values[TOP_ALIGN_ATTEMPTS - TOP_JOBS_ISOLATED]));
   endtask
 
   // fitter statistics against the specification's job lengths
@@ -2778,6 +2789,97 @@ module tb_dipper_pep;
     end
   endtask
 
+  // stalls that fill the event queue
+
+  // Every safe tone of every lane fires 24 frames after its last trigger, with the tones of a lane
+  // spread over those frames, so each lane keeps 16 windows capturing and the fitter meets at most one
+  // new window per lane and frame. With probe_frame set, tones 1 to 5 wait until their probe windows
+  // have ended. The end times of the planned windows come back in order.
+  task automatic plan_stall_windows(int start, int windows, int probe_frame, ref real done[$]);
+    int tones[$];
+    int planned = 0;
+    for (int t = 0; t < TONES; t++)
+      if (safe_tone(t))
+        tones.push_back(t);
+    for (int round = 0; planned < windows; round++)
+      foreach (tones[i])
+        for (int k = 0; k < LANES && planned < windows; k++) begin
+          int frame = start + 24 * round + i * 3 / 2;
+          if (probe_frame >= 0 && tones[i] >= 1 && tones[i] <= 5 && frame < probe_frame + tones[i] + 24)
+            continue;
+          add_pulse(k, tones[i], frame, random_range(6000, 12000));
+          done.push_back(tone_time(k, frame + SAMPLES - 2, tones[i]));
+          planned++;
+        end
+    done.sort();
+  endtask
+
+  // evt_ready falls with no word in flight, so the queue and the formatter start empty
+  task automatic stall_stream(string label);
+    evt_ready_mode(3);
+    board.begin_stall($realtime);
+    core_cycles(4);
+    if (evt_valid !== 1'b0)
+      fail($sformatf("%s: a word was in flight when the stall began", label));
+  endtask
+
+  // +queue_drops: a stall whose drops are followed by a core reset with the host still away, then,
+  // after the rejoin, a stall that the host ends while results still arrive
+  task automatic test_queue_drops();
+    real done[$];
+    int first;
+    int dropped;
+    int value;
+    real t;
+
+    watchdog_ns = $realtime + 1.0e6;
+    for (int k = 0; k < LANES; k++)
+      if (!lane_enabled[k]) begin
+        fail($sformatf("+queue_drops needs every lane running after %s", test_name));
+        return;
+      end
+    note("queue drops: stall, then a core reset");
+    board.release_from = $realtime;
+    stall_stream("stall before the reset");
+    plan_stall_windows(current_frame(latest_lane()) + 2, QUEUE_HOLD + 4, -1, done);
+    wait_until(done[done.size() - 1] + 2000.0);
+    read_one(0, TOP_EVENTS_DROPPED, dropped);
+    note($sformatf("EVENTS_DROPPED %0d before the reset", dropped));
+
+    // lane 1 starves with its clock stopped until the reset, since no other run stops it
+    wait_quiet($realtime);
+    t = $realtime;
+    set_lane_running(1, 0);
+    board.close_episode(1, t, t, 1);
+    dropouts_expected[1]++;
+    wait_ns(1500.0);
+    read_one(2, LANE_DROPOUTS, value);
+    if (value != dropouts_expected[1])
+      fail($sformatf("lane 1 DROPOUTS %0d with its clock stopped, expected %0d", value, dropouts_expected[1]));
+
+    wait_quiet($realtime);
+    t = $realtime;
+    core_reset_begin();
+    set_lane_running(1, 1);
+    wait_until(t + 200.0);
+    evt_ready_mode(0);
+    core_reset_end();
+    for (int k = 0; k < LANES; k++)
+      open_with_probes(k, $realtime, "after the stall reset");
+
+    note("queue drops: stall ended by the host");
+    first = latest_first_lo();
+    done.delete();
+    plan_stall_windows(first + 7, QUEUE_HOLD + 10, first, done);
+    wait_until(tone_time(latest_lane(), first + 28, 0));
+    stall_stream("stall ended by the host");
+    wait_until(done[QUEUE_HOLD + 5] + 500.0);
+    evt_ready_mode(0);
+    board.end_stall($realtime);
+    wait_until(done[done.size() - 1] + 2000.0);
+    final_checks(4'hf, 0);
+  endtask
+
   // run selection
 
   initial begin
@@ -2792,6 +2894,8 @@ module tb_dipper_pep;
       board_verbose = 1;
     if ($test$plusargs("model_case"))
       case_after = 1;
+    if ($test$plusargs("queue_drops"))
+      drops_after = 1;
     if ($value$plusargs("dump=%s", text))
       void'($sscanf(text, "%d,%d", trace_lane, trace_tone));
     seed_random(seed);

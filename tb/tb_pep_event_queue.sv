@@ -15,6 +15,9 @@ module tb_pep_event_queue;
   // a stalled host may find a few words in the formatter's skid buffer beyond the queue
   localparam int FORMATTER_ALLOWANCE = 4;
 
+  // bit 7 of a word written into the queue, set after a drop; a fitter's own bit 7 is replaced
+  localparam logic [63:0] DROP_MARK = 64'h80;
+
   logic                       clk = 1'b0;
   logic                       rst_n = 1'b0;
   logic [FITTERS-1:0]         result_valid = '0;
@@ -88,6 +91,29 @@ module tb_pep_event_queue;
   // fill run
   bit     in_fill = 1'b0;
   longint fill_accepted = 0;
+  int     held = 0;
+
+  // drop marks: results that never arrive while drops are allowed were dropped, because the
+  // stream keeps the queue's order, so the next word to arrive must carry the mark
+  localparam int KEPT = 1;
+  localparam int DROPPED = 2;
+  bit     drops_allowed = 1'b0;
+  bit     mark_pending = 1'b0;
+  longint marks_received = 0;
+  longint skipped = 0;
+  int     fate[longint];
+  longint delivered_cycle[longint];
+
+  // the merge buffer passes one result a cycle in fitter order, so each result leaves its head, into
+  // the queue or dropped, one cycle after the result before it at the earliest
+  longint leave_cycle[longint];
+  longint last_leave = 0;
+
+  // what the full boundary showed
+  int drop_runs = 0;
+  int drops_then_write = 0;
+  int drop_then_write = 0;
+  int write_then_drop = 0;
 
   // results
   longint      serial = 0;
@@ -103,6 +129,14 @@ module tb_pep_event_queue;
 
   function automatic logic [63:0] result_of(int fitter, longint number, bit valid);
     return {valid ? 4'hA : 4'h5, 4'(fitter), 24'(number), 32'(cycle)};
+  endfunction
+
+  function automatic longint serial_of(logic [63:0] word);
+    return longint'(word[55:32]);
+  endfunction
+
+  function automatic bit same_result(logic [63:0] a, logic [63:0] b);
+    return ((a ^ b) & ~DROP_MARK) == 64'd0;
   endfunction
 
   // checks on the state after the last rising edge
@@ -149,7 +183,7 @@ module tb_pep_event_queue;
     // dropped counter
     if (dropped < previous_dropped)
       fail($sformatf("events_dropped went back from %0d to %0d", previous_dropped, dropped));
-    if (!in_fill && dropped != dropped_accounted)
+    if (!in_fill && !drops_allowed && dropped != dropped_accounted)
       fail($sformatf("events_dropped %0d where %0d results met a full queue", dropped, dropped_accounted));
     if (in_fill && fill_accepted < QUEUE_DEPTH && dropped != dropped_accounted)
       fail($sformatf("events_dropped %0d with only %0d results in a queue of %0d",
@@ -162,13 +196,14 @@ module tb_pep_event_queue;
   // the word on the port transfers at the coming edge
   task automatic receive(logic [63:0] word);
     int position = -1;
+    bit mark;
 
     words_received++;
     transfers++;
     last_transfer_cycle = cycle + 1;
 
     foreach (expected[i]) begin
-      if (expected[i] == word) begin
+      if (same_result(expected[i], word)) begin
         position = i;
         break;
       end
@@ -178,12 +213,39 @@ module tb_pep_event_queue;
       fail($sformatf("word 0x%016h was never delivered, was dropped or came twice", word));
       return;
     end
-    if (position > 0)
+    if (position > 0 && !drops_allowed)
       fail($sformatf("word 0x%016h arrived ahead of 0x%016h and %0d more", word, expected[0],
                      position - 1));
-    for (int i = 0; i <= position; i++)
+
+    // results passed over were dropped since the word before
+    mark = mark_pending || position > 0;
+    if (word[7] !== mark)
+      fail($sformatf("word 0x%016h has bit 7 %0b, expected %0b (%0d results passed over, %0s)", word,
+                     word[7], mark, position, mark_pending ? "drops since the last word" : "no drop pending"));
+    if (word[7] === 1'b1)
+      marks_received++;
+    mark_pending = 1'b0;
+    for (int i = 0; i < position; i++) begin
+      fate[serial_of(expected[0])] = DROPPED;
       void'(expected.pop_front());
+    end
+    skipped += position;
+    fate[serial_of(expected[0])] = KEPT;
+    void'(expected.pop_front());
   endtask
+
+  // results still waiting once the host has drained the queue were dropped after the last write
+  function automatic void settle_drops();
+    if (expected.size() > 0)
+      mark_pending = 1'b1;
+    foreach (expected[i])
+      fate[serial_of(expected[i])] = DROPPED;
+    skipped += expected.size();
+    dropped_total += skipped;
+    dropped_accounted += skipped;
+    skipped = 0;
+    expected.delete();
+  endfunction
 
   // one core cycle: check the port, then drive the next results, ready and reset at the falling edge
   task automatic step(logic [FITTERS-1:0] deliver, bit ready_value, bit reset_value);
@@ -209,6 +271,8 @@ module tb_pep_event_queue;
     if (rst_n && !reset_value) begin
       results_lost_to_reset += expected.size();
       expected.delete();
+      mark_pending = 1'b0;
+      last_leave = 0;
       accepted = 0;
       transfers = 0;
       dropped_accounted = 0;
@@ -231,6 +295,9 @@ module tb_pep_event_queue;
         result_word[fitter] = result_of(fitter, serial, 1'b1);
         count++;
         results_total++;
+        delivered_cycle[serial] = cycle;
+        last_leave = last_leave > cycle ? last_leave + 1 : cycle + 1;
+        leave_cycle[serial] = last_leave;
         if (reset_value) begin
           expected.push_back(result_word[fitter]);
           accepted++;
@@ -253,7 +320,7 @@ module tb_pep_event_queue;
     if (reset_value && FITTERS > 1 && count == FITTERS)
       all_fitter_cycles++;
 
-    if (!in_fill && reset_value && expected.size() > waiting_max)
+    if (!in_fill && !drops_allowed && reset_value && expected.size() > waiting_max)
       waiting_max = expected.size();
 
     evt_ready = ready_value;
@@ -307,16 +374,36 @@ module tb_pep_event_queue;
     end
   endtask
 
-  // ready high and no results until every result has left and the port is quiet
+  // ready high and no results until every result has left and the port is quiet; while drops are
+  // allowed, the results left behind were dropped
   task automatic drain(int limit);
     int quiet = 0;
-    for (int n = 0; n < limit && quiet < 12; n++) begin
+    for (int n = 0; n < limit && quiet < 16; n++) begin
       step('0, 1'b1, 1'b1);
-      quiet = (expected.size() == 0 && cycle - last_transfer_cycle > 4) ? quiet + 1 : 0;
+      quiet = ((expected.size() == 0 || drops_allowed) && cycle - last_transfer_cycle > 4) ? quiet + 1 : 0;
+    end
+    if (drops_allowed) begin
+      settle_drops();
+      return;
     end
     if (expected.size() != 0)
       fail($sformatf("%0d results never arrived, the first 0x%016h", expected.size(), expected[0]));
     expected.delete();
+  endtask
+
+  // the lowest eligible fitter alone
+  function automatic logic [FITTERS-1:0] one_fitter();
+    logic [FITTERS-1:0] free = eligible();
+    return free & -free;
+  endfunction
+
+  // settled drop counter against the results that never arrived
+  task automatic check_dropped(string label);
+    repeat (4)
+      step('0, 1'b1, 1'b1);
+    if (longint'(events_dropped) != dropped_accounted)
+      fail($sformatf("%s: events_dropped %0d where %0d results never arrived", label, events_dropped,
+                     dropped_accounted));
   endtask
 
   // hold ready low until results are dropped, then drain and check what was kept
@@ -389,6 +476,8 @@ module tb_pep_event_queue;
 
     dropped_total += dropped;
     dropped_accounted += dropped;
+    held = int'(kept);
+    mark_pending = expected.size() > 0;
     expected.delete();
     in_fill = 1'b0;
     repeat (8)
@@ -470,6 +559,165 @@ module tb_pep_event_queue;
       fail($sformatf("%0d words after the reset where every fitter delivered one", transfers));
   endtask
 
+  // a stalled queue one result short of full, then several results in one cycle: the first is
+  // kept, the others are dropped, and only the next result written carries the mark
+  task automatic one_from_full(int together);
+    logic [FITTERS-1:0] group = FITTERS'((1 << together) - 1);
+    longint first;
+    longint marks_before;
+    int delivered = 0;
+
+    drain(2000);
+    drops_allowed = 1'b1;
+    repeat (RESULT_SPACING)
+      step('0, 1'b0, 1'b1);
+    while (delivered < held - 1) begin
+      logic [FITTERS-1:0] single = one_fitter();
+      step(single, 1'b0, 1'b1);
+      delivered += $countones(single);
+    end
+    while ((eligible() & group) != group)
+      step('0, 1'b0, 1'b1);
+    step(group, 1'b0, 1'b1);
+    first = serial - together + 1;
+    repeat (20)
+      step('0, 1'b0, 1'b1);
+    if (longint'(events_dropped) - dropped_accounted != together - 1)
+      fail($sformatf("%0d results in one cycle one short of full: events_dropped rose by %0d", together,
+                     longint'(events_dropped) - dropped_accounted));
+
+    drain(2000);
+    drops_allowed = 1'b0;
+    if (fate[first] != KEPT)
+      fail($sformatf("first of %0d results one short of full was not kept", together));
+    for (longint s = first + 1; s < first + together; s++)
+      if (fate[s] != DROPPED)
+        fail($sformatf("result %0d of %0d in one cycle one short of full was kept", s - first + 1, together));
+    check_dropped("one short of full");
+
+    // the next result carries the mark and the one after it does not
+    marks_before = marks_received;
+    for (int n = 0; n < 2; n++) begin
+      while (eligible() == '0)
+        step('0, 1'b1, 1'b1);
+      step(one_fitter(), 1'b1, 1'b1);
+    end
+    drain(200);
+    if (marks_received - marks_before != 1)
+      fail($sformatf("%0d marks after %0d drops", marks_received - marks_before, together - 1));
+    $display("[%0t] one short of full: %0d results in one cycle, %0d dropped, one mark after them",
+             $realtime, together, together - 1);
+  endtask
+
+  // the host reads a little slower than the fitters deliver, so the full queue drops and writes in
+  // turn; the ready pattern changes every 200 cycles between random, a regular toggle and a stall
+  task automatic boundary(int cycles);
+    int ready_percent = FITTERS > 2 ? 18 : 12;
+    int pattern = 0;
+    longint first;
+    longint last;
+    longint marks_before = marks_received;
+    int run = 0;
+
+    drain(2000);
+    drops_allowed = 1'b1;
+    first = serial + 1;
+    while (expected.size() < held + 2 * FITTERS)
+      step(eligible(), 1'b0, 1'b1);
+
+    // one cycle of ready stepped across the cycle in which every fitter delivers, so that a read
+    // frees one entry before, between or after their results leave the merge buffer
+    for (int offset = -4; offset <= 4; offset++) begin
+      while (eligible() != all_fitters())
+        step('0, 1'b0, 1'b1);
+      for (int n = -6; n <= 6; n++)
+        step(n == 0 ? all_fitters() : '0, n == offset, 1'b1);
+    end
+
+    for (int n = 0; n < cycles; n++) begin
+      logic [FITTERS-1:0] deliver = eligible();
+      bit ready_value;
+      if (n % 200 == 0)
+        pattern = random_below(3);
+      case (pattern)
+        0: ready_value = random_below(100) < ready_percent;
+        1: ready_value = n % (FITTERS > 2 ? 5 : 8) == 0;
+        default: ready_value = n % 200 >= 150 && n % 4 == 0;
+      endcase
+      if (random_below(100) < 15)
+        deliver[random_below(FITTERS)] = 1'b0;
+      step(deliver, ready_value, 1'b1);
+    end
+    last = serial;
+    drain(4000);
+    drops_allowed = 1'b0;
+    check_dropped("boundary");
+
+    for (longint s = first; s <= last; s++) begin
+      if (fate[s] == DROPPED) begin
+        run++;
+        continue;
+      end
+      if (run > 0) begin
+        drop_runs++;
+        if (run > 1)
+          drops_then_write++;
+        if (leave_cycle[s] == leave_cycle[s - 1] + 1)
+          drop_then_write++;
+      end
+      run = 0;
+      if (s < last && fate[s + 1] == DROPPED && delivered_cycle[s + 1] == delivered_cycle[s])
+        write_then_drop++;
+    end
+    $display("[%0t] boundary: results %0d, marks %0d, drop runs ended by a write %0d, of them after two or more drops %0d, a drop and a write in the next cycle %0d, a write and a drop from one cycle %0d",
+             $realtime, last - first + 1, marks_received - marks_before, drop_runs, drops_then_write,
+             drop_then_write, write_then_drop);
+    if (drop_runs < 10)
+      fail($sformatf("only %0d drop runs ended by a write at the full boundary", drop_runs));
+    if (drops_then_write == 0)
+      fail("no write after two or more drops");
+    if (drop_then_write == 0)
+      fail("no drop followed by a write in the next cycle");
+    if (FITTERS > 1 && write_then_drop == 0)
+      fail("no write followed by a drop in the next cycle");
+  endtask
+
+  // drops at the full queue and a reset before any later write: no word after the reset is marked
+  task automatic drop_then_reset();
+    longint dropped_seen;
+    longint marks_before;
+
+    drain(2000);
+    drops_allowed = 1'b1;
+    repeat (RESULT_SPACING)
+      step('0, 1'b0, 1'b1);
+    while (expected.size() < held + 2 * FITTERS)
+      step(eligible(), 1'b0, 1'b1);
+    repeat (20)
+      step('0, 1'b0, 1'b1);
+    dropped_seen = longint'(events_dropped) - dropped_accounted;
+    if (dropped_seen != expected.size() - held)
+      fail($sformatf("events_dropped rose by %0d with %0d results and %0d held", dropped_seen,
+                     expected.size(), held));
+    dropped_total += dropped_seen;
+
+    // the host is still stalled, so nothing was written after the last drop
+    repeat (4)
+      step('0, 1'b0, 1'b0);
+    drops_allowed = 1'b0;
+    while (eligible() != all_fitters())
+      step('0, 1'b1, 1'b0);
+    marks_before = marks_received;
+    step(all_fitters(), 1'b1, 1'b1);
+    drain(200);
+    if (transfers != FITTERS)
+      fail($sformatf("%0d words after the reset where every fitter delivered one", transfers));
+    if (marks_received != marks_before)
+      fail("a word after the reset carries the mark of drops before it");
+    $display("[%0t] drop then reset: %0d dropped with no later write, %0d words after the reset unmarked",
+             $realtime, dropped_seen, transfers);
+  endtask
+
   initial begin
     int unsigned seed;
 
@@ -500,11 +748,22 @@ module tb_pep_event_queue;
     random_traffic(3000);
     drain(2000);
 
+    one_from_full(2);
+    if (FITTERS > 2)
+      one_from_full(FITTERS);
+    boundary(4000);
+    random_traffic(500);
+    drop_then_reset();
+    random_traffic(500);
+    drain(2000);
+
     $display("results %0d, words received %0d, dropped at the full queue %0d, lost to reset %0d, offered during reset %0d",
              results_total, words_received, dropped_total, results_lost_to_reset, results_in_reset);
     $display("cycles with two or more results %0d, with all %0d fitters %0d, most results waiting %0d",
              multiple_cycles, FITTERS, all_fitter_cycles, waiting_max);
     $display("events_sent %0d, events_dropped %0d since the last reset", events_sent, events_dropped);
+    $display("results with the drop mark %0d; at the full boundary %0d drop runs, %0d of two or more, %0d drops with a write in the next cycle, %0d writes with a drop from one cycle",
+             marks_received, drop_runs, drops_then_write, drop_then_write, write_then_drop);
 
     if (multiple_cycles == 0)
       fail("no cycle with two or more results");
