@@ -563,7 +563,7 @@ bench-two-fitters:
 # The signed-off top has one fitter and no whole-chip run brought two results into one cycle, so the
 # event queue's merge runs here alone, with two and with three fitters.
 EVENT_QUEUE_DIR    := $(CHECK_DIR)/event_queue
-EVENT_QUEUE_FILES  := rtl/common/pep_sram_1p_256x64.sv rtl/top/pep_event_queue.sv tb/tb_pep_event_queue.sv
+EVENT_QUEUE_FILES  := rtl/common/pep_clock_gate.sv rtl/common/pep_sram_1p_256x64.sv rtl/top/pep_event_queue.sv tb/tb_pep_event_queue.sv
 EVENT_QUEUE_COUNTS := 2 3
 .PHONY: bench-event-queue
 bench-event-queue:

@@ -43,6 +43,7 @@ module pep_lane_elastic_buffer (
     logic [6:0]  read_gray_sync;
     logic        full;
     logic        write;
+    logic [16:0] group_word [8];
     logic [15:0] overflow_gray_q;
     logic [15:0] overflow_next;
 
@@ -58,6 +59,12 @@ module pep_lane_elastic_buffer (
     // lane side
     assign full  = write_gray_q == {~read_gray_sync[6:5], read_gray_sync[4:0]};
     assign write = word_valid && !full;
+
+    // The word reaches only the group of eight entries that holds the write pointer, and the data
+    // pins of the other groups stay low, since every word would otherwise toggle all 64 entries.
+    for (genvar group = 0; group < 8; group++) begin : g_group
+        assign group_word[group] = write_pointer_q[5:3] == group[2:0] ? word : 17'h00000;
+    end
 
     for (genvar i = 0; i < 64; i++) begin : g_entry
         logic        entry_clk;
@@ -75,7 +82,7 @@ module pep_lane_elastic_buffer (
             if (!lane_rst_n) begin
                 value_q <= 17'h00000;
             end else begin
-                value_q <= word;
+                value_q <= group_word[i / 8];
             end
         end
 

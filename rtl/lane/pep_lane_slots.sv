@@ -113,7 +113,11 @@ module pep_lane_slots (
     logic [3:0]  tail_q;
     logic [4:0]  count_q;
 
-    logic        write_clk;
+    logic        write_a_clk;
+    logic        write_b_clk;
+    logic        write_a_load;
+    logic        write_b_load;
+    logic        queue_clk;
     logic        write_a_valid_q;
     logic [7:0]  write_a_addr_q;
     logic [31:0] write_a_data_q;
@@ -293,23 +297,35 @@ module pep_lane_slots (
     // window writes, appends ahead of the trigger's own word
     assign trigger_addr = {new_id, 4'd0};
 
-    pep_clock_gate u_write_gate (.clk(clk), .enable(word_valid || !rst_n), .test_enable(test_enable), .gated_clk(write_clk));
+    // Each write register loads only for a word that may write through it, a superset of the writes
+    // taken from registers alone, so that the window bus stays still while no tone captures.
+    assign write_a_load = word_valid && (capture_one_q || word_fire);
+    assign write_b_load = word_valid && (capture_two_q || (capture_one_q && word_fire));
 
-    always_ff @(posedge write_clk or negedge rst_n) begin
+    pep_clock_gate u_write_a_gate (.clk(clk), .enable(write_a_load || !rst_n), .test_enable(test_enable), .gated_clk(write_a_clk));
+    pep_clock_gate u_write_b_gate (.clk(clk), .enable(write_b_load || !rst_n), .test_enable(test_enable), .gated_clk(write_b_clk));
+
+    always_ff @(posedge write_a_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_a_addr_q <= 8'd0;
             write_a_data_q <= 32'h0000_0000;
             write_a_mask_q <= 2'b00;
             write_a_last_q <= 1'b0;
-            write_b_addr_q <= 8'd0;
-            write_b_data_q <= 32'h0000_0000;
-            write_b_mask_q <= 2'b00;
-            write_b_last_q <= 1'b0;
         end else begin
             write_a_addr_q <= capture_one_q ? {first_id_q, first_fill_q[4:1]} : trigger_addr;
             write_a_data_q <= {word_x, capture_one_q ? word_x : word_x0};
             write_a_mask_q <= capture_one_q ? {first_fill_q[0], !first_fill_q[0]} : 2'b11;
             write_a_last_q <= capture_one_q && first_fill_q == 5'd23;
+        end
+    end
+
+    always_ff @(posedge write_b_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_b_addr_q <= 8'd0;
+            write_b_data_q <= 32'h0000_0000;
+            write_b_mask_q <= 2'b00;
+            write_b_last_q <= 1'b0;
+        end else begin
             write_b_addr_q <= capture_two_q ? {second_id_q, second_fill_q[4:1]} : trigger_addr;
             write_b_data_q <= {word_x, capture_two_q ? word_x : word_x0};
             write_b_mask_q <= capture_two_q ? {second_fill_q[0], !second_fill_q[0]} : 2'b11;
@@ -345,18 +361,27 @@ module pep_lane_slots (
     assign pop        = take && count_q != 5'd0;
     assign head_slot  = queue_q[head_q];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // the queue entries are clocked only on a push
+    pep_clock_gate u_queue_gate (.clk(clk), .enable(push || !rst_n), .test_enable(test_enable), .gated_clk(queue_clk));
+
+    always_ff @(posedge queue_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int i = 0; i < 16; i++) begin
                 queue_q[i] <= 4'd0;
             end
+        end else begin
+            queue_q[tail_q] <= push_slot;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             head_q  <= 4'd0;
             tail_q  <= 4'd0;
             count_q <= 5'd0;
         end else begin
             if (push) begin
-                queue_q[tail_q] <= push_slot;
-                tail_q          <= tail_q + 4'd1;
+                tail_q <= tail_q + 4'd1;
             end
             if (pop) begin
                 head_q <= head_q + 4'd1;

@@ -314,6 +314,7 @@ module dipper_pep (
     ) u_events (
         .clk           (core_clk),
         .rst_n         (core_rst_sync_n),
+        .test_enable   (scan_en),
         .result_valid  (result_valid),
         .result_word   (result_word),
         .evt_data      (evt_data),

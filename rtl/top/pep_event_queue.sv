@@ -3,6 +3,8 @@ module pep_event_queue #(
 ) (
     input  logic                      clk,
     input  logic                      rst_n,
+    // low unless given, since the unit's own bench has no scan
+    input  logic                      test_enable = 1'b0,
     input  logic [N_FITTERS-1:0]      result_valid,
     input  logic [N_FITTERS-1:0][63:0] result_word,
     output logic [63:0]               evt_data,
@@ -37,18 +39,44 @@ module pep_event_queue #(
     // the head leaves in every cycle, into the queue or dropped
     assign merge_take = merge_count_q != '0;
 
+    // each entry is clocked only in the cycle that a result lands in it
+    for (genvar entry = 0; entry < MERGE_DEPTH; entry++) begin : g_merge
+        logic        entry_clk;
+        logic        entry_write;
+        logic [63:0] entry_word;
+        logic [63:0] value_q;
+
+        always_comb begin
+            entry_write = 1'b0;
+            entry_word  = result_word[0];
+            for (int i = 0; i < N_FITTERS; i++) begin
+                if (result_valid[i] && merge_slot[i] == MERGE_BITS'(entry)) begin
+                    entry_write = 1'b1;
+                    entry_word  = result_word[i];
+                end
+            end
+        end
+
+        // the gate is held open in reset, so that its registers clear even in a simulation that starts in reset
+        pep_clock_gate u_gate (.clk(clk), .enable(entry_write || !rst_n), .test_enable(test_enable), .gated_clk(entry_clk));
+
+        always_ff @(posedge entry_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                value_q <= 64'd0;
+            end else begin
+                value_q <= entry_word;
+            end
+        end
+
+        assign merge_q[entry] = value_q;
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            merge_q       <= '0;
             merge_head_q  <= '0;
             merge_tail_q  <= '0;
             merge_count_q <= '0;
         end else begin
-            for (int i = 0; i < N_FITTERS; i++) begin
-                if (result_valid[i]) begin
-                    merge_q[merge_slot[i]] <= result_word[i];
-                end
-            end
             merge_tail_q  <= merge_tail_q + arrivals[MERGE_BITS-1:0];
             merge_head_q  <= merge_head_q + MERGE_BITS'(merge_take);
             merge_count_q <= merge_count_q + arrivals - (MERGE_BITS + 1)'(merge_take);
@@ -117,14 +145,57 @@ module pep_event_queue #(
     assign skid_left    = skid_count_q - 2'(skid_pop);
     assign transfer     = evt_valid_q && ready_q;
 
+    logic        data_clk;
+    logic        skid_front_clk;
+    logic        skid_back_clk;
+    logic        skid_front_load;
+    logic        skid_back_load;
+    logic [63:0] skid_front_q;
+    logic [63:0] skid_back_q;
+
+    // the read word and the skid entries are clocked only when they load
+    assign skid_front_load = skid_pop || (skid_push && !skid_left[0]);
+    assign skid_back_load  = skid_push && skid_left[0];
+
+    pep_clock_gate u_data_gate (.clk(clk), .enable(read_pending_q || !rst_n), .test_enable(test_enable), .gated_clk(data_clk));
+    pep_clock_gate u_skid_front_gate (.clk(clk), .enable(skid_front_load || !rst_n), .test_enable(test_enable), .gated_clk(skid_front_clk));
+    pep_clock_gate u_skid_back_gate (.clk(clk), .enable(skid_back_load || !rst_n), .test_enable(test_enable), .gated_clk(skid_back_clk));
+
+    always_ff @(posedge data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            data_q <= 64'd0;
+        end else begin
+            data_q <= sram_read_data;
+        end
+    end
+
+    // a pop moves the back entry forward, and a push in the same cycle lands in the front one
+    always_ff @(posedge skid_front_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_front_q <= 64'd0;
+        end else if (skid_push && !skid_left[0]) begin
+            skid_front_q <= data_q;
+        end else begin
+            skid_front_q <= skid_back_q;
+        end
+    end
+
+    always_ff @(posedge skid_back_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_back_q <= 64'd0;
+        end else begin
+            skid_back_q <= data_q;
+        end
+    end
+
+    assign skid_q = {skid_back_q, skid_front_q};
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             head_q         <= 9'd0;
             tail_q         <= 9'd0;
             read_pending_q <= 1'b0;
             data_valid_q   <= 1'b0;
-            data_q         <= 64'd0;
-            skid_q         <= '0;
             skid_count_q   <= 2'd0;
             outstanding_q  <= 2'd0;
             ready_q        <= 1'b0;
@@ -135,16 +206,6 @@ module pep_event_queue #(
             head_q         <= head_q + 9'(read_now);
             read_pending_q <= read_now;
             data_valid_q   <= read_pending_q;
-            if (read_pending_q) begin
-                data_q <= sram_read_data;
-            end
-
-            if (skid_pop) begin
-                skid_q[0] <= skid_q[1];
-            end
-            if (skid_push) begin
-                skid_q[skid_left[0]] <= data_q;
-            end
             skid_count_q  <= skid_left + 2'(skid_push);
             outstanding_q <= outstanding_q + 2'(read_now) - 2'(load);
 
@@ -163,16 +224,33 @@ module pep_event_queue #(
     logic        drop_q;
     logic [31:0] sent_q;
     logic [31:0] dropped_q;
+    logic        sent_clk;
+    logic        dropped_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            drop_q    <= 1'b0;
-            sent_q    <= 32'd0;
+            drop_q <= 1'b0;
+        end else begin
+            drop_q <= drop;
+        end
+    end
+
+    pep_clock_gate u_sent_gate (.clk(clk), .enable(transfer || !rst_n), .test_enable(test_enable), .gated_clk(sent_clk));
+    pep_clock_gate u_dropped_gate (.clk(clk), .enable(drop_q || !rst_n), .test_enable(test_enable), .gated_clk(dropped_clk));
+
+    always_ff @(posedge sent_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sent_q <= 32'd0;
+        end else begin
+            sent_q <= sent_q + 32'd1;
+        end
+    end
+
+    always_ff @(posedge dropped_clk or negedge rst_n) begin
+        if (!rst_n) begin
             dropped_q <= 32'd0;
         end else begin
-            drop_q    <= drop;
-            sent_q    <= sent_q + 32'(transfer);
-            dropped_q <= dropped_q + 32'(drop_q);
+            dropped_q <= dropped_q + 32'd1;
         end
     end
 

@@ -2,6 +2,7 @@ module pep_fit_energy_table (
     input  logic              clk,
     input  logic              rst_n,
     input  logic              test_enable,
+    input  logic [3:0]        head_valid,
     input  logic [3:0][3:0]   head_slot,
     output logic [3:0]        head_pending,
     output logic [3:0]        head_filed,
@@ -30,13 +31,23 @@ module pep_fit_energy_table (
     logic [3:0][15:0] clk_entry;
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+        logic flags_clk;
+
+        // a lane's flags change only on a grant to its valid head or on a filing for it
+        pep_clock_gate u_flags_gate (
+            .clk        (clk),
+            .enable     (head_valid[lane] || (file && file_lane[lane]) || !rst_n),
+            .test_enable(test_enable),
+            .gated_clk  (flags_clk)
+        );
+
         for (genvar slot = 0; slot < 16; slot++) begin : g_slot
             assign reserve_here[lane][slot] = reserve && grant_lane[lane] && reserve_slot == 4'(slot);
             assign consume_here[lane][slot] = consume && grant_lane[lane] && consume_slot == 4'(slot);
             assign file_here[lane][slot] = file && file_lane[lane] && file_slot == 4'(slot);
 
             // entry flags
-            always_ff @(posedge clk or negedge rst_n) begin
+            always_ff @(posedge flags_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     pending_q[lane][slot] <= 1'b0;
                     filed_q[lane][slot] <= 1'b0;

@@ -108,7 +108,6 @@ module pep_fitters #(
             head_partner_valid_q <= '0;
             head_partner_q <= '0;
             head_aborted_q <= '0;
-            window_data_q <= '0;
         end else begin
             head_valid_q <= win_valid;
             head_slot_q <= win_slot;
@@ -119,7 +118,33 @@ module pep_fitters #(
             head_partner_valid_q <= win_partner_valid;
             head_partner_q <= win_partner;
             head_aborted_q <= win_aborted;
-            window_data_q <= slot_rd_data;
+        end
+    end
+
+    // A lane's read data is clocked for eight cycles after each read of it, which covers the fetch of
+    // at most four cycles, and the partition holds its read register in between.
+    for (genvar lane = 0; lane < 4; lane++) begin : g_window
+        logic       window_clk;
+        logic [2:0] window_wait_q;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                window_wait_q <= 3'd0;
+            end else if (read_enable[lane]) begin
+                window_wait_q <= 3'd7;
+            end else if (window_wait_q != 3'd0) begin
+                window_wait_q <= window_wait_q - 3'd1;
+            end
+        end
+
+        pep_clock_gate u_window_gate (.clk(clk), .enable(window_wait_q != 3'd0 || !rst_n), .test_enable(test_enable), .gated_clk(window_clk));
+
+        always_ff @(posedge window_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                window_data_q[lane] <= 32'd0;
+            end else begin
+                window_data_q[lane] <= slot_rd_data[lane];
+            end
         end
     end
 
@@ -160,6 +185,7 @@ module pep_fitters #(
         .clk         (clk),
         .rst_n       (rst_n),
         .test_enable (test_enable),
+        .head_valid  (head_valid_q),
         .head_slot   (head_slot_q),
         .head_pending(head_pending),
         .head_filed  (head_filed),
