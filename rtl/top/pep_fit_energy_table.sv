@@ -2,7 +2,7 @@ module pep_fit_energy_table (
     input  logic              clk,
     input  logic              rst_n,
     input  logic              test_enable,
-    input  logic [3:0]        head_valid,
+    input  logic [3:0]        head_ready,
     input  logic [3:0][3:0]   head_slot,
     output logic [3:0]        head_pending,
     output logic [3:0]        head_filed,
@@ -33,10 +33,10 @@ module pep_fit_energy_table (
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
         logic flags_clk;
 
-        // a lane's flags change only on a grant to its valid head or on a filing for it
+        // a lane's flags change only on a grant to its head or on a filing for it
         pep_clock_gate u_flags_gate (
             .clk        (clk),
-            .enable     (head_valid[lane] || (file && file_lane[lane]) || !rst_n),
+            .enable     (head_ready[lane] || (file && file_lane[lane]) || !rst_n),
             .test_enable(test_enable),
             .gated_clk  (flags_clk)
         );

@@ -48,6 +48,7 @@ module pep_fitters #(
     logic [63:0]                 write_data_q;
 
     logic [3:0]                  head_pending;
+    logic [3:0]                  head_ready;
     logic [3:0]                  head_filed;
     logic [3:0][12:0]            head_scale;
     logic [3:0][4:0]             head_cycles;
@@ -121,8 +122,8 @@ module pep_fitters #(
         end
     end
 
-    // A lane's read data is clocked for eight cycles after each read of it, which covers the fetch of
-    // at most four cycles, and the partition holds its read register in between.
+    // The partition's read register takes the word three edges after slot_rd_en, and holds it until the
+    // next read, so a lane's read data is clocked only at the edge after that.
     for (genvar lane = 0; lane < 4; lane++) begin : g_window
         logic       window_clk;
         logic [2:0] window_wait_q;
@@ -130,14 +131,12 @@ module pep_fitters #(
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 window_wait_q <= 3'd0;
-            end else if (read_enable[lane]) begin
-                window_wait_q <= 3'd7;
-            end else if (window_wait_q != 3'd0) begin
-                window_wait_q <= window_wait_q - 3'd1;
+            end else begin
+                window_wait_q <= {window_wait_q[1:0], slot_rd_en[lane]};
             end
         end
 
-        pep_clock_gate u_window_gate (.clk(clk), .enable(window_wait_q != 3'd0 || !rst_n), .test_enable(test_enable), .gated_clk(window_clk));
+        pep_clock_gate u_window_gate (.clk(clk), .enable(window_wait_q[2] || !rst_n), .test_enable(test_enable), .gated_clk(window_clk));
 
         always_ff @(posedge window_clk or negedge rst_n) begin
             if (!rst_n) begin
@@ -180,12 +179,17 @@ module pep_fitters #(
     assign grant_filed = head_filed[grant_index];
     assign grant_scale = grant_filed ? head_scale[grant_index] : 13'd0;
 
+    // a grant needs a valid head, and a free fitter unless the head is aborted
+    for (genvar lane = 0; lane < 4; lane++) begin : g_ready
+        assign head_ready[lane] = head_valid_q[lane] && (|fitter_free || head_aborted_q[lane]);
+    end
+
     // partner energies
     pep_fit_energy_table u_energy_table (
         .clk         (clk),
         .rst_n       (rst_n),
         .test_enable (test_enable),
-        .head_valid  (head_valid_q),
+        .head_ready  (head_ready),
         .head_slot   (head_slot_q),
         .head_pending(head_pending),
         .head_filed  (head_filed),
