@@ -610,6 +610,52 @@ bench-seeds:
 	done; done; \
 	test $$status = 0 && echo "BENCH SEEDS PASS" || { echo "BENCH SEEDS FAIL"; exit 1; }
 
+# Clock gates in the workload's sustained window. A counter bound into every clock gate counts the
+# rising edges of its clock and gated clock, and each gate's duty is held against its row of the
+# specification's table.
+GATE_ACTIVITY_DIR     := $(CHECK_DIR)/gate_activity
+GATE_ACTIVITY_RUN     := $(GATE_ACTIVITY_DIR)/workload$(GRADE_SUFFIX)
+GATE_COUNTER          := scripts/pep_gate_counter.sv
+# $(call gate_workload,run folder,design files)
+define gate_workload
+	@rm -rf $(1) && mkdir -p $(1)
+	@printf '%s\n' $(abspath $(2)) $(SIM_MODELS) $(abspath $(BENCH_FILES) $(GATE_COUNTER)) > $(1)/files.f
+	cd $(1) && { timeout $(BENCH_TIMEOUT) $(call bench_sim,files.f,tb_dipper_pep, \
+		+test=workload +ring_load_ns=50 +period_ns=$(CORE_PERIOD_NS) +gate_counts=gate_counts.txt) \
+		> sim.log 2>&1; echo $$? > sim.status; }
+endef
+gate_report = python3 scripts/gate_activity.py --counts $(1)/gate_counts.txt --log $(1)/sim.log \
+	--spec doc/specification.rst --scope tb_dipper_pep.dut
+
+.PHONY: gate-activity
+gate-activity:
+	$(call gate_workload,$(GATE_ACTIVITY_RUN),$(RTL_COMMON) $(LANE_RTL) $(TOP_RTL))
+	@grep -q "^BENCH PASS" $(GATE_ACTIVITY_RUN)/sim.log && test "$$(cat $(GATE_ACTIVITY_RUN)/sim.status)" = 0 || \
+		{ tail -20 $(GATE_ACTIVITY_RUN)/sim.log; echo "GATE ACTIVITY FAIL: the workload run did not pass"; exit 1; }
+	$(call gate_report,$(GATE_ACTIVITY_RUN)) | tee $(GATE_ACTIVITY_RUN)/gate_activity.rpt; exit $${PIPESTATUS[0]}
+
+# a copy of the RTL whose EVENTS_SENT gate is always open must fail that gate's bound
+GATE_MISS_DIR  := $(GATE_ACTIVITY_DIR)/miss
+GATE_MISS_FILE := rtl/top/pep_event_queue.sv
+GATE_MISS_GATE := u_events.u_data_gate
+.PHONY: gate-activity-miss
+gate-activity-miss:
+	@rm -rf $(GATE_MISS_DIR) && mkdir -p $(GATE_MISS_DIR)
+	cp -r rtl $(GATE_MISS_DIR)/rtl
+	sed -i "/pep_clock_gate $(lastword $(subst ., ,$(GATE_MISS_GATE))) /s/\.enable *([^)]*)/.enable(1'b1)/" \
+		$(GATE_MISS_DIR)/$(GATE_MISS_FILE)
+	@! cmp -s $(GATE_MISS_FILE) $(GATE_MISS_DIR)/$(GATE_MISS_FILE) || \
+		{ echo "GATE ACTIVITY MISS FAIL: no enable of $(GATE_MISS_GATE) in $(GATE_MISS_FILE)"; exit 1; }
+	$(call gate_workload,$(GATE_MISS_DIR)/run,$(addprefix $(GATE_MISS_DIR)/,$(RTL_COMMON) $(LANE_RTL) $(TOP_RTL)))
+	@$(call gate_report,$(GATE_MISS_DIR)/run) > $(GATE_MISS_DIR)/run/gate_activity.rpt; status=$$?; \
+		cat $(GATE_MISS_DIR)/run/gate_activity.rpt; \
+		if test $$status = 1 && grep -qE "^FAIL: gate $(subst .,\.,$(GATE_MISS_GATE)): duty [0-9.]+% above its bound" \
+			$(GATE_MISS_DIR)/run/gate_activity.rpt; then \
+			echo "GATE ACTIVITY MISS PASS: the check fails $(GATE_MISS_GATE) tied open"; \
+		else \
+			echo "GATE ACTIVITY MISS FAIL: the check did not fail the bound of $(GATE_MISS_GATE) tied open"; exit 1; \
+		fi
+
 # both levels timed flat in both modes at the slow and fast corners, from the layouts and parasitics
 # that the grade's sign-off runs exported, with the flat insertion and skew of the core and lane clocks
 FLAT_TIMING_NAME := flat$(GRADE_SUFFIX)
@@ -775,8 +821,9 @@ ci: function-lane function-top xcheck bench-two-fitters bench-event-queue place 
 # configurations, partition first, and the project's own checks: those that time or power the layout
 # or run the bench once for each grade, the others once. Every step runs, and any failure fails the
 # target at the end. The sign-off runs stand on lines without $(MAKE), so that make -n leaves them out.
-GRADE_CHECKS  := flat-timing fill-timing fill-power power-grid bench-seeds
-LAYOUT_CHECKS := gray-report-lane scan-shift antenna-strict xcheck check-floorplan-lane check-floorplan-top
+GRADE_CHECKS  := flat-timing fill-timing fill-power power-grid bench-seeds gate-activity
+LAYOUT_CHECKS := gray-report-lane scan-shift antenna-strict xcheck check-floorplan-lane check-floorplan-top \
+	gate-activity-miss
 SIGNOFF_FAILED = $(CHECK_DIR)/signoff.failed
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs once a layout is final
 SIGNOFF_FLAGS ?=

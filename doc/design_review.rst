@@ -308,3 +308,73 @@ and each names the check or run that covers its fix.
        the change.
      - ``make eco-scan-miss``, in which each of these checks fails on a
        layout of the change with the used spare left off the chains
+
+Power recovery of release 3.0
+-----------------------------
+
+Release 3.0 lowers the workload power of the top by at least 10% against
+release 2.1 at both grades, on a new layout (revision 3) with the function
+unchanged. Its plan was reviewed by reading it against the requirements on
+open items, the locked limits and the sign-off power check. Rows PW1 to PW5
+give the failing cases found, and each names the check or run that covers
+its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PW1
+     - A pending row ``*`` that admits only the power goals forbids the
+       timing and layout misses that a new layout meets on its way, against
+       the rule that each miss stands listed while work lands.
+     - serious
+     - While revision 3 closes, each miss stands in its own narrowed row
+       (``NAME:CHECK:ITEM``) with its figure and cause. At the release runs
+       nothing is open.
+     - ``signoff run --release`` of the four configurations, which refuses
+       any open item
+   * - PW2
+     - The ``[power]`` section, the partition report and ``macro_mw`` stood
+       in files that are not locked. Pointing the 115 MHz top at the
+       126.5 MHz partition run lowers its figure by 4 x (24.72 - 24.11) =
+       2.46 mW with no saving at all.
+     - serious
+     - The workload, window, mode and corner are locked limits, each top
+       names its own grade's partition report, and no configuration sets
+       ``macro_mw`` or ``volts``. The record recomputes each top's figure
+       as its own power plus four times its grade's partition figure.
+     - ``signoff lock`` and the recomputed figures of the power record
+   * - PW3
+     - The sign-off power check on a layout before routing has no extracted
+       wires, so a trial reads low against the routed figure of release
+       2.1.
+     - serious
+     - A trial before routing is judged only by its difference against
+       release 2.1 taken through the same stage with the same estimate. The
+       goals are compared with routed sign-off runs alone.
+     - the power record, whose measured savings all come from routed
+       sign-off runs of both levels
+   * - PW4
+     - With the bench locked, a stuck-on enable that a proof cannot settle
+       stays a surviving mutant that no bench change may answer, and a gate
+       whose enable is held true passes every functional test.
+     - moderate
+     - The sign-off mutant bars apply, survivors in changed RTL stay listed
+       with place and reason, and an own check holds each clock gate's open
+       cycles in the workload to a bound that the specification derives
+       from the function.
+     - ``make gate-activity``, and ``make gate-activity-miss``, in which one
+       new gate with its enable tied true fails it
+   * - PW5
+     - Keeping release 2.1 as the release on a missed goal contradicts the
+       rule that hand-off and release go on from the best routed database.
+     - moderate
+     - On a miss after three well-founded attempts, hand-off and release 3.0
+       go on from the best revision 3 layout, stated as not signed off at
+       the power goal.
+     - the README's release statement and the run records of release 3.0

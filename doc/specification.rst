@@ -805,6 +805,147 @@ variation, and hold also at the fast corner. Setup uncertainty is 0.25 ns
 on the core clock, 0.3 ns on the lane clocks and 1.5 ns on the ring clock,
 and hold uncertainty is 50 ps.
 
+Clock gates in the workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Registers that load on only some cycles take their clock through a clock
+gate (``pep_clock_gate``). A gate's duty is the number of rising edges of
+its gated clock over those of its clock. In the sustained window of the
+workload (one pulse per pixel in 500 us, or 2,000 counts/s per pixel, with
+every clock at its nominal period) no gate may exceed the bound of its row
+in the table below. Each bound is the duty that the gate's work needs at
+115 MHz, where the core-clock gates have their higher duty, with a margin of
+about 30%, or less where the lane clock fixes the rate. The needed duty is
+given in parentheses in the last column. At 2,000 counts/s a pixel's next pulse
+falls within the 30.7 us of a 24-sample window for about 6% of pulses, so
+retrigger jobs are taken as at most 12% of all jobs.
+
+Gates are named by their instance path below the top, where ``*`` stands
+for any part of one instance name. Every gate must match exactly one row,
+and every name in the table at least one gate. ``make gate-activity``
+counts the edges of every gate in the workload and checks them against the
+table.
+
+.. list-table:: Clock gate bounds in the workload
+   :header-rows: 1
+   :widths: 38 22 8 32
+
+   * - Gates
+     - Opened by
+     - Bound
+     - Derivation
+   * - ``u_lane*.u_buffer.g_entry[*].u_gate``
+     - a lane word written into the entry
+     - 2%
+     - Each of the 64 entries takes every 64th lane word (1.6%).
+   * - ``u_lane*.u_trigger.u_stage*_gate``,
+       ``u_lane*.u_trigger.u_write_gate``,
+       ``u_lane*.u_counters.g_counter[8].u_counter.u_gate``
+     - a word popped in ``RUN``, its pixel-state write-back and its count
+       in ``WORDS``
+     - 90%
+     - Words arrive at 100 M/s against 115 M core cycles/s (87%).
+   * - ``u_lane*.u_counters.g_counter[7].u_counter.u_gate``
+     - a count in ``FRAMES``
+     - 1%
+     - One frame mark in 128 words (0.68%).
+   * - ``u_lane*.u_counters.g_counter[4].u_counter.u_gate``,
+       ``u_lane*.u_counters.g_counter[5].u_counter.u_gate``,
+       ``u_lane*.u_counters.g_counter[6].u_counter.u_gate``,
+       ``u_lane*.u_slots.u_queue_gate``
+     - a count in ``PULSES_DROPPED``, ``RETRIGGERS`` or ``TRIGGERS``, or a
+       window entering the ready queue
+     - 0.3%
+     - At most once per pulse, at 256,000 pulses/s per lane (0.22%).
+   * - ``u_lane*.u_counters.g_counter[0].u_counter.u_gate``,
+       ``u_lane*.u_counters.g_counter[1].u_counter.u_gate``,
+       ``u_lane*.u_counters.g_counter[2].u_counter.u_gate``,
+       ``u_lane*.u_counters.g_counter[3].u_counter.u_gate``
+     - a pixel-state write or refusal, a dropout or an alignment error
+     - 0.1%
+     - None of these occurs in the sustained window.
+   * - ``u_lane*.u_registers.u_ring_gate``,
+       ``u_lane*.u_registers.u_config_gate``,
+       ``u_lane*.u_registers.u_ring_refused.u_gate``,
+       ``u_lane*.u_registers.u_snapshot.u_bank_gate``,
+       ``u_lane*.u_registers.u_bridge.u_*_hold_gate``,
+       ``u_regs.u_bridge.u_*_hold_gate``,
+       ``u_regs.u_snapshot.u_bank_gate``
+     - a ring write, its request to the core domain or a snapshot
+     - 0.1%
+     - The host sends no ring packet in the sustained window.
+   * - ``u_lane*.u_slots.g_slot[*].u_gate``
+     - a window's trigger, its 22 appended samples, and its ready, take
+       and free steps
+     - 1%
+     - 26 cycles per window, whose slot is held for at least the 28.2 us
+       from trigger to sample 23, or 3,240 core cycles (0.80%).
+   * - ``u_lane*.u_window.u_port_gate``,
+       ``u_lane*.u_slots.u_write_a_gate``
+     - a write into the window macro
+     - 7%
+     - 23 writes per window (the trigger's 32-bit word and 22 appended
+       samples) at 256,000 windows/s per lane (5.1%).
+   * - ``u_lane*.u_slots.u_write_b_gate``
+     - the second write of a word whose tone has two windows
+     - 0.8%
+     - At most 23 per retrigger window, for at most 12% of windows
+       (0.61%).
+   * - ``u_lane*.u_window.g_entry[*].u_gate``
+     - a window write queued behind a second write
+     - 0.8%
+     - The 8 entries take the queued writes in turn, at most an eighth of
+       the window writes (0.64%).
+   * - ``u_lane*.u_window.u_read_gate``,
+       ``u_fitters.g_window[*].u_window_gate``
+     - a window word read for a fitter, and its arrival at the top
+     - 3.5%
+     - 12 words per window at 256,000 windows/s per lane (2.7%).
+   * - ``u_fitters.g_fitter[*].u_engine.u_active_gate``
+     - a job from its grant to its result
+     - 22%
+     - 19 cycles per job at 1.02 M jobs/s (16.9%).
+   * - ``u_fitters.g_fitter[*].u_engine.u_coefficient_gate``
+     - the coefficient copy and its 12 pair shifts
+     - 15%
+     - 13 cycles per job (11.6%).
+   * - ``u_fitters.g_fitter[*].u_engine.u_job_gate``,
+       ``u_fitters.u_coef_store.g_macro[*].u_capture_gate``,
+       ``u_fitters.u_stats.g_counter[*].u_count_gate``
+     - a job's start, its coefficient read and its count
+     - 1.2%
+     - One cycle per job (0.89%).
+   * - ``u_events.g_merge[*].u_gate``,
+       ``u_events.u_data_gate``,
+       ``u_events.u_sent_gate``,
+       ``u_events.u_dropped_gate``
+     - a result entering the merge buffer, its word read from the event
+       macro, and its count in ``EVENTS_SENT`` or ``EVENTS_DROPPED``
+     - 1.2%
+     - One cycle per result, at 1.02 M results/s (0.89%).
+   * - ``u_events.u_skid_front_gate``,
+       ``u_events.u_skid_back_gate``
+     - a word held while the host link is not ready
+     - 2.4%
+     - A word enters and leaves the skid buffer at most once, two loads
+       per event (1.8%).
+   * - ``u_fitters.u_template_store.u_capture_gate``,
+       ``u_fitters.g_fitter[*].u_engine.g_queue[*].u_template_gate``
+     - the template words of a retrigger job
+     - 1%
+     - At most 7 cycles per retrigger job, for at most 12% of jobs
+       (0.75%).
+   * - ``u_fitters.u_energy_table.g_lane[*].u_flags_gate``
+     - a grant to the lane, or an energy filed for it
+     - 0.6%
+     - At most two cycles per window at 256,000 windows/s per lane
+       (0.45%).
+   * - ``u_fitters.u_energy_table.g_lane[*].g_slot[*].u_entry_gate``
+     - a first window's energy filed for its partner
+     - 0.05%
+     - At most once in the 3,240 core cycles that a retrigger window
+       holds its slot (0.03%).
+
 Power grid
 ----------
 
