@@ -777,7 +777,10 @@ Clock structure
 ``core_clk`` enters at the notch's inner corner. The top builds a balanced
 trunk to the four partitions' ``core_clk`` pins (each 1.3 to 1.5 mm away),
 its own registers and its eight macros, and allows for the latency that the
-partition's timing views give. Insertion delay must not exceed 5.1 ns and
+partition's timing views give. After the tree, a buffer in front of each
+partition's ``core_clk`` pin moves the partition about 0.13 ns later, since
+the tree lands the top's registers about 0.2 ns after the partition's and
+the partition's memories come earlier still. Insertion delay must not exceed 5.1 ns and
 skew must not exceed 0.8 ns over every core register and macro clock pin of
 both levels, measured flat. Each lane clock reaches only its partition's
 capture registers and the write side of the elastic buffer (about 1,150
