@@ -5,12 +5,15 @@ Integration notes
 northeast quarter is left free for the host-link block, which meets it on
 the notch's two edges. The block holds four placed copies of the hardened
 partition ``pep_lane``. It comes in two speed grades on one layout, 115 MHz
-and 126.5 MHz (see *Speed grades*). The figures below come from the routed
-and filled layout of revision 2 that ``make signoff`` built from a clean
-checkout of commit ``9198db8`` (run records *Speed grade 126.5 MHz* and
-*Release 2.0*) unless a figure names another run, and they hold for
-release 2.1 except where release 2.1 is named. Release 1.0, with its
-own layout, is described by these notes as of commit ``caf194e``.
+and 126.5 MHz (see *Speed grades*). Release 3.0 has the function of
+release 2.1 on a new layout (revision 3), with less power in the workload
+(see *Power*). The figures below come from the routed and filled
+layout of revision 3 that ``make signoff`` built from a clean checkout of
+commit ``ced6c9d`` (run records *Power recovery of release 3.0* and
+*Release 3.0*) unless a figure names another run. Release 2.1 can be
+rebuilt from commit ``e126612``, release 2.0 from ``9198db8`` and release
+1.0 from ``6e1b3ea``. Release 1.0, with its own layout, is described by
+these notes as of commit ``caf194e``.
 Coordinates are in um, with the lower-left corner of each level at (0, 0).
 
 Outline and partitions
@@ -235,36 +238,25 @@ rising edge of its lane clock at the block's pin. The event stream is given
 ``evt_ready``, and the ring 20 ns on ``ring_din`` and ``ring_dout``. These
 budgets count from the mean arrival of the port's clock at the block's
 registers. The sign-off run of the top gives the mean arrival at the top's
-registers as 2.106 ns (slow), 1.332 ns (typical) and 0.890 ns (fast) for
-``core_clk`` and 1.667, 1.059 and 0.714 ns for ``ring_clk``, the same in
+registers as 2.388 ns (slow), 1.520 ns (typical) and 1.016 ns (fast) for
+``core_clk`` and 1.741, 1.086 and 0.714 ns for ``ring_clk``, the same in
 both grades.
 The host link must also meet the stream's ready latency of one cycle
 (interface description, "Event stream"). The scan ports have 2.0 ns outside
 the block in the functional mode and 10.0 ns in the scan shift mode.
 
-Event word of release 2.1
--------------------------
+Drop mark in the event word
+---------------------------
 
-Release 2.1 is a metal-only change of the release 2.0 layout, made with
-spare cells. It sets bit 7 of the event word (*drop before*) in the first
-word that enters the event queue after results were dropped at the full
-queue, where release 2.0 sends bits 7:0 as zero (interface description,
-"Event stream"). ``EVENTS_DROPPED`` shows that results were lost, and the
-mark shows where in the stream. The other fields, the event order, the
-counters, the ports and the pins are unchanged, so a host link that ignores
-bit 7 sees no difference between the releases. Release 2.0 can still be
-rebuilt from commit ``9198db8`` and release 1.0 from commit ``6e1b3ea``.
-
-The layout of release 2.1 is release 2.0's with six spare cells of the
-top's formatter group 0 rewired and 17 nets routed anew on Metal1 to Metal3.
-No cell is added, removed, moved or resized, the outline, the pins and
-their order are those of 2.0, and the partition and its views are
-unchanged. Only the masks of Via1, Metal2, Via2 and Metal3 change; every
-base layer, its fill included, is that of 2.0. The hand-off of the top
-holds ``mask_xor.rpt``, the layer-by-layer XOR of the filled GDS of both
-releases, for the mask order. Its views, netlists, SPEF, plain SDC, scan
-order (chain 16 is one flip-flop longer) and spare list are those of the
-changed layout, and its synthesized netlist is that of the patched RTL.
+Bit 7 of the event word (*drop before*) is set in the first word that
+enters the event queue after results were dropped at the full queue
+(interface description, "Event stream"). ``EVENTS_DROPPED`` shows that
+results were lost, and the mark shows where in the stream. Release 2.1
+added the mark to the release 2.0 layout, and since release 3.0 it is part
+of the RTL, with the same function. Release 2.0 sends bits 7:0 as zero. The
+other fields, the event order, the counters, the ports and the pins are the
+same in every release since 2.0, so a host link that ignores bit 7 sees no
+difference between them.
 
 Clocks
 ------
@@ -272,16 +264,18 @@ Clocks
 ``core_clk`` enters on the notch's south edge 4.80 um from the notch's inner
 corner and ``ring_clk`` at the foot of the notch's west edge. Each lane clock
 enters beside its data and reaches only its own partition (1,152 flip-flops
-each). ``core_clk`` reaches 4,547 flip-flops and 8 memories at the top and
-2,825 clock pins in each partition, and ``ring_clk`` 253 flip-flops at the
-top and 198 in each partition.
+each). ``core_clk`` reaches 4,558 flip-flops and 8 memories at the top and
+2,825 flip-flops and 3 memories in each partition, and ``ring_clk`` 253
+flip-flops at the top and 198 in each partition. Registers that load on
+only some cycles take their clock through a clock gate, 100 at the top and
+113 in each partition, and the scan shift mode holds every gate open.
 
 The insertion delay and skew against the specification's limits were
 measured in the flat timing check on the routed layouts of both levels
 with the sign-off extraction, in the functional mode at the slow corner,
 over every register and memory clock pin of both levels and with the 5%
-derates (``make flat-timing``). That check measures
-the clocks at the slow corner only. The arrival ranges at both corners come
+derates (``make flat-timing``), with the same figures in both grades.
+That check measures the clocks at the slow corner only. The arrival ranges at both corners come
 from the routed top's clock report (``reports/6_final.flat_clocks``), which
 takes the mean of the early and late arrival at each pin, without derates,
 from the flow's own extraction, and adds the partition's arrivals from its
@@ -296,35 +290,35 @@ own routed run.
      - Arrival, slow
      - Arrival, fast
    * - ``core_clk``
-     - 2.428 / 0.701
+     - 2.711 / 0.635
      - 5.1 / 0.8
-     - 1.769 to 2.196
-     - 0.765 to 0.959
+     - 2.058 to 2.406
+     - 0.890 to 1.086
    * - ``lane0_clk``
-     - 1.120 / 0.151
+     - 1.172 / 0.155
      - 2.7 / 0.5
-     - 1.057 to 1.100
-     - 0.454 to 0.476
+     - 1.036 to 1.102
+     - 0.452 to 0.481
    * - ``lane1_clk``
-     - 1.122 / 0.152
+     - 1.173 / 0.155
      - 2.7 / 0.5
-     - 1.058 to 1.101
-     - 0.454 to 0.476
+     - 1.037 to 1.103
+     - 0.453 to 0.482
    * - ``lane2_clk``
-     - 1.106 / 0.150
+     - 1.159 / 0.154
      - 2.7 / 0.5
-     - 1.048 to 1.091
-     - 0.450 to 0.472
+     - 1.027 to 1.093
+     - 0.448 to 0.477
    * - ``lane3_clk``
-     - 1.104 / 0.150
+     - 1.157 / 0.153
      - 2.7 / 0.5
-     - 1.047 to 1.090
-     - 0.449 to 0.471
+     - 1.026 to 1.092
+     - 0.448 to 0.477
    * - ``ring_clk``
      - not measured
      - none
-     - 1.443 to 1.606
-     - 0.615 to 0.682
+     - 1.577 to 1.721
+     - 0.668 to 0.730
 
 All figures are in ns from the clock pin of ``dipper_pep``. The chip's clock
 tree must allow for these insertion delays when it balances the block
@@ -394,7 +388,7 @@ partition's 4 alone and the top's 22).
      - 198
    * - 16 to 20
      - ``core_clk``
-     - 909 or 910
+     - 911 or 912
    * - 21
      - ``ring_clk``
      - 253
@@ -432,20 +426,19 @@ figures below come from the final netlists of this release.
    * - ``pep_lane``
      - 4
      - 1,412, 1,413, 1,152 and 198, 4,175 in all
-     - 302 buffers and 36 inverters
+     - 96 buffers and 32 inverters
    * - ``dipper_pep``
      - 22
-     - chains 0 to 15 are the partitions' chains, 16 to 20 have 909 or 910
-       (4,548) and 21 has 253, 21,501 in all
-     - 495 buffers and 174 inverters outside the partitions
+     - chains 0 to 15 are the partitions' chains, 16 to 20 have 911 or 912
+       (4,558) and 21 has 253, 21,511 in all
+     - 718 buffers and 90 inverters outside the partitions
 
 No chain has a lockup latch, and every chain stays in one clock domain. Some
 scan paths pass through two or four inverters between neighbouring
 flip-flops, most of them added by timing repair, so every flip-flop still
-receives its scan data uninverted. Of the 628 cells on the top's own chains
-16 to 21, 355 are hold buffers. The spare flip-flops are on no chain (see
-*Spare cells*), except ``spare_formatter_0_0``, which release 2.1 stitches
-into chain 16 ahead of ``u_events.data_q[29]`` as the drop mark register.
+receives its scan data uninverted. Of the 765 cells on the top's own chains
+16 to 21, 606 are hold buffers. The spare flip-flops are on no chain (see
+*Spare cells*).
 
 Spare cells
 -----------
@@ -453,7 +446,8 @@ Spare cells
 Both levels carry spare cells for later metal-only changes: groups of eight
 gates (``sg13g2_nand2_2``, ``nor2_2``, ``inv_2``, ``a21oi_2``,
 ``o21ai_1``, ``xor2_1``, ``mux2_2`` and ``buf_2``) and two scan flip-flops
-(``sg13g2_sdfrbpq_1``), about 1% of each level's cells. Every input is tied
+(``sg13g2_sdfrbpq_1``), about 1% of each level's cells. Two of the top's
+deskew groups also hold an ``sg13g2_and2_2``. Every input is tied
 through tie cells of the group, the flip-flops' ``CLK`` low and ``RESET_B``
 high, so that they join no clock tree and no scan chain, and every output
 is open. The groups stand among the control logic that a change is most
@@ -469,19 +463,16 @@ likely to touch.
      - trigger 6, slot manager 6, counters 3, ring node 1
      - 128 gates, 32 flip-flops, 80 tie cells
    * - ``dipper_pep``
-     - deskew 3, arbiter 1, fitter control 7, event queue 5, formatter 5,
+     - deskew 3, arbiter 1, fitter control 7, event queue 3, formatter 6,
        ring node 2
-     - 184 gates, 46 flip-flops, 115 tie cells
+     - 178 gates, 44 flip-flops, 110 tie cells
 
 ``spare_cells.txt`` in each level's hand-off lists every spare with its
 group, cell, role, location and orientation, from the final DEF. The
 hand-off stops if a spare of the placed layout is missing, unplaced or has
-an input that is not tied, or if a spare's output drives anything. A spare
-that a later change uses must leave the list. Release 2.1 uses six spares
-of the top's formatter group 0 (``spare_formatter_0_0``, ``_1``, ``_3``,
-``_4``, ``_5`` and ``_9``), which ``eco/spares_used.txt`` lists and the
-hand-off's list leaves off: 179 gates and 45 flip-flops of the top remain
-free.
+an input that is not tied, or if a spare's output drives anything. Release
+2.1 used six of the top's spares in its metal-only change. Release 3.0 uses
+none, so every spare of both levels is free.
 
 Speed grades
 ------------
@@ -494,6 +485,47 @@ constraints of each grade, ``<level>.<mode>.sdc`` for 115 MHz and
 written as a number, and one set of LEF, Liberty, netlists and parasitics.
 The partition's own constraints give it 2.445 ns of each fetch leg after
 uncertainty in both grades (interface description, "Partition ports").
+
+Power
+-----
+
+The sign-off power check gives the power of the workload
+(``test=workload +ring_load_ns=50``) over its sustained window of 500 us, in
+the functional mode at the typical corner (1.20 V, 25 C), from the sign-off
+extraction without the fill. The top's figure holds its four partitions.
+Release 3.0 takes the clock of registers that load on only some cycles
+through clock gates (specification, "Clock gates in the workload") and
+keeps the data pins of the elastic buffer's idle entries still. This lowers
+the top's power against release 2.1 by 16.1% at 115 MHz and 16.7% at
+126.5 MHz (run record *Power recovery of release 3.0*).
+
+.. list-table:: Workload power in mW
+   :header-rows: 1
+
+   * - Level
+     - 115 MHz, 3.0
+     - 115 MHz, 2.1
+     - 126.5 MHz, 3.0
+     - 126.5 MHz, 2.1
+   * - ``pep_lane``
+     - 21.033
+     - 24.722
+     - 20.398
+     - 24.107
+   * - ``dipper_pep``, partitions included
+     - 94.433
+     - 112.586
+     - 92.602
+     - 111.179
+
+The partition's two pixel-state memories take about half of its power
+(10.6 of 21.0 mW at 115 MHz). Every access to them is one that the function
+needs, so release 3.0 leaves them as they were. The figures at 126.5 MHz
+are the lower ones because the power check credits the memories with fewer
+accesses at the faster clock, for the same simulated traffic. The fill
+power check (``make fill-power``) estimates that the fill adds 1.36% at the
+top and at most 1.74% in a partition, which puts the top at 95.72 mW
+(115 MHz) and 93.86 mW (126.5 MHz).
 
 Supply
 ------
@@ -536,28 +568,31 @@ power-grid``).
      - VSS, 126.5 MHz
      - Share
    * - partition
-     - 0.046%
-     - 0.038%
-     - 0.050%
-     - 0.039%
+     - 0.029%
+     - 0.028%
+     - 0.032%
+     - 0.028%
      - 1.0%
    * - top, fed at the strap ends
-     - 0.144%
-     - 0.112%
-     - 0.143%
-     - 0.112%
+     - 0.128%
+     - 0.095%
+     - 0.127%
+     - 0.094%
      - 2.0%
    * - sum
-     - 0.190%
-     - 0.150%
-     - 0.193%
-     - 0.151%
+     - 0.157%
+     - 0.123%
+     - 0.159%
+     - 0.122%
      - 3.0%
 
 A chip that holds 3% per rail at every cell can let its own grid drop up to
-2.80% (VDD) and 2.84% (VSS) at the strap ends, provided that every strap
+2.84% (VDD) and 2.87% (VSS) at the strap ends, provided that every strap
 end of both rails is fed. The top's worst point is on the south edge near
-the arm's foot, about 1.5 mm from the west feed.
+the arm's foot, about 1.5 mm from the west feed. The same check finds the
+current density of every supply wire and via of both levels within the
+technology LEF's DC limits in both grades, at most 0.40 of the limit (the
+top's Via1 to Via4).
 
 Routing layers and blockages
 ----------------------------
@@ -594,40 +629,42 @@ out of the block's outline.
      - Whole die
      - 800 um windows, over their part inside the die
    * - Activ
-     - 37.5
-     - 33.5 to 39.5
+     - 37.64
+     - 34.2 to 40.3
    * - Metal1
-     - 40.0
-     - 31.3 to 44.8
+     - 40.28
+     - 33.9 to 46.5
    * - Metal2
-     - 39.2
-     - 28.0 to 50.8
+     - 39.59
+     - 29.7 to 49.9
    * - Metal3
-     - 39.5
-     - 28.7 to 50.7
+     - 40.05
+     - 28.5 to 49.8
    * - Metal4
-     - 44.4
-     - 28.0 to 54.1
+     - 44.86
+     - 33.1 to 54.7
    * - Metal5
-     - 46.3
-     - 27.3 to 54.8
+     - 46.92
+     - 33.1 to 61.5
    * - TopMetal1
-     - 30.5
+     - 30.22
      - no window rule
    * - TopMetal2
-     - 36.2
+     - 36.41
      - no window rule
 
-Counted over its part inside the die, every 800 um window holds 27 to 55%.
-The fill keeps 2 um away from the wires of the top's 902 nets on setup paths
-with less than 0.8 ns, and 1 um on the layers next to them (run record
-*Timing with the metal fill*).
-The kit's deck, run with its density rules on (run record
-*Fill, density and antennas*), passes every global rule of the top but fails
-the 800 um windows that overlap the notch (rules AFil.g2 and M1Fil.h to
-M5Fil.h, 7 to 11 windows per rule), because it counts the notch as empty.
-In the chip these windows also take the host-link block's density, so the
-chip's own density run decides them.
+Counted over its part inside the die, every 800 um window holds 28.5 to
+61.5%. The fill keeps 2 um away from the wires of the top's 1,304 nets that
+lie on setup paths with less than 0.8 ns of slack at 7.905 ns, and 1 um on
+the layers next to them (``build/dipper_pep/critical_nets.txt``, method in
+run record *Timing with the metal fill*).
+The kit's deck, run with its density rules on the GDS of release 2.1 (run
+record *Metal-only ECO: drop mark in event word bit 7*), passed every global
+rule of the top but failed the 800 um windows that overlap the notch (rules
+AFil.g2 and M1Fil.h to M5Fil.h, 48 windows in all), because it counts the
+notch as empty. It was not run on the GDS of release 3.0. In the chip these
+windows also take the host-link block's density, so the chip's own density
+run decides them.
 
 Parasitics
 ----------
@@ -662,11 +699,12 @@ header comment of each SPEF says that the fill is included.
      - included
      - the fill timing check (``make fill-timing``)
 
-The fill adds 11.5% to the capacitance of the partition's nets and 6.2% to
-the top's. Timed flat with it, core setup at slow is +0.100 ns (against
-+0.144 ns without), core hold at fast +0.084 ns, and the flat core clock
-insertion 2.246 ns with 0.542 ns of skew (run record *Timing with the metal
-fill*). The partition's timing views, which the top's timing reads, are
+The fill adds 11.3% to the capacitance of the partition's nets and 6.5% to
+the top's. Timed flat with it, core setup at slow is +0.894 ns at 115 MHz
+(against +1.008 ns without) and +0.494 ns at 126.5 MHz (against +0.493 ns),
+core hold at fast +0.079 ns, and the flat core clock insertion 2.865 ns
+with 0.679 ns of skew (``make fill-timing``, method in run record *Timing
+with the metal fill*). The partition's timing views, which the top's timing reads, are
 written from parasitics without the fill.
 
 Hand-off files
@@ -705,7 +743,7 @@ Hand-off files
        with ``-reference_pin``, with its measured arrivals in a comment)
    * - ``gray_buses.rpt`` (``pep_lane``)
      - the datapath delay and arrival spread of each Gray-coded bus at the
-       slow corner with the fill, at most 0.588 ns and 0.157 ns
+       slow corner with the fill, at most 0.627 ns and 0.263 ns
    * - ``notch_pins.txt`` (``dipper_pep``), ``outline_pins.txt``
      - the pin order on the notch's two edges for the host-link block, with
        each pin's layer and position

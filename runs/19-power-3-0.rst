@@ -5,8 +5,9 @@ Release 3.0 lowers the workload power of the top by 16% at both grades
 against release 2.1, with the function, the bench and every other target as
 they were, on a new layout (revision 3). The power goals are 101.3 mW at
 115 MHz and 100.0 mW at 126.5 MHz, 10% below release 2.1. All figures are
-the sign-off power check's, on the routed layout, in the workload's
-sustained window (620.3 to 1,120.3 us of ``+test=workload +ring_load_ns=50``)
+the sign-off power check's, on the routed layout, in the 500 us of the
+workload's sustained window (``+test=workload +ring_load_ns=50``, 1,507.3 to
+2,007.3 us of the power check's own run, where the bench marks the window)
 at the typical corner. The tables come from ``scripts/power_breakdown.py``
 on the sign-off runs named in each section.
 
@@ -244,8 +245,9 @@ buses, which is why every level measured more than estimated.
 Release 3.0 beside release 2.1
 ------------------------------
 
-Runs: the sign-off runs of the revision 3 layout at commit ``b0ee6b9``
-(RTL of ``e46de52``), before the clean ``make signoff``.
+Runs: the sign-off runs of the clean ``make signoff`` at commit
+``ced6c9d``, whose routed DEFs are those of the working build at commit
+``b0ee6b9`` on which the measures were first measured.
 
 .. list-table:: Workload power (mW)
    :header-rows: 1
@@ -272,8 +274,8 @@ Runs: the sign-off runs of the revision 3 layout at commit ``b0ee6b9``
      - 101.3
    * - ``dipper_pep_126``
      - 111.179
-     - TOP126
-     - TOP126PCT
+     - 92.602
+     - -16.7%
      - 100.0
 
 .. list-table:: Partition by group (mW)
@@ -367,7 +369,53 @@ Runs: the sign-off runs of the revision 3 layout at commit ``b0ee6b9``
      - 13.696
      - 10.301
 
-TOP126GROUPS
+.. list-table:: Top's own power by group (mW)
+   :header-rows: 1
+
+   * - Group
+     - 115 MHz, 2.1
+     - 115 MHz, 3.0
+     - 126.5 MHz, 2.1
+     - 126.5 MHz, 3.0
+   * - registers
+     - 6.999
+     - 4.218
+     - 7.606
+     - 4.543
+   * - clock tree buffers and inverters
+     - 4.400
+     - 3.746
+     - 4.795
+     - 4.074
+   * - clock gates
+     - 0.147
+     - 0.174
+     - 0.162
+     - 0.191
+   * - other buffers and inverters
+     - 0.951
+     - 0.972
+     - 0.958
+     - 0.980
+   * - logic
+     - 0.327
+     - 0.319
+     - 0.328
+     - 0.320
+   * - memories
+     - 0.872
+     - 0.872
+     - 0.903
+     - 0.903
+   * - own total
+     - 13.696
+     - 10.301
+     - 14.752
+     - 11.012
+
+At 126.5 MHz the top's own power falls by 3.740 mW, of which the event
+queue gives 1.911 mW, the fitters 1.139 mW and the top level's clock tree
+and buffers 0.712 mW.
 
 Memory power is unchanged, as it should be, since every access is needed.
 The partition's memories are now half of its power, and the pixel state
@@ -408,7 +456,7 @@ What failed on the way
   overflows an elastic buffer and reads ``OVERFLOWS`` back, so the bench
   cannot take a test for it. The partition catches 25 of 30 (bar 26) at
   both grades; control catches 17 of 20. The row stands in ``tb/pending``.
-  The top catches TOPMUT.
+  The top catches 28 of 30 and 19 of 20 at both grades.
 
 Surviving mutants
 -----------------
