@@ -11,19 +11,19 @@ dipper_pep,bench_stress_random_drop_pct,1.515
 dipper_pep,bench_words_lost,0
 dipper_pep,bench_workload_end_ns,1.12027e+06
 dipper_pep,bench_workload_start_ns,620266
-dipper_pep,cell_area_um2,537523
+dipper_pep,cell_area_um2,524400
 dipper_pep,core_area_um2,1.01018e+07
 dipper_pep,die_area_um2,1.03551e+07
 dipper_pep,excepted_endpoints,532
 dipper_pep,exceptions,17
-dipper_pep,hold_slack_ns,0.081831
+dipper_pep,hold_slack_ns,0.11264
 dipper_pep,max_delays_ns,5
 dipper_pep,period_ns,8.695
-dipper_pep,power_mw,112.586
-dipper_pep,setup_slack_ns,1.21573
-dipper_pep,synth_cells,17426
-dipper_pep,timed_endpoints,25927
-dipper_pep,wire_length_um,2.80294e+06
+dipper_pep,power_mw,94.433
+dipper_pep,setup_slack_ns,1.2837
+dipper_pep,synth_cells,16914
+dipper_pep,timed_endpoints,25979
+dipper_pep,wire_length_um,2.84963e+06
 dipper_pep_126,bench_deskew_align_fails,12
 dipper_pep_126,bench_fit_cycles,16
 dipper_pep_126,bench_pair_cycles,32
@@ -36,19 +36,19 @@ dipper_pep_126,bench_stress_random_drop_pct,1.515
 dipper_pep_126,bench_words_lost,0
 dipper_pep_126,bench_workload_end_ns,1.12027e+06
 dipper_pep_126,bench_workload_start_ns,620266
-dipper_pep_126,cell_area_um2,537523
+dipper_pep_126,cell_area_um2,524400
 dipper_pep_126,core_area_um2,1.01018e+07
 dipper_pep_126,die_area_um2,1.03551e+07
 dipper_pep_126,excepted_endpoints,532
 dipper_pep_126,exceptions,17
-dipper_pep_126,hold_slack_ns,0.081831
+dipper_pep_126,hold_slack_ns,0.11264
 dipper_pep_126,max_delays_ns,5
 dipper_pep_126,period_ns,7.905
-dipper_pep_126,power_mw,111.179
-dipper_pep_126,setup_slack_ns,0.425732
-dipper_pep_126,synth_cells,17426
-dipper_pep_126,timed_endpoints,25927
-dipper_pep_126,wire_length_um,2.80294e+06
+dipper_pep_126,power_mw,92.6023
+dipper_pep_126,setup_slack_ns,0.493704
+dipper_pep_126,synth_cells,16914
+dipper_pep_126,timed_endpoints,25979
+dipper_pep_126,wire_length_um,2.84963e+06
 pep_lane,bench_deskew_align_fails,12
 pep_lane,bench_fit_cycles,16
 pep_lane,bench_pair_cycles,32
@@ -61,19 +61,19 @@ pep_lane,bench_stress_random_drop_pct,1.515
 pep_lane,bench_words_lost,0
 pep_lane,bench_workload_end_ns,1.12027e+06
 pep_lane,bench_workload_start_ns,620266
-pep_lane,cell_area_um2,405997
+pep_lane,cell_area_um2,405885
 pep_lane,core_area_um2,1.12504e+06
 pep_lane,die_area_um2,1.16212e+06
 pep_lane,excepted_endpoints,654
 pep_lane,exceptions,23
-pep_lane,hold_slack_ns,0.066644
+pep_lane,hold_slack_ns,0.059602
 pep_lane,max_delays_ns,5
 pep_lane,period_ns,8.695
-pep_lane,power_mw,24.7224
-pep_lane,setup_slack_ns,1.17812
-pep_lane,synth_cells,13267
-pep_lane,timed_endpoints,21713
-pep_lane,wire_length_um,1.05573e+06
+pep_lane,power_mw,21.0331
+pep_lane,setup_slack_ns,1.00763
+pep_lane,synth_cells,13414
+pep_lane,timed_endpoints,21717
+pep_lane,wire_length_um,1.06079e+06
 pep_lane_126,bench_deskew_align_fails,12
 pep_lane_126,bench_fit_cycles,16
 pep_lane_126,bench_pair_cycles,32
@@ -86,16 +86,16 @@ pep_lane_126,bench_stress_random_drop_pct,1.515
 pep_lane_126,bench_words_lost,0
 pep_lane_126,bench_workload_end_ns,1.12027e+06
 pep_lane_126,bench_workload_start_ns,620266
-pep_lane_126,cell_area_um2,405997
+pep_lane_126,cell_area_um2,405885
 pep_lane_126,core_area_um2,1.12504e+06
 pep_lane_126,die_area_um2,1.16212e+06
 pep_lane_126,excepted_endpoints,654
 pep_lane_126,exceptions,23
-pep_lane_126,hold_slack_ns,0.066644
+pep_lane_126,hold_slack_ns,0.059602
 pep_lane_126,max_delays_ns,5
 pep_lane_126,period_ns,7.905
-pep_lane_126,power_mw,24.1068
-pep_lane_126,setup_slack_ns,1.17812
-pep_lane_126,synth_cells,13267
-pep_lane_126,timed_endpoints,21713
-pep_lane_126,wire_length_um,1.05573e+06
+pep_lane_126,power_mw,20.3977
+pep_lane_126,setup_slack_ns,1.00763
+pep_lane_126,synth_cells,13414
+pep_lane_126,timed_endpoints,21717
+pep_lane_126,wire_length_um,1.06079e+06
