@@ -240,7 +240,9 @@ Release 2.1 adds the *drop before* bit of the event word as a metal-only
 change, made with spare cells on the release 2.0 layout. Its plan was
 reviewed by reading it against the requirements on metal-only changes and
 the checks of release 2.0. Rows ECO1 to ECO5 give the failing cases found,
-and each names the check or run that covers its fix.
+and each names the check or run that covers its fix. The make targets named
+below stand at commit ``e126612``, the release 2.1 commit; release 3.0
+moved the change into the RTL and left them out of the build.
 
 .. list-table::
    :header-rows: 1
