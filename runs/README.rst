@@ -510,3 +510,83 @@ the clock tree. Area is the standard-cell area without fill, in um2.
      - 0
      - 537,523
      - SIGNOFF PASS, 32 checks, frozen included
+   * - 50
+     - pep_lane
+     - revision 3 sign-off, working build
+     - +1.008
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 405,885
+     - SIGNOFF FAIL: mutants 25 of 30, record; power 21.033 mW (`power recovery <19-power-3-0.rst>`_)
+   * - 51
+     - dipper_pep
+     - revision 3, flat check of the layout stage
+     - +0.319
+     - 0
+     - +0.218
+     - 0
+     - \-
+     - \-
+     - flat core clock skew 0.812 ns over 0.8 (`power recovery <19-power-3-0.rst>`_)
+   * - 52
+     - dipper_pep
+     - partition clock pin buffers, sign-off in the working build
+     - +1.284
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 524,400
+     - SIGNOFF FAIL on levels and record only; power 94.433 mW, flat skew 0.635 ns
+   * - 53
+     - both levels
+     - ``make signoff`` from a clean checkout, four configurations
+     - +0.494
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 524,400
+     - SIGNOFF OPEN under all four (partition mutants, tops on levels), every own check of both grades passes (`release 3.0 <20-release-3-0.rst>`_)
+   * - 54
+     - pep_lane
+     - release run
+     - +1.008
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 405,885
+     - SIGNOFF FAIL on mutants (`release 3.0 <20-release-3-0.rst>`_)
+   * - 55
+     - dipper_pep
+     - release run
+     - +1.284
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 524,400
+     - SIGNOFF FAIL on levels; power 94.433 mW
+   * - 56
+     - pep_lane_126
+     - release run
+     - +1.008
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 405,885
+     - SIGNOFF FAIL on mutants
+   * - 57
+     - dipper_pep_126
+     - release run
+     - +0.494
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 524,400
+     - SIGNOFF FAIL on levels; power 92.602 mW
