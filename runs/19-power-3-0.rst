@@ -66,7 +66,10 @@ top's figure exactly (112.586 = 13.696 + 4 x 24.722 mW; 111.179 = 14.752 +
 
 Internal power is 87% of the partition's figure and switching 13%; leakage
 is 6 uW. In the sign-off check's own split, the partition's 24.722 mW are
-10.588 macro, 8.761 sequential, 3.925 clock and 1.449 combinational.
+10.588 macro, 8.761 sequential, 3.925 clock and 1.449 combinational. The
+top's own 13.696 mW split as 10.082 internal and 3.605 switching, and as
+6.999 sequential, 4.547 clock, 1.278 combinational and 0.872 of its own
+memories.
 
 By unit, the partition's two pixel-state memories take 5.29 and 5.26 mW,
 the trigger pipeline's 543 registers 3.39 mW, the elastic buffer's 64
@@ -74,6 +77,47 @@ entries 2.12 mW and the slot manager's registers 1.25 mW. At the top, the
 event queue's registers take 2.18 mW, the fitters' own registers 1.95 mW and
 the energy table's flags 0.62 mW. The core clock tree of the partition takes
 3.14 mW and the top's 4.22 mW.
+
+.. list-table:: Clock domains of release 2.1 at 115 MHz (mW)
+   :header-rows: 1
+
+   * - Domain
+     - Tree buffers
+     - Clock gates
+     - Registers, ungated
+     - Registers, gated
+   * - partition ``core_clk``
+     - 3.144
+     - 0.108
+     - 1.562 (330)
+     - 4.672 (2,495)
+   * - partition ``lane_clk``
+     - 0.517
+     - 0.107
+     - 0.324 (64)
+     - 2.124 (1,088)
+   * - partition ``ring_clk``
+     - 0.047
+     - 0.001
+     - 0.079 (91)
+     - 0.000 (107)
+   * - top ``core_clk``
+     - 4.224
+     - 0.147
+     - 6.100 (1,313)
+     - 0.748 (3,235)
+   * - top ``ring_clk``
+     - 0.176
+     - 0.000
+     - 0.152 (253)
+     - 0.000
+
+A register clocked in every cycle draws about 5 uW at 115 MHz, and each
+leaf buffer of 8 such registers about 13 uW more. The top's 1,313 ungated
+core registers draw 6.1 mW, most of them in units with about one job per
+us. The partition's gated registers draw 4.7 mW because the trigger's
+stage gates are open on 87% of cycles, and the lane domain's 2.1 mW because
+every lane word toggles the data pins of all 64 elastic buffer entries.
 
 .. list-table:: Memories of release 2.1 at 115 MHz, accesses per us
    :header-rows: 1
