@@ -756,6 +756,18 @@ package pep_tb_pkg;
       open[lane] = null;
     endfunction
 
+    // the lane leaves RUN by time_hi, and the words after word_lo may never have been popped
+    function void close_episode_after(int lane, longint word_lo, real time_hi);
+      episode e = open[lane];
+      if (e == null)
+        return;
+      e.open_end = 0;
+      e.exit_time = time_hi;
+      e.exit_lo = word_lo;
+      e.exit_hi = plan[lane].word_at(time_hi);
+      open[lane] = null;
+    endfunction
+
     function void finish(real time_ns);
       for (int k = 0; k < LANES; k++)
         if (open[k] != null) begin

@@ -112,6 +112,48 @@ module tb_dipper_pep;
     end
   end
 
+  // a core clock with one pulse in SLOW_RATIO, for the overflow run. The generator may not be
+  // retimed, so the pin is forced low from the middle of the low phase before the first held pulse
+  // to the middle of the one after the last. Both ends fall in a low phase, so no edge is added and
+  // the generator's toggles carry on in step.
+  localparam int SLOW_RATIO = 12;
+
+  bit core_slow = 0;
+  bit core_slowed = 0;
+  real slow_from = 0.0;
+  real slow_to = 0.0;
+
+  initial begin
+    longint rise;
+    longint first_held;
+    longint last_held;
+    wait (selected);
+    if (test_name == "overflow")
+      forever begin
+        wait (core_slow);
+        rise = longint'($floor($realtime / (core_period / 2.0))) + 1;
+        if (rise % 2 == 0)
+          rise++;
+        while (core_slow) begin
+          first_held = rise + 2;
+          last_held = rise + 2 * (SLOW_RATIO - 1);
+          #(real'(first_held) * core_period / 2.0 - core_period / 4.0 - $realtime);
+          force core_clk = 1'b0;
+          if (!core_slowed)
+            slow_from = $realtime;
+          core_slowed = 1;
+          #(real'(last_held + 1) * core_period / 2.0 + core_period / 4.0 - $realtime);
+          // the generator's toggles under the force leave the variable high in Verilator, which
+          // would add a pulse at the release, so it is written low first
+          core_clk = 1'b0;
+          release core_clk;
+          rise = last_held + 2;
+        end
+        slow_to = $realtime;
+        core_slowed = 0;
+      end
+  end
+
   // run bookkeeping
 
   string test_name = "workload";
@@ -2880,6 +2922,295 @@ module tb_dipper_pep;
     final_checks(4'hf, 0);
   endtask
 
+  // elastic buffer overflow
+
+  localparam int POLL_ROUNDS = 3;
+  localparam int SLOW_ATTEMPTS = 3;
+  // arrivals and writes at each end of a pair are counted to within one word
+  localparam int PAIR_SLACK = 2;
+  // words that may still find the buffer full after the nominal period is back
+  localparam int RELEASE_SLACK = 4;
+
+  int overflow_lane[2] = '{0, 2};
+  int poll_words[POLL_ROUNDS + 1][2];
+  int poll_overflows[POLL_ROUNDS + 1][2];
+  int poll_errors[POLL_ROUNDS + 1][2];
+  int poll_state[POLL_ROUNDS + 1][2];
+  bit poll_taken[POLL_ROUNDS + 1][2];
+  real poll_sent[POLL_ROUNDS + 1][2];
+
+  // Lanes 0 and 2 are snapped in turn and each bank is read while the other lane's snapshot goes
+  // round, so each lane is snapped every 80 bytes and read 48 bytes after its snapshot went out.
+  task automatic poll_overflow_lanes(int from, int rounds);
+    int addresses[4];
+    int snaps[POLL_ROUNDS + 1][2];
+    int reads[POLL_ROUNDS + 1][2][4];
+    int status;
+    int value;
+    addresses = '{LANE_WORDS, LANE_OVERFLOWS, LANE_ALIGN_ERRORS, LANE_STATE};
+    for (int r = from; r < from + rounds; r++) begin
+      snaps[r][0] = u_ring.send(1, 1, REG_SNAPSHOT, 0, r == from ? 32 : 0);
+      if (r > from)
+        for (int j = 0; j < 4; j++)
+          reads[r - 1][1][j] = u_ring.send(0, 3, addresses[j], 0, 0);
+      snaps[r][1] = u_ring.send(1, 3, REG_SNAPSHOT, 0, 0);
+      for (int j = 0; j < 4; j++)
+        reads[r][0][j] = u_ring.send(0, 1, addresses[j], 0, 0);
+    end
+    for (int j = 0; j < 4; j++)
+      reads[from + rounds - 1][1][j] = u_ring.send(0, 3, addresses[j], 0, 0);
+
+    for (int r = from; r < from + rounds; r++)
+      for (int i = 0; i < 2; i++) begin
+        int node = overflow_lane[i] + 1;
+        int values[4];
+        u_ring.wait_packet(snaps[r][i], status, value);
+        poll_sent[r][i] = u_ring.sent_time.exists(snaps[r][i]) ? u_ring.sent_time[snaps[r][i]] : $realtime;
+        poll_taken[r][i] = status >= 0 && status[0] && status[2:1] == 0;
+        if (status >= 0 && status[2])
+          expected_ring_refused[node]++;
+        else if (!poll_taken[r][i])
+          fail($sformatf("snapshot of node %0d not done (status %0d)", node, status));
+        for (int j = 0; j < 4; j++) begin
+          u_ring.wait_packet(reads[r][i][j], status, values[j]);
+          if (status < 0 || !status[0] || status[2:1] != 0)
+            fail($sformatf("read of node %0d 0x%04h status %0d", node, addresses[j], status));
+        end
+        poll_words[r][i] = values[0];
+        poll_overflows[r][i] = values[1];
+        poll_errors[r][i] = values[2];
+        poll_state[r][i] = values[3] & 7;
+        if (poll_taken[r][i] && poll_state[r][i] == STATE_OFF)
+          fail($sformatf("lane %0d reads STATE OFF while it is enabled", overflow_lane[i]));
+      end
+  endtask
+
+  // The buffer is full at reading a if the lane stayed in RUN from reading a - 1, which saw fewer
+  // overflows. While the core is slow a lane in RUN never drains it again.
+  function automatic bit pair_usable(int i, int a);
+    for (int r = a - 1; r <= a + 1; r++)
+      if (!poll_taken[r][i] || poll_state[r][i] != STATE_RUN || poll_errors[r][i] != poll_errors[a][i])
+        return 0;
+    return poll_overflows[a][i] != poll_overflows[a - 1][i];
+  endfunction
+
+  // one pop per slow cycle, and every word that arrives meanwhile is either written or dropped
+  task automatic check_overflow_pair(int i, int a);
+    real ratio = real'(SLOW_RATIO) * core_period / LANE_PERIOD - 1.0;
+    int popped = poll_words[a + 1][i] - poll_words[a][i];
+    int dropped = (poll_overflows[a + 1][i] - poll_overflows[a][i]) & 16'hffff;
+    real expected = real'(popped) * ratio;
+    note($sformatf("lane %0d readings %0d and %0d: WORDS +%0d, OVERFLOWS +%0d, expected %0.1f", overflow_lane[i],
+                   a, a + 1, popped, dropped, expected));
+    if (popped <= 0 || real'(dropped) > expected + PAIR_SLACK || real'(dropped) < expected - PAIR_SLACK)
+      fail($sformatf("lane %0d OVERFLOWS rose by %0d while WORDS rose by %0d, expected %0.1f +- %0d",
+                     overflow_lane[i], dropped, popped, expected, PAIR_SLACK));
+  endtask
+
+  int slow_arrivals[2];
+  int slow_spells = 0;
+  int overflows_after[2];
+  int errors_after[2];
+  bit pair_checked[2];
+
+  // one slow spell from RUN at the nominal period; readings 1 to POLL_ROUNDS are taken while slow
+  task automatic slow_spell(real go, int attempt);
+    int errors_before[2];
+    bit back;
+
+    ring_period = 40.0;
+    wait_until(go - 7000.0);
+    poll_overflow_lanes(0, 1);
+    for (int i = 0; i < 2; i++) begin
+      errors_before[i] = poll_errors[0][i];
+      if (poll_state[0][i] != STATE_RUN)
+        fail($sformatf("lane %0d STATE %0d before the core slows", overflow_lane[i], poll_state[0][i]));
+    end
+    wait_until(go);
+    core_slow = 1;
+    wait_ns(600.0);
+    poll_overflow_lanes(1, POLL_ROUNDS);
+    core_slow = 0;
+    wait (!core_slowed);
+    slow_spells++;
+    note($sformatf("core slow from %0t to %0t, one pulse in %0d", slow_from, slow_to, SLOW_RATIO));
+
+    for (int i = 0; i < 2; i++) begin
+      int k = overflow_lane[i];
+      slow_arrivals[i] += int'(plan[k].word_at(slow_to) - plan[k].word_at(slow_from));
+      if (poll_overflows[POLL_ROUNDS][i] == 0)
+        fail($sformatf("lane %0d OVERFLOWS still 0 with the core slow", k));
+      for (int a = 1; a < POLL_ROUNDS && !pair_checked[i]; a++)
+        if (pair_usable(i, a)) begin
+          check_overflow_pair(i, a);
+          pair_checked[i] = 1;
+        end
+      // the lane leaves RUN at the latest once the misaligned words have come out at the nominal rate
+      board.close_episode_after(k, plan[k].word_at(go + 250.0), slow_to + 2.0 * FRAME_PERIOD);
+    end
+
+    // every lane is back in RUN once its buffer holds unbroken frames again
+    wait_ns(5.0 * FRAME_PERIOD);
+    for (int tries = 0; tries < 5; tries++) begin
+      poll_overflow_lanes(0, 1);
+      back = 1;
+      for (int i = 0; i < 2; i++)
+        back &= poll_taken[0][i] && poll_state[0][i] == STATE_RUN;
+      if (back)
+        break;
+      wait_ns(FRAME_PERIOD);
+    end
+    ring_period = 50.0;
+    for (int i = 0; i < 2; i++) begin
+      int k = overflow_lane[i];
+      if (poll_state[0][i] != STATE_RUN)
+        fail($sformatf("lane %0d STATE %0d, not back in RUN after slow spell %0d", k, poll_state[0][i], attempt));
+      if (poll_errors[0][i] <= errors_before[i])
+        fail($sformatf("lane %0d ALIGN_ERRORS %0d after slow spell %0d, %0d before it", k, poll_errors[0][i],
+                       attempt, errors_before[i]));
+      overflows_after[i] = poll_overflows[0][i];
+      errors_after[i] = poll_errors[0][i];
+      note($sformatf("lane %0d after slow spell %0d: OVERFLOWS %0d, ALIGN_ERRORS %0d", k, attempt,
+                     overflows_after[i], errors_after[i]));
+    end
+  endtask
+
+  task automatic check_overflow_lane(int lane, int overflows, int errors);
+    int addresses[$];
+    int values[$];
+    for (int a = LANE_WORDS; a <= LANE_RING_REFUSED; a++)
+      addresses.push_back(a);
+    read_bank(lane + 1, addresses, values);
+    foreach (addresses[i])
+      last_lane_counters[lane][addresses[i]] = values[i];
+    if (values[LANE_OVERFLOWS - LANE_WORDS] != overflows)
+      fail($sformatf("lane %0d OVERFLOWS %0d, %0d once it was back in RUN", lane,
+                     values[LANE_OVERFLOWS - LANE_WORDS], overflows));
+    if (values[LANE_ALIGN_ERRORS - LANE_WORDS] != errors)
+      fail($sformatf("lane %0d ALIGN_ERRORS %0d, %0d once it was back in RUN", lane,
+                     values[LANE_ALIGN_ERRORS - LANE_WORDS], errors));
+    if (values[LANE_DROPOUTS - LANE_WORDS] != 0)
+      fail($sformatf("lane %0d DROPOUTS %0d", lane, values[LANE_DROPOUTS - LANE_WORDS]));
+    if (values[LANE_STATE - LANE_WORDS] != STATE_RUN)
+      fail($sformatf("lane %0d STATE %0d, expected RUN", lane, values[LANE_STATE - LANE_WORDS]));
+    if (values[LANE_SLOTS_FREE - LANE_WORDS] != 32'hffff)
+      fail($sformatf("lane %0d SLOTS_FREE 0x%04h", lane, values[LANE_SLOTS_FREE - LANE_WORDS]));
+    if (values[LANE_MEM_REFUSED - LANE_WORDS] != expected_mem_refused[lane + 1])
+      fail($sformatf("lane %0d MEM_REFUSED %0d, expected %0d", lane, values[LANE_MEM_REFUSED - LANE_WORDS],
+                     expected_mem_refused[lane + 1]));
+    if (values[LANE_MEM_WRITES - LANE_WORDS] != expected_mem_writes[lane + 1])
+      fail($sformatf("lane %0d MEM_WRITES %0d, expected %0d", lane, values[LANE_MEM_WRITES - LANE_WORDS],
+                     expected_mem_writes[lane + 1]));
+    if (values[LANE_RING_REFUSED - LANE_WORDS] != expected_ring_refused[lane + 1])
+      fail($sformatf("lane %0d RING_REFUSED %0d, expected %0d", lane, values[LANE_RING_REFUSED - LANE_WORDS],
+                     expected_ring_refused[lane + 1]));
+  endtask
+
+  // the model holds no episode of a lane that was never enabled, so these reads stay out of it
+  task automatic check_disabled_lane(int lane);
+    int value;
+    snapshot(lane + 1);
+    ring_read(lane + 1, LANE_STATE, value);
+    if (value[2:0] != STATE_OFF)
+      fail($sformatf("lane %0d STATE %0d, expected OFF", lane, value[2:0]));
+    ring_read(lane + 1, LANE_OVERFLOWS, value);
+    if (value != 0)
+      fail($sformatf("disabled lane %0d OVERFLOWS %0d", lane, value));
+    ring_read(lane + 1, LANE_ALIGN_ERRORS, value);
+    if (value != 0)
+      fail($sformatf("disabled lane %0d ALIGN_ERRORS %0d", lane, value));
+    ring_read(lane + 1, LANE_DROPOUTS, value);
+    if (value != 0)
+      fail($sformatf("disabled lane %0d DROPOUTS %0d", lane, value));
+    ring_read(lane + 1, LANE_WORDS, value);
+    if (value != 0)
+      fail($sformatf("disabled lane %0d WORDS %0d", lane, value));
+  endtask
+
+  task automatic test_overflow();
+    int pixel_list[$];
+    int first;
+    int traffic_end;
+    int frame;
+    real go;
+
+    watchdog_ns = 1.0e6;
+    random_delays(120.0);
+    for (int k = 0; k < LANES; k++)
+      default_lane_setup(k, 6, 40, 6000);
+    // every tone of lanes 0 and 2 idles at phase 0 below one threshold, so a word taken for
+    // another tone neither fires nor moves a baseline
+    for (int k = 0; k < LANES; k += 2) begin
+      random_pixels(k, 0, 500, 500);
+      fixed_point_lane(k);
+    end
+    default_pulse_tones();
+    add_safe_pixels(4'h5, pixel_list);
+    setup_run(4'h5, pixel_list, 4'h5);
+    // lanes 1 and 3 send words but stay disabled
+    set_lane_running(1, 1);
+    set_lane_running(3, 1);
+    enable_with_probes(4'h5, "overflow start");
+    first = latest_first_lo();
+
+    // A pulse on each lane is sampled 170 ns after the core slows, so it is written before the
+    // buffer fills and waits in it while words are dropped. It fires, and its window is aborted.
+    // Its amplitude of 560 leaves every later sample below the threshold, because those samples
+    // come out at the wrong tones once words are dropped.
+    frame = first + 36;
+    go = plan[0].sample_time(longint'(frame) * TONES + 64) - 170.0;
+    for (int i = 0; i < 2; i++) begin
+      longint w = plan[overflow_lane[i]].word_at(go + 170.0);
+      add_pulse(overflow_lane[i], int'(w % TONES), int'(w / TONES), 560);
+      slow_arrivals[i] = 0;
+      pair_checked[i] = 0;
+    end
+
+    for (int attempt = 0; attempt < SLOW_ATTEMPTS && !(pair_checked[0] && pair_checked[1]); attempt++) begin
+      if (attempt > 0) begin
+        board.begin_set_epoch();
+        for (int i = 0; i < 2; i++)
+          void'(board.open_episode(overflow_lane[i], $realtime, "overflow retry"));
+        go = $realtime + 8000.0;
+      end
+      slow_spell(go, attempt);
+    end
+    for (int i = 0; i < 2; i++)
+      if (!pair_checked[i])
+        fail($sformatf("lane %0d: no two readings in one stretch in RUN with a full buffer in %0d slow spells",
+                       overflow_lane[i], SLOW_ATTEMPTS));
+
+    // pulses after the rejoin
+    board.begin_set_epoch();
+    for (int i = 0; i < 2; i++)
+      open_with_probes(overflow_lane[i], $realtime, "overflow rejoined");
+    first = latest_first_lo();
+    traffic_end = first + 36;
+    plan_traffic(4'h5, pulse_tones, first + 12, traffic_end, 36, 10);
+    wait_until(tone_time(0, traffic_end + 26, 0));
+
+    ring_period = ring_load_period;
+    for (int i = 0; i < 2; i++)
+      check_overflow_lane(overflow_lane[i], overflows_after[i], errors_after[i]);
+    for (int k = 1; k < LANES; k += 2)
+      check_disabled_lane(k);
+    check_top_counters(1, 4'h5);
+    check_fit_lengths(0);
+    ring_period = 50.0;
+
+    // bit 6 of the Gray count has toggled, and no more words were dropped than arrived while slow
+    for (int i = 0; i < 2; i++) begin
+      int overflows = last_lane_counters[overflow_lane[i]][LANE_OVERFLOWS];
+      note($sformatf("lane %0d OVERFLOWS %0d, %0d words arrived while the core was slow", overflow_lane[i],
+                     overflows, slow_arrivals[i]));
+      if (overflows < 128)
+        fail($sformatf("lane %0d OVERFLOWS %0d, below 128", overflow_lane[i], overflows));
+      if (overflows > slow_arrivals[i] + RELEASE_SLACK * slow_spells)
+        fail($sformatf("lane %0d OVERFLOWS %0d, above the %0d words that arrived while the core was slow",
+                       overflow_lane[i], overflows, slow_arrivals[i]));
+    end
+  endtask
+
   // run selection
 
   initial begin
@@ -2914,6 +3245,7 @@ module tb_dipper_pep;
     case (test_name)
       "workload", "resets", "randstart", "laneclock", "backpressure", "collision", "stress",
       "midcapture", "rejoin", "deskew", "reset_sweep", "ring", "model_case": selected = 1;
+      "overflow": selected = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -2936,5 +3268,6 @@ module tb_dipper_pep;
   initial begin wait (selected); if (test_name == "reset_sweep") begin test_reset_sweep(); finish_run(); end end
   initial begin wait (selected); if (test_name == "ring") begin test_ring(); finish_run(); end end
   initial begin wait (selected); if (test_name == "model_case") begin test_model_case(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "overflow") begin test_overflow(); finish_run(); end end
 
 endmodule
