@@ -3209,6 +3209,353 @@ module tb_dipper_pep;
         fail($sformatf("lane %0d OVERFLOWS %0d, above the %0d words that arrived while the core was slow",
                        overflow_lane[i], overflows, slow_arrivals[i]));
     end
+  // ring resets inside a packet, the register map after each write, refusals on a fast ring
+
+  // reset values read back after a ring reset, and the values that the interrupted packets write
+  int lane_targets[5] = '{REG_ID, REG_CONTROL, REG_SLOPE, REG_HOLDOFF, REG_PIXEL_ADDR};
+  int lane_resets[5] = '{32'h5045_5010, 32'h0000_0400, 0, 0, 0};
+  int lane_masks[5] = '{32'hffff_ffff, 32'hffff_ffff, 32'h0000_ffff, 32'h0000_003f, 32'h0000_007f};
+  int lane_interrupted[5] = '{0, 32'h0000_0700, 32'h0000_1234, 32'h0000_0021, 32'h0000_0033};
+  int top_targets[3] = '{REG_ID, REG_MEM_ADDR, REG_MEM_DATA_LO};
+  int top_resets[3] = '{32'h5045_5000, 0, 0};
+  int top_interrupted[3] = '{0, 32'h0000_0123, 32'ha5a5_5a5a};
+
+  // The reset falls `edges` ring cycles after the header of a write entered the chip. A byte reaches
+  // ring_dout at most 16 cycles after ring_din, so edges 0 to 23 meet every byte of the packet at every
+  // node. A read of the same register reaches ring_din on the third rising edge after the release.
+  task automatic ring_reset_inside_packet(int node, int edges, int address, int value, output int status,
+                                          output int data);
+    int busy_id;
+    int id;
+    busy_id = u_ring.send(1, node, address, value, 0, 1);
+    wait (u_ring.sent_time.exists(busy_id));
+    repeat (edges + 1)
+      @(posedge ring_clk);
+    #(5.0);
+    ring_rst_n = 0;
+    u_ring.flush();
+    clear_ring_refused();
+    repeat (4)
+      @(posedge ring_clk);
+    #(5.0);
+    ring_rst_n = 1;
+    repeat (2)
+      @(posedge ring_clk);
+    id = u_ring.send(0, node, address, 0);
+    u_ring.wait_packet(id, status, data);
+  endtask
+
+  task automatic check_resets_inside_packets();
+    int status;
+    int data;
+    for (int edges = 0; edges < 24; edges++) begin
+      int i = edges % 5;
+      ring_reset_inside_packet(1, edges, lane_targets[i], lane_interrupted[i], status, data);
+      if (status != 1 || (data & lane_masks[i]) != lane_resets[i])
+        fail($sformatf("node 1 0x%04h read 0x%08h with status 0x%02h after a ring reset %0d cycles into a packet, expected 0x%08h and 0x01",
+                       lane_targets[i], data, status & 8'hff, edges, lane_resets[i]));
+    end
+    for (int edges = 0; edges < 24; edges++) begin
+      int i = edges % 3;
+      ring_reset_inside_packet(0, edges, top_targets[i], top_interrupted[i], status, data);
+      if (status != 1 || data != top_resets[i])
+        fail($sformatf("node 0 0x%04h read 0x%08h with status 0x%02h after a ring reset %0d cycles into a packet, expected 0x%08h and 0x01",
+                       top_targets[i], data, status & 8'hff, edges, top_resets[i]));
+    end
+  endtask
+
+  // every readable register of a node, and missing addresses, after each write to one register
+  int map_last[int];
+
+  task automatic check_map_after(int node, int readable[$], int unknown[$], int written, int value, int mask,
+                                 bit compare, string after);
+    int ids[$];
+    int status;
+    int data;
+    foreach (readable[i])
+      ids.push_back(u_ring.send(0, node, readable[i], 0));
+    foreach (unknown[i])
+      ids.push_back(u_ring.send(0, node, unknown[i], 0));
+    foreach (readable[i]) begin
+      u_ring.wait_packet(ids[i], status, data);
+      if (status != 1)
+        fail($sformatf("read of node %0d 0x%04h status 0x%02h after %s", node, readable[i], status & 8'hff, after));
+      else if (readable[i] == written && (data & mask) != (value & mask))
+        fail($sformatf("node %0d 0x%04h read 0x%08h after %s, expected 0x%08h", node, readable[i], data & mask,
+                       after, value & mask));
+      else if (readable[i] != written && compare && data != map_last[readable[i]])
+        fail($sformatf("node %0d 0x%04h changed from 0x%08h to 0x%08h after %s", node, readable[i],
+                       map_last[readable[i]], data, after));
+      map_last[readable[i]] = data;
+    end
+    foreach (unknown[i]) begin
+      u_ring.wait_packet(ids[readable.size() + i], status, data);
+      if (status != 3 || data != 0)
+        fail($sformatf("missing address node %0d 0x%04h read 0x%08h with status 0x%02h after %s", node,
+                       unknown[i], data, status & 8'hff, after));
+    end
+  endtask
+
+  task automatic check_lane_map();
+    int readable[$] = '{REG_ID, REG_CONTROL, REG_SLOPE, REG_HOLDOFF, REG_PIXEL_ADDR};
+    int unknown[$] = '{16'h0007, 16'h0008, 16'h000c, 16'h000f, 16'h001d, 16'h001f, 16'h0020, 16'h0101, 16'h8003};
+    int registers[4] = '{REG_CONTROL, REG_SLOPE, REG_HOLDOFF, REG_PIXEL_ADDR};
+    int masks[4] = '{32'h0000_0f01, 32'h0000_ffff, 32'h0000_003f, 32'h0000_007f};
+    int first_values[4] = '{32'h0000_0a00, 32'h0000_a55a, 32'h0000_002a, 32'h0000_0055};
+    int second_values[4] = '{32'h0000_0500, 32'h0000_5aa5, 32'h0000_0015, 32'h0000_002a};
+    for (int a = LANE_WORDS; a <= LANE_RING_REFUSED; a++)
+      readable.push_back(a);
+    map_last.delete();
+    check_map_after(1, readable, unknown, -1, 0, 0, 0, "the ring resets");
+    for (int i = 0; i < 5; i++)
+      if ((map_last[lane_targets[i]] & lane_masks[i]) != lane_resets[i])
+        fail($sformatf("node 1 0x%04h reads 0x%08h after the ring resets", lane_targets[i], map_last[lane_targets[i]]));
+    // no snapshot since the ring reset, so every counter reads 0; STATE and SLOTS_FREE are status words
+    for (int a = LANE_WORDS; a <= LANE_RING_REFUSED; a++)
+      if (a != LANE_STATE && a != LANE_SLOTS_FREE && map_last[a] != 0)
+        fail($sformatf("node 1 counter 0x%04h reads %0d before a snapshot", a, map_last[a]));
+
+    for (int round = 0; round < 2; round++)
+      for (int r = 0; r < 4; r++) begin
+        int value = round == 0 ? first_values[r] : second_values[r];
+        ring_write(1, registers[r], value);
+        check_map_after(1, readable, unknown, registers[r], value, masks[r], 1,
+                        $sformatf("a write of 0x%08h to 0x%04h", value, registers[r]));
+      end
+
+    ring_write(1, REG_ID, 32'h0000_1234, 1);
+    ring_write(1, LANE_WORDS, 32'h0000_0005, 1);
+    ring_write(1, 16'h0007, 32'h0000_0001, 1);
+    check_map_after(1, readable, unknown, -1, 0, 0, 1, "writes to read-only and missing addresses");
+  endtask
+
+  task automatic check_top_map();
+    int readable[$] = '{REG_ID, REG_MEM_ADDR, REG_MEM_DATA_LO};
+    int unknown[$] = '{16'h0001, 16'h0002, 16'h0003, 16'h0008, 16'h000f, 16'h0020, 16'h0105, 16'h8006};
+    int registers[2] = '{REG_MEM_ADDR, REG_MEM_DATA_LO};
+    int masks[2] = '{32'h8000_0fff, 32'hffff_ffff};
+    int first_values[2] = '{32'h0000_0555, 32'ha5a5_5a5a};
+    int second_values[2] = '{32'h8000_002a, 32'h5a5a_a5a5};
+    for (int a = TOP_JOBS_ISOLATED; a <= TOP_RING_REFUSED; a++)
+      readable.push_back(a);
+    map_last.delete();
+    check_map_after(0, readable, unknown, -1, 0, 0, 0, "the ring resets");
+    for (int i = 0; i < 3; i++)
+      if (map_last[top_targets[i]] != top_resets[i])
+        fail($sformatf("node 0 0x%04h reads 0x%08h after the ring resets", top_targets[i], map_last[top_targets[i]]));
+    // FRAME_INDEX and STATUS are status words
+    for (int a = TOP_JOBS_ISOLATED; a <= TOP_RING_REFUSED; a++)
+      if (a != TOP_FRAME_INDEX && a != TOP_STATUS && map_last[a] != 0)
+        fail($sformatf("node 0 counter 0x%04h reads %0d before a snapshot", a, map_last[a]));
+
+    for (int round = 0; round < 2; round++)
+      for (int r = 0; r < 2; r++) begin
+        int value = round == 0 ? first_values[r] : second_values[r];
+        ring_write(0, registers[r], value);
+        check_map_after(0, readable, unknown, registers[r], value, masks[r], 1,
+                        $sformatf("a write of 0x%08h to 0x%04h", value, registers[r]));
+      end
+
+    ring_write(0, REG_ID, 32'h0000_1234, 1);
+    ring_write(0, TOP_EVENTS_SENT, 32'h0000_0005, 1);
+    ring_write(0, 16'h0020, 32'h0000_0001, 1);
+    check_map_after(0, readable, unknown, -1, 0, 0, 1, "writes to read-only and missing addresses");
+  endtask
+
+  // The handshake of a core-domain write takes about 4 ring cycles at 20 MHz, and its synchronizer
+  // edges on the core side do not shrink with a faster ring. At 4 ns per byte, 4 ring cycles and 4 core
+  // cycles (about 48 ns) outlast the 32 ns between back-to-back packets, so the write behind an
+  // accepted one is refused.
+  real fast_ring_period = 4.0;
+
+  task automatic read_write_counts(int node, output int writes, output int refused);
+    int addresses[$];
+    int values[$];
+    real period = ring_period;
+    addresses.push_back(node == 0 ? TOP_MEM_WRITES : LANE_MEM_WRITES);
+    addresses.push_back(node == 0 ? TOP_RING_REFUSED : LANE_RING_REFUSED);
+    ring_period = ring_load_period;
+    read_bank(node, addresses, values);
+    ring_period = period;
+    writes = values[0];
+    refused = values[1];
+  endtask
+
+  task automatic check_pixel_address(int expected, string after);
+    int value;
+    ring_read(1, REG_PIXEL_ADDR, value);
+    if (value[6:0] != expected[6:0])
+      fail($sformatf("PIXEL_ADDR 0x%02h after %s, expected 0x%02h", value[6:0], after, expected[6:0]));
+  endtask
+
+  task automatic check_fast_refusals();
+    int ids[$];
+    int status;
+    int ignored;
+    int refused = 0;
+    int applied = 0;
+    int writes_before;
+    int refused_before;
+    int writes_after;
+    int refused_after;
+    int pixel = 16;
+
+    read_write_counts(1, writes_before, refused_before);
+    ring_write(1, REG_PIXEL_ADDR, pixel);
+    ring_period = fast_ring_period;
+    ring_cycles(400 + random_range(0, 15));
+
+    for (int i = 0; i < 24; i++)
+      ids.push_back(u_ring.send(1, 1, REG_PIXEL_DATA, ((100 + i) << 16) | (400 + i)));
+    foreach (ids[i]) begin
+      u_ring.wait_packet(ids[i], status, ignored);
+      if (status < 0 || status[1:0] != 2'b01 || status[7:3] != 0)
+        fail($sformatf("back-to-back PIXEL_DATA %0d status 0x%02h", i, status & 8'hff));
+      else if (status[2] && i == 0)
+        fail("the first PIXEL_DATA after an idle ring was refused");
+      if (status >= 0 && status[2])
+        refused++;
+      else
+        applied++;
+    end
+    note($sformatf("%0d of %0d back-to-back PIXEL_DATA writes refused at %0.1f ns per byte", refused, ids.size(),
+                   fast_ring_period));
+    if (refused == 0)
+      fail($sformatf("no back-to-back PIXEL_DATA write refused at %0.1f ns per byte", fast_ring_period));
+    ring_cycles(400);
+    check_pixel_address(pixel + applied, "back-to-back PIXEL_DATA writes");
+    read_write_counts(1, writes_after, refused_after);
+    if (refused_after - refused_before != refused)
+      fail($sformatf("RING_REFUSED of node 1 rose by %0d over %0d refused PIXEL_DATA writes", refused_after - refused_before,
+                     refused));
+    if (writes_after - writes_before != applied)
+      fail($sformatf("MEM_WRITES of node 1 rose by %0d over %0d applied PIXEL_DATA writes", writes_after - writes_before,
+                     applied));
+    expected_ring_refused[1] += refused;
+    expected_mem_writes[1] += applied;
+  endtask
+
+  // a PIXEL_ADDR write starts no request, so the PIXEL_DATA right behind it is taken; a CONTROL write
+  // starts a configuration copy, whose effect on the next write the documents leave open
+  task automatic check_writes_behind_ring_side();
+    int status;
+    int ignored;
+    int first;
+    int second;
+    int refused = 0;
+    int applied = 0;
+    int writes_before;
+    int refused_before;
+    int writes_after;
+    int refused_after;
+    int top_writes_before;
+    int top_refused_before;
+    int top_writes_after;
+    int top_refused_after;
+    int value;
+
+    read_write_counts(1, writes_before, refused_before);
+    read_write_counts(0, top_writes_before, top_refused_before);
+    ring_period = fast_ring_period;
+
+    for (int i = 0; i < 4; i++) begin
+      int pixel = 32 + 8 * i;
+      ring_cycles(400 + random_range(0, 15));
+      first = u_ring.send(1, 1, REG_PIXEL_ADDR, pixel);
+      second = u_ring.send(1, 1, REG_PIXEL_DATA, ((200 + i) << 16) | (450 + i));
+      u_ring.wait_packet(first, status, ignored);
+      if (status != 1)
+        fail($sformatf("PIXEL_ADDR write status 0x%02h on the fast ring", status & 8'hff));
+      u_ring.wait_packet(second, status, ignored);
+      if (status != 1)
+        fail($sformatf("PIXEL_DATA right behind a PIXEL_ADDR write after an idle ring: status 0x%02h", status & 8'hff));
+      else
+        applied++;
+      ring_cycles(400);
+      check_pixel_address(pixel + (status == 1), "PIXEL_ADDR and PIXEL_DATA back to back");
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      int pixel = 80 + 8 * i;
+      ring_cycles(400);
+      ring_write(1, REG_PIXEL_ADDR, pixel);
+      ring_cycles(400 + random_range(0, 15));
+      first = u_ring.send(1, 1, REG_CONTROL, (i + 1) << 8);
+      second = u_ring.send(1, 1, REG_PIXEL_DATA, ((300 + i) << 16) | (500 + i));
+      u_ring.wait_packet(first, status, ignored);
+      if (status != 1)
+        fail($sformatf("CONTROL write status 0x%02h on the fast ring", status & 8'hff));
+      u_ring.wait_packet(second, status, ignored);
+      if (status < 0 || status[1:0] != 2'b01 || status[7:3] != 0)
+        fail($sformatf("PIXEL_DATA right behind a CONTROL write: status 0x%02h", status & 8'hff));
+      if (status >= 0 && status[2])
+        refused++;
+      else
+        applied++;
+      ring_cycles(400);
+      check_pixel_address(pixel + (status == 1), "CONTROL and PIXEL_DATA back to back");
+    end
+    note($sformatf("%0d of 4 PIXEL_DATA writes right behind a CONTROL write refused at %0.1f ns per byte", refused,
+                   fast_ring_period));
+
+    // the top's ring-side registers start no request either
+    ring_cycles(400);
+    begin
+      int ids[3];
+      ids[0] = u_ring.send(1, 0, REG_MEM_ADDR, 32'h8000_0030);
+      ids[1] = u_ring.send(1, 0, REG_MEM_DATA_LO, 32'h0000_0000);
+      ids[2] = u_ring.send(1, 0, REG_MEM_DATA_HI, 32'h0000_0000);
+      for (int i = 0; i < 3; i++) begin
+        u_ring.wait_packet(ids[i], status, ignored);
+        if (status != 1)
+          fail($sformatf("top write %0d of MEM_ADDR, MEM_DATA_LO and MEM_DATA_HI back to back: status 0x%02h", i,
+                         status & 8'hff));
+      end
+    end
+    ring_cycles(400);
+    ring_read(0, REG_MEM_ADDR, value);
+    if (value != 32'h8000_0031)
+      fail($sformatf("MEM_ADDR 0x%08h after a template write, expected 0x80000031", value));
+
+    read_write_counts(1, writes_after, refused_after);
+    read_write_counts(0, top_writes_after, top_refused_after);
+    if (refused_after - refused_before != refused)
+      fail($sformatf("RING_REFUSED of node 1 rose by %0d over %0d refused PIXEL_DATA writes", refused_after - refused_before,
+                     refused));
+    if (writes_after - writes_before != applied)
+      fail($sformatf("MEM_WRITES of node 1 rose by %0d over %0d applied PIXEL_DATA writes", writes_after - writes_before,
+                     applied));
+    if (top_writes_after - top_writes_before != 1 || top_refused_after != top_refused_before)
+      fail($sformatf("top MEM_WRITES rose by %0d and RING_REFUSED by %0d over one template write",
+                     top_writes_after - top_writes_before, top_refused_after - top_refused_before));
+    expected_ring_refused[1] += refused;
+    expected_mem_writes[1] += applied;
+    expected_mem_writes[0]++;
+  endtask
+
+  task automatic test_ring_rules();
+    watchdog_ns = 1.0e6;
+    // no lane runs, so the model has no episode to judge the counters by
+    board_checks = 0;
+    start_lanes();
+    power_up();
+    hold_lane_clocks(1);
+
+    check_resets_inside_packets();
+    ring_period = ring_load_period;
+    check_lane_map();
+    check_top_map();
+    ring_period = 50.0;
+
+    check_fast_refusals();
+    check_writes_behind_ring_side();
+
+    ring_period = ring_load_period;
+    check_lane_counters(0, 0, 1);
+    check_top_counters(0, 0);
+    ring_period = 50.0;
+    if (board.received.size() != 0)
+      fail($sformatf("%0d events arrived with every lane disabled", board.received.size()));
   endtask
 
   // run selection
@@ -3246,6 +3593,7 @@ module tb_dipper_pep;
       "workload", "resets", "randstart", "laneclock", "backpressure", "collision", "stress",
       "midcapture", "rejoin", "deskew", "reset_sweep", "ring", "model_case": selected = 1;
       "overflow": selected = 1;
+      "ring_rules": selected = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -3269,5 +3617,6 @@ module tb_dipper_pep;
   initial begin wait (selected); if (test_name == "ring") begin test_ring(); finish_run(); end end
   initial begin wait (selected); if (test_name == "model_case") begin test_model_case(); finish_run(); end end
   initial begin wait (selected); if (test_name == "overflow") begin test_overflow(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "ring_rules") begin test_ring_rules(); finish_run(); end end
 
 endmodule
