@@ -3558,6 +3558,199 @@ module tb_dipper_pep;
       fail($sformatf("%0d events arrived with every lane disabled", board.received.size()));
   endtask
 
+  // aborted windows, counters after traffic, a lane clock stopped outside RUN
+
+  int abort_tones[$] = '{0, 6, 7, 120, 121};
+
+  // with every slot free, the five triggers of one frame take slots 0 to 4
+  task automatic start_abort_windows(int frame, output int dropped, output int aborted);
+    int addresses[$] = '{LANE_SLOTS_FREE, LANE_PULSES_DROPPED};
+    int values[$];
+    foreach (abort_tones[i])
+      add_pulse(0, abort_tones[i], frame, random_range(6000, 12000));
+    wait_until(tone_time(0, frame + 2, 60));
+    ring_period = ring_load_period;
+    read_bank(1, addresses, values);
+    read_one(0, TOP_WINDOWS_ABORTED, aborted);
+    ring_period = 50.0;
+    if (values[0][15:0] != 16'hffe0)
+      fail($sformatf("lane 0 SLOTS_FREE 0x%04h with five windows capturing, expected 0xffe0", values[0][15:0]));
+    dropped = values[1];
+  endtask
+
+  // lane 0 out of RUN and no word processed since; every aborted window handed over and counted
+  task automatic check_aborts_handled(int dropped, int aborted, string how);
+    int addresses[$] = '{LANE_SLOTS_FREE, LANE_PULSES_DROPPED, LANE_STATE};
+    int values[$];
+    int value;
+    ring_period = ring_load_period;
+    read_bank(1, addresses, values);
+    read_one(0, TOP_WINDOWS_ABORTED, value);
+    ring_period = 50.0;
+    if (values[0][15:0] != 16'hffff)
+      fail($sformatf("lane 0 SLOTS_FREE 0x%04h after five windows were aborted by %s", values[0][15:0], how));
+    if (values[1] - dropped != abort_tones.size())
+      fail($sformatf("lane 0 PULSES_DROPPED rose by %0d when %0d windows were aborted by %s", values[1] - dropped,
+                     abort_tones.size(), how));
+    if (values[2][2:0] != STATE_OFF)
+      fail($sformatf("lane 0 STATE %0d while %s holds it", values[2][2:0], how));
+    if (value - aborted != abort_tones.size())
+      fail($sformatf("WINDOWS_ABORTED rose by %0d when %0d windows were aborted by %s", value - aborted,
+                     abort_tones.size(), how));
+    note($sformatf("windows aborted by %s: PULSES_DROPPED +%0d, WINDOWS_ABORTED +%0d, SLOTS_FREE 0x%04h", how,
+                   values[1] - dropped, value - aborted, values[0][15:0]));
+  endtask
+
+  // lane 3 is enabled with its clock running and stopped in its sweep, before any mark is buffered
+  task automatic stop_clock_before_run(int lane);
+    int addresses[$] = '{LANE_STATE, LANE_DROPOUTS};
+    int values[$];
+    int frame = frame_for(lane, 40, $realtime + 100.0);
+    ring_period = ring_load_period;
+    wait_until(tone_time(lane, frame, 40));
+    ring_write(lane + 1, REG_CONTROL, control_word(lane, 1));
+    lane_enabled[lane] = 1;
+    if ($realtime > tone_time(lane, frame, 96))
+      fail($sformatf("lane %0d enable took until after word 96", lane));
+    wait_until(tone_time(lane, frame, 96) + 3.0);
+    set_lane_running(lane, 0);
+    wait_ns(3000.0);
+    read_bank(lane + 1, addresses, values);
+    if (values[0][2:0] != STATE_HUNT)
+      fail($sformatf("lane %0d STATE %0d with its clock stopped since its sweep, expected HUNT", lane, values[0][2:0]));
+    if (values[1] != 0)
+      fail($sformatf("lane %0d DROPOUTS %0d with its clock stopped outside RUN", lane, values[1]));
+    note($sformatf("lane %0d clock stopped outside RUN: STATE %0d, DROPOUTS %0d", lane, values[0][2:0], values[1]));
+    ring_period = 50.0;
+    set_lane_running(lane, 1);
+    open_with_probes(lane, $realtime, $sformatf("lane %0d after its clock stopped outside RUN", lane), 0.0);
+  endtask
+
+  // WORDS and FRAMES from the join and the time of the snapshot, TRIGGERS from the model
+  task automatic check_counts_from_run(episode e, int words, int frames, int triggers, real sent, real last,
+                                       real taken, int epoch);
+    int latest = plan[0].delay > plan[1].delay ? 0 : 1;
+    longint join_word = longint'(e.first) * TONES;
+    longint popped_low = plan[latest].word_at(sent - POP_LATENCY_MAX);
+    longint popped_high = plan[latest].word_at(last);
+    bit known;
+    int expected;
+    if (!e.offset_known) begin
+      fail("lane 0 join frame not known, so WORDS and FRAMES are not checked");
+      return;
+    end
+    // the join pop is counted in FRAMES; WORDS is allowed it either way
+    if (words < popped_low - join_word || words > popped_high - join_word + 1)
+      fail($sformatf("lane 0 WORDS %0d, expected %0d to %0d from its join at frame %0d", words, popped_low - join_word,
+                     popped_high - join_word + 1, e.first));
+    if (frames < popped_low / TONES - e.first + 1 || frames > popped_high / TONES - e.first + 1)
+      fail($sformatf("lane 0 FRAMES %0d, expected %0d to %0d from its join at frame %0d", frames,
+                     popped_low / TONES - e.first + 1, popped_high / TONES - e.first + 1, e.first));
+    expected = board.lane_expected(0, LANE_TRIGGERS, taken, epoch, known);
+    if (expected == 0)
+      fail("no trigger of lane 0 before its counter snapshot");
+    if (triggers != expected)
+      fail($sformatf("lane 0 TRIGGERS %0d, the model counts %0d fires", triggers, expected));
+    note($sformatf("lane 0 WORDS %0d (%0d to %0d), FRAMES %0d, TRIGGERS %0d after joining at frame %0d", words,
+                   popped_low - join_word, popped_high - join_word + 1, frames, triggers, e.first));
+  endtask
+
+  task automatic test_aborts();
+    int pixel_list[$];
+    int counter_addresses[$] = '{LANE_WORDS, LANE_FRAMES, LANE_TRIGGERS, LANE_SLOTS_FREE};
+    int counts[$];
+    episode counted;
+    real counted_sent;
+    real counted_last;
+    real counted_taken;
+    int counted_epoch;
+    int start;
+    int traffic_end;
+    int last_frame;
+    int dropped;
+    int aborted;
+    real t;
+
+    watchdog_ns = 1.0e6;
+    random_delays(120.0);
+    for (int k = 0; k < LANES; k++)
+      default_lane_setup(k, 8, 40, 6000);
+    default_pulse_tones();
+    add_safe_pixels(4'hb, pixel_list);
+    setup_run(4'hb, pixel_list, 4'hb);
+
+    enable_with_probes(4'h3, "aborts start");
+    counted = board.open[0];
+    start = latest_first_lo();
+    traffic_end = start + 120;
+    plan_traffic(4'h2, pulse_tones, start + 8, traffic_end, 36, 10);
+
+    // counters of lane 0 after its probes and a few pulses, one of them a pair
+    add_pulse(0, 0, start + 8, 9000);
+    add_pulse(0, 6, start + 8, 8000, 3, 7000);
+    add_pulse(0, 7, start + 9, 12000);
+    add_pulse(0, 120, start + 10, 6000);
+    add_pulse(0, 127, start + 10, 10000);
+    wait_until(tone_time(0, start + 36, 60));
+    ring_period = ring_load_period;
+    read_bank(1, counter_addresses, counts);
+    counted_sent = snapshot_sent_time;
+    counted_last = snapshot_return_time + 16.0 * ring_period;
+    counted_taken = snapshot_return_time;
+    counted_epoch = board.core_epoch;
+    ring_period = 50.0;
+    if (counts[3][15:0] != 16'hffff)
+      fail($sformatf("lane 0 SLOTS_FREE 0x%04h after its windows ended", counts[3][15:0]));
+
+    // five windows aborted by a disable over the ring
+    start_abort_windows(start + 38, dropped, aborted);
+    wait_quiet($realtime);
+    disable_lane(0);
+    wait_ns(3000.0);
+    check_aborts_handled(dropped, aborted, "a disable");
+
+    // the exit left baselines open on the pulse tones, so the pixel state is written again
+    ring_period = ring_load_period;
+    load_pixels(4'h1);
+    ring_period = 50.0;
+    enable_with_probes(4'h1, "lane 0 after aborts by a disable");
+    start = board.open[0].first_lo;
+    add_pulse(0, 122, start + 6, 9000);
+    add_pulse(0, 123, start + 6, 7000);
+
+    // five windows aborted by a lane reset held for a while
+    start_abort_windows(start + 30, dropped, aborted);
+    wait_quiet($realtime);
+    t = $realtime;
+    lane_rst_n[0] = 0;
+    board.close_episode(0, t, t + 60.0);
+    wait_ns(3000.0);
+    check_aborts_handled(dropped, aborted, "a lane reset");
+    lane_rst_n[0] = 1;
+    open_with_probes(0, $realtime, "lane 0 after aborts by a lane reset");
+    start = board.open[0].first_lo;
+    add_pulse(0, 0, start + 8, 9000);
+    add_pulse(0, 121, start + 9, 8000, 5, 6000);
+    add_pulse(0, 124, start + 10, 11000);
+
+    // lane 3 joins after its clock stood still through its sweep and hunt
+    stop_clock_before_run(3);
+    start = board.open[3].first_lo;
+    add_pulse(3, 0, start + 8, 9000);
+    add_pulse(3, 7, start + 9, 10000);
+    add_pulse(3, 125, start + 10, 8000, 4, 7000);
+    wait_ns(4.0 * FRAME_PERIOD);
+    expect_in_set(3, "after its clock stopped outside RUN");
+
+    last_frame = start + 14 > traffic_end ? start + 14 : traffic_end;
+    wait_until(tone_time(0, last_frame + 26, 0));
+    final_checks(4'hb, 0);
+    board.finish($realtime);
+    board.evaluate();
+    check_counts_from_run(counted, counts[0], counts[1], counts[2], counted_sent, counted_last, counted_taken,
+                          counted_epoch);
+  endtask
+
   // run selection
 
   initial begin
@@ -3594,6 +3787,7 @@ module tb_dipper_pep;
       "midcapture", "rejoin", "deskew", "reset_sweep", "ring", "model_case": selected = 1;
       "overflow": selected = 1;
       "ring_rules": selected = 1;
+      "aborts": selected = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -3618,5 +3812,6 @@ module tb_dipper_pep;
   initial begin wait (selected); if (test_name == "model_case") begin test_model_case(); finish_run(); end end
   initial begin wait (selected); if (test_name == "overflow") begin test_overflow(); finish_run(); end end
   initial begin wait (selected); if (test_name == "ring_rules") begin test_ring_rules(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "aborts") begin test_aborts(); finish_run(); end end
 
 endmodule
