@@ -3209,6 +3209,8 @@ module tb_dipper_pep;
         fail($sformatf("lane %0d OVERFLOWS %0d, above the %0d words that arrived while the core was slow",
                        overflow_lane[i], overflows, slow_arrivals[i]));
     end
+  endtask
+
   // ring resets inside a packet, the register map after each write, refusals on a fast ring
 
   // reset values read back after a ring reset, and the values that the interrupted packets write
