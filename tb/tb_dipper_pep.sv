@@ -128,7 +128,7 @@ module tb_dipper_pep;
     longint first_held;
     longint last_held;
     wait (selected);
-    if (test_name == "overflow")
+    if (test_name == "overflow" || overflow_after)
       forever begin
         wait (core_slow);
         rise = longint'($floor($realtime / (core_period / 2.0))) + 1;
@@ -255,6 +255,10 @@ module tb_dipper_pep;
   bit board_checks = 1;
   bit case_after = 0;
   bit drops_after = 0;
+  bit ring_rules_after = 0;
+  bit aborts_after = 0;
+  bit overflow_after = 0;
+  bit step_following = 0;
 
   task automatic finish_run();
     if (drops_after) begin
@@ -276,6 +280,8 @@ module tb_dipper_pep;
         test_model_case();
       end
     end
+    if (ring_rules_after || aborts_after || overflow_after)
+      run_steps_after();
 `ifdef TB_N_FITTERS
     check_fitters();
 `endif
@@ -3134,8 +3140,9 @@ module tb_dipper_pep;
     int frame;
     real go;
 
-    watchdog_ns = 1.0e6;
-    random_delays(120.0);
+    watchdog_ns = $realtime + 1.0e6;
+    if (!step_following)
+      random_delays(120.0);
     for (int k = 0; k < LANES; k++)
       default_lane_setup(k, 6, 40, 6000);
     // every tone of lanes 0 and 2 idles at phase 0 below one threshold, so a word taken for
@@ -3162,6 +3169,7 @@ module tb_dipper_pep;
     for (int i = 0; i < 2; i++) begin
       longint w = plan[overflow_lane[i]].word_at(go + 170.0);
       add_pulse(overflow_lane[i], int'(w % TONES), int'(w / TONES), 560);
+      note($sformatf("lane %0d held pulse on tone %0d of frame %0d", overflow_lane[i], w % TONES, w / TONES));
       slow_arrivals[i] = 0;
       pair_checked[i] = 0;
     end
@@ -3180,10 +3188,18 @@ module tb_dipper_pep;
         fail($sformatf("lane %0d: no two readings in one stretch in RUN with a full buffer in %0d slow spells",
                        overflow_lane[i], SLOW_ATTEMPTS));
 
-    // pulses after the rejoin
+    // The end of the first stretch in RUN is known only to a range, so the baselines that its probes
+    // moved are open. The rejoined lanes are disabled, their pixel state is written again, and the
+    // pulses after the overflow follow a new enable.
+    for (int i = 0; i < 2; i++) begin
+      ring_write(overflow_lane[i] + 1, REG_CONTROL, control_word(overflow_lane[i], 0));
+      lane_enabled[overflow_lane[i]] = 0;
+    end
+    ring_period = ring_load_period;
+    load_pixels(4'h5);
+    ring_period = 50.0;
     board.begin_set_epoch();
-    for (int i = 0; i < 2; i++)
-      open_with_probes(overflow_lane[i], $realtime, "overflow rejoined");
+    enable_with_probes(4'h5, "overflow rejoined");
     first = latest_first_lo();
     traffic_end = first + 36;
     plan_traffic(4'h5, pulse_tones, first + 12, traffic_end, 36, 10);
@@ -3536,7 +3552,7 @@ module tb_dipper_pep;
   endtask
 
   task automatic test_ring_rules();
-    watchdog_ns = 1.0e6;
+    watchdog_ns = $realtime + 1.0e6;
     // no lane runs, so the model has no episode to judge the counters by
     board_checks = 0;
     start_lanes();
@@ -3578,6 +3594,58 @@ module tb_dipper_pep;
     if (values[0][15:0] != 16'hffe0)
       fail($sformatf("lane 0 SLOTS_FREE 0x%04h with five windows capturing, expected 0xffe0", values[0][15:0]));
     dropped = values[1];
+  endtask
+
+  // A window on tone 127 takes slot 0 at the first frame, and eight frames later twelve windows take
+  // slots 1 to 12. Slot 0 is free again once its window has been fitted, so the disable that follows
+  // aborts slots 1 to 12 and leaves the lowest slot out of the aborted set.
+  int twelve_tones[$] = '{0, 1, 2, 3, 4, 5, 6, 7, 120, 121, 122, 123};
+
+  task automatic start_twelve_windows(int frame, output int dropped, output int aborted);
+    int addresses[$] = '{LANE_SLOTS_FREE, LANE_PULSES_DROPPED};
+    int values[$];
+    add_pulse(0, 127, frame, random_range(6000, 12000));
+    foreach (twelve_tones[i])
+      add_pulse(0, twelve_tones[i], frame + 8, random_range(6000, 12000));
+    wait_until(tone_time(0, frame + 9, 60));
+    ring_period = ring_load_period;
+    read_bank(1, addresses, values);
+    ring_period = 50.0;
+    if (values[0][15:0] != 16'he000)
+      fail($sformatf("lane 0 SLOTS_FREE 0x%04h with thirteen windows capturing, expected 0xe000", values[0][15:0]));
+    wait_until(tone_time(0, frame + 25, 0));
+    ring_period = ring_load_period;
+    read_bank(1, addresses, values);
+    read_one(0, TOP_WINDOWS_ABORTED, aborted);
+    ring_period = 50.0;
+    if (values[0][15:0] != 16'he001)
+      fail($sformatf("lane 0 SLOTS_FREE 0x%04h with slots 1 to 12 capturing, expected 0xe001", values[0][15:0]));
+    dropped = values[1];
+    wait_quiet($realtime);
+    if ($realtime > tone_time(0, frame + 29, 0))
+      fail("the disable of the twelve windows came after they ended");
+  endtask
+
+  task automatic check_twelve_aborts_handled(int dropped, int aborted);
+    int addresses[$] = '{LANE_SLOTS_FREE, LANE_PULSES_DROPPED, LANE_STATE};
+    int values[$];
+    int value;
+    ring_period = ring_load_period;
+    read_bank(1, addresses, values);
+    read_one(0, TOP_WINDOWS_ABORTED, value);
+    ring_period = 50.0;
+    if (values[0][15:0] != 16'hffff)
+      fail($sformatf("lane 0 SLOTS_FREE 0x%04h after twelve windows were aborted", values[0][15:0]));
+    if (values[1] - dropped != twelve_tones.size())
+      fail($sformatf("lane 0 PULSES_DROPPED rose by %0d when %0d windows were aborted", values[1] - dropped,
+                     twelve_tones.size()));
+    if (values[2][2:0] != STATE_OFF)
+      fail($sformatf("lane 0 STATE %0d after a disable", values[2][2:0]));
+    if (value - aborted != twelve_tones.size())
+      fail($sformatf("WINDOWS_ABORTED rose by %0d when %0d windows were aborted", value - aborted,
+                     twelve_tones.size()));
+    note($sformatf("twelve windows aborted in slots 1 to 12: PULSES_DROPPED +%0d, WINDOWS_ABORTED +%0d, SLOTS_FREE 0x%04h",
+                   values[1] - dropped, value - aborted, values[0][15:0]));
   endtask
 
   // lane 0 out of RUN and no word processed since; every aborted window handed over and counted
@@ -3673,8 +3741,9 @@ module tb_dipper_pep;
     int aborted;
     real t;
 
-    watchdog_ns = 1.0e6;
-    random_delays(120.0);
+    watchdog_ns = $realtime + 1.0e6;
+    if (!step_following)
+      random_delays(120.0);
     for (int k = 0; k < LANES; k++)
       default_lane_setup(k, 8, 40, 6000);
     default_pulse_tones();
@@ -3735,6 +3804,16 @@ module tb_dipper_pep;
     add_pulse(0, 121, start + 9, 8000, 5, 6000);
     add_pulse(0, 124, start + 10, 11000);
 
+    // twelve windows aborted at once in slots 1 to 12, while slot 0 is free again
+    start_twelve_windows(start + 42, dropped, aborted);
+    disable_lane(0);
+    wait_ns(3000.0);
+    check_twelve_aborts_handled(dropped, aborted);
+    ring_period = ring_load_period;
+    load_pixels(4'h1);
+    ring_period = 50.0;
+    enable_with_probes(4'h1, "lane 0 after twelve aborts");
+
     // lane 3 joins after its clock stood still through its sweep and hunt
     stop_clock_before_run(3);
     start = board.open[3].first_lo;
@@ -3753,6 +3832,57 @@ module tb_dipper_pep;
                           counted_epoch);
   endtask
 
+  // Steps that follow another run (+ring_rules, +aborts, +overflow) start from a second power-up with
+  // a new model, since the run before has already been judged. The lane sources keep running, so their
+  // delays stay.
+  task automatic new_step(string label);
+    note($sformatf("%s after a second power-up", label));
+    step_following = 1;
+    board = new();
+    board.verbose = board_verbose;
+    board_checks = 1;
+    mem_writes_known = 1;
+    ring_clock_on = 1;
+    ring_period = 50.0;
+    zero_expected_counters();
+    for (int k = 0; k < LANES; k++) begin
+      frames_check[k] = 1;
+      lane_enabled[k] = 0;
+      plan[k].replaced.delete();
+      for (int t = 0; t < TONES; t++)
+        plan[k].pulses[t].delete();
+    end
+  endtask
+
+  task automatic judge_step();
+    if (board_checks) begin
+      if (!board.evaluated) begin
+        board.finish($realtime);
+        board.evaluate();
+      end
+      board.check_readings();
+      note_events();
+    end
+  endtask
+
+  task automatic run_steps_after();
+    if (ring_rules_after) begin
+      new_step("ring rules");
+      test_ring_rules();
+      judge_step();
+    end
+    if (aborts_after) begin
+      new_step("aborts");
+      test_aborts();
+      judge_step();
+    end
+    if (overflow_after) begin
+      new_step("overflow");
+      test_overflow();
+      judge_step();
+    end
+  endtask
+
   // run selection
 
   initial begin
@@ -3769,6 +3899,12 @@ module tb_dipper_pep;
       case_after = 1;
     if ($test$plusargs("queue_drops"))
       drops_after = 1;
+    if ($test$plusargs("ring_rules"))
+      ring_rules_after = 1;
+    if ($test$plusargs("aborts"))
+      aborts_after = 1;
+    if ($test$plusargs("overflow"))
+      overflow_after = 1;
     if ($value$plusargs("dump=%s", text))
       void'($sscanf(text, "%d,%d", trace_lane, trace_tone));
     seed_random(seed);
