@@ -594,6 +594,8 @@ bench-seeds:
 	@status=0; for seed in $(BENCH_SEEDS); do \
 		for run in $(BENCH_RUNS); do \
 			extra=; test $$run = midcapture && extra=+model_case; test $$run = collision && extra=+queue_drops; \
+			test $$run = laneclock && extra=+aborts; test $$run = backpressure && extra=+overflow; \
+			test $$run = ring && extra=+ring_rules; \
 			( timeout $(BENCH_TIMEOUT) $(call bench_sim,$(SEEDS_DIR)/files.f,tb_dipper_pep, \
 				+test=$$run +seed=$$seed +period_ns=$(CORE_PERIOD_NS) $$extra) > $(SEEDS_DIR)/$${run}_$$seed.log 2>&1; \
 				echo $$? > $(SEEDS_DIR)/$${run}_$$seed.status ) & \

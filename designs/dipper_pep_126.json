@@ -122,13 +122,13 @@
       "+test=resets",
       "+test=reset_sweep",
       "+test=randstart +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=laneclock",
-      "+test=backpressure",
+      "+test=laneclock +aborts",
+      "+test=backpressure +overflow",
       "+test=collision +queue_drops",
       "+test=stress",
       "+test=midcapture +model_case",
       "+test=rejoin",
-      "+test=ring"
+      "+test=ring +ring_rules"
     ]
   },
   "spec": "doc/specification.rst",

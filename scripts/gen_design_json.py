@@ -25,15 +25,16 @@ BENCH_PLUSARGS = [
     "+test=resets",
     "+test=reset_sweep",
     "+test=randstart +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-    "+test=laneclock",
-    "+test=backpressure",
+    "+test=laneclock +aborts",
+    "+test=backpressure +overflow",
     "+test=collision +queue_drops",
     "+test=stress",
     # the sign-off list takes twelve runs at most, so the model case follows midcapture and the
-    # stall-and-drop case follows collision, since the goals on the workload run forbid drops
+    # stall-and-drop case follows collision, since the goals on the workload run forbid drops;
+    # the aborts, overflow and ring rules steps follow runs of their own after a second power-up
     "+test=midcapture +model_case",
     "+test=rejoin",
-    "+test=ring",
+    "+test=ring +ring_rules",
 ]
 BENCH_SECONDS = 30
 BENCH_DATA = ["tests/cases/model_pulses.hex"]
