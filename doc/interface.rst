@@ -422,7 +422,9 @@ cycles per request, so a node refuses a write only when the ring runs
 faster than about 40 ns per byte. A ring write to a configuration register
 is never refused. The ring side copies its whole configuration to the core
 domain after every such write and after the end of any reset of the
-handshake.
+handshake. The copy is a request of the same handshake, so a memory data or
+``SNAPSHOT`` write that reaches the node while the copy is in flight is
+refused like one that meets a pending memory request.
 
 ``MEM_ADDR``, ``MEM_DATA_LO``, ``PIXEL_ADDR`` and the configuration registers
 are ring-side registers and are never refused. ``RING_REFUSED`` is cleared by
