@@ -590,3 +590,73 @@ the clock tree. Area is the standard-cell area without fill, in um2.
      - 0
      - 524,400
      - SIGNOFF FAIL on levels; power 92.602 mW
+   * - 58
+     - pep_lane
+     - bench with the three new steps, function checks only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants 27 of 30 and 19 of 20, coverage 100% and 99.6% (`bench cases <21-bench-3-0.rst>`_)
+   * - 59
+     - dipper_pep
+     - bench with the three new steps, function checks only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants 30 of 30 and 19 of 20, coverage 99.8% and 99.6%
+   * - 60
+     - both levels
+     - ``make signoff`` from a clean checkout, four configurations
+     - +0.494
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 524,400
+     - SIGNOFF PASS under all four, every own check of both grades passes, same routed DEFs (`release 3.0 signed off <22-release-3-0.rst>`_)
+   * - 61
+     - pep_lane
+     - release run
+     - +1.008
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 405,885
+     - SIGNOFF PASS (`release 3.0 signed off <22-release-3-0.rst>`_)
+   * - 62
+     - dipper_pep
+     - release run
+     - +1.284
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 524,400
+     - SIGNOFF PASS; power 94.433 mW
+   * - 63
+     - pep_lane_126
+     - release run
+     - +1.008
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 405,885
+     - SIGNOFF PASS
+   * - 64
+     - dipper_pep_126
+     - release run
+     - +0.494
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 524,400
+     - SIGNOFF PASS; power 92.602 mW
