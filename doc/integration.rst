@@ -7,10 +7,12 @@ the notch's two edges. The block holds four placed copies of the hardened
 partition ``pep_lane``. It comes in two speed grades on one layout, 115 MHz
 and 126.5 MHz (see *Speed grades*). Release 3.0 has the function of
 release 2.1 on a new layout (revision 3), with less power in the workload
-(see *Power*). The figures below come from the routed and filled
-layout of revision 3 that ``make signoff`` built from a clean checkout of
-commit ``ced6c9d`` (run records *Power recovery of release 3.0* and
-*Release 3.0*) unless a figure names another run. Release 2.1 can be
+(see *Power*), and it is signed off at both grades. The figures below
+come from the routed and filled layout of revision 3 that ``make signoff``
+built from a clean checkout of commit ``a704738`` (run records *Power
+recovery of release 3.0*, *Bench cases for release 3.0* and *Release 3.0
+signed off*), the same routed DEFs as the first attempt at ``ced6c9d``,
+unless a figure names another run. Release 2.1 can be
 rebuilt from commit ``e126612``, release 2.0 from ``9198db8`` and release
 1.0 from ``6e1b3ea``. Release 1.0, with its own layout, is described by
 these notes as of commit ``caf194e``.
