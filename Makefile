@@ -13,8 +13,8 @@ endif
 grade_suffix = $(if $(filter 126,$(1)),_126)
 grade_period = $(shell python3 scripts/gen_design_json.py --core-period designs/dipper_pep$(call grade_suffix,$(1)).json)
 GRADE_SUFFIX := $(call grade_suffix,$(GRADE))
-LANE_NAME := pep_lane$(GRADE_SUFFIX)
-TOP_NAME  := dipper_pep$(GRADE_SUFFIX)
+LANE_NAME = pep_lane$(OUTLINE_SUFFIX)$(GRADE_SUFFIX)
+TOP_NAME  = dipper_pep$(OUTLINE_SUFFIX)$(GRADE_SUFFIX)
 LAYOUT_PERIOD_NS := $(call grade_period,126)
 export CORE_PERIOD_NS := $(call grade_period,$(GRADE))
 ifeq ($(strip $(LAYOUT_PERIOD_NS)),)
@@ -24,6 +24,17 @@ ifeq ($(strip $(CORE_PERIOD_NS)),)
 $(error no core clock period in designs/$(TOP_NAME).json)
 endif
 BUILD := build
+
+# Outlines: standard (releases 1.0 to 3.0, the default build) and compact (release 4.0). Both lay out
+# the same synthesized netlists. Each outline has its own layout folders, its own floorplan files
+# and its own sign-off configurations, whose names end in the outline's suffix.
+OUTLINES := standard compact
+OUTLINE ?= standard
+ifeq ($(filter $(OUTLINES),$(OUTLINE)),)
+$(error OUTLINE is standard or compact, not $(OUTLINE))
+endif
+OUTLINE_SUFFIX := $(if $(filter compact,$(OUTLINE)),_compact)
+LAYOUT_BUILD   := $(if $(filter compact,$(OUTLINE)),$(BUILD)/compact,$(BUILD))
 
 include tools/tools.mk
 
@@ -59,8 +70,10 @@ TOP_RTL    ?= $(sort $(wildcard rtl/top/*.sv))
 LANE_SDC   ?= constraints/pep_lane.func.sdc
 TOP_SDC    ?= constraints/dipper_pep.func.sdc
 
-LANE_DIR := $(BUILD)/pep_lane
-TOP_DIR  := $(BUILD)/dipper_pep
+LANE_SYNTH_DIR := $(BUILD)/pep_lane
+TOP_SYNTH_DIR  := $(BUILD)/dipper_pep
+LANE_DIR := $(LAYOUT_BUILD)/pep_lane
+TOP_DIR  := $(LAYOUT_BUILD)/dipper_pep
 STAMP    := python3 scripts/stage_stamp.py
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl)) $(LAYOUT_HOOKS)
 
@@ -72,36 +85,49 @@ synth: synth-lane synth-top
 place: place-lane place-top
 
 # file lists; the top reads the partition's text only for its ports
-$(LANE_DIR)/files.f: FORCE
+$(LANE_SYNTH_DIR)/files.f: FORCE
 	@mkdir -p $(@D)
 	@printf "%s\n" $(RTL_COMMON) $(LANE_RTL) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(TOP_DIR)/files.f: FORCE
+$(TOP_SYNTH_DIR)/files.f: FORCE
 	@mkdir -p $(@D)
 	@printf "%s\n" $(RTL_COMMON) $(LANE_RTL) $(TOP_RTL) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+# A compact layout folder takes the synthesized netlist of the standard one.
+# $(call take_netlist,synthesis dir,layout dir)
+define take_netlist
+	$(if $(filter-out $(1),$(2)),@$(STAMP) $(2)/1_synth.stamp --log $(2)/logs/1_synth.log \
+		--inputs $(1)/1_synth.v $(1)/synth.stats --outputs $(2)/1_synth.v $(2)/synth.stats -- \
+		cp $(1)/1_synth.v $(1)/synth.stats $(2)/)
+endef
+
 # partition
 synth-lane: SYNTH_LIBS = $(SLOW_LIB) $(call macro_slow_libs,$(LANE_MACROS))
 synth-lane: SYNTH_LEFS = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(LANE_MACROS))
-synth-lane: $(LANE_DIR)/files.f
-	@$(STAMP) $(LANE_DIR)/1_synth.stamp --log $(LANE_DIR)/logs/1_synth.log \
-		--inputs tools/synth.tcl $(LANE_DIR)/files.f $(RTL_COMMON) $(LANE_RTL) $(LANE_SDC) \
+synth-lane: $(LANE_SYNTH_DIR)/files.f
+	@$(STAMP) $(LANE_SYNTH_DIR)/1_synth.stamp --log $(LANE_SYNTH_DIR)/logs/1_synth.log \
+		--inputs tools/synth.tcl $(LANE_SYNTH_DIR)/files.f $(RTL_COMMON) $(LANE_RTL) $(LANE_SDC) \
 		--settings "$(TOOL_VERSIONS)" "$(SYNTH_LIBS)" "$(SYNTH_LEFS)" "$(DONT_USE)" "$(LAYOUT_PERIOD_NS)" \
-		--outputs $(LANE_DIR)/1_synth.v $(LANE_DIR)/synth.stats -- \
-		env CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS) $(call synthesize,$(LANE_DIR),pep_lane,$(LANE_DIR)/files.f,$(LANE_SDC))
-	@cat $(LANE_DIR)/synth.stats
+		--outputs $(LANE_SYNTH_DIR)/1_synth.v $(LANE_SYNTH_DIR)/synth.stats -- \
+		env CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS) $(call synthesize,$(LANE_SYNTH_DIR),pep_lane,$(LANE_SYNTH_DIR)/files.f,$(LANE_SDC))
+	$(call take_netlist,$(LANE_SYNTH_DIR),$(LANE_DIR))
+	@cat $(LANE_SYNTH_DIR)/synth.stats
+
+# the outline's own settings: outline, macro plan and pins
+LANE_FLOORPLAN := flow/pep_lane/floorplan$(OUTLINE_SUFFIX).tcl
+TOP_FLOORPLAN  := flow/dipper_pep/floorplan$(OUTLINE_SUFFIX).tcl
 
 LANE_LAYOUT_ENV = LEVEL_DIR=$(LANE_DIR) SDC_FILE=$(LANE_SDC) CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS) MACROS="$(LANE_MACROS)"
 
 floorplan-lane: synth-lane
 	@$(STAMP) $(LANE_DIR)/2_floorplan.stamp --log $(LANE_DIR)/logs/2_floorplan.log \
 		--inputs $(LANE_DIR)/1_synth.v $(LANE_SDC) $(FLOW_LIB) flow/pep_lane/setup.tcl \
-		flow/pep_lane/floorplan.tcl flow/pep_lane/pdn.tcl \
+		$(LANE_FLOORPLAN) flow/pep_lane/pdn.tcl \
 		--settings "$(TOOL_VERSIONS)" "$(LANE_LAYOUT_ENV)" \
 		--outputs $(LANE_DIR)/2_floorplan.odb $(LANE_DIR)/2_floorplan.def -- \
-		env $(LANE_LAYOUT_ENV) $(call layout,flow/pep_lane/floorplan.tcl)
+		env $(LANE_LAYOUT_ENV) $(call layout,$(LANE_FLOORPLAN))
 
 place-lane: floorplan-lane
 	@$(STAMP) $(LANE_DIR)/3_place.stamp --log $(LANE_DIR)/logs/3_place.log \
@@ -201,7 +227,7 @@ finish-lane: route-lane
 		--inputs $(LANE_DIR)/6_final.gds scripts/metal_fill.py \
 		--outputs $(LANE_DIR)/final.gds -- \
 		klayout -b -r scripts/metal_fill.py -rd input=$(LANE_DIR)/6_final.gds -rd top=pep_lane \
-			-rd output=$(LANE_DIR)/final.gds -rd leave=TopMetal2 -rd threads=$(THREADS)
+			-rd output=$(LANE_DIR)/final.gds -rd leave=TopMetal2 -rd partition=1 -rd threads=$(THREADS)
 	$(call extract_without_fill,$(LANE_DIR),pep_lane)
 	$(call extract_with_fill,$(LANE_DIR),pep_lane)
 	@$(STAMP) $(LANE_DIR)/6_final_picture.stamp --log $(LANE_DIR)/logs/6_final_picture.log \
@@ -229,13 +255,14 @@ equiv-lane: place-lane
 # top, with the partition as a black box in synthesis and as its routed views in layout
 synth-top: SYNTH_LIBS = $(SLOW_LIB) $(call macro_slow_libs,$(TOP_MACROS))
 synth-top: SYNTH_LEFS = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS))
-synth-top: $(TOP_DIR)/files.f
-	@$(STAMP) $(TOP_DIR)/1_synth.stamp --log $(TOP_DIR)/logs/1_synth.log \
-		--inputs tools/synth.tcl $(TOP_DIR)/files.f $(RTL_COMMON) $(LANE_RTL) $(TOP_RTL) $(TOP_SDC) \
+synth-top: $(TOP_SYNTH_DIR)/files.f
+	@$(STAMP) $(TOP_SYNTH_DIR)/1_synth.stamp --log $(TOP_SYNTH_DIR)/logs/1_synth.log \
+		--inputs tools/synth.tcl $(TOP_SYNTH_DIR)/files.f $(RTL_COMMON) $(LANE_RTL) $(TOP_RTL) $(TOP_SDC) \
 		--settings "$(TOOL_VERSIONS)" "$(SYNTH_LIBS)" "$(SYNTH_LEFS)" "$(DONT_USE)" "$(LAYOUT_PERIOD_NS)" \
-		--outputs $(TOP_DIR)/1_synth.v $(TOP_DIR)/synth.stats -- \
-		env CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS) $(call synthesize,$(TOP_DIR),dipper_pep,$(TOP_DIR)/files.f,$(TOP_SDC),pep_lane)
-	@cat $(TOP_DIR)/synth.stats
+		--outputs $(TOP_SYNTH_DIR)/1_synth.v $(TOP_SYNTH_DIR)/synth.stats -- \
+		env CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS) $(call synthesize,$(TOP_SYNTH_DIR),dipper_pep,$(TOP_SYNTH_DIR)/files.f,$(TOP_SDC),pep_lane)
+	$(call take_netlist,$(TOP_SYNTH_DIR),$(TOP_DIR))
+	@cat $(TOP_SYNTH_DIR)/synth.stats
 
 LANE_VIEWS := $(LANE_DIR)/pep_lane.lef $(LANE_DIR)/pep_lane_slow.lib $(LANE_DIR)/pep_lane_fast.lib
 TOP_LAYOUT_ENV = LEVEL_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS) MACROS="$(TOP_MACROS)" \
@@ -244,10 +271,10 @@ TOP_LAYOUT_ENV = LEVEL_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) CORE_PERIOD_NS=$(LAYOU
 floorplan-top: synth-top views-lane
 	@$(STAMP) $(TOP_DIR)/2_floorplan.stamp --log $(TOP_DIR)/logs/2_floorplan.log \
 		--inputs $(TOP_DIR)/1_synth.v $(LANE_VIEWS) $(TOP_SDC) $(FLOW_LIB) flow/dipper_pep/setup.tcl \
-		flow/dipper_pep/floorplan.tcl flow/dipper_pep/pdn.tcl \
+		$(TOP_FLOORPLAN) flow/dipper_pep/pdn.tcl \
 		--settings "$(TOOL_VERSIONS)" "$(TOP_LAYOUT_ENV)" \
 		--outputs $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/2_floorplan.def -- \
-		env $(TOP_LAYOUT_ENV) $(call layout,flow/dipper_pep/floorplan.tcl)
+		env $(TOP_LAYOUT_ENV) $(call layout,$(TOP_FLOORPLAN))
 
 place-top: floorplan-top
 	@$(STAMP) $(TOP_DIR)/3_place.stamp --log $(TOP_DIR)/logs/3_place.log \
@@ -374,7 +401,7 @@ views-top: finish-top
 		--out $(TOP_DIR)/dipper_pep.lef
 
 # hand-off views of both levels, gathered under build/handoff
-HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_DIR     := $(LAYOUT_BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_HELPER  := $(SIGNOFF_SDC_DIR)/sdc.tcl
 
@@ -402,7 +429,7 @@ endef
 # takes another branch in the router.
 # The plain text holds the grade's core period as a number. Its name, records and stamps end in the
 # grade's suffix (dipper_pep_126.func.sdc), so that the constraints of both grades can stand side by side.
-HANDOFF_SDC_ROOT ?= $(BUILD)
+HANDOFF_SDC_ROOT ?= $(LAYOUT_BUILD)
 handoff_sdc_dir = $(HANDOFF_SDC_ROOT)/$(1)/handoff_sdc
 # $(call plain_sdc_file,level,mode,grade) and $(call plain_sdc_step,level,mode,grade)
 plain_sdc_file = $(call handoff_sdc_dir,$(1))/$(1)$(call grade_suffix,$(3)).$(2).sdc
@@ -494,7 +521,7 @@ handoff-cross-check:
 
 # project checks and sign-off
 SIGNOFF    := signoff
-CHECK_DIR  := $(BUILD)/checks
+CHECK_DIR  := $(LAYOUT_BUILD)/checks
 KEEPOUT_UM := 10
 LANE_LEFS   = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(LANE_MACROS))
 TOP_LEFS    = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS)) $(LANE_DIR)/pep_lane.lef
@@ -509,13 +536,13 @@ TOP_RUN      := $(SIGNOFF_RUNS)/$(TOP_NAME)
 check-floorplan-lane: place-lane
 	python3 scripts/check_floorplan.py --level pep_lane --def $(LANE_DIR)/3_place.def \
 		--netlist $(LANE_DIR)/1_synth.v $(foreach lef,$(LANE_LEFS),--lef $(lef)) \
-		--settings flow/pep_lane/setup.tcl --settings flow/pep_lane/floorplan.tcl --keepout $(KEEPOUT_UM) \
+		--settings flow/pep_lane/setup.tcl --settings $(LANE_FLOORPLAN) --outline $(OUTLINE) --keepout $(KEEPOUT_UM) \
 		--spares
 
 check-floorplan-top: place-top
 	python3 scripts/check_floorplan.py --level dipper_pep --def $(TOP_DIR)/3_place.def \
 		--netlist $(TOP_DIR)/1_synth.v $(foreach lef,$(TOP_LEFS),--lef $(lef)) \
-		--settings flow/dipper_pep/setup.tcl --settings flow/dipper_pep/floorplan.tcl --keepout $(KEEPOUT_UM) \
+		--settings flow/dipper_pep/setup.tcl --settings $(TOP_FLOORPLAN) --outline $(OUTLINE) --keepout $(KEEPOUT_UM) \
 		--spares
 
 # gray-coded pointer buses of the routed partition: datapath delay and arrival spread per bus, at
@@ -817,7 +844,13 @@ function-lane:
 function-top:
 	$(SIGNOFF) run signoff/$(TOP_NAME).toml --only $(FUNCTION_CHECKS) --out $(CHECK_DIR)/$(TOP_NAME).function
 
-ci: function-lane function-top xcheck bench-two-fitters bench-event-queue place equiv-lane early-lane early-top check-floorplan-lane check-floorplan-top
+# the compact partition from the same netlist: placed, with its early run and floorplan check
+.PHONY: ci-compact
+ci-compact:
+	$(MAKE) --no-print-directory OUTLINE=compact early-lane check-floorplan-lane
+
+ci: function-lane function-top xcheck bench-two-fitters bench-event-queue place equiv-lane early-lane early-top check-floorplan-lane check-floorplan-top \
+	ci-compact
 
 # Every level from a clean checkout, then the sign-off of the one layout under each grade's
 # configurations, partition first, and the project's own checks: those that time or power the layout
@@ -832,7 +865,7 @@ SIGNOFF_FLAGS ?=
 signoff: finish-lane views-lane finish-top handoff
 	@mkdir -p $(CHECK_DIR) && rm -f $(SIGNOFF_FAILED)
 	@for grade in $(GRADES); do for level in pep_lane dipper_pep; do \
-		config=$$level$$(test $$grade = 126 && echo _126); \
+		config=$$level$(OUTLINE_SUFFIX)$$(test $$grade = 126 && echo _126); \
 		$(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || echo "SIGNOFF FAIL $$config" >> $(SIGNOFF_FAILED); \
 	done; done
 	@for grade in $(GRADES); do for check in $(GRADE_CHECKS); do \

@@ -41,6 +41,23 @@ TARGETS = {
     },
 }
 
+# Each outline has its own die and starting utilization. The compact partition starts at 64.9%,
+# since its die is 20% below the standard's, and the compact top at 55.8%.
+OUTLINES = {
+    "standard": {},
+    "compact": {
+        "pep_lane": {
+            "utilization": 0.65,
+            "outline": [(0.0, 0.0), (975.84, 0.0), (975.84, 952.56), (0.0, 952.56)],
+        },
+        "dipper_pep": {
+            "utilization": 0.56,
+            "outline": [(0.0, 0.0), (2937.6, 0.0), (2937.6, 1474.2), (1468.8, 1474.2), (1468.8, 2948.4),
+                        (0.0, 2948.4)],
+        },
+    },
+}
+
 CHAIN_LIMIT = 1600
 ALLOWED_ORIENTATIONS = {"N", "S", "FN", "FS"}
 
@@ -268,15 +285,16 @@ def check_spares(level, design, masters, expected):
     return errors
 
 
-def check(level, design, masters, settings_text, keepout, start):
-    targets = TARGETS[level]
+def check(level, outline, design, masters, settings_text, keepout, start):
+    targets = dict(TARGETS[level])
+    targets.update(OUTLINES[outline].get(level, {}))
     errors = 0
     components = design["components"]
     die = design["die"]
 
     # outline, fixed at RTL freeze
     if sorted(die) != sorted(targets["outline"]) or len(die) != len(targets["outline"]):
-        errors += fail("outline %s is not the frozen outline %s" % (die, targets["outline"]))
+        errors += fail("outline %s is not the %s outline %s" % (die, outline, targets["outline"]))
 
     # macro orientation, pin edges and keep-outs
     blocks = {name: c for name, c in components.items()
@@ -544,6 +562,7 @@ def check(level, design, masters, settings_text, keepout, start):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
+    parser.add_argument("--outline", default="standard", choices=sorted(OUTLINES))
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
@@ -557,9 +576,9 @@ def main():
     design = read_def(args.def_file)
     settings_text = "\n".join(open(path).read() for path in args.settings)
     start = read_netlist(args.netlist)
-    errors = check(args.level, design, masters, settings_text, args.keepout, start)
+    errors = check(args.level, args.outline, design, masters, settings_text, args.keepout, start)
     errors += check_spares(args.level, design, masters, args.spares)
-    print("FLOORPLAN %s %s" % (args.level, "PASS" if errors == 0 else "FAIL (%d)" % errors))
+    print("FLOORPLAN %s %s %s" % (args.level, args.outline, "PASS" if errors == 0 else "FAIL (%d)" % errors))
     return 0 if errors == 0 else 1
 
 

@@ -275,6 +275,10 @@ class Figures:
             ok = ok and layer.window[0] + margin <= self.lowest and self.highest <= layer.window[1] - margin
         return ok
 
+    def within_windows(self, layer, margin=0.0):
+        return (self.overall <= layer.density[1] - margin and self.lowest is not None
+                and layer.window[0] + margin <= self.lowest and self.highest <= layer.window[1] - margin)
+
     def text(self):
         spread = f"{100 * self.lowest:5.1f} to {100 * self.highest:5.1f}" if self.lowest is not None else " " * 14
         return f"{100 * self.overall:6.2f}  {spread}"
@@ -303,7 +307,7 @@ def limits_text(layer):
     return text
 
 
-def run(source, top_name, target, leave, threads, die_windows, keep_away=None):
+def run(source, top_name, target, leave, threads, die_windows, keep_away=None, partition=False):
     started = time.time()
     if not Path(source).is_file():
         stop(f"no input layout {source}")
@@ -346,6 +350,11 @@ def run(source, top_name, target, leave, threads, die_windows, keep_away=None):
                 if after.within(layer, MARGIN):
                     break
             result = f"pass, pattern {step} of {len(layer.ladder)}" if after.within(layer) else "FAIL"
+            # The global minimum is the chip's, which the top measures with its partitions in it. A
+            # partition is held to the window limits and takes the densest pattern when it cannot
+            # reach the global minimum.
+            if result == "FAIL" and partition and layer.window and after.within_windows(layer):
+                result = f"pass in every window, global minimum left to the top, pattern {step} of {len(layer.ladder)}"
             if result != "FAIL":
                 design.top.shapes(design.layout.layer(layer.number, FILLER)).insert(boxes)
         if result == "FAIL":
@@ -369,7 +378,7 @@ def main():
     if "input" in given:
         leave = [name for name in given.get("leave", "").split(",") if name]
         return run(given["input"], given["top"], given["output"], leave, int(given.get("threads", 4)),
-                   given.get("die_windows", "0") == "1", given.get("keep_away"))
+                   given.get("die_windows", "0") == "1", given.get("keep_away"), given.get("partition", "0") == "1")
     parser = argparse.ArgumentParser(description="Metal and active fill to the kit's density rules.")
     parser.add_argument("input")
     parser.add_argument("top")
@@ -378,9 +387,10 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--die-windows", action="store_true", help="count each window over its part inside the die")
     parser.add_argument("--keep-away", help="wires of critical nets, kept clear of fill")
+    parser.add_argument("--partition", action="store_true", help="a partition: the global minimum is the top's")
     arguments = parser.parse_args()
     return run(arguments.input, arguments.top, arguments.output, arguments.leave, arguments.threads,
-               arguments.die_windows, arguments.keep_away)
+               arguments.die_windows, arguments.keep_away, arguments.partition)
 
 
 sys.exit(main())
