@@ -884,12 +884,12 @@ clean-top:
 
 FORCE:
 
-# pictures of the layouts in the documents, at about 800 pixels across the top and 600 across the
-# partition
+# pictures of the layouts in the documents, at about 800 pixels across the standard top and 600 across
+# the standard partition; the compact top at the same scale and the compact partition at 1.8 um a pixel
 .PHONY: doc-pictures
 doc_picture = env MACROS="$(1)" $(if $(2),BLOCK_LEFS=$(2)) DEF_FILE=$(3) PICTURE=$(4) PICTURE_RESOLUTION=$(5) \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/doc_picture.tcl
 doc-pictures:
-	$(call doc_picture,$(TOP_MACROS),$(LANE_DIR)/pep_lane.lef,$(TOP_DIR)/3_place.def,doc/images/dipper_pep_floorplan.png,5.2)
-	$(call doc_picture,$(TOP_MACROS),$(LANE_DIR)/pep_lane.lef,$(TOP_DIR)/6_final.def,doc/images/dipper_pep_routed.png,5.2)
-	$(call doc_picture,$(LANE_MACROS),,$(LANE_DIR)/6_final.def,doc/images/pep_lane_routed.png,2.6)
+	$(call doc_picture,$(TOP_MACROS),$(LANE_DIR)/pep_lane.lef,$(TOP_DIR)/3_place.def,doc/images/dipper_pep$(OUTLINE_SUFFIX)_floorplan.png,5.2)
+	$(call doc_picture,$(TOP_MACROS),$(LANE_DIR)/pep_lane.lef,$(TOP_DIR)/6_final.def,doc/images/dipper_pep$(OUTLINE_SUFFIX)_routed.png,5.2)
+	$(call doc_picture,$(LANE_MACROS),,$(LANE_DIR)/6_final.def,doc/images/pep_lane$(OUTLINE_SUFFIX)_routed.png,$(if $(OUTLINE_SUFFIX),1.8,2.6))

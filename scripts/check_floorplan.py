@@ -340,10 +340,12 @@ def check(level, outline, design, masters, settings_text, keepout, start):
     if not design["rows"]:
         errors += fail("no rows in the layout")
         return errors
-    row_x = min(x for x, _, _ in design["rows"])
-    row_y = min(y for _, y, _ in design["rows"])
-    margin_x = row_x - min(p[0] for p in die)
-    margin_y = row_y - min(p[1] for p in die)
+    # the margins are the nearer of the two edges, since a partition may cover the rows along one
+    row_height = min(abs(a[1] - b[1]) for a in design["rows"] for b in design["rows"][:50] if a[1] != b[1])
+    margin_x = min(min(x for x, _, _ in design["rows"]) - min(p[0] for p in die),
+                   max(p[0] for p in die) - max(x + width for x, _, width in design["rows"]))
+    margin_y = min(min(y for _, y, _ in design["rows"]) - min(p[1] for p in die),
+                   max(p[1] for p in die) - max(y for _, y, _ in design["rows"]) - row_height)
     horizontal = sum(abs(die[i][0] - die[i - 1][0]) for i in range(len(die)))
     vertical = sum(abs(die[i][1] - die[i - 1][1]) for i in range(len(die)))
     die_area = abs(sum(die[i - 1][0] * die[i][1] - die[i][0] * die[i - 1][1] for i in range(len(die)))) / 2

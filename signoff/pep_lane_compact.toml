@@ -1,3 +1,4 @@
+# compact outline: the layout under build/compact, from the same netlists as the standard one
 include = "signoff/pep_lane_compact.limits.toml"
 design = "designs/pep_lane.json"
 

@@ -1,4 +1,4 @@
-# speed grade of 126.5 MHz: the one layout, timed with the core clock at 7.905 ns
+# compact outline at 126.5 MHz: the compact layout, timed with the core clock at 7.905 ns
 include = "signoff/pep_lane_compact_126.limits.toml"
 design = "designs/pep_lane_126.json"
 

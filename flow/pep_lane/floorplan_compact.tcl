@@ -30,10 +30,12 @@ set core_y1 [expr {$die_height - $margin_y}]
 # pair faces across the trigger band in the south (MX under R0), since every word reads both
 # halves of its tone's state. The window macro stands on the north edge (R0) over the slot band.
 # At this width a window macro inside the trigger band would cover most of the pixel-state
-# macros' width and cut the band in two.
+# macros' width and cut the band in two. The trigger band is the taller, so that the whole
+# trigger pipeline fits between the pixel-state pins; at 240 um a third of it was placed in the
+# slot band, and its stage registers climbed past the middle macro every cycle.
 set capture_width 165.12
 set halo 10.0
-set trigger_band 240.24
+set trigger_band 280.56
 
 lassign [find_macros $sram $pixel_state_pattern 2] pixel_north pixel_south
 set window [find_macros $sram $window_pattern 1]
@@ -58,9 +60,9 @@ foreach macro [list $pixel_north $pixel_south $window] {
 }
 
 # Every net between the trigger band and the slot band passes beside pixel_north, in the columns
-# west and east of it. Cells there are held to half density, so that the elastic buffer, which
+# west and east of it. Cells there are held to 70% density, so that the elastic buffer, which
 # would otherwise fill the west column from end to end, leaves those columns their tracks.
-set crossing_density 50.0
+set crossing_density 70.0
 set north_box [$pixel_north getBBox]
 foreach column [list [list $core_x0 [expr {$macro_x - $halo}]] [list [expr {$macro_x + $sram_width + $halo}] $core_x1]] {
     lassign $column x0 x1
