@@ -380,3 +380,79 @@ its fix.
        go on from the best revision 3 layout, stated as not signed off at
        the power goal.
      - the README's release statement and the run records of release 3.0
+
+Compact outline of release 4.0
+------------------------------
+
+Release 4.0 adds the compact outline, the same design on a die at least
+20% smaller at the partition and 15% smaller at the top, beside the
+standard outline, from one commit. Its plan was reviewed by reading it
+against the requirements on the floorplan, the build and CI, and the
+figures of release 3.0. Rows CO1 to CO5 give the failing cases found, and
+each names the check or run that covers its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CO1
+     - The plan sized the top from the west stack and the coefficient
+       column, but the standard top's half-height is set by its southeast
+       corner (18.90 + 793.80 + 30.24 + 443.16 + 10 + 18.90 = 1,315.0 um
+       against 1,315.44 um). With the partition at 80% as 1,121.8 x
+       828.8 um, the third coefficient pair would reach 32.6 um into the
+       notch, and the smallest top is about 8.36 mm2, over a goal of 20%.
+     - serious
+     - The top's goal is 15% (8,801,872 um2) and the partition's 20%. The
+       two outlines are derived together, and the floorplan stage fails
+       when any macro or its halo reaches into the notch.
+     - the compact floorplan stage failing on a plan with the third pair
+       in the notch, and the die area goal of the compact top's sign-off
+       runs
+   * - CO2
+     - A compact change to a file that both outlines read (constraints,
+       flow library, RTL) rebuilds the standard outline differently, and
+       nothing shows it until the release's clean rebuild.
+     - serious
+     - RTL and constraints stay as at 3.0. Compact settings stand in their
+       own files, which ``OUTLINE`` chooses, and a change to a shared file
+       lands with a run that rebuilds the standard's placed partition and
+       routed layouts unchanged.
+     - the standard rebuilds recorded with the compact floorplans, and the
+       routed DEF hashes of the standard's clean run at the release
+   * - CO3
+     - A flow-only rebuild of the standard outline in a fresh clone leaves
+       no partition sign-off report for the top's hierarchy check, and the
+       own checks that the outlines share are not rerun for the standard.
+       Two clean runs in a row take about 350 of a session's 480 minutes,
+       which leaves no room for a retry.
+     - moderate
+     - Both outlines get a clean ``make signoff``, in two clones side by
+       side.
+     - the release record of both clean runs and the eight release runs
+   * - CO4
+     - CI already takes 21 minutes against its aim of 20, and placing the
+       compact top would need a second full partition flow, while early
+       runs on the synthesized netlist judge nothing new.
+     - moderate
+     - The compact build takes the standard's synthesized netlists. CI
+       places the compact partition only, with its early run and floorplan
+       check, and the compact top's floorplan check runs in
+       ``make signoff``.
+     - the CI time at the release commit in the README
+   * - CO5
+     - The plan put the partition's cells at 48% of the core outside the
+       macros' halos, but at 929,699 um2 it is 52% (3.0: 37%). In a
+       partition about 964 um wide the window macro lies over 98% of the
+       pixel-state macros' width (3.0: 27%) and cuts the trigger band in
+       two, with Metal1 to Metal4 blocked and Metal5 running east and west.
+     - serious
+     - The figure is corrected, and the partition's macro arrangement is
+       derived again for its width and judged at global route.
+     - the compact partition's global route overflow and congestion map in
+       the run record of the compact floorplans

@@ -961,6 +961,161 @@ rail is shared as 1.0% in the partition and 2.0% at the top, because the two
 drops add. Current density in the grid must stay within the DC limits of the
 technology LEF.
 
+Compact outline
+---------------
+
+The block is built on two outlines from the same netlists. The standard
+outline is the one above (releases 1.0 to 3.0). The compact outline, of
+release 4.0, puts the same design on a die at least 20% smaller at the
+partition and 15% smaller at the top, for a cheaper chip. Clocks, modes,
+ports, pin order along each edge, the 20 macros, the grid layers and every
+timing and power target are the same on both. ``make OUTLINE=compact``
+builds it under ``build/compact``.
+
+.. list-table:: Outlines
+   :header-rows: 1
+
+   * - Level
+     - Standard
+     - Compact
+   * - ``pep_lane`` die
+     - 1464.00 x 793.80 um (1,162,124 um2)
+     - 975.84 x 952.56 um (929,546 um2, 80.0%)
+   * - ``pep_lane`` core
+     - 1444.80 x 778.68 um
+     - 956.64 x 937.44 um, margins of 9.60 and 7.56 um
+   * - ``pep_lane`` utilization at the start
+     - 51.6%
+     - 64.9% (52.6% of the core outside the macros' halos)
+   * - ``dipper_pep`` die
+     - 3936.00 x 2630.88 um (10,355,144 um2)
+     - 2937.60 x 2948.40 um (8,661,220 um2, 83.6%)
+   * - notch
+     - 1968.00 x 1315.44 um
+     - 1468.80 x 1474.20 um
+   * - ``dipper_pep`` own utilization at the start
+     - 50.0%
+     - 55.8%
+
+Sizing
+~~~~~~
+
+The two outlines are derived together, because the partition's shape sets
+the top's. The top keeps the standard arrangement of its partitions and
+the column of coefficient pairs in the arm, for the reasons given under
+Floorplan. Its height is then set twice. The west stack needs margin,
+three partitions, two 26.46 um channels and margin, or 3 Hp + 90.72 um for
+a partition height Hp. The southeast corner needs margin, ``u_lane0``, the
+30.24 um clearance, the third coefficient pair (443.16 um with its face
+channel), its 10 um halo and the notch's 18.90 um inset below the notch, or
+Hp + 521.2 um for the half-height. The width is two partitions with their
+margins and clearances and an arm that holds the 784.48 um column, or
+2 A / Hp + 885.28 um for a partition of area A. With A fixed, the top's area
+is smallest where the two heights are equal, at Hp = 951.7 um. At that
+height a square-like partition of 976 x 952 um gives a top of about
+8.36 mm2. A flatter partition of 1,120 x 830 um gives 8.45 mm2, and one of
+1,440 x 645 um 8.78 mm2, just under the goal.
+
+The compact partition is therefore 975.84 x 952.56 um on the placement
+grid, 929,546 um2 against the goal of 929,699 um2. The top's height is
+18.90 + 3 x 952.56 + 2 x 26.46 + 18.90 = 2948.40 um, and its southeast
+corner needs 1473.76 um of the 1474.20 um half-height. The arm is 885.12 um
+wide, the column and 100.64 um of rows between it and ``u_lane1``'s
+interface edge, which makes the die 2937.60 um wide and 8,661,220 um2, 1.6%
+under the goal. The floorplan stage fails when a macro or its halo reaches
+into the notch.
+
+Partition
+~~~~~~~~~
+
+The compact partition is 956.64 um wide inside, so a 702.83 um macro leaves
+only 254 um beside it. In the standard arrangement the window macro would
+then lie over most of the pixel-state macros' width, in the middle of the
+trigger band. The compact partition stacks its three macros instead, all at
+the same x and all with their pins on a band of logic:
+
+.. list-table:: Compact partition, from south to north
+   :header-rows: 1
+
+   * - Row
+     - y (um)
+     - Contents
+   * - pixel-state macro ``u_pixel_threshold`` (MX)
+     - 7.56 to 144.53
+     - pins facing north
+   * - trigger band
+     - 144.53 to 427.14
+     - trigger pipeline, counters, ring registers
+   * - pixel-state macro ``u_pixel_baseline`` (R0)
+     - 427.14 to 564.11
+     - pins facing south
+   * - slot band
+     - 564.11 to 805.14
+     - slot manager, window port
+   * - window macro (R0)
+     - 805.14 to 942.11
+     - pins facing south
+
+Every word reads both halves of its tone's state, so the pixel-state pair
+faces across the trigger band. The macros start 174.72 um from the west
+edge, which leaves a 155 um column of rows for the capture logic and the
+elastic buffer at the lane pins and a 79 um column on the east side for the
+interface registers at the east pins. Metal1 to Metal4 are blocked over the
+macros and Metal5 runs east and west, so every net between the trigger band
+and the slot band passes the middle macro in one of these two columns.
+Cells there are held to 70% density beside the middle macro and its halos,
+because the elastic buffer otherwise filled the west column from end to end
+and took the tracks that these nets need. The trigger band is the taller of
+the two bands, so that the whole trigger pipeline, which reads and writes
+both pixel-state macros every cycle, lies between their pins. With bands of
+equal height a third of it was placed in the slot band, and the routed wire
+grew by 12% (run record *Compact floorplans*). Pins are placed as in the
+standard partition.
+
+.. image:: images/pep_lane_compact_routed.png
+   :width: 400
+   :alt: routed compact partition with the three macros stacked, the trigger band between the pixel-state macros and the slot band under the window macro
+
+Top
+~~~
+
+The compact top keeps the macro plan of the standard top, recomputed for its
+size. The column on the arm's east side holds the first pair at its foot
+(y 28.90 um), the template and event macros facing each other above it
+(492.22 um) and the second pair (941.66 um), whose top is 60.48 um below
+the notch. The third pair stands at the bay's east end above ``u_lane0`` at
+1001.70 um, level with the second, and its halo ends 0.44 um below the
+notch's inset. The rows between the column and the third pair are
+181 um wide. The read registers of each memory and the event stream's
+output registers are pinned in front of their pins as in the standard top.
+
+.. image:: images/dipper_pep_compact_floorplan.png
+   :width: 500
+   :alt: placed compact top with its partitions, the coefficient column in the arm and the third pair above u_lane0
+
+The pictures of the compact partition and top show the layouts of commit
+``8ff5a80``, drawn by ``make OUTLINE=compact doc-pictures``.
+
+Each partition's slot read data is registered in the top (``window_data_q``)
+in the cycle after it leaves the partition's output register, and the
+placer puts those registers near the partition. From the pin band of each
+partition to its registers the routed compact top places 826, 223, 57 and
+705 um (``u_lane0`` to ``u_lane3``, between centres), against 1,457, 808,
+132 and 498 um on the standard outline. The longest legs are those to
+``u_lane0`` across the arm and to ``u_lane3`` at the top of the stack.
+Lanes 2 and 3 enter on the west edge beside their partitions, lanes 0 and 1
+on the south edge, and the notch's edges carry the same pins in the same
+order as on the standard outline, at 1,468.80 um and 1,474.20 um.
+
+The channels between the stacked partitions are 26.46 um, as on the
+standard outline. The grid keeps its layers and pitches (TopMetal1 straps
+every 50 um and TopMetal2 straps every 60 um at the top, Metal5 and
+TopMetal1 in the partition), and the chip grid joins at the TopMetal2 strap
+ends: 48 VDD and 49 VSS straps, with their ends on the west edge, on the
+east edge below the notch and on the notch's west edge above it. The core
+clock's trunk, the buffer in front of each partition's clock pin and the
+core reset tree are built by the same stages as on the standard outline.
+
 Scan
 ----
 
