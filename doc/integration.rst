@@ -709,6 +709,218 @@ with 0.679 ns of skew (``make fill-timing``, method in run record *Timing
 with the metal fill*). The partition's timing views, which the top's timing reads, are
 written from parasitics without the fill.
 
+Compact outline
+---------------
+
+Release 4.0 delivers the block on two outlines from one commit. The sections
+above describe the standard outline. The compact outline has the same
+netlists, ports, pin order along each edge, clocks, modes, supply layers and
+port timing, on a smaller die with a smaller notch. ``make OUTLINE=compact
+handoff`` writes its hand-off views under ``build/compact/handoff/<level>/``,
+with the same files as the standard outline. The figures below come from
+the compact layout of commit ``8ff5a80``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die of ``dipper_pep``, bounding box
+     - 2,937.60 x 2,948.40
+   * - notch
+     - the northeast quarter, from (1,468.80, 1,474.20) to the corner, 1,468.80 x
+       1,474.20
+   * - core of ``dipper_pep``
+     - the die inset by 20.16 (x) and 18.90 (y)
+   * - die of ``pep_lane``
+     - 975.84 x 952.56, core inset by 9.60 and 7.56
+   * - channels between stacked partitions
+     - 26.46
+
+.. list-table:: Partitions of the compact outline, as placed in the routed DEF
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower-left corner
+   * - ``u_lane1``
+     - R0
+     - (20.16, 18.90)
+   * - ``u_lane2``
+     - R0
+     - (20.16, 997.92)
+   * - ``u_lane3``
+     - R0
+     - (20.16, 1,976.94)
+   * - ``u_lane0``
+     - MY
+     - (1,941.60, 18.90)
+
+The host-link block meets the compact top on the notch's south edge at
+y = 1,474.20 um and its west edge at x = 1,468.80 um. The pin tables are
+written by ``python3 scripts/pin_table.py build/compact/dipper_pep/6_final.def``
+and the same for the partition. The hand-off folder's ``notch_pins.txt``
+gives every pin on the notch's edges with its layer and position.
+
+.. list-table:: South edge (y = 0.00 um), Metal2, pins west to east
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - First x
+     - Last x
+     - Pitch
+   * - ``lane1_clk``, ``lane1_rst_n``, ``lane1_frame``, ``lane1_data[0:15]``
+     - 19
+     - 1.92
+     - 19.20
+     - 0.96
+   * - ``lane0_data[15:0]``, ``lane0_frame``, ``lane0_rst_n``, ``lane0_clk``
+     - 19
+     - 2,918.40
+     - 2,935.68
+     - 0.96
+
+.. list-table:: West edge (x = 0.00 um), Metal3, pins south to north
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - First y
+     - Last y
+     - Pitch
+   * - ``lane2_clk``, ``lane2_rst_n``
+     - 2
+     - 1,035.72
+     - 1,038.24
+     - 2.52
+   * - ``lane2_frame``, ``lane2_data[0:15]``
+     - 17
+     - 1,050.84
+     - 1,091.16
+     - 2.52
+   * - ``lane3_clk``, ``lane3_rst_n``
+     - 2
+     - 2,014.74
+     - 2,017.26
+     - 2.52
+   * - ``lane3_frame``, ``lane3_data[0:15]``
+     - 17
+     - 2,029.86
+     - 2,070.18
+     - 2.52
+
+.. list-table:: South edge of the notch (y = 1,474.20 um), Metal2, pins west to east
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - First x
+     - Last x
+     - Pitch
+   * - ``core_clk``
+     - 1
+     - 1,473.60
+     - \-
+     - \-
+   * - ``core_rst_n``
+     - 1
+     - 1,478.40
+     - \-
+     - \-
+   * - ``evt_valid``, ``evt_ready``, ``evt_data[0:63]``
+     - 66
+     - 1,488.00
+     - 1,612.80
+     - 1.92
+
+.. list-table:: West edge of the notch (x = 1,468.80 um), Metal3, pins south to north
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - First y
+     - Last y
+     - Pitch
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_din[0:7]``, ``ring_dout[0:7]``, ``scan_en``, ``test_mode``, ``scan_in[0:21]``, ``scan_out[0:21]``
+     - 64
+     - 1,482.60
+     - 1,641.36
+     - 2.52
+
+The compact partition keeps its lane pins on its west edge and its interface
+pins on its east edge, in its own coordinates:
+
+.. list-table:: West edge (x = 0.00 um), Metal3, pins south to north
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - First y
+     - Last y
+     - Pitch
+   * - ``lane_clk``, ``lane_rst_n``
+     - 2
+     - 37.80
+     - 40.32
+     - 2.52
+   * - ``lane_frame``, ``lane_data[0:15]``
+     - 17
+     - 52.92
+     - 93.24
+     - 2.52
+
+.. list-table:: East edge (x = 975.84 um), Metal3, pins south to north
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - First y
+     - Last y
+     - Pitch
+   * - ``dsk_at_frame``, ``dsk_avail``, ``dsk_joining``, ``dsk_lane_up``, ``dsk_pop``, ``dsk_frame_index[0:19]``, ``dsk_tone[0:6]``, buses interleaved bit by bit
+     - 32
+     - 258.30
+     - 336.42
+     - 2.52
+   * - ``win_aborted``, ``win_partner_valid``, ``win_retrig``, ``win_take``, ``win_valid``, ``win_frame[0:19]``, ``win_offset[0:4]``, ``win_partner[0:3]``, ``win_slot[0:3]``, ``win_tone[0:6]``, buses interleaved bit by bit
+     - 45
+     - 349.02
+     - 459.90
+     - 2.52
+   * - ``slot_free``, ``slot_rd_en``, ``slot_free_id[0:3]``, ``slot_rd_addr[0:7]``, ``slot_rd_data[0:31]``, buses interleaved bit by bit
+     - 46
+     - 472.50
+     - 585.90
+     - 2.52
+   * - ``core_clk``, ``core_rst_n``
+     - 2
+     - 598.50
+     - 601.02
+     - 2.52
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_din[0:7]``, ``ring_dout[0:7]``, buses interleaved bit by bit
+     - 18
+     - 613.62
+     - 656.46
+     - 2.52
+   * - ``scan_en``, ``test_mode``, ``scan_in[0:3]``, ``scan_out[0:3]``
+     - 10
+     - 669.06
+     - 691.74
+     - 2.52
+
+The chip grid joins the compact top at the TopMetal2 strap ends: 48 VDD
+straps (y = 78.90 to 2,928.90) and 49 VSS straps (y = 48.90 to 2,898.90),
+every 60 um, with their west ends at x = 20.16 and their east ends at
+x = 2,917.44 below the notch and at x = 1,466.80 on the notch's west edge
+above it.
+
+The compact partition's fill reaches the kit's 800 um window minimum on every
+layer but not its global minimum on Metal2 and Metal3 (30.93% and 33.90%
+against 35%), since most of its free core holds cells. The global figure is
+the chip's, and the compact top reaches it with its partitions in it
+(35.79% and 37.52%).
+
 Hand-off files
 --------------
 

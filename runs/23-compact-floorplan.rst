@@ -1,5 +1,5 @@
 Compact floorplans
-=================
+==================
 
 The compact outline puts the design of release 3.0 on a partition die at
 most 929,699 um2 (80% of 1,162,124 um2) and a top whose bounding box is at

@@ -660,3 +660,73 @@ the clock tree. Area is the standard-cell area without fill, in um2.
      - 0
      - 524,400
      - SIGNOFF PASS; power 92.602 mW
+   * - 65
+     - pep_lane_compact
+     - global route, macros stacked, west column 130 um
+     - +1.184
+     - 0
+     - +0.100
+     - 283
+     - \-
+     - \-
+     - *Compact floorplans*
+   * - 66
+     - pep_lane_compact
+     - routed, west column 165 um, 50% beside the middle macro
+     - +1.236
+     - 0
+     - +0.066
+     - 39
+     - 0
+     - 406,400
+     - *Compact floorplans*
+   * - 67
+     - dipper_pep_compact
+     - routed, first compact top
+     - +0.482
+     - 0
+     - +0.124
+     - 3,491
+     - 0
+     - 534,100
+     - *Compact floorplans*
+   * - 68
+     - dipper_pep_compact
+     - sign-off run (115 MHz)
+     - +1.147
+     - 0
+     - +0.084
+     - \-
+     - 0
+     - 534,070
+     - SIGNOFF FAIL: power 95.889 mW over 95.4; record and levels not yet written
+   * - 69
+     - pep_lane_compact
+     - routed, trigger band 320 um, 70%
+     - +1.202
+     - 0
+     - +0.087
+     - 503
+     - 0
+     - 402,200
+     - power 20.818 mW (power check alone)
+   * - 70
+     - pep_lane_compact
+     - routed, trigger band 280 um, 70% (final)
+     - +1.220
+     - 0
+     - +0.079
+     - 4
+     - 0
+     - 404,600
+     - power 20.748 mW (power check alone)
+   * - 71
+     - dipper_pep_compact
+     - routed, on the final compact partition
+     - +0.363
+     - 0
+     - +0.120
+     - 6,266
+     - 0
+     - 535,000
+     - *Compact floorplans*

@@ -49,6 +49,31 @@ dipper_pep_126,setup_slack_ns,0.493704
 dipper_pep_126,synth_cells,16914
 dipper_pep_126,timed_endpoints,25979
 dipper_pep_126,wire_length_um,2.84963e+06
+dipper_pep_compact,bench_deskew_align_fails,12
+dipper_pep_compact,bench_fit_cycles,16
+dipper_pep_compact,bench_pair_cycles,32
+dipper_pep_compact,bench_pulses_dropped,0
+dipper_pep_compact,bench_rate_cps,2132.8
+dipper_pep_compact,bench_rejoin_align_fails,3
+dipper_pep_compact,bench_ring_refused_at_20ns,0
+dipper_pep_compact,bench_stress_poisson_drop_pct,0
+dipper_pep_compact,bench_stress_random_drop_pct,1.515
+dipper_pep_compact,bench_words_lost,0
+dipper_pep_compact,bench_workload_end_ns,1.12027e+06
+dipper_pep_compact,bench_workload_start_ns,620266
+dipper_pep_compact,cell_area_um2,534989
+dipper_pep_compact,core_area_um2,5.5632e+06
+dipper_pep_compact,die_area_um2,8.66122e+06
+dipper_pep_compact,excepted_endpoints,532
+dipper_pep_compact,exceptions,17
+dipper_pep_compact,hold_slack_ns,0.098502
+dipper_pep_compact,max_delays_ns,5
+dipper_pep_compact,period_ns,8.695
+dipper_pep_compact,power_mw,92.8153
+dipper_pep_compact,setup_slack_ns,1.02159
+dipper_pep_compact,synth_cells,16914
+dipper_pep_compact,timed_endpoints,25979
+dipper_pep_compact,wire_length_um,3.01999e+06
 pep_lane,bench_deskew_align_fails,12
 pep_lane,bench_fit_cycles,16
 pep_lane,bench_pair_cycles,32
@@ -99,3 +124,28 @@ pep_lane_126,setup_slack_ns,1.00763
 pep_lane_126,synth_cells,13414
 pep_lane_126,timed_endpoints,21717
 pep_lane_126,wire_length_um,1.06079e+06
+pep_lane_compact,bench_deskew_align_fails,12
+pep_lane_compact,bench_fit_cycles,16
+pep_lane_compact,bench_pair_cycles,32
+pep_lane_compact,bench_pulses_dropped,0
+pep_lane_compact,bench_rate_cps,2132.8
+pep_lane_compact,bench_rejoin_align_fails,3
+pep_lane_compact,bench_ring_refused_at_20ns,0
+pep_lane_compact,bench_stress_poisson_drop_pct,0
+pep_lane_compact,bench_stress_random_drop_pct,1.515
+pep_lane_compact,bench_words_lost,0
+pep_lane_compact,bench_workload_end_ns,1.12027e+06
+pep_lane_compact,bench_workload_start_ns,620266
+pep_lane_compact,cell_area_um2,404577
+pep_lane_compact,core_area_um2,896793
+pep_lane_compact,die_area_um2,929546
+pep_lane_compact,excepted_endpoints,654
+pep_lane_compact,exceptions,23
+pep_lane_compact,hold_slack_ns,0.069924
+pep_lane_compact,max_delays_ns,5
+pep_lane_compact,period_ns,8.695
+pep_lane_compact,power_mw,20.7477
+pep_lane_compact,setup_slack_ns,1.19512
+pep_lane_compact,synth_cells,13414
+pep_lane_compact,timed_endpoints,21717
+pep_lane_compact,wire_length_um,1.0997e+06
