@@ -865,7 +865,7 @@ SIGNOFF_FLAGS ?=
 signoff: finish-lane views-lane finish-top handoff
 	@mkdir -p $(CHECK_DIR) && rm -f $(SIGNOFF_FAILED)
 	@for grade in $(GRADES); do for level in pep_lane dipper_pep; do \
-		config=$$level$(OUTLINE_SUFFIX)$$(test $$grade = 126 && echo _126); \
+		config=$${level}$(OUTLINE_SUFFIX)$$(test $$grade = 126 && echo _126); \
 		$(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || echo "SIGNOFF FAIL $$config" >> $(SIGNOFF_FAILED); \
 	done; done
 	@for grade in $(GRADES); do for check in $(GRADE_CHECKS); do \
