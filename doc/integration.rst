@@ -16,6 +16,9 @@ unless a figure names another run. Release 2.1 can be
 rebuilt from commit ``e126612``, release 2.0 from ``9198db8`` and release
 1.0 from ``6e1b3ea``. Release 1.0, with its own layout, is described by
 these notes as of commit ``caf194e``.
+Release 4.0, at commit ``1342c7c``, adds the compact outline (see *Compact
+outline*) and rebuilds the standard outline unchanged, so the figures of
+the other sections hold for the standard outline of release 4.0.
 Coordinates are in um, with the lower-left corner of each level at (0, 0).
 
 Outline and partitions

@@ -1067,9 +1067,9 @@ Cells there are held to 70% density beside the middle macro and its halos,
 because the elastic buffer otherwise filled the west column from end to end
 and took the tracks that these nets need. The trigger band is the taller of
 the two bands, so that the whole trigger pipeline, which reads and writes
-both pixel-state macros every cycle, lies between their pins. With bands of
-equal height a third of it was placed in the slot band, and the routed wire
-grew by 12% (run record *Compact floorplans*). Pins are placed as in the
+both pixel-state macros every cycle, lies between their pins. With a
+240 um trigger band a third of it was placed in the slot band, and the
+routed wire was 12% longer (run record *Compact floorplans*). Pins are placed as in the
 standard partition.
 
 .. image:: images/pep_lane_compact_routed.png

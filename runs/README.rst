@@ -730,3 +730,133 @@ the clock tree. Area is the standard-cell area without fill, in um2.
      - 0
      - 535,000
      - *Compact floorplans*
+   * - 72
+     - pep_lane
+     - clean run at 1342c7c, sign-off
+     - +1.008
+     - 0
+     - +0.060
+     - \-
+     - 0
+     - 405,885
+     - SIGNOFF PASS; power 21.033 mW
+   * - 73
+     - dipper_pep
+     - clean run at 1342c7c, sign-off
+     - +1.284
+     - 0
+     - +0.113
+     - \-
+     - 0
+     - 524,400
+     - SIGNOFF PASS; power 94.433 mW
+   * - 74
+     - pep_lane_126
+     - clean run at 1342c7c, sign-off
+     - +1.008
+     - 0
+     - +0.060
+     - \-
+     - 0
+     - 405,885
+     - SIGNOFF PASS; power 20.398 mW
+   * - 75
+     - dipper_pep_126
+     - clean run at 1342c7c, sign-off
+     - +0.494
+     - 0
+     - +0.113
+     - \-
+     - 0
+     - 524,400
+     - SIGNOFF PASS; power 92.602 mW
+   * - 76
+     - pep_lane_compact
+     - clean run at 1342c7c, sign-off
+     - +1.195
+     - 0
+     - +0.070
+     - \-
+     - 0
+     - 404,577
+     - SIGNOFF PASS; power 20.748 mW
+   * - 77
+     - dipper_pep_compact
+     - clean run at 1342c7c, sign-off
+     - +1.022
+     - 0
+     - +0.099
+     - \-
+     - 0
+     - 534,989
+     - SIGNOFF PASS; power 92.815 mW
+   * - 78
+     - pep_lane_compact_126
+     - clean run at 1342c7c, sign-off
+     - +1.191
+     - 0
+     - +0.070
+     - \-
+     - 0
+     - 404,577
+     - SIGNOFF PASS; power 20.082 mW
+   * - 79
+     - dipper_pep_compact_126
+     - clean run at 1342c7c, sign-off
+     - +0.232
+     - 0
+     - +0.099
+     - \-
+     - 0
+     - 534,989
+     - SIGNOFF PASS; power 90.823 mW
+   * - 80
+     - pep_lane
+     - release run at 1342c7c
+     - +1.008
+     - 0
+     - +0.060
+     - \-
+     - 0
+     - 405,885
+     - SIGNOFF PASS
+   * - 81
+     - pep_lane_126
+     - release run at 1342c7c
+     - +1.008
+     - 0
+     - +0.060
+     - \-
+     - 0
+     - 405,885
+     - SIGNOFF PASS
+   * - 82
+     - pep_lane_compact
+     - release run at 1342c7c
+     - +1.195
+     - 0
+     - +0.070
+     - \-
+     - 0
+     - 404,577
+     - SIGNOFF PASS
+   * - 83
+     - pep_lane_compact_126
+     - release run at 1342c7c
+     - +1.191
+     - 0
+     - +0.070
+     - \-
+     - 0
+     - 404,577
+     - SIGNOFF PASS
+   * - 84
+     - dipper_pep_compact
+     - release run at 1342c7c
+     - +1.022
+     - 0
+     - +0.099
+     - \-
+     - 0
+     - 534,989
+     - SIGNOFF PASS; power 92.815 mW

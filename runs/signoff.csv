@@ -74,6 +74,31 @@ dipper_pep_compact,setup_slack_ns,1.02159
 dipper_pep_compact,synth_cells,16914
 dipper_pep_compact,timed_endpoints,25979
 dipper_pep_compact,wire_length_um,3.01999e+06
+dipper_pep_compact_126,bench_deskew_align_fails,12
+dipper_pep_compact_126,bench_fit_cycles,16
+dipper_pep_compact_126,bench_pair_cycles,32
+dipper_pep_compact_126,bench_pulses_dropped,0
+dipper_pep_compact_126,bench_rate_cps,2132.8
+dipper_pep_compact_126,bench_rejoin_align_fails,2
+dipper_pep_compact_126,bench_ring_refused_at_20ns,0
+dipper_pep_compact_126,bench_stress_poisson_drop_pct,0
+dipper_pep_compact_126,bench_stress_random_drop_pct,1.515
+dipper_pep_compact_126,bench_words_lost,0
+dipper_pep_compact_126,bench_workload_end_ns,1.12027e+06
+dipper_pep_compact_126,bench_workload_start_ns,620266
+dipper_pep_compact_126,cell_area_um2,534989
+dipper_pep_compact_126,core_area_um2,5.5632e+06
+dipper_pep_compact_126,die_area_um2,8.66122e+06
+dipper_pep_compact_126,excepted_endpoints,532
+dipper_pep_compact_126,exceptions,17
+dipper_pep_compact_126,hold_slack_ns,0.098502
+dipper_pep_compact_126,max_delays_ns,5
+dipper_pep_compact_126,period_ns,7.905
+dipper_pep_compact_126,power_mw,90.8231
+dipper_pep_compact_126,setup_slack_ns,0.231589
+dipper_pep_compact_126,synth_cells,16914
+dipper_pep_compact_126,timed_endpoints,25979
+dipper_pep_compact_126,wire_length_um,3.01999e+06
 pep_lane,bench_deskew_align_fails,12
 pep_lane,bench_fit_cycles,16
 pep_lane,bench_pair_cycles,32
@@ -149,3 +174,28 @@ pep_lane_compact,setup_slack_ns,1.19512
 pep_lane_compact,synth_cells,13414
 pep_lane_compact,timed_endpoints,21717
 pep_lane_compact,wire_length_um,1.0997e+06
+pep_lane_compact_126,bench_deskew_align_fails,12
+pep_lane_compact_126,bench_fit_cycles,16
+pep_lane_compact_126,bench_pair_cycles,32
+pep_lane_compact_126,bench_pulses_dropped,0
+pep_lane_compact_126,bench_rate_cps,2132.8
+pep_lane_compact_126,bench_rejoin_align_fails,2
+pep_lane_compact_126,bench_ring_refused_at_20ns,0
+pep_lane_compact_126,bench_stress_poisson_drop_pct,0
+pep_lane_compact_126,bench_stress_random_drop_pct,1.515
+pep_lane_compact_126,bench_words_lost,0
+pep_lane_compact_126,bench_workload_end_ns,1.12027e+06
+pep_lane_compact_126,bench_workload_start_ns,620266
+pep_lane_compact_126,cell_area_um2,404577
+pep_lane_compact_126,core_area_um2,896793
+pep_lane_compact_126,die_area_um2,929546
+pep_lane_compact_126,excepted_endpoints,654
+pep_lane_compact_126,exceptions,23
+pep_lane_compact_126,hold_slack_ns,0.069924
+pep_lane_compact_126,max_delays_ns,5
+pep_lane_compact_126,period_ns,7.905
+pep_lane_compact_126,power_mw,20.082
+pep_lane_compact_126,setup_slack_ns,1.19117
+pep_lane_compact_126,synth_cells,13414
+pep_lane_compact_126,timed_endpoints,21717
+pep_lane_compact_126,wire_length_um,1.0997e+06
