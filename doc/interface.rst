@@ -412,7 +412,8 @@ A packet is 8 bytes long.
    * - 7
      - 2
      - refused: set by the addressed node when the write needs the core
-       domain and the node's previous request is still pending
+       domain and the node's previous request is still pending or the core
+       side is in reset
 
 The host sends byte 7 as 0. A write to a ring-side register takes effect at
 the end of the packet. A write that needs the core domain (memory data and
@@ -424,7 +425,11 @@ is never refused. The ring side copies its whole configuration to the core
 domain after every such write and after the end of any reset of the
 handshake. The copy is a request of the same handshake, so a memory data or
 ``SNAPSHOT`` write that reaches the node while the copy is in flight is
-refused like one that meets a pending memory request.
+refused like one that meets a pending memory request. A node also refuses
+such a write from at most three ring cycles after ``core_rst_n`` falls
+until two or three ring cycles after it rises. One that it took in the ring
+cycles before, and that the core domain has not applied, is lost with the
+reset (specification, *Resets*).
 
 ``MEM_ADDR``, ``MEM_DATA_LO``, ``PIXEL_ADDR`` and the configuration registers
 are ring-side registers and are never refused. ``RING_REFUSED`` is cleared by

@@ -75,15 +75,22 @@ resets that it uses itself.
 
 In the core domain a reset is asserted and released on clock edges, because
 core registers drive SRAM pins and a reset that changed them between edges
-could corrupt a row that the reset must keep. Lane and ring registers drive
-no SRAM and take their reset at once. In ``test_mode`` every synchronizer is
-bypassed and the pins drive the resets directly.
+could corrupt a row that the reset must keep. Lane and ring registers take
+their reset at once, and none that a reset clears reaches an SRAM pin. The
+elastic buffer's words, which the core side reads directly, have no reset
+for that reason. In ``test_mode`` every synchronizer is bypassed and the pins
+drive the resets directly.
 
 Every crossing resets as a unit. Each side's reset is synchronized into the
 other domain, and the OR of the two clears both ends of the crossing (both
 pointers, both synchronizer chains and the flags of an elastic buffer, or
 both ends of a handshake). While either side is in reset nothing is accepted
-and nothing is counted.
+and nothing is counted. The ring end of each ring-to-core handshake takes a
+core reset through a synchronizer of its own and acts on it only at ring
+edges, because ring registers that the core reset does not clear sample the
+handshake's busy flag. It is held from at most three ring cycles after
+``core_rst_n`` falls until two or three ring cycles after it rises, and
+refuses every write that needs the core domain in that time.
 
 .. list-table:: What a reset of one domain alone does
    :header-rows: 1
@@ -93,10 +100,13 @@ and nothing is counted.
      - Effect
    * - core
      - Clears every core pipeline, slot descriptor, ready queue, fitter,
-       event queue and counter of both levels, and the core copy of the
-       configuration. The ring side then sends the whole configuration
-       again, so each enabled lane sweeps its pixel state and the deskew
-       aligns the lanes again. SRAM contents are kept.
+       event queue and counter of both levels, ``RING_REFUSED`` of every
+       node, and the core copy of the configuration. The ring side then
+       sends the whole configuration again, so each enabled lane sweeps its
+       pixel state and the deskew aligns the lanes again. SRAM contents are
+       kept. A write to ``SNAPSHOT``, ``MEM_DATA_HI`` or ``PIXEL_DATA``
+       that a node took before its ring end was held, and that the core
+       domain has not applied, is lost.
    * - lane K
      - Flushes lane K's elastic buffer and takes the lane out of the aligned
        set. Its capturing windows are aborted. After the release the lane
@@ -124,9 +134,11 @@ Capture and elastic buffer
 ``lane_data`` and ``lane_frame`` are registered on the rising edge of
 ``lane_clk``. A 64-word by 17-bit elastic buffer carries each word and its
 frame mark into the core clock, with 7-bit Gray-coded write and read
-pointers through two-flop synchronizers. A word that finds the buffer full
-is dropped and counted in ``OVERFLOWS``. The lane side counts overflows in a
-16-bit Gray-coded counter, which the core side synchronizes.
+pointers through two-flop synchronizers. The core side reads the word at
+the head directly, and only once the synchronized write pointer covers it.
+A word that finds the buffer full is dropped and counted in ``OVERFLOWS``.
+The lane side counts overflows in a 16-bit Gray-coded counter, which the
+core side synchronizes.
 
 The depth follows from the deskew. In steady state the earliest lane holds
 up to 12 words of board skew plus about 8 of synchronizer latency and pops
@@ -155,7 +167,8 @@ The core side of each partition is in one of five states.
        values, one entry a cycle, and discards words.
    * - ``HUNT``
      - Discards words until the head of the buffer is a frame mark, then
-       goes to ``AT_FRAME``.
+       goes to ``AT_FRAME``. The first word after a stop of the lane's
+       clock (below) is discarded whatever its mark.
    * - ``AT_FRAME``
      - Holds the mark at the head. A pop with ``dsk_tone`` 0 takes the mark
        as tone 0 of frame ``dsk_frame_index`` and the lane goes to ``RUN``.
@@ -164,6 +177,8 @@ The core side of each partition is in one of five states.
        lost by the flush, because the next one is 128 words behind the
        dropped one. Without the flush the lane would keep up to 35 words of
        backlog and report its next mark too late for the pairing window.
+       The lane is flushed back to ``HUNT`` in the same way when its clock
+       stops.
    * - ``RUN``
      - Each pop takes one word, with the tone and frame index that the pop
        carries, into the trigger pipeline.
@@ -180,13 +195,25 @@ A lane leaves ``RUN`` for ``OFF`` when it is disabled or reset, and for
 * alignment error: a popped word whose frame mark differs from
   (``dsk_tone`` = 0), or a pop that finds the buffer empty. Counted in
   ``ALIGN_ERRORS``, but only if no lane or core reset reaches the core side
-  within the next three cycles, because such a reset clears the buffered
-  marks at once and is seen by the core side two or three cycles later.
-* dropout: fewer than 4 words buffered and no change of the synchronized
-  write pointer for 16 consecutive core cycles, for example when the lane
-  clock stops. Counted in ``DROPOUTS``. The rule does not wait for an empty
+  within the next three cycles, because such a reset clears the lane side's
+  write pointer at once and is seen by the core side two or three cycles
+  later.
+* dropout: the lane's clock has stopped and fewer than 4 words are
+  buffered. Counted in ``DROPOUTS``. The rule does not wait for an empty
   buffer, because a lane whose clock stops with 1 to 3 words left would
   otherwise hold ``dsk_avail`` low and stall every lane.
+
+A lane's clock counts as stopped in every cycle that ends 16 or more
+consecutive core cycles without a change of the synchronized write pointer,
+whatever the number of words buffered. A lane in ``RUN`` therefore drops out
+in the first cycle in which its clock counts as stopped and fewer than 4
+words are buffered. Because the count runs while the set still pops the
+lane's last words, lanes whose clocks stop within a few cycles of each other
+drop out together, and the earliest lane's buffer stays within its depth.
+The first word that a lane writes after its clock starts again was sampled
+before the stop, and the words sent during the stop are missing behind it.
+That word is discarded, by the flush of ``OFF`` or ``SWEEP`` or by
+``HUNT``, so the lane rejoins on a frame mark sent after the restart.
 
 A reset reaches the core side of a lane two or three core cycles after its
 pin falls, and in that time the buffer's pointers may already have been

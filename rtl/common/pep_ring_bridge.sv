@@ -17,7 +17,7 @@ module pep_ring_bridge #(
 );
 
     logic                     both_pins_n;
-    logic                     ring_end_rst_n;
+    logic                     core_up;
     logic                     request_toggle_q;
     logic [REQUEST_WIDTH-1:0] request_hold_q;
     logic                     acknowledge_sync;
@@ -44,11 +44,13 @@ module pep_ring_bridge #(
         .rst_n_out(ring_side_rst_n)
     );
 
-    pep_reset_sync #(.ASYNC_ASSERT(1'b1)) u_ring_end_reset (
+    // The ring end sees a core reset only on ring edges, because ring registers that the core reset
+    // does not clear sample the busy flag.
+    pep_reset_sync #(.ASYNC_ASSERT(1'b0)) u_core_seen (
         .clk      (ring_clk),
-        .rst_n_in (both_pins_n),
+        .rst_n_in (core_rst_n),
         .test_mode(test_mode),
-        .rst_n_out(ring_end_rst_n)
+        .rst_n_out(core_up)
     );
 
     pep_reset_sync #(.ASYNC_ASSERT(1'b0)) u_core_end_reset (
@@ -59,11 +61,16 @@ module pep_ring_bridge #(
     );
 
     // ring end
-    assign request_busy = request_toggle_q ^ acknowledge_sync;
+    // a write that meets the core side in reset is refused, since its request could not cross
+    assign request_busy = (request_toggle_q ^ acknowledge_sync) || !core_up;
     assign accept       = request_valid && !request_busy;
 
-    always_ff @(posedge ring_clk or negedge ring_end_rst_n) begin
-        if (!ring_end_rst_n) begin
+    always_ff @(posedge ring_clk or negedge ring_side_rst_n) begin
+        if (!ring_side_rst_n) begin
+            request_toggle_q <= 1'b0;
+            running_q        <= 1'b0;
+            restarted_q      <= 1'b0;
+        end else if (!core_up) begin
             request_toggle_q <= 1'b0;
             running_q        <= 1'b0;
             restarted_q      <= 1'b0;
@@ -90,9 +97,10 @@ module pep_ring_bridge #(
         request_hold_q <= request_data;
     end
 
+    // the core end clears its toggle within a core reset, so this copy is back at zero before the ring end restarts
     pep_sync2 u_acknowledge_sync (
         .clk  (ring_clk),
-        .rst_n(ring_end_rst_n),
+        .rst_n(ring_side_rst_n),
         .d    (acknowledge_toggle_q),
         .q    (acknowledge_sync)
     );

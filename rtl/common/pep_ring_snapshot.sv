@@ -2,7 +2,6 @@ module pep_ring_snapshot #(
     parameter int WIDTH = 32
 ) (
     input  logic             core_clk,
-    input  logic             core_rst_n,
     input  logic             test_enable,
     input  logic             take,
     input  logic [WIDTH-1:0] live,
@@ -21,20 +20,17 @@ module pep_ring_snapshot #(
     logic             valid_q;
 
     // core bank
-    // the gate is held open in reset, so that its registers clear even in a simulation that starts in reset
+    // The bank has no reset, so that a core reset never changes it under a ring read. The ring side
+    // hides it until the next snapshot.
     pep_clock_gate u_bank_gate (
         .clk        (core_clk),
-        .enable     (take || !core_rst_n),
+        .enable     (take),
         .test_enable(test_enable),
         .gated_clk  (bank_clk)
     );
 
-    always_ff @(posedge bank_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            bank_q <= '0;
-        end else begin
-            bank_q <= live;
-        end
+    always_ff @(posedge bank_clk) begin
+        bank_q <= live;
     end
 
     assign bank = bank_q;

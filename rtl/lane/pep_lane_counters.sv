@@ -25,6 +25,7 @@ module pep_lane_counters (
             .clk        (clk),
             .rst_n      (rst_n),
             .test_enable(test_enable),
+            .clear      (1'b0),
             .increment  (events[i]),
             .value      (counts[32 * i +: 32])
         );

@@ -33,7 +33,8 @@ module pep_lane_deskew (
     logic [2:0] state_q;
     logic [2:0] state_next;
     logic [5:0] hold_cycles_q;
-    logic [3:0] quiet_cycles_q;
+    logic [3:0] still_cycles_q;
+    logic       stale_q;
     logic [2:0] error_delay_q;
     logic       lane_up_q;
     logic       joining_q;
@@ -44,7 +45,7 @@ module pep_lane_deskew (
     logic       join_pop;
     logic       hold_expired;
     logic       mismatch;
-    logic       quiet;
+    logic       stopped;
     logic       starved;
     logic       discard;
     logic       misaligned;
@@ -53,8 +54,8 @@ module pep_lane_deskew (
     assign join_pop     = pop && tone == 7'd0;
     assign hold_expired = hold_cycles_q == 6'd39;
     assign mismatch     = pop && (empty || mark != (tone == 7'd0));
-    assign quiet        = count < 7'd4 && !write_moved;
-    assign starved      = quiet && quiet_cycles_q == 4'd15;
+    assign stopped      = !write_moved && still_cycles_q == 4'd15;
+    assign starved      = stopped && count < 7'd4;
     assign discard      = !empty && !mark;
 
     // state machine
@@ -80,14 +81,18 @@ module pep_lane_deskew (
                     end
                     buffer_flush = 1'b1;
                 end
+                // the first word after a stopped clock was sampled before the stop and is dropped
                 HUNT: begin
-                    if (!empty && mark) begin
+                    if (!stale_q && !empty && mark) begin
                         state_next = AT_FRAME;
                     end
-                    buffer_pop = discard;
+                    buffer_pop = discard || (stale_q && !empty);
                 end
                 AT_FRAME: begin
-                    if (join_pop) begin
+                    if (stopped) begin
+                        state_next   = HUNT;
+                        buffer_flush = 1'b1;
+                    end else if (join_pop) begin
                         state_next = RUN;
                         take       = 1'b1;
                         buffer_pop = 1'b1;
@@ -124,7 +129,8 @@ module pep_lane_deskew (
         if (!rst_n) begin
             state_q        <= OFF;
             hold_cycles_q  <= 6'd0;
-            quiet_cycles_q <= 4'd0;
+            still_cycles_q <= 4'd0;
+            stale_q        <= 1'b0;
             error_delay_q  <= 3'd0;
             lane_up_q      <= 1'b0;
             joining_q      <= 1'b0;
@@ -133,7 +139,8 @@ module pep_lane_deskew (
         end else begin
             state_q        <= state_next;
             hold_cycles_q  <= (state_q == AT_FRAME) ? hold_cycles_q + 6'd1 : 6'd0;
-            quiet_cycles_q <= (state_q == RUN && quiet) ? quiet_cycles_q + 4'd1 : 4'd0;
+            still_cycles_q <= write_moved ? 4'd0 : still_cycles_q + {3'd0, still_cycles_q != 4'd15};
+            stale_q        <= stopped || (stale_q && !write_moved);
             error_delay_q  <= {error_delay_q[1:0] & {2{!lane_held}}, misaligned};
             lane_up_q      <= state_next == RUN;
             joining_q      <= state_next == HUNT || state_next == AT_FRAME;

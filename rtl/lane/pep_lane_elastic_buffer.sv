@@ -66,24 +66,21 @@ module pep_lane_elastic_buffer (
         assign group_word[group] = write_pointer_q[5:3] == group[2:0] ? word : 17'h00000;
     end
 
+    // The entries have no reset, because the core side reads the head directly and a reset that cleared it
+    // would reach the pixel-state macros' enables between core edges. An entry is read only once written.
     for (genvar i = 0; i < 64; i++) begin : g_entry
         logic        entry_clk;
         logic [16:0] value_q;
 
-        // the gate is held open in reset, so that its registers clear even in a simulation that starts in reset
         pep_clock_gate u_gate (
             .clk        (lane_clk),
-            .enable     ((write && write_pointer_q[5:0] == i[5:0]) || !lane_rst_n),
+            .enable     (write && write_pointer_q[5:0] == i[5:0]),
             .test_enable(test_enable),
             .gated_clk  (entry_clk)
         );
 
-        always_ff @(posedge entry_clk or negedge lane_rst_n) begin
-            if (!lane_rst_n) begin
-                value_q <= 17'h00000;
-            end else begin
-                value_q <= group_word[i / 8];
-            end
+        always_ff @(posedge entry_clk) begin
+            value_q <= group_word[i / 8];
         end
 
         assign storage[i] = value_q;

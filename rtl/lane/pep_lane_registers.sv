@@ -231,17 +231,18 @@ module pep_lane_registers (
         end
     end
 
+    // restarted follows every reset of the crossing, the core's included
     pep_lane_counter u_ring_refused (
         .clk        (ring_clk),
         .rst_n      (ring_side_rst_n),
         .test_enable(test_enable),
+        .clear      (restarted),
         .increment  (write_strobe && write_refused),
         .value      (ring_refused)
     );
 
     pep_ring_snapshot #(.WIDTH(BANK_WIDTH)) u_snapshot (
         .core_clk    (core_clk),
-        .core_rst_n  (core_side_rst_n),
         .test_enable (test_enable),
         .take        (core_snapshot),
         .live        (live),

@@ -43,7 +43,6 @@ module pep_top_regs (
 
     // crossing to the core
     logic                     ring_side_rst_n;
-    logic                     core_side_rst_n;
     logic                     request_valid;
     logic [REQUEST_WIDTH-1:0] request_data;
     logic                     request_busy;
@@ -60,7 +59,7 @@ module pep_top_regs (
         .core_rst_n     (core_pin_rst_n),
         .test_mode      (test_mode),
         .ring_side_rst_n(ring_side_rst_n),
-        .core_side_rst_n(core_side_rst_n),
+        .core_side_rst_n(),
         .request_valid  (request_valid),
         .request_data   (request_data),
         .request_busy   (request_busy),
@@ -224,7 +223,6 @@ module pep_top_regs (
         .WIDTH(BANK_WIDTH)
     ) u_snapshot (
         .core_clk    (core_clk),
-        .core_rst_n  (core_side_rst_n),
         .test_enable (test_mode),
         .take        (core_snapshot),
         .live        (bank_live),
