@@ -566,6 +566,18 @@ xcheck:
 	cd $(CHECK_DIR)/xcheck && $(call four_state,files.f,tb_dipper_pep_xcheck) | tee sim.log
 	grep -q "XCHECK PASS" $(CHECK_DIR)/xcheck/sim.log
 
+# Zero-delay simulation of lane and core resets between clock edges: each ring handshake's busy flag
+# changes only on a ring edge, a snapshot bank never while readable, and an elastic buffer's head with
+# words buffered and the pixel-state read enables only on a core edge.
+.PHONY: reset-edges
+reset-edges:
+	@mkdir -p $(CHECK_DIR)/reset_edges
+	@printf '%s\n' $(abspath $(RTL_COMMON) $(LANE_RTL) $(TOP_RTL)) $(SIM_MODELS) \
+		$(abspath tb/resets/tb_reset_edges.sv) > $(CHECK_DIR)/reset_edges/files.f
+	cd $(CHECK_DIR)/reset_edges && $(call four_state,files.f,tb_reset_edges) > sim.log 2>&1; \
+		grep -E "CHECK FAILED|^failed|^resets with|RESET EDGES" sim.log
+	grep -q "^RESET EDGES PASS" $(CHECK_DIR)/reset_edges/sim.log
+
 # The top fixes its fitter count at one, so the arbiter's grants to a second fitter run only here.
 # The testbench's collision run takes a copy of the top whose count is the bench's define.
 BENCH_FITTERS     := 2
@@ -849,7 +861,7 @@ function-top:
 ci-compact:
 	$(MAKE) --no-print-directory OUTLINE=compact early-lane check-floorplan-lane
 
-ci: function-lane function-top xcheck bench-two-fitters bench-event-queue place equiv-lane early-lane early-top check-floorplan-lane check-floorplan-top \
+ci: function-lane function-top xcheck reset-edges bench-two-fitters bench-event-queue place equiv-lane early-lane early-top check-floorplan-lane check-floorplan-top \
 	ci-compact
 
 # Every level from a clean checkout, then the sign-off of the one layout under each grade's
@@ -857,7 +869,7 @@ ci: function-lane function-top xcheck bench-two-fitters bench-event-queue place 
 # or run the bench once for each grade, the others once. Every step runs, and any failure fails the
 # target at the end. The sign-off runs stand on lines without $(MAKE), so that make -n leaves them out.
 GRADE_CHECKS  := flat-timing fill-timing fill-power power-grid bench-seeds gate-activity
-LAYOUT_CHECKS := gray-report-lane scan-shift antenna-strict xcheck check-floorplan-lane check-floorplan-top \
+LAYOUT_CHECKS := gray-report-lane scan-shift antenna-strict xcheck reset-edges check-floorplan-lane check-floorplan-top \
 	gate-activity-miss
 SIGNOFF_FAILED = $(CHECK_DIR)/signoff.failed
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs once a layout is final
