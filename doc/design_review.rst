@@ -92,15 +92,17 @@ for both grades.
      - bench ``test=collision`` (two jobs one cycle apart, checked
        bit-exact)
    * - R9
-     - With independent random phases 11 to 16% of lanes need more than 16
+     - With independent random phases about 11% of lanes need more than 16
        windows somewhere in the period, and Poisson arrivals lose about 0.2%
        of pulses.
      - serious
-     - The rate target is defined for pulses spread evenly, and the
-       specification states the limit of 16 windows. A pair's first slot is
-       released after its own job.
-     - bench ``test=workload`` (``rate_cps`` and ``pulses_dropped``) and
-       ``test=stress`` (drop rates reported)
+     - None. The requirement of 2,000 counts/s on every pixel at once
+       without drops is missed, because a lane has 16 window slots, one
+       16-word page each of the window macro. The slots hold the rate only
+       for pulses spread evenly. A pair's first slot is released after its
+       own job, which shortens the hold but does not close the miss.
+     - bench ``test=workload`` (2,133 counts/s spread evenly, none dropped)
+       and ``test=stress`` (1.515% of triggers dropped with random phases)
    * - R10
      - A pair needs 72 products, at least 36 cycles on two single-product
        units, where 32 are allowed.

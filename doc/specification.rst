@@ -641,15 +641,22 @@ Throughput
      - one word a core cycle while the host link is ready, less one cycle for
        each result written into the queue
 
-The rate of 2,000 counts/s per pixel is met for pulses spread evenly, with
-each pixel's phase staggered across the 500 us period and a small random
-jitter. Sixteen windows hold that with margin (at most 8 in use at once).
-They do not hold every arrival pattern: with independent random phases
+The requirement of 2,000 counts/s on every pixel at once without drops is
+missed, because a lane has only 16 window slots (one 16-word page each of
+the 256-word window macro). They hold the rate for pulses spread evenly,
+with each pixel's phase staggered across the 500 us period and a small
+random jitter, where at most 8 windows are in use at once and the
+``workload`` run offers 2,133 counts/s with none dropped. Photon arrivals
+are random, and then the slots run out. With independent random phases
 about 11% of lanes need more than 16 windows at some point in the period,
-and Poisson arrivals on 16 slots lose about 0.2% of pulses. Such pulses are
-dropped and counted. The figures come from ``model/throughput.py`` (seed
-2000, 20,000 lanes per case, with 32 cycles allowed for the wait and the
-fit).
+and Poisson arrivals on 16 slots lose about 0.2% of pulses
+(``model/throughput.py``, seed 2000, 20,000 lanes per case, with 32 cycles
+allowed for the wait and the fit). The bench's ``stress`` run, one period
+long, drops 1.515% of the triggers on its lane of random phases and none
+on its lane of Poisson arrivals (``bench_stress_random_drop_pct`` and
+``bench_stress_poisson_drop_pct`` of every sign-off configuration). A
+pulse that finds no free slot is dropped and counted in
+``PULSES_DROPPED``.
 
 Floorplan
 ---------
