@@ -405,7 +405,8 @@ A packet is 8 bytes long.
        with the register's value
    * - 7
      - 0
-     - done: set by the addressed node
+     - done: set by the addressed node in every packet addressed to it,
+       also beside bit 1 or 2
    * - 7
      - 1
      - unknown address: set by the addressed node
@@ -432,7 +433,9 @@ cycles before, and that the core domain has not applied, is lost with the
 reset (specification, *Resets*).
 
 ``MEM_ADDR``, ``MEM_DATA_LO``, ``PIXEL_ADDR`` and the configuration registers
-are ring-side registers and are never refused. ``RING_REFUSED`` is cleared by
+are ring-side registers and are never refused. A write that the status byte
+marks refused leaves ``MEM_ADDR`` or ``PIXEL_ADDR`` unchanged. One that the
+core refuses and counts in ``MEM_REFUSED`` advances it. ``RING_REFUSED`` is cleared by
 a ring reset and by a core reset.
 
 Counters and status are read from a snapshot. A write to ``SNAPSHOT`` makes
@@ -476,8 +479,8 @@ Top node registers (node 0)
      - W
      - bits 63:32 of the memory word. The write sends ``{MEM_DATA_HI,
        MEM_DATA_LO}`` to ``MEM_ADDR`` and then advances ``MEM_ADDR``
-       (coefficients: ``m`` + 1, after ``m`` = 5 the next pixel with ``m``
-       = 0; templates: word + 1)
+       (coefficients: ``m`` + 1, after ``m`` = 5, 6 or 7 the next pixel
+       with ``m`` = 0; templates: word + 1)
    * - 0x0010
      - ``JOBS_ISOLATED``
      - R
@@ -644,9 +647,9 @@ Lane node registers (nodes 1 to 4)
      - R
      - ring writes refused for a pending request
 
-A read of an address that a node does not have returns 0 and sets the
-packet's unknown-address bit. So does a write to a read-only register, which
-changes nothing.
+A read of an address that a node does not have, or of a write-only
+register, returns 0 and sets the packet's unknown-address bit. So does a
+write to a read-only register, which changes nothing.
 
 Conflicts and their outcome
 ---------------------------
@@ -693,6 +696,8 @@ Conflicts and their outcome
        failed attempt skips the hold at the boundary after it.
    * - ring write and core traffic
      - Configuration registers apply at once in the ring domain and in the
-       core domain a few cycles later. Memory writes follow the rules above.
+       core domain a few cycles later. The few words in the trigger pipeline
+       when the core copy changes, at a ring reset too, may use the old or
+       the new value of each field. Memory writes follow the rules above.
    * - ring write and a pending request of the same node
      - The write is refused and flagged in the packet's status byte.

@@ -109,8 +109,9 @@ refuses every write that needs the core domain in that time.
        domain has not applied, is lost.
    * - lane K
      - Flushes lane K's elastic buffer and takes the lane out of the aligned
-       set. Its capturing windows are aborted. After the release the lane
-       sweeps and rejoins the set while the other lanes run on.
+       set. Its capturing windows are aborted, and its ``OVERFLOWS`` count
+       is cleared. After the release the lane sweeps and rejoins the set
+       while the other lanes run on.
    * - ring
      - Returns every ring-side register to its reset value, and with it the
        core copy, so every lane is disabled. A memory write or snapshot that
@@ -293,7 +294,7 @@ shift right and ``sat16`` saturation to the signed 16-bit range:
                not, dropped otherwise
    baseline' = baseline + (((p << 8) - baseline) >>> shift)
                                   if not fire and quiet and no window of
-                                  the tone is capturing
+                                  the tone is capturing before this word
                baseline           otherwise             (25-bit intermediate)
    last'       = p
    last_valid' = 1
@@ -387,7 +388,7 @@ Lane counters
    * - Counter
      - Counts
    * - ``WORDS``
-     - words popped in ``RUN``
+     - words popped in ``RUN``, including the join
    * - ``FRAMES``
      - frame marks popped in ``RUN``, including the join
    * - ``TRIGGERS``
@@ -406,6 +407,7 @@ Lane counters
 
 Every counter is 32 bits wide unless stated and wraps. A counter does not
 count while its domain or the other side of its crossing is in reset.
+Windows aborted by a lane reset count like any other aborted window.
 
 Top
 ---
@@ -500,14 +502,14 @@ Because ``|acc|`` is at most 24 x 2^30, the energy lies within 20 bits and
 a peak of 2^15, the energy is the pulse's peak phase and ``sum c_i tau_i``
 is 2^30.
 
-The job of a first window with a partner files ``g`` under the partner's
-slot and releases its own slot at once. A retrigger job whose partner's
-``g`` was filed uses it and clears the entry. A retrigger job whose partner
-was aborted or dropped finds no entry, uses ``y_i = x_i`` and sets the
-*partner dropped* flag. This happens when the first pulse's trigger was
-dropped (see the slot manager). The *saturated* flag is set when any ``y_i``
-saturated. A sample that saturated at capture is not flagged. ``tau_{i+d}`` has an index of at most
-``23 + 22 = 45``.
+The job of a first window with a partner, a retrigger window included, files
+``g`` under the partner's slot and releases its own slot at once. A
+retrigger job whose partner's ``g`` was filed uses it and clears the entry.
+A retrigger job whose partner was aborted or dropped finds no entry, uses
+``y_i = x_i`` and sets the *partner dropped* flag. This happens when the
+first pulse's trigger was dropped (see the slot manager). The *saturated*
+flag is set when any ``y_i`` saturated. A sample that saturated at capture
+is not flagged. ``tau_{i+d}`` has an index of at most ``23 + 22 = 45``.
 
 A retrigger job copies the 6 or 7 template words that it needs into its
 fitter during its first 7 cycles, and no other retrigger job starts within 7
