@@ -88,16 +88,16 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=deskew",
-      "+test=resets",
-      "+test=reset_sweep",
+      "+test=deskew +three_stops",
+      "+test=resets +refused_reset",
+      "+test=reset_sweep +reset_writes",
       "+test=randstart +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=laneclock +aborts",
       "+test=backpressure +overflow",
       "+test=collision +queue_drops",
       "+test=stress",
       "+test=midcapture +model_case",
-      "+test=rejoin",
+      "+test=rejoin +mark_stops",
       "+test=ring +ring_rules"
     ],
     "instance": "dut.u_lane0"

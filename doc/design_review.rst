@@ -9,7 +9,8 @@ from a second review. Its fixes changed the elastic-buffer depth, the
 deskew's rejoin rules and the pixel-state fields, and row S6 records the
 field budget that the last change had to meet. Rows SG1 to SG5 come from a
 review of the plan for the 126.5 MHz speed grade, which builds one layout
-for both grades.
+for both grades. Rows RP1 to RP6 are faults of the release 4.0
+RTL, worked at the ports and along its reset paths, and their repairs.
 
 .. list-table::
    :header-rows: 1
@@ -149,8 +150,11 @@ for both grades.
        pointer between edges.
      - serious
      - Core-domain resets, the lane-reset copy among them, are asserted and
-       released on clock edges, so every change at an SRAM pin is timed.
-     - recovery and removal timing at sign-off, and bench ``test=resets``
+       released on clock edges, and the elastic buffer's words, which the
+       core side reads directly, have no reset (row RP6), so every change at
+       an SRAM pin is timed.
+     - recovery and removal timing at sign-off, bench ``test=resets``, and
+       ``make reset-edges``
    * - S3
      - A joining lane misses its mark by a few words, so the set holds the
        full 20 cycles. Lane 0, 12 words ahead, then holds 36 words in a
@@ -458,3 +462,68 @@ each names the check or run that covers its fix.
        derived again for its width and judged at global route.
      - the compact partition's global route overflow and congestion map in
        the run record of the compact floorplans
+   * - RP1
+     - A core reset, with the lanes disabled, follows a ``SNAPSHOT`` write
+       refused while a lane node's configuration copy crosses.
+       ``RING_REFUSED`` of that node still reads 1 after the reset, because
+       only a ring reset clears the lane nodes' counter.
+     - minor
+     - Every node's ``RING_REFUSED`` is cleared when its handshake restarts,
+       which follows every ring or core reset.
+     - bench ``test=resets +refused_reset``
+   * - RP2
+     - ``core_rst_n`` falls 200 to 300 ns before the status byte of a
+       ``MEM_DATA_HI``, ``PIXEL_DATA`` or ``SNAPSHOT`` write passes its
+       node. The core reset holds the ring end of the handshake, whose busy
+       flag then reads 0, so the node reports the write done, but its
+       request never crosses and the write is lost.
+     - serious
+     - The ring end refuses every write that needs the core domain while it
+       sees the core side in reset, from at most three ring cycles after
+       ``core_rst_n`` falls until two or three after it rises
+       (specification, *Resets*).
+     - bench ``test=reset_sweep +reset_writes``
+   * - RP3
+     - A lane clock stops right after the edge that samples the frame mark
+       and starts again about 2.6 us later. The capture register still holds
+       that mark and writes it at the first edge after the restart, so the
+       lane rejoins on a mark sent before the stop, takes the next words as
+       the wrong tones and raises an alignment error.
+     - serious
+     - The first word after a stop is discarded (specification, *Deskew
+       handshake*).
+     - bench ``test=rejoin +mark_stops``
+   * - RP4
+     - At 115 MHz the clocks of three lanes stop within 24 core cycles of
+       each other while lane 0, 11 to 12 words ahead, runs on. The dropout
+       count of a stopped lane started only once its buffer held fewer than
+       4 words, so the lanes dropped out one after another, the set paused
+       for about 20 cycles each, and lane 0 overflowed.
+     - serious
+     - The count runs whatever the fill, and a lane drops out in the first
+       cycle in which it has counted 16 still cycles and holds fewer than 4
+       words, so such lanes drop out together.
+     - bench ``test=deskew +three_stops`` at 8.695 ns
+   * - RP5
+     - ``core_rst_n`` falls between ring edges. The ring end of each
+       handshake took the core reset at once, so its busy flag changed
+       between ring edges into ring registers that the core reset does not
+       clear (``PIXEL_ADDR``, ``MEM_ADDR`` and their increments, the
+       configuration copy's flag, ``RING_REFUSED`` and the snapshot flags),
+       and the two toggles cleared with skew. A core reset also cleared a
+       snapshot bank that the ring side could still read.
+     - serious
+     - The ring end takes the core reset through a synchronizer of its own
+       and acts on it at ring edges only. The snapshot banks have no reset,
+       and the ring side hides them until the next snapshot.
+     - ``make reset-edges``, which fails on the release 4.0 RTL
+   * - RP6
+     - A lane or core reset falls between core edges while the core side
+       pops a frame mark. The reset cleared the elastic buffer's words at
+       once, so the head's mark, and with it the read enables of the
+       pixel-state macros, changed between core edges.
+     - serious
+     - The buffer's words have no reset. A word is read only once the
+       synchronized write pointer covers it, and no reset moves the pointer
+       on the core side between edges.
+     - ``make reset-edges``, which fails on the release 4.0 RTL

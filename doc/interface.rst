@@ -435,8 +435,9 @@ reset (specification, *Resets*).
 ``MEM_ADDR``, ``MEM_DATA_LO``, ``PIXEL_ADDR`` and the configuration registers
 are ring-side registers and are never refused. A write that the status byte
 marks refused leaves ``MEM_ADDR`` or ``PIXEL_ADDR`` unchanged. One that the
-core refuses and counts in ``MEM_REFUSED`` advances it. ``RING_REFUSED`` is cleared by
-a ring reset and by a core reset.
+core refuses and counts in ``MEM_REFUSED`` advances it. ``RING_REFUSED`` is
+cleared by a ring reset and by a core reset, as the handshake restarts, so
+it does not keep the writes refused during the reset.
 
 Counters and status are read from a snapshot. A write to ``SNAPSHOT`` makes
 the core domain copy every counter and status word of that node into a held

@@ -258,6 +258,10 @@ module tb_dipper_pep;
   bit ring_rules_after = 0;
   bit aborts_after = 0;
   bit overflow_after = 0;
+  bit refused_reset_after = 0;
+  bit reset_writes_after = 0;
+  bit mark_stops_after = 0;
+  bit three_stops_after = 0;
   bit step_following = 0;
 
   task automatic finish_run();
@@ -280,7 +284,8 @@ module tb_dipper_pep;
         test_model_case();
       end
     end
-    if (ring_rules_after || aborts_after || overflow_after)
+    if (ring_rules_after || aborts_after || overflow_after || refused_reset_after || reset_writes_after ||
+        mark_stops_after || three_stops_after)
       run_steps_after();
 `ifdef TB_N_FITTERS
     check_fitters();
@@ -3832,7 +3837,500 @@ module tb_dipper_pep;
                           counted_epoch);
   endtask
 
-  // Steps that follow another run (+ring_rules, +aborts, +overflow) start from a second power-up with
+  // writes that meet a core reset
+
+  // A ring write whose status byte is sampled off ring_din at edge_time, with core_rst_n low from
+  // edge_time + fall_ns to edge_time + rise_ns. The ring must be idle when it is called.
+  task automatic write_across_core_reset(int node, int address, int value, real fall_ns, real rise_ns,
+                                         output int status, output real edge_time);
+    int id = 0;
+    int ignored;
+    int lead = 0;
+    real times[3];
+    bit done[3] = '{0, 0, 0};
+
+    // byte 0 goes out on the falling edge after the call, so byte 7 is sampled eight rising edges on
+    @(posedge ring_clk);
+    while (real'(8 + lead) * ring_period + fall_ns < 1.0)
+      lead++;
+    edge_time = $realtime + real'(8 + lead) * ring_period;
+    times[0] = edge_time + fall_ns;
+    times[1] = edge_time - 8.0 * ring_period;
+    times[2] = edge_time + rise_ns;
+
+    // fall, packet and rise in the order of their times
+    repeat (3) begin
+      int next = -1;
+      for (int i = 0; i < 3; i++)
+        if (!done[i] && (next < 0 || times[i] < times[next]))
+          next = i;
+      wait_until(times[next]);
+      done[next] = 1;
+      case (next)
+        0: begin
+          core_rst_n = 0;
+          board.begin_core_epoch($realtime);
+        end
+        1: id = u_ring.send(1, node, address, value);
+        default: core_reset_end();
+      endcase
+    end
+    u_ring.wait_packet(id, status, ignored);
+  endtask
+
+  // RING_REFUSED after a core reset
+
+  // ring edges from the rise of core_rst_n to the edge at which a SNAPSHOT's status byte enters the chip
+  localparam int RELEASE_LATEST = 8;
+  localparam int RELEASE_EARLIEST = -16;
+
+  // A lane node copies its configuration to the core domain once a core reset ends, and a SNAPSHOT that
+  // meets the copy is refused. The rise moves one ring cycle closer to the packet each time, from late
+  // to early, so the first refusal is the copy's and not one of the reset itself.
+  task automatic refuse_at_release(int node, int start, output int found);
+    int status;
+    real edge_time;
+    for (int after = start; after >= RELEASE_EARLIEST; after--) begin
+      real rise = 5.0 - real'(after) * ring_period;
+      write_across_core_reset(node, REG_SNAPSHOT, 0, rise - 200.0, rise, status, edge_time);
+      if (status < 0 || !status[0] || status[1])
+        fail($sformatf("SNAPSHOT of node %0d status %0d across a core reset", node, status));
+      if (status >= 0 && status[2]) begin
+        expected_ring_refused[node]++;
+        found = after;
+        return;
+      end
+      ring_cycles(8);
+    end
+    found = start;
+    fail($sformatf("no SNAPSHOT of node %0d refused with core_rst_n rising %0d to %0d ring cycles ahead of its status byte",
+                   node, RELEASE_EARLIEST, start));
+  endtask
+
+  task automatic read_ring_refused(int node, string after);
+    int value;
+    read_one(node, node == 0 ? TOP_RING_REFUSED : LANE_RING_REFUSED, value);
+    if (value != expected_ring_refused[node])
+      fail($sformatf("node %0d RING_REFUSED %0d after %s, expected %0d", node, value, after,
+                     expected_ring_refused[node]));
+  endtask
+
+  task automatic test_refused_reset();
+    int start = RELEASE_LATEST;
+    int found;
+    int refused = 0;
+    int ids[$];
+    real t;
+
+    watchdog_ns = $realtime + 1.0e6;
+    // no lane runs, so the model has no episode to judge
+    board_checks = 0;
+    start_lanes();
+    power_up();
+    hold_lane_clocks(1);
+
+    // a refusal on every lane node, each node further round the ring than the one before
+    for (int node = 1; node < 5; node++) begin
+      refuse_at_release(node, start, found);
+      note($sformatf("node %0d: SNAPSHOT refused with core_rst_n rising %0d ring cycles ahead of its status byte",
+                     node, found));
+      start = found;
+      ring_cycles(40);
+      ring_period = ring_load_period;
+      read_ring_refused(node, "a SNAPSHOT refused by the configuration copy");
+      ring_period = 50.0;
+    end
+
+    // the top node has no configuration to copy, so back-to-back snapshots on a fast ring give its refusals
+    ring_period = fast_ring_period;
+    ring_cycles(8);
+    for (int i = 0; i < 4; i++)
+      ids.push_back(u_ring.send(1, 0, REG_SNAPSHOT, i));
+    foreach (ids[i]) begin
+      int status;
+      int ignored;
+      u_ring.wait_packet(ids[i], status, ignored);
+      if (status < 0 || !status[0] || status[1])
+        fail($sformatf("back-to-back SNAPSHOT %0d of node 0 status %0d", i, status));
+      else if (status[2])
+        refused++;
+    end
+    expected_ring_refused[0] += refused;
+    if (refused == 0)
+      fail($sformatf("no back-to-back SNAPSHOT of node 0 refused at %0.1f ns per byte", fast_ring_period));
+    ring_period = ring_load_period;
+    ring_cycles(16);
+    read_ring_refused(0, "back-to-back snapshots");
+
+    // a core reset clears every node's count
+    ring_period = 50.0;
+    ring_cycles(4);
+    t = $realtime;
+    core_reset_begin();
+    wait_until(t + 200.0);
+    core_reset_end();
+    ring_cycles(40);
+    ring_period = ring_load_period;
+    for (int node = 0; node < 5; node++)
+      read_ring_refused(node, "a core reset");
+    ring_period = 50.0;
+    if (board.received.size() != 0)
+      fail($sformatf("%0d events arrived with every lane disabled", board.received.size()));
+  endtask
+
+  // core-domain writes while the core is in reset
+
+  localparam int PIN_LOW = 0;
+  localparam int JUST_RISEN = 1;
+  localparam int AFTER_WINDOW = 2;
+
+  // Fall and rise of core_rst_n from the edge at which the status byte enters the chip. The top node
+  // passes the byte one ring edge later, behind the input register, and a lane node within 16 ring
+  // cycles, so PIN_LOW keeps the pin low from at least 200 ns before until after that. JUST_RISEN
+  // puts the top node's edge first or second after the rise, and AFTER_WINDOW fifth.
+  task automatic reset_times(int node, int kind, output real fall, output real rise);
+    real pass = node == 0 ? ring_period : 0.0;
+    case (kind)
+      PIN_LOW: begin
+        fall = pass - random_real(200.0, 300.0);
+        rise = node == 0 ? pass + random_real(20.0, 100.0) : 16.5 * ring_period;
+      end
+      JUST_RISEN: begin
+        rise = random_real(0.3, 0.7) * ring_period;
+        fall = rise - random_real(200.0, 250.0);
+      end
+      default: begin
+        rise = pass - 4.5 * ring_period;
+        fall = rise - 200.0;
+      end
+    endcase
+  endtask
+
+  // a write reported done must have been applied, and one that met the reset must be refused
+  task automatic write_in_core_reset(string name, int node, int address, int value, int kind, output bit applied);
+    int status;
+    real edge_time;
+    real fall;
+    real rise;
+    ring_period = 50.0;
+    reset_times(node, kind, fall, rise);
+    write_across_core_reset(node, address, value, fall, rise, status, edge_time);
+    applied = status >= 0 && status[0] && !status[2];
+    if (status < 0 || !status[0] || status[1] || status[7:3] != 0)
+      fail($sformatf("%s to node %0d across a core reset: status %0d", name, node, status));
+    else if (kind != AFTER_WINDOW && applied)
+      fail($sformatf("%s to node %0d taken (status 0x%02h) with core_rst_n low from %0.0f ns before to %0.0f ns after its status byte entered the chip",
+                     name, node, status & 8'hff, -fall, rise));
+    note($sformatf("%s to node %0d with core_rst_n low from %0.0f to %0.0f ns around its status byte: status 0x%02h",
+                   name, node, fall, rise, status & 8'hff));
+    ring_period = ring_load_period;
+  endtask
+
+  task automatic test_reset_writes();
+    int pixel_list[$];
+    int memory_tones[4] = '{1, 2, 3, 4};
+    int memory_kinds[4] = '{PIN_LOW, PIN_LOW, JUST_RISEN, AFTER_WINDOW};
+    int pixel_tones[2] = '{6, 7};
+    int snapshot_nodes[3] = '{0, 3, 4};
+    int value;
+    int earlier;
+    int start;
+    bit applied;
+
+    watchdog_ns = $realtime + 1.0e6;
+    if (!step_following)
+      random_delays(120.0);
+    // no noise, so only pulses fire, and tones 6 and 7 fire only once a pixel write lowers their threshold
+    default_lane_setup(0, 15, 0, 6000);
+    for (int t = 1; t < 8; t++) begin
+      paired_coefficients(t, 9000);
+      pixel_list.push_back(t);
+    end
+    foreach (pixel_tones[i])
+      board.pixels[0][pixel_tones[i]].threshold = 20000;
+    setup_run(4'h1, pixel_list, 4'h0);
+    ring_period = ring_load_period;
+
+    // snapshots, each to a node whose bank no snapshot has loaded since power-up
+    foreach (snapshot_nodes[i]) begin
+      int node = snapshot_nodes[i];
+      int address = node == 0 ? TOP_STATUS : LANE_SLOTS_FREE;
+      ring_read(node, address, earlier);
+      write_in_core_reset("SNAPSHOT", node, REG_SNAPSHOT, 0, node == 0 ? JUST_RISEN : PIN_LOW, applied);
+      ring_cycles(16);
+      ring_read(node, address, value);
+      if (applied && (node == 0 ? (!value[0] || value[7:4] != 0) : value[15:0] != 16'hffff))
+        fail($sformatf("node %0d 0x%04h reads 0x%08h after a SNAPSHOT taken across a core reset", node, address, value));
+      else if (!applied && earlier == 0 && value != 0)
+        fail($sformatf("node %0d 0x%04h reads 0x%08h after a refused SNAPSHOT", node, address, value));
+    end
+
+    // coefficient words of the probe tones
+    foreach (memory_tones[i]) begin
+      int tone = memory_tones[i];
+      int macro = random_range(0, 5);
+      longint unsigned word = {random_word(), random_word()};
+      ring_write(0, REG_MEM_ADDR, (tone << 3) | macro);
+      ring_write(0, REG_MEM_DATA_LO, word[31:0]);
+      write_in_core_reset("MEM_DATA_HI", 0, REG_MEM_DATA_HI, word[63:32], memory_kinds[i], applied);
+      if (applied) begin
+        board.memory.apply_coef_word(tone, macro, word);
+        board.memory_changed();
+        expected_mem_writes[0]++;
+      end
+      read_one(0, TOP_MEM_WRITES, value);
+      if (value != expected_mem_writes[0])
+        fail($sformatf("top MEM_WRITES %0d after a MEM_DATA_HI with status %s across a core reset",
+                       value, applied ? "done" : "refused"));
+    end
+
+    // thresholds of tones 6 and 7 on the disabled lane 0
+    foreach (pixel_tones[i]) begin
+      int tone = pixel_tones[i];
+      int data = (board.pixels[0][tone].baseline << 16) | 400;
+      ring_write(1, REG_PIXEL_ADDR, tone);
+      write_in_core_reset("PIXEL_DATA", 1, REG_PIXEL_DATA, data, PIN_LOW, applied);
+      if (applied) begin
+        apply_load(1, LOAD_PIXEL, tone, 0, data);
+        expected_mem_writes[1]++;
+      end
+      check_pixel_address(tone + applied, $sformatf("a PIXEL_DATA with status %s across a core reset",
+                                                     applied ? "done" : "refused"));
+      read_one(1, LANE_MEM_WRITES, value);
+      if (value != expected_mem_writes[1])
+        fail($sformatf("lane 0 MEM_WRITES %0d after a PIXEL_DATA with status %s across a core reset",
+                       value, applied ? "done" : "refused"));
+    end
+    board.pixels_dirty[0] = 1;
+    // whether a refusal under reset counts in RING_REFUSED is not laid down
+    ring_refused_known = 0;
+
+    // the probes fit with the coefficients that the statuses give, and tones 6 and 7 fire only if lowered
+    ring_period = 50.0;
+    enable_with_probes(4'h1, "lane 0 after writes across core resets");
+    start = board.open[0].first_hi + 1;
+    foreach (pixel_tones[i])
+      add_pulse(0, pixel_tones[i], start, 9000);
+    wait_until(tone_time(0, start + 26, 0));
+    final_checks(4'h1, 0);
+  endtask
+
+  // Pixel state of several lanes goes out interleaved by lane, so each node sees a request every few
+  // packets and the fast ring refuses none of them.
+  task automatic load_pixels_fast(bit [3:0] lanes);
+    real period = ring_period;
+    ring_period = fast_ring_period;
+    load_pixels(lanes);
+    ring_period = period;
+  endtask
+
+  // power-up, configuration and pixel state of all four lanes, with the clocks held
+  task automatic setup_quiet_lanes();
+    start_lanes();
+    power_up();
+    hold_lane_clocks(1);
+    ring_period = ring_load_period;
+    configure_lanes(4'hf);
+    load_pixels_fast(4'hf);
+    ring_period = 50.0;
+  endtask
+
+  // lane state and counters until the lane is back in RUN
+  task automatic wait_lane_run(int lane, int tries, output int values[$]);
+    int addresses[$] = '{LANE_STATE, LANE_ALIGN_ERRORS, LANE_DROPOUTS};
+    for (int i = 0; i < tries; i++) begin
+      read_bank(lane + 1, addresses, values);
+      if (values[0][2:0] == STATE_RUN)
+        return;
+      wait_ns(FRAME_PERIOD / 2.0);
+    end
+  endtask
+
+  // lane clocks that stop right after a frame mark
+
+  // The last rising edge before the stop samples tone 0, and the clock runs again about two frames
+  // later with the word that lies gap words ahead of the lane's next mark.
+  task automatic stop_after_mark(int lane, int gap);
+    int frame = frame_for(lane, 0, $realtime + 20.0);
+    longint mark = longint'(frame) * TONES;
+    longint restart = mark + 2 * TONES - gap;
+    real t = plan[lane].sample_time(mark) + 3.0;
+    wait_until(t);
+    set_lane_running(lane, 0);
+    board.close_episode(lane, t, t, 1);
+    dropouts_expected[lane]++;
+    // the first edge after the restart samples the word two after the one due at the restart
+    wait_until(plan[lane].sample_time(restart - 2) + 5.0);
+    set_lane_running(lane, 1);
+    void'(board.open_episode(lane, $realtime, $sformatf("lane %0d after a stop on its mark, %0d words ahead of the next",
+                                                        lane, gap), 0.0));
+  endtask
+
+  localparam int MARK_STOPS = 8;
+
+  task automatic test_mark_stops();
+    int pixel_list[$];
+    int gaps[MARK_STOPS];
+    int values[$];
+    int last_frame = 0;
+
+    watchdog_ns = $realtime + 1.0e6;
+    if (!step_following)
+      random_delays(120.0);
+    for (int k = 0; k < LANES; k++) begin
+      default_lane_setup(k, 6, 40, 6000);
+      fixed_point_lane(k);
+      paired_coefficients(k * TONES + 40, 9000);
+      pixel_list.push_back(k * TONES + 40);
+    end
+    setup_quiet_lanes();
+    ring_period = ring_load_period;
+    load_coefficients(pixel_list);
+    ring_period = 50.0;
+    hold_lane_clocks(0);
+    enable_lanes_begin(4'hf, "mark stops start");
+    enable_lanes_end();
+    wait_ns(4.0 * FRAME_PERIOD);
+
+    // gaps from 5 to 35 words, one from each eighth of the range, in a random order
+    for (int i = 0; i < MARK_STOPS; i++)
+      gaps[i] = 5 + (30 * i) / MARK_STOPS + random_range(0, 30 / MARK_STOPS);
+    for (int i = MARK_STOPS - 1; i > 0; i--) begin
+      int j = random_range(0, i);
+      int swap = gaps[i];
+      gaps[i] = gaps[j];
+      gaps[j] = swap;
+    end
+
+    // two stops on every lane, and after its second a pulse that shows the frame index it rejoined on
+    for (int i = 0; i < MARK_STOPS; i++) begin
+      int lane = i % LANES;
+      stop_after_mark(lane, gaps[i]);
+      // the lane's first mark after the restart joins it at the set's next frame boundary
+      wait_ns(real'(gaps[i]) * LANE_PERIOD + 400.0);
+      ring_period = ring_load_period;
+      wait_lane_run(lane, 8, values);
+      ring_period = 50.0;
+      if (values[0][2:0] != STATE_RUN)
+        fail($sformatf("lane %0d STATE %0d, not back in RUN after a stop on its mark %0d words ahead of the next",
+                       lane, values[0][2:0], gaps[i]));
+      if (values[1] != 0 || values[2] != dropouts_expected[lane])
+        fail($sformatf("lane %0d ALIGN_ERRORS %0d and DROPOUTS %0d after a stop on its mark %0d words ahead of the next, expected 0 and %0d",
+                       lane, values[1], values[2], gaps[i], dropouts_expected[lane]));
+      if (i >= MARK_STOPS - LANES) begin
+        last_frame = board.open[lane].first_hi + 1;
+        add_pulse(lane, 40, last_frame, 9000);
+      end
+    end
+    wait_until(tone_time(3, last_frame + 26, 0));
+    final_checks(4'hf, 0);
+  endtask
+
+  // three lane clocks that stop together
+
+  localparam int THREE_STOP_ROUNDS = 20;
+
+  // STATUS and lane 0's counters from one train of packets
+  task automatic poll_lane_zero(output int status, output int values[3]);
+    int addresses[3] = '{LANE_OVERFLOWS, LANE_ALIGN_ERRORS, LANE_STATE};
+    int snaps[2];
+    int reads[4];
+    int result;
+    int value;
+    snaps[0] = u_ring.send(1, 0, REG_SNAPSHOT, 0, 0);
+    snaps[1] = u_ring.send(1, 1, REG_SNAPSHOT, 0, 32);
+    reads[0] = u_ring.send(0, 0, TOP_STATUS, 0, 0);
+    for (int j = 0; j < 3; j++)
+      reads[j + 1] = u_ring.send(0, 1, addresses[j], 0, 0);
+    for (int i = 0; i < 2; i++) begin
+      u_ring.wait_packet(snaps[i], result, value);
+      if (result < 0 || result[2:0] != 3'b001)
+        fail($sformatf("snapshot of node %0d for a poll: status %0d", i, result));
+    end
+    for (int j = 0; j < 4; j++) begin
+      u_ring.wait_packet(reads[j], result, value);
+      if (result < 0 || result[2:0] != 3'b001)
+        fail($sformatf("poll read %0d: status %0d", j, result));
+      if (j == 0)
+        status = value;
+      else
+        values[j - 1] = value;
+    end
+  endtask
+
+  task automatic test_three_stops();
+    int status;
+    int values[3];
+    int overflows = 0;
+    int errors = 0;
+
+    watchdog_ns = $realtime + 1.0e6;
+    // Lane 0 is the earliest lane, 110 to 120 ns ahead of the others. The clocks are held while the
+    // delays change, so each source starts again on its new grid.
+    start_lanes();
+    hold_lane_clocks(1);
+    wait_ns(20.0);
+    plan[0].delay = random_real(0.0, 5.0);
+    for (int k = 1; k < LANES; k++)
+      plan[k].delay = plan[0].delay + random_real(110.0, 120.0);
+    for (int k = 0; k < LANES; k++) begin
+      default_lane_setup(k, 6, 40, 6000);
+      fixed_point_lane(k);
+    end
+    setup_quiet_lanes();
+    hold_lane_clocks(0);
+    enable_lanes_begin(4'hf, "three stops start");
+    enable_lanes_end();
+    wait_ns(4.0 * FRAME_PERIOD);
+
+    ring_period = ring_load_period;
+    for (int round = 0; round < THREE_STOP_ROUNDS; round++) begin
+      // lane 1 stops on one of the first 32 words of a frame
+      int tone = random_range(0, 31);
+      longint w = longint'(frame_for(1, tone, $realtime + 50.0)) * TONES + tone;
+      real stop[LANES];
+      stop[1] = plan[1].sample_time(w) + 3.0;
+      stop[2] = stop[1] + random_real(0.0, 12.0) * core_period;
+      stop[3] = stop[2] + random_real(0.0, 12.0) * core_period;
+      for (int k = 1; k < LANES; k++) begin
+        wait_until(stop[k]);
+        set_lane_running(k, 0);
+        board.close_episode(k, stop[k], stop[k] + LANE_PERIOD, 1);
+        dropouts_expected[k]++;
+      end
+      for (int k = 1; k < LANES; k++) begin
+        wait_until(stop[k] + 3000.0);
+        set_lane_running(k, 1);
+        void'(board.open_episode(k, $realtime, $sformatf("lane %0d after three stopped clocks, round %0d", k, round),
+                                 0.0));
+      end
+
+      // lanes 1 to 3 rejoin on their first marks after the restart, and lane 0 took every word meanwhile
+      for (int k = 1; k < LANES; k++)
+        wait_until(tone_time(k, frame_for(k, 0, stop[k] + 3000.0), 0) + 400.0);
+      for (int tries = 0; tries < 8; tries++) begin
+        poll_lane_zero(status, values);
+        if (status[7:4] == 4'hf)
+          break;
+        wait_ns(FRAME_PERIOD / 2.0);
+      end
+      if (status[7:4] != 4'hf)
+        fail($sformatf("lanes 0x%1h in the set after round %0d of three stopped clocks", status[7:4], round));
+      if (values[0] != overflows || values[1] != errors)
+        fail($sformatf("lane 0 OVERFLOWS %0d and ALIGN_ERRORS %0d after round %0d of three stopped clocks, %0d and %0d before",
+                       values[0], values[1], round, overflows, errors));
+      if (values[2][2:0] != STATE_RUN)
+        fail($sformatf("lane 0 STATE %0d after round %0d of three stopped clocks", values[2][2:0], round));
+      overflows = values[0];
+      errors = values[1];
+    end
+    for (int k = 0; k < LANES; k++)
+      check_lane_counters(k, 1, 1);
+    check_top_counters(1, 4'hf);
+    ring_period = 50.0;
+  endtask
+
+  // Steps that follow another run (+ring_rules and the others above) start from a second power-up with
   // a new model, since the run before has already been judged. The lane sources keep running, so their
   // delays stay.
   task automatic new_step(string label);
@@ -3881,6 +4379,26 @@ module tb_dipper_pep;
       test_overflow();
       judge_step();
     end
+    if (refused_reset_after) begin
+      new_step("refused reset");
+      test_refused_reset();
+      judge_step();
+    end
+    if (reset_writes_after) begin
+      new_step("reset writes");
+      test_reset_writes();
+      judge_step();
+    end
+    if (mark_stops_after) begin
+      new_step("mark stops");
+      test_mark_stops();
+      judge_step();
+    end
+    if (three_stops_after) begin
+      new_step("three stops");
+      test_three_stops();
+      judge_step();
+    end
   endtask
 
   // run selection
@@ -3905,6 +4423,14 @@ module tb_dipper_pep;
       aborts_after = 1;
     if ($test$plusargs("overflow"))
       overflow_after = 1;
+    if ($test$plusargs("refused_reset"))
+      refused_reset_after = 1;
+    if ($test$plusargs("reset_writes"))
+      reset_writes_after = 1;
+    if ($test$plusargs("mark_stops"))
+      mark_stops_after = 1;
+    if ($test$plusargs("three_stops"))
+      three_stops_after = 1;
     if ($value$plusargs("dump=%s", text))
       void'($sscanf(text, "%d,%d", trace_lane, trace_tone));
     seed_random(seed);
@@ -3926,6 +4452,7 @@ module tb_dipper_pep;
       "overflow": selected = 1;
       "ring_rules": selected = 1;
       "aborts": selected = 1;
+      "refused_reset", "reset_writes", "mark_stops", "three_stops": selected = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -3951,5 +4478,9 @@ module tb_dipper_pep;
   initial begin wait (selected); if (test_name == "overflow") begin test_overflow(); finish_run(); end end
   initial begin wait (selected); if (test_name == "ring_rules") begin test_ring_rules(); finish_run(); end end
   initial begin wait (selected); if (test_name == "aborts") begin test_aborts(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "refused_reset") begin test_refused_reset(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "reset_writes") begin test_reset_writes(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "mark_stops") begin test_mark_stops(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "three_stops") begin test_three_stops(); finish_run(); end end
 
 endmodule
