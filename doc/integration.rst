@@ -336,7 +336,8 @@ Each domain has its own active-low reset pin, which the block synchronizes
 itself. The resets may be asserted at any time and in any order, alone or
 together, and each reset alone has the effect that the specification gives
 (specification, "Resets"). A reset must stay low for at least its minimum
-low time with the clocks that it reaches running.
+low time with the clocks that it reaches running, the ring clock included
+for ``core_rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +348,10 @@ low time with the clocks that it reaches running.
    * - ``core_rst_n``
      - 200 ns (four ring cycles)
      - ``evt_valid`` stays low for two core cycles (interface description,
-       "Event stream")
+       "Event stream"). Ring writes that need the core domain are refused
+       until two or three ring cycles after the release, and at a lane node
+       until its configuration copy has crossed (interface description,
+       "Control ring")
    * - ``laneK_rst_n``
      - 40 ns (four lane cycles)
      - the two lane words that follow the release are not taken (interface

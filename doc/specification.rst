@@ -213,8 +213,11 @@ lane's last words, lanes whose clocks stop within a few cycles of each other
 drop out together, and the earliest lane's buffer stays within its depth.
 The first word that a lane writes after its clock starts again was sampled
 before the stop, and the words sent during the stop are missing behind it.
-That word is discarded, by the flush of ``OFF`` or ``SWEEP`` or by
-``HUNT``, so the lane rejoins on a frame mark sent after the restart.
+Outside ``RUN`` that word is discarded, by the flush of ``OFF`` or
+``SWEEP`` or by ``HUNT``, so the lane rejoins on a frame mark sent after the
+restart. A lane in ``RUN`` whose clock starts again before it has dropped
+out takes that word, and the gap behind it then counts as an alignment
+error.
 
 A reset reaches the core side of a lane two or three core cycles after its
 pin falls, and in that time the buffer's pointers may already have been

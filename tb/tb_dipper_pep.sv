@@ -4102,7 +4102,7 @@ module tb_dipper_pep;
                        value, applied ? "done" : "refused"));
     end
     board.pixels_dirty[0] = 1;
-    // whether a refusal under reset counts in RING_REFUSED is not laid down
+    // RING_REFUSED is left to the refused_reset run
     ring_refused_known = 0;
 
     // the probes fit with the coefficients that the statuses give, and tones 6 and 7 fire only if lowered
