@@ -860,3 +860,124 @@ the clock tree. Area is the standard-cell area without fill, in um2.
      - 0
      - 534,989
      - SIGNOFF PASS; power 92.815 mW
+   * - 85
+     - pep_lane
+     - sign-off, working build at 38c5c01
+     - +1.290
+     - 0
+     - +0.051
+     - \-
+     - 0
+     - 403,102
+     - SIGNOFF FAIL (record)
+   * - 86
+     - dipper_pep
+     - sign-off, working build at 38c5c01
+     - +1.022
+     - 0
+     - +0.014
+     - \-
+     - 0
+     - 536,211
+     - SIGNOFF FAIL (levels, record); power 92.125 mW
+   * - 87
+     - pep_lane_compact
+     - sign-off, working build at 38c5c01
+     - +1.101
+     - 0
+     - +0.073
+     - \-
+     - 0
+     - 405,462
+     - SIGNOFF FAIL (record)
+   * - 88
+     - pep_lane and pep_lane_compact
+     - clean sign-off at 4fb3c4e, two attempts side by side (stopped)
+     - +1.290 and +1.101
+     - 0
+     - +0.051 and +0.073
+     - \-
+     - 0
+     - \-
+     - stopped: the out-of-memory killer ended Verilator builds of
+       coverage, power and ir; `RTL repairs <26-rtl-repairs-4-1.rst>`_
+   * - 89
+     - pep_lane
+     - clean sign-off at 4fb3c4e
+     - +1.290
+     - 0
+     - +0.051
+     - \-
+     - 0
+     - 403,102
+     - SIGNOFF PASS
+   * - 90
+     - dipper_pep
+     - clean sign-off at 4fb3c4e
+     - +1.022
+     - 0
+     - +0.014
+     - \-
+     - 0
+     - 536,211
+     - SIGNOFF PASS; power 92.125 mW
+   * - 91
+     - pep_lane_126
+     - clean sign-off at 4fb3c4e
+     - +1.290
+     - 0
+     - +0.051
+     - \-
+     - 0
+     - 403,102
+     - SIGNOFF PASS
+   * - 92
+     - dipper_pep_126
+     - clean sign-off at 4fb3c4e
+     - +0.232
+     - 0
+     - +0.014
+     - \-
+     - 0
+     - 536,211
+     - SIGNOFF PASS; power 90.151 mW
+   * - 93
+     - pep_lane_compact
+     - clean sign-off at 4fb3c4e
+     - +1.101
+     - 0
+     - +0.073
+     - \-
+     - 0
+     - 405,462
+     - SIGNOFF PASS
+   * - 94
+     - dipper_pep_compact
+     - clean sign-off at 4fb3c4e
+     - +1.306
+     - 0
+     - +0.049
+     - \-
+     - 0
+     - 542,551
+     - SIGNOFF FAIL (electrical); power 93.217 mW
+   * - 95
+     - pep_lane_compact_126
+     - clean sign-off at 4fb3c4e
+     - +0.840
+     - 0
+     - +0.073
+     - \-
+     - 0
+     - 405,462
+     - SIGNOFF PASS
+   * - 96
+     - dipper_pep_compact_126
+     - clean sign-off at 4fb3c4e
+     - +0.516
+     - 0
+     - +0.049
+     - \-
+     - 0
+     - 542,551
+     - SIGNOFF FAIL (electrical); power 91.279 mW
