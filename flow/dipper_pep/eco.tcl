@@ -28,18 +28,33 @@ check_placement -verbose -report_file_name $reports/5_3_eco.placement
 fill_rows {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 detailed_route -output_drc $reports/5_3_eco.drc.rpt -verbose 1
 
-# Hold buffers and the router's detours can take a few long nets past their slew and load limits
-# again, which sign-off reads with 12% more capacitance, so the routed nets are extracted once more
-# and any such net repaired and routed again.
-extract_routed $dir/5_3_eco_limits.spef
-report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco.limits_routed.rpt
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 30 -cap_margin 30 {*}$scan_enable_repair_options
-detailed_placement
-global_route -end_incremental
-fill_rows {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-detailed_route -output_drc $reports/5_3_eco.drc.rpt -verbose 1
+# Hold buffers and the router's detours can take a few long nets past their limits again, which
+# sign-off reads with 12% more capacitance. A limit repair can in turn speed up a hold path: a
+# buffered output leaves its near loads on a sharper edge. So each round extracts the routed nets,
+# repairs both and routes again. The first round runs whatever the extraction shows; further rounds
+# run until the limits are met and hold keeps 0.05 ns at the fast corner, which covers the 0.02 ns
+# that the metal fill costs the fitters' scan paths.
+set hold_floor 0.05
+for {set round 1} {1} {incr round} {
+    extract_routed $dir/5_3_eco_limits.spef
+    set violators [limit_violators $reports/5_3_eco.limits_round$round.rpt]
+    set hold [sta::worst_slack -min]
+    puts [format "eco round %d: %d limit violators, hold %.3f ns" $round [llength $violators] $hold]
+    if {$round > 1 && ![llength $violators] && $hold >= $hold_floor} break
+    if {$round == 4} {
+        close_stage 5_3_eco
+        stage_fail "after [expr {$round - 1}] rounds: [llength $violators] limit violators, hold $hold ns"
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin 30 -cap_margin 30 {*}$scan_enable_repair_options
+    repair_timing -hold -hold_margin 0.1
+    detailed_placement
+    global_route -end_incremental
+    fill_rows {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    detailed_route -output_drc $reports/5_3_eco.drc.rpt -verbose 1
+}
 
 close_stage 5_3_eco
 set die [[ord::get_db_block] getDieArea]

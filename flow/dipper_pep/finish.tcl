@@ -21,3 +21,6 @@ write_flat_clock_arrivals $reports/6_final.flat_clocks $partition $partition_clo
 write_stage_reports 6_final $reports
 write_stage_summary 6_final $reports/6_final.summary \
     [dict create antenna_violations [check_antennas -report_file $reports/6_final.antenna.rpt]] $partition
+
+# the stage stands only with every limit met
+check_limits $reports/6_final.limits.rpt

@@ -138,3 +138,39 @@ proc check_supplies {report} {
     close $out
     if {[llength $faults]} { stage_fail "[llength $faults] supply faults:\n[join [lrange $faults 0 19] \n]" }
 }
+
+# Violators of the slew, capacitance and fanout limits, as listed in the report. The memories'
+# Liberty gives every data output a capacitance limit of 6.4e-14 pF, which no wire meets, so those
+# entries are left to sign-off.
+proc limit_violators {report} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+    set in [open $report r]
+    set lines [split [read $in] \n]
+    close $in
+    set section ""
+    set violators {}
+    foreach line $lines {
+        set line [string trim $line]
+        if {$line eq "" || [string match ---* $line] || [regexp {^Pin\s+Limit\s} $line]} continue
+        if {$line in {{max slew} {max capacitance} {max fanout}}} {
+            set section $line
+            continue
+        }
+        if {$section eq "" || ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> pin]} {
+            stage_fail "unread line in $report: $line"
+        }
+        if {$section eq "max capacitance" && [regexp {/[AB]_DOUT\[\d+\]$} $pin]} {
+            set inst [sta::sta_to_db_inst [[get_pins $pin] instance]]
+            if {[[$inst getMaster] isBlock]} continue
+        }
+        lappend violators "$section: $pin"
+    }
+    return $violators
+}
+
+proc check_limits {report} {
+    set violators [limit_violators $report]
+    if {[llength $violators]} {
+        stage_fail "[llength $violators] slew, capacitance or fanout violators (see $report):\n[join [lrange $violators 0 19] \n]"
+    }
+}
