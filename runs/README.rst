@@ -981,3 +981,103 @@ the clock tree. Area is the standard-cell area without fill, in um2.
      - 0
      - 542,551
      - SIGNOFF FAIL (electrical); power 91.279 mW
+   * - 97
+     - dipper_pep_126
+     - sign-off ``--only timing,electrical``, working build at 475ae42
+     - +0.233
+     - 0
+     - +0.127
+     - \-
+     - \-
+     - \-
+     - SIGNOFF PARTIAL; `ECO closing <27-eco-closing-4-2.rst>`_
+   * - 98
+     - dipper_pep_compact_126
+     - sign-off ``--only timing,electrical``, working build at 475ae42
+     - +0.482
+     - 0
+     - +0.113
+     - \-
+     - \-
+     - \-
+     - SIGNOFF PARTIAL, no slew item failed
+   * - 99
+     - pep_lane
+     - clean sign-off at 475ae42
+     - +1.290
+     - 0
+     - +0.051
+     - \-
+     - 0
+     - 403,102
+     - SIGNOFF PASS
+   * - 100
+     - dipper_pep
+     - clean sign-off at 475ae42
+     - +1.023
+     - 0
+     - +0.127
+     - \-
+     - 0
+     - 536,573
+     - SIGNOFF PASS; power 92.125 mW
+   * - 101
+     - pep_lane_126
+     - clean sign-off at 475ae42
+     - +1.290
+     - 0
+     - +0.051
+     - \-
+     - 0
+     - 403,102
+     - SIGNOFF PASS
+   * - 102
+     - dipper_pep_126
+     - clean sign-off at 475ae42
+     - +0.233
+     - 0
+     - +0.127
+     - \-
+     - 0
+     - 536,573
+     - SIGNOFF PASS; power 90.151 mW
+   * - 103
+     - pep_lane_compact
+     - clean sign-off at 475ae42
+     - +1.101
+     - 0
+     - +0.073
+     - \-
+     - 0
+     - 405,462
+     - SIGNOFF PASS
+   * - 104
+     - dipper_pep_compact
+     - clean sign-off at 475ae42
+     - +1.272
+     - 0
+     - +0.113
+     - \-
+     - 0
+     - 543,220
+     - SIGNOFF PASS; power 93.218 mW
+   * - 105
+     - pep_lane_compact_126
+     - clean sign-off at 475ae42
+     - +0.840
+     - 0
+     - +0.073
+     - \-
+     - 0
+     - 405,462
+     - SIGNOFF PASS
+   * - 106
+     - dipper_pep_compact_126
+     - clean sign-off at 475ae42
+     - +0.482
+     - 0
+     - +0.113
+     - \-
+     - 0
+     - 543,220
+     - SIGNOFF PASS; power 91.279 mW

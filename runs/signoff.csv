@@ -11,19 +11,19 @@ dipper_pep,bench_stress_random_drop_pct,1.515
 dipper_pep,bench_words_lost,0
 dipper_pep,bench_workload_end_ns,1.12027e+06
 dipper_pep,bench_workload_start_ns,620266
-dipper_pep,cell_area_um2,536211
+dipper_pep,cell_area_um2,536573
 dipper_pep,core_area_um2,1.01018e+07
 dipper_pep,die_area_um2,1.03551e+07
 dipper_pep,excepted_endpoints,528
 dipper_pep,exceptions,17
-dipper_pep,hold_slack_ns,0.013728
+dipper_pep,hold_slack_ns,0.126881
 dipper_pep,max_delays_ns,5
 dipper_pep,period_ns,8.695
-dipper_pep,power_mw,92.1254
-dipper_pep,setup_slack_ns,1.02181
+dipper_pep,power_mw,92.1251
+dipper_pep,setup_slack_ns,1.02252
 dipper_pep,synth_cells,16781
 dipper_pep,timed_endpoints,25504
-dipper_pep,wire_length_um,2.97942e+06
+dipper_pep,wire_length_um,2.97708e+06
 dipper_pep_126,bench_deskew_align_fails,12
 dipper_pep_126,bench_fit_cycles,16
 dipper_pep_126,bench_pair_cycles,32
@@ -36,19 +36,19 @@ dipper_pep_126,bench_stress_random_drop_pct,1.515
 dipper_pep_126,bench_words_lost,0
 dipper_pep_126,bench_workload_end_ns,1.12027e+06
 dipper_pep_126,bench_workload_start_ns,620266
-dipper_pep_126,cell_area_um2,536211
+dipper_pep_126,cell_area_um2,536573
 dipper_pep_126,core_area_um2,1.01018e+07
 dipper_pep_126,die_area_um2,1.03551e+07
 dipper_pep_126,excepted_endpoints,528
 dipper_pep_126,exceptions,17
-dipper_pep_126,hold_slack_ns,0.013728
+dipper_pep_126,hold_slack_ns,0.126881
 dipper_pep_126,max_delays_ns,5
 dipper_pep_126,period_ns,7.905
-dipper_pep_126,power_mw,90.1513
-dipper_pep_126,setup_slack_ns,0.231809
+dipper_pep_126,power_mw,90.1508
+dipper_pep_126,setup_slack_ns,0.232521
 dipper_pep_126,synth_cells,16781
 dipper_pep_126,timed_endpoints,25504
-dipper_pep_126,wire_length_um,2.97942e+06
+dipper_pep_126,wire_length_um,2.97708e+06
 dipper_pep_compact,bench_deskew_align_fails,12
 dipper_pep_compact,bench_fit_cycles,16
 dipper_pep_compact,bench_pair_cycles,32
@@ -61,19 +61,19 @@ dipper_pep_compact,bench_stress_random_drop_pct,1.515
 dipper_pep_compact,bench_words_lost,0
 dipper_pep_compact,bench_workload_end_ns,1.12027e+06
 dipper_pep_compact,bench_workload_start_ns,620266
-dipper_pep_compact,cell_area_um2,542551
+dipper_pep_compact,cell_area_um2,543220
 dipper_pep_compact,core_area_um2,5.5632e+06
 dipper_pep_compact,die_area_um2,8.66122e+06
 dipper_pep_compact,excepted_endpoints,528
 dipper_pep_compact,exceptions,17
-dipper_pep_compact,hold_slack_ns,0.049439
+dipper_pep_compact,hold_slack_ns,0.113467
 dipper_pep_compact,max_delays_ns,5
 dipper_pep_compact,period_ns,8.695
-dipper_pep_compact,power_mw,93.2169
-dipper_pep_compact,setup_slack_ns,1.30589
+dipper_pep_compact,power_mw,93.2178
+dipper_pep_compact,setup_slack_ns,1.27232
 dipper_pep_compact,synth_cells,16781
 dipper_pep_compact,timed_endpoints,25504
-dipper_pep_compact,wire_length_um,2.91011e+06
+dipper_pep_compact,wire_length_um,2.91048e+06
 dipper_pep_compact_126,bench_deskew_align_fails,12
 dipper_pep_compact_126,bench_fit_cycles,16
 dipper_pep_compact_126,bench_pair_cycles,32
@@ -86,19 +86,19 @@ dipper_pep_compact_126,bench_stress_random_drop_pct,1.515
 dipper_pep_compact_126,bench_words_lost,0
 dipper_pep_compact_126,bench_workload_end_ns,1.12027e+06
 dipper_pep_compact_126,bench_workload_start_ns,620266
-dipper_pep_compact_126,cell_area_um2,542551
+dipper_pep_compact_126,cell_area_um2,543220
 dipper_pep_compact_126,core_area_um2,5.5632e+06
 dipper_pep_compact_126,die_area_um2,8.66122e+06
 dipper_pep_compact_126,excepted_endpoints,528
 dipper_pep_compact_126,exceptions,17
-dipper_pep_compact_126,hold_slack_ns,0.049439
+dipper_pep_compact_126,hold_slack_ns,0.113467
 dipper_pep_compact_126,max_delays_ns,5
 dipper_pep_compact_126,period_ns,7.905
-dipper_pep_compact_126,power_mw,91.2786
-dipper_pep_compact_126,setup_slack_ns,0.515887
+dipper_pep_compact_126,power_mw,91.2794
+dipper_pep_compact_126,setup_slack_ns,0.482319
 dipper_pep_compact_126,synth_cells,16781
 dipper_pep_compact_126,timed_endpoints,25504
-dipper_pep_compact_126,wire_length_um,2.91011e+06
+dipper_pep_compact_126,wire_length_um,2.91048e+06
 pep_lane,bench_deskew_align_fails,12
 pep_lane,bench_fit_cycles,16
 pep_lane,bench_pair_cycles,32
