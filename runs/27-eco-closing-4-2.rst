@@ -157,3 +157,29 @@ folder, beside the clean builds and the first sign-off run.
 
 The second round's repairs cost the compact top 0.034 ns of setup at both
 grades and added 362 and 669 um2 of cell area to the two tops.
+
+Release runs
+------------
+
+The release runs (``signoff run --release``) followed in the clean clones,
+one at a time, once the compact outline's last clean sign-off run had ended.
+The standard outline's four passed from 19:15 to 20:29 UTC, in 17 to 19
+minutes each::
+
+   SIGNOFF PASS pep_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dipper_pep: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS pep_lane_126: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dipper_pep_126: 31 passed; not applicable: frozen, rebuilt, faults
+
+Each left about 6.5 GB in its output folder, and with both clean builds on
+the disk the first compact run, ``pep_lane_compact``, stopped when the disk
+filled. Its mutants and bench checks ended in errors and the command in a
+Python traceback, after 22 checks had passed. The standard runs' folders
+were removed, their reports kept, and the release runs of the two compact
+tops followed, each folder removed after its run::
+
+   SIGNOFF PASS dipper_pep_compact: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS dipper_pep_compact_126: 31 passed; not applicable: frozen, rebuilt, faults
+
+The release runs of ``pep_lane_compact`` and ``pep_lane_compact_126`` were
+not made again. Their clean sign-off runs passed on the same layout.

@@ -1081,3 +1081,73 @@ the clock tree. Area is the standard-cell area without fill, in um2.
      - 0
      - 543,220
      - SIGNOFF PASS; power 91.279 mW
+   * - 107
+     - pep_lane
+     - release run at 475ae42
+     - +1.290
+     - 0
+     - +0.051
+     - \-
+     - 0
+     - 403,102
+     - SIGNOFF PASS
+   * - 108
+     - dipper_pep
+     - release run at 475ae42
+     - +1.023
+     - 0
+     - +0.127
+     - \-
+     - 0
+     - 536,573
+     - SIGNOFF PASS; power 92.125 mW
+   * - 109
+     - pep_lane_126
+     - release run at 475ae42
+     - +1.290
+     - 0
+     - +0.051
+     - \-
+     - 0
+     - 403,102
+     - SIGNOFF PASS
+   * - 110
+     - dipper_pep_126
+     - release run at 475ae42
+     - +0.233
+     - 0
+     - +0.127
+     - \-
+     - 0
+     - 536,573
+     - SIGNOFF PASS; power 90.151 mW
+   * - 111
+     - pep_lane_compact
+     - release run at 475ae42 (stopped)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - stopped: the disk filled; mutants and bench in error
+   * - 112
+     - dipper_pep_compact
+     - release run at 475ae42
+     - +1.272
+     - 0
+     - +0.113
+     - \-
+     - 0
+     - 543,220
+     - SIGNOFF PASS; power 93.218 mW
+   * - 113
+     - dipper_pep_compact_126
+     - release run at 475ae42
+     - +0.482
+     - 0
+     - +0.113
+     - \-
+     - 0
+     - 543,220
+     - SIGNOFF PASS; power 91.279 mW
