@@ -476,13 +476,19 @@ each names the check or run that covers its fix.
        ``MEM_DATA_HI``, ``PIXEL_DATA`` or ``SNAPSHOT`` write passes its
        node. The core reset holds the ring end of the handshake, whose busy
        flag then reads 0, so the node reports the write done, but its
-       request never crosses and the write is lost.
+       request never crosses and the write is lost. The same loss follows
+       when the status byte passes the node in the two ring cycles after
+       the fall, or just before it while the request is still crossing,
+       since the core end is reset two core edges after the fall and the
+       ring end sees the reset only on the third ring edge.
      - serious
      - The ring end refuses every write that needs the core domain while it
        sees the core side in reset, from at most three ring cycles after
-       ``core_rst_n`` falls until two or three after it rises
-       (specification, *Resets*).
-     - bench ``test=reset_sweep +reset_writes``
+       ``core_rst_n`` falls until two or three after it rises. A request
+       that it took on the five ring edges before then is passed across
+       again once the core side is back, so a write reported done is always
+       applied (specification, *Resets*).
+     - bench ``test=reset_sweep +reset_writes +write_sweep``
    * - RP3
      - A lane clock stops right after the edge that samples the frame mark
        and starts again about 2.6 us later. The capture register still holds

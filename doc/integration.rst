@@ -349,8 +349,10 @@ for ``core_rst_n``.
      - 200 ns (four ring cycles)
      - ``evt_valid`` stays low for two core cycles (interface description,
        "Event stream"). Ring writes that need the core domain are refused
-       until two or three ring cycles after the release, and at a lane node
-       until its configuration copy has crossed (interface description,
+       until two or three ring cycles after the release, then while a write
+       that the node took just before the reset crosses again, and at a
+       lane node until its configuration copy has crossed. Every write
+       reported done before the reset is applied (interface description,
        "Control ring")
    * - ``laneK_rst_n``
      - 40 ns (four lane cycles)

@@ -414,7 +414,7 @@ A packet is 8 bytes long.
      - 2
      - refused: set by the addressed node when the write needs the core
        domain and the node's previous request is still pending or the core
-       side is in reset
+       side is in reset; a refused write changes nothing
 
 The host sends byte 7 as 0. A write to a ring-side register takes effect at
 the end of the packet. A write that needs the core domain (memory data and
@@ -427,10 +427,13 @@ domain after every such write and after the end of any reset of the
 handshake. The copy is a request of the same handshake, so a memory data or
 ``SNAPSHOT`` write that reaches the node while the copy is in flight is
 refused like one that meets a pending memory request. A node also refuses
-such a write from at most three ring cycles after ``core_rst_n`` falls
-until two or three ring cycles after it rises. One that it took in the ring
-cycles before, and that the core domain has not applied, is lost with the
-reset (specification, *Resets*).
+such a write from the third ring edge after ``core_rst_n`` falls until two
+or three ring cycles after it rises. One that it took on the three ring
+edges before the fall or the two after it is passed to the core domain
+again once the reset ends, so it is applied and counted in ``MEM_WRITES``
+after the reset, and a ``SNAPSHOT`` is taken after the reset (specification,
+*Resets*). Until then later writes that need the core domain are refused
+as pending. A write reported done is always applied.
 
 ``MEM_ADDR``, ``MEM_DATA_LO``, ``PIXEL_ADDR`` and the configuration registers
 are ring-side registers and are never refused. A write that the status byte

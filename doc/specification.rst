@@ -90,7 +90,16 @@ core reset through a synchronizer of its own and acts on it only at ring
 edges, because ring registers that the core reset does not clear sample the
 handshake's busy flag. It is held from at most three ring cycles after
 ``core_rst_n`` falls until two or three ring cycles after it rises, and
-refuses every write that needs the core domain in that time.
+refuses every write that needs the core domain in that time. The core end
+is already in reset two core edges after the fall, so a request that the
+ring end took on one of the three ring edges before the fall or the two
+after it may never have crossed. The ring end keeps that request's word
+and passes it across again as soon as the core side is back, ahead of any
+other request. Such a write is applied after the reset and counted in
+``MEM_WRITES`` after the reset. It may also have been applied before the
+reset, with the same data. A write taken earlier is applied before the
+reset. A write reported done is therefore always applied, and a refused
+one changes nothing.
 
 .. list-table:: What a reset of one domain alone does
    :header-rows: 1
@@ -105,8 +114,8 @@ refuses every write that needs the core domain in that time.
        sends the whole configuration again, so each enabled lane sweeps its
        pixel state and the deskew aligns the lanes again. SRAM contents are
        kept. A write to ``SNAPSHOT``, ``MEM_DATA_HI`` or ``PIXEL_DATA``
-       that a node took before its ring end was held, and that the core
-       domain has not applied, is lost.
+       that a node took in the last five ring edges before its ring end
+       was held is applied after the reset.
    * - lane K
      - Flushes lane K's elastic buffer and takes the lane out of the aligned
        set. Its capturing windows are aborted, and its ``OVERFLOWS`` count

@@ -11,7 +11,9 @@ module pep_ring_bridge #(
     input  logic                     request_valid,
     input  logic [REQUEST_WIDTH-1:0] request_data,
     output logic                     request_busy,
+    output logic                     request_taken,
     output logic                     restarted,
+    output logic                     replayed,
     output logic                     core_valid,
     output logic [REQUEST_WIDTH-1:0] core_data
 );
@@ -23,6 +25,9 @@ module pep_ring_bridge #(
     logic                     acknowledge_sync;
     logic                     running_q;
     logic                     restarted_q;
+    logic                     replayed_q;
+    logic [4:0]               recent_q;
+    logic                     replay_q;
     logic                     accept;
     logic                     ring_hold_clk;
 
@@ -62,28 +67,43 @@ module pep_ring_bridge #(
 
     // ring end
     // a write that meets the core side in reset is refused, since its request could not cross
-    assign request_busy = (request_toggle_q ^ acknowledge_sync) || !core_up;
+    assign request_busy = (request_toggle_q ^ acknowledge_sync) || !core_up || replay_q;
     assign accept       = request_valid && !request_busy;
 
+    // The core end is reset two core edges after core_rst_n falls, but this end sees the reset only on
+    // the third ring edge. A request taken on the five ring edges before then may have been cut off at
+    // the core end, so the held word is passed across once more when the core side is back. Every
+    // request older than that was applied before the core end's reset.
     always_ff @(posedge ring_clk or negedge ring_side_rst_n) begin
         if (!ring_side_rst_n) begin
             request_toggle_q <= 1'b0;
             running_q        <= 1'b0;
             restarted_q      <= 1'b0;
+            replayed_q       <= 1'b0;
+            recent_q         <= 5'd0;
+            replay_q         <= 1'b0;
         end else if (!core_up) begin
             request_toggle_q <= 1'b0;
             running_q        <= 1'b0;
             restarted_q      <= 1'b0;
+            replayed_q       <= 1'b0;
+            recent_q         <= 5'd0;
+            replay_q         <= replay_q || recent_q != 5'd0;
         end else begin
             running_q   <= 1'b1;
             restarted_q <= !running_q;
-            if (accept) begin
+            replayed_q  <= !running_q && replay_q;
+            recent_q    <= {recent_q[3:0], accept};
+            replay_q    <= 1'b0;
+            if (accept || replay_q) begin
                 request_toggle_q <= !request_toggle_q;
             end
         end
     end
 
-    assign restarted = restarted_q;
+    assign request_taken = accept;
+    assign restarted     = restarted_q;
+    assign replayed      = replayed_q;
 
     pep_clock_gate u_ring_hold_gate (
         .clk        (ring_clk),

@@ -9,8 +9,10 @@ module pep_ring_snapshot #(
     input  logic             ring_clk,
     input  logic             ring_rst_n,
     input  logic             sent,
+    input  logic             taken,
     input  logic             request_busy,
     input  logic             restarted,
+    input  logic             replayed,
     output logic             bank_valid
 );
 
@@ -18,6 +20,7 @@ module pep_ring_snapshot #(
     logic [WIDTH-1:0] bank_q;
     logic             pending_q;
     logic             valid_q;
+    logic             held_q;
 
     // core bank
     // The bank has no reset, so that a core reset never changes it under a ring read. The ring side
@@ -36,6 +39,7 @@ module pep_ring_snapshot #(
     assign bank = bank_q;
 
     // the ring side reads the bank only after the acknowledge of its snapshot has come back
+    // a snapshot that the crossing passes across again after a core reset is waited for once more
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             pending_q <= 1'b0;
@@ -44,11 +48,20 @@ module pep_ring_snapshot #(
             pending_q <= 1'b1;
             valid_q   <= 1'b0;
         end else if (restarted) begin
-            pending_q <= 1'b0;
+            pending_q <= replayed && held_q;
             valid_q   <= 1'b0;
         end else if (pending_q && !request_busy) begin
             pending_q <= 1'b0;
             valid_q   <= 1'b1;
+        end
+    end
+
+    // the crossing holds a snapshot request
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            held_q <= 1'b0;
+        end else if (taken) begin
+            held_q <= sent;
         end
     end
 

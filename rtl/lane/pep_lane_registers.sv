@@ -38,7 +38,9 @@ module pep_lane_registers (
     logic                     request_valid;
     logic [REQUEST_WIDTH-1:0] request_data;
     logic                     request_busy;
+    logic                     request_taken;
     logic                     restarted;
+    logic                     replayed;
     logic                     core_valid;
     logic [REQUEST_WIDTH-1:0] core_data;
 
@@ -120,7 +122,9 @@ module pep_lane_registers (
         .request_valid  (request_valid),
         .request_data   (request_data),
         .request_busy   (request_busy),
+        .request_taken  (request_taken),
         .restarted      (restarted),
+        .replayed       (replayed),
         .core_valid     (core_valid),
         .core_data      (core_data)
     );
@@ -250,8 +254,10 @@ module pep_lane_registers (
         .ring_clk    (ring_clk),
         .ring_rst_n  (ring_side_rst_n),
         .sent        (snapshot_sent),
+        .taken       (request_taken),
         .request_busy(request_busy),
         .restarted   (restarted),
+        .replayed    (replayed),
         .bank_valid  (bank_valid)
     );
 

@@ -46,7 +46,9 @@ module pep_top_regs (
     logic                     request_valid;
     logic [REQUEST_WIDTH-1:0] request_data;
     logic                     request_busy;
+    logic                     request_taken;
     logic                     restarted;
+    logic                     replayed;
     logic                     core_valid;
     logic [REQUEST_WIDTH-1:0] core_data;
 
@@ -63,7 +65,9 @@ module pep_top_regs (
         .request_valid  (request_valid),
         .request_data   (request_data),
         .request_busy   (request_busy),
+        .request_taken  (request_taken),
         .restarted      (restarted),
+        .replayed       (replayed),
         .core_valid     (core_valid),
         .core_data      (core_data)
     );
@@ -230,8 +234,10 @@ module pep_top_regs (
         .ring_clk    (ring_clk),
         .ring_rst_n  (ring_side_rst_n),
         .sent        (write_sent && is_snapshot),
+        .taken       (request_taken),
         .request_busy(request_busy),
         .restarted   (restarted),
+        .replayed    (replayed),
         .bank_valid  (bank_valid)
     );
 
