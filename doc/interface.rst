@@ -372,6 +372,12 @@ number of cycles, and a byte appears on ``ring_dout`` at most 16 cycles after
 it was on ``ring_din``, so the host finds a returning packet by its start
 bit. Between packets the host sends idle bytes (0x00).
 
+A node acts on a byte, for example takes a write and sets the status bits
+of byte 7, two ring edges after the byte enters it. Counted from the rising
+edge of ``ring_clk`` at which the top's input register samples the byte off
+``ring_din``, the top node acts on the second ring edge, and ``u_lane0`` to
+``u_lane3`` on the fourth, sixth, eighth and tenth.
+
 A packet is 8 bytes long.
 
 .. list-table:: Ring packet

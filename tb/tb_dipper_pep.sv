@@ -260,6 +260,7 @@ module tb_dipper_pep;
   bit overflow_after = 0;
   bit refused_reset_after = 0;
   bit reset_writes_after = 0;
+  bit write_sweep_after = 0;
   bit mark_stops_after = 0;
   bit three_stops_after = 0;
   bit step_following = 0;
@@ -285,7 +286,7 @@ module tb_dipper_pep;
       end
     end
     if (ring_rules_after || aborts_after || overflow_after || refused_reset_after || reset_writes_after ||
-        mark_stops_after || three_stops_after)
+        write_sweep_after || mark_stops_after || three_stops_after)
       run_steps_after();
 `ifdef TB_N_FITTERS
     check_fitters();
@@ -409,7 +410,7 @@ module tb_dipper_pep;
   real snapshot_return_time = 0.0;
 
   // a snapshot read of several registers, recorded for the model check
-  task automatic read_bank(int node, int addresses[$], output int values[$]);
+  task automatic read_bank(int node, int addresses[$], output int values[$], input bit record = 1);
     int ids[$];
     int snap;
     int status;
@@ -440,7 +441,8 @@ module tb_dipper_pep;
       if (status < 0 || !status[0] || status[2:1] != 0)
         fail($sformatf("read of node %0d 0x%04h status %0d", node, addresses[i], status));
       values.push_back(value);
-      board.record_reading(node, addresses[i], value, taken);
+      if (record)
+        board.record_reading(node, addresses[i], value, taken);
     end
   endtask
 
@@ -4115,6 +4117,251 @@ module tb_dipper_pep;
     final_checks(4'h1, 0);
   endtask
 
+  // writes swept across the fall of a core reset
+
+  localparam real SWEEP_STEP = 10.0;
+  localparam int SWEEP_POINTS = 20;
+  localparam int SWEEP_AMPLITUDE = 9000;
+
+  // ring edges from the one that samples a status byte off ring_din to the one at which node 0 or
+  // node 2 takes it
+  function automatic int take_edges(int node);
+    return node == 0 ? 2 : 6;
+  endfunction
+
+  // falls from three ring cycles before the take edge to one after it, from a phase drawn per kind so
+  // that no fall meets a ring edge
+  function automatic void sweep_offsets(ref real offsets[$]);
+    real phase = random_real(0.5, SWEEP_STEP - 0.5);
+    offsets.delete();
+    for (int i = 0; i < SWEEP_POINTS; i++)
+      offsets.push_back(-150.0 + phase + real'(i) * SWEEP_STEP);
+  endfunction
+
+  typedef struct {
+    string name;
+    int node;
+    int done;
+    int refused;
+    real done_from;
+    real refused_to;
+  } sweep_tally_t;
+
+  sweep_tally_t sweep_tally[$];
+
+  // A write that its node takes offset ns before (negative) or after the fall of core_rst_n, which then
+  // stays low for 200 to 250 ns. Below -100 ns the take edge is the third after the fall or later, so
+  // the write must be refused, and above it the write must be taken. Within 2 ns of -100 ns the bench
+  // cannot place the fall against the ring edge, so either status passes.
+  task automatic write_at_fall(int kind, int address, int value, real offset, output bit done);
+    int node = sweep_tally[kind].node;
+    int status;
+    real edge_time;
+    real fall;
+    ring_period = 50.0;
+    fall = real'(take_edges(node)) * ring_period + offset;
+    write_across_core_reset(node, address, value, fall, fall + random_real(200.0, 250.0), status, edge_time);
+    done = status >= 0 && status[0] && !status[2];
+    if (status < 0 || !status[0] || status[1] || status[7:3] != 0)
+      fail($sformatf("%s to node %0d with core_rst_n falling %0.1f ns from its take edge: status %0d",
+                     sweep_tally[kind].name, node, offset, status));
+    else if (offset < -102.0 && done)
+      fail($sformatf("%s to node %0d taken on the third ring edge after core_rst_n fell (fall %0.1f ns from its take edge)",
+                     sweep_tally[kind].name, node, offset));
+    else if (offset > -98.0 && !done)
+      fail($sformatf("%s to node %0d refused with core_rst_n falling %0.1f ns from its take edge",
+                     sweep_tally[kind].name, node, offset));
+    if (done) begin
+      sweep_tally[kind].done++;
+      if (offset < sweep_tally[kind].done_from)
+        sweep_tally[kind].done_from = offset;
+    end else begin
+      sweep_tally[kind].refused++;
+      if (offset > sweep_tally[kind].refused_to)
+        sweep_tally[kind].refused_to = offset;
+    end
+    if (board_verbose)
+      note($sformatf("%s to node %0d, core_rst_n falling %0.1f ns from its take edge: status 0x%02h",
+                     sweep_tally[kind].name, node, offset, status & 8'hff));
+    ring_period = ring_load_period;
+  endtask
+
+  // a coefficient word of lane 0's pixel of the tone, and top MEM_WRITES after the reset
+  task automatic sweep_memory_write(int kind, int tone, real offset);
+    int macro = random_range(0, 5);
+    int address = (tone << 3) | macro;
+    longint unsigned word = {random_word(), random_word()};
+    int nodes[$] = '{0, 0};
+    int addresses[$] = '{REG_MEM_ADDR, REG_MEM_DATA_LO};
+    int values[$];
+    bit done;
+    values.push_back(address);
+    values.push_back(word[31:0]);
+    write_all(nodes, addresses, values);
+    write_at_fall(kind, REG_MEM_DATA_HI, word[63:32], offset, done);
+    if (done) begin
+      board.memory.apply_coef_word(tone, macro, word);
+      board.memory_changed();
+      expected_mem_writes[0]++;
+    end
+    addresses = '{TOP_MEM_WRITES, REG_MEM_ADDR};
+    read_bank(0, addresses, values, 0);
+    if (values[0] != expected_mem_writes[0])
+      fail($sformatf("top MEM_WRITES %0d after a MEM_DATA_HI with status %s and core_rst_n falling %0.1f ns from its take edge",
+                     values[0], done ? "done" : "refused", offset));
+    if (values[1] != (done ? advance_address(LOAD_COEF, address) : address))
+      fail($sformatf("MEM_ADDR 0x%08h after a MEM_DATA_HI to 0x%03h with status %s", values[1], address,
+                     done ? "done" : "refused"));
+  endtask
+
+  // the threshold of lane 1's tone from 20000 to 400, and node 2 MEM_WRITES after the reset
+  task automatic sweep_pixel_write(int kind, int tone, real offset);
+    int data = (board.pixels[1][tone].baseline << 16) | 400;
+    int addresses[$] = '{LANE_MEM_WRITES, REG_PIXEL_ADDR};
+    int values[$];
+    bit done;
+    ring_write(2, REG_PIXEL_ADDR, tone);
+    write_at_fall(kind, REG_PIXEL_DATA, data, offset, done);
+    if (done) begin
+      apply_load(2, LOAD_PIXEL, tone, 0, data);
+      expected_mem_writes[2]++;
+    end
+    // the model judges lane registers of a lane with no episode against 0, so the readings stay out of it
+    read_bank(2, addresses, values, 0);
+    if (values[0] != expected_mem_writes[2])
+      fail($sformatf("node 2 MEM_WRITES %0d after a PIXEL_DATA with status %s and core_rst_n falling %0.1f ns from its take edge",
+                     values[0], done ? "done" : "refused", offset));
+    if (values[1][6:0] != tone + done)
+      fail($sformatf("node 2 PIXEL_ADDR 0x%02h after a PIXEL_DATA to tone %0d with status %s", values[1][6:0], tone,
+                     done ? "done" : "refused"));
+  endtask
+
+  // The bank is read 16 ring cycles after the packet returned, which is after the rise. A done
+  // SNAPSHOT was taken again after the reset, and a refused one leaves the bank that the reset cleared.
+  task automatic sweep_snapshot(int kind, real offset);
+    int node = sweep_tally[kind].node;
+    int address = node == 0 ? TOP_STATUS : LANE_SLOTS_FREE;
+    int value;
+    bit done;
+    write_at_fall(kind, REG_SNAPSHOT, 0, offset, done);
+    ring_cycles(16);
+    ring_read(node, address, value);
+    if (done && (node == 0 ? (!value[0] || value[7:4] != 0) : value[15:0] != 16'hffff))
+      fail($sformatf("node %0d 0x%04h reads 0x%08h after a done SNAPSHOT with core_rst_n falling %0.1f ns from its take edge",
+                     node, address, value, offset));
+    else if (!done && value != 0)
+      fail($sformatf("node %0d 0x%04h reads 0x%08h after a refused SNAPSHOT with core_rst_n falling %0.1f ns from its take edge",
+                     node, address, value, offset));
+  endtask
+
+  function automatic int add_sweep_kind(string name, int node);
+    sweep_tally_t tally;
+    tally.name = name;
+    tally.node = node;
+    tally.done = 0;
+    tally.refused = 0;
+    tally.done_from = 1.0e9;
+    tally.refused_to = -1.0e9;
+    sweep_tally.push_back(tally);
+    return sweep_tally.size() - 1;
+  endfunction
+
+  task automatic test_write_sweep();
+    int pixel_list[$];
+    int memory_tones[$];
+    int pixel_tones[$];
+    real offsets[$];
+    int kind;
+    int start[2];
+    real end_time = 0.0;
+    string text = "";
+
+    watchdog_ns = $realtime + 1.0e6;
+    if (!step_following)
+      random_delays(120.0);
+    sweep_tally.delete();
+
+    // lane 0 takes the coefficient writes and lane 1 the pixel writes, one tone per point
+    default_lane_setup(0, 15, 0, 6000);
+    default_lane_setup(1, 15, 0, 6000);
+    for (int k = 0; k < 2; k++)
+      for (int t = 1; t <= 5; t++) begin
+        paired_coefficients(k * TONES + t, 9000);
+        pixel_list.push_back(k * TONES + t);
+      end
+    for (int i = 0; i < SWEEP_POINTS; i++) begin
+      memory_tones.push_back(8 + i);
+      pixel_tones.push_back(8 + i);
+      paired_coefficients(8 + i, 9000);
+      paired_coefficients(TONES + 8 + i, 9000);
+      pixel_list.push_back(8 + i);
+      pixel_list.push_back(TONES + 8 + i);
+      board.pixels[1][8 + i].threshold = 20000;
+    end
+    // every lane is disabled and its clock held until the closing enable
+    start_lanes();
+    power_up();
+    hold_lane_clocks(1);
+    ring_period = ring_load_period;
+    configure_lanes(4'hf);
+    load_pixels_fast(4'h3);
+    load_coefficients(pixel_list);
+    note("setup done");
+
+    kind = add_sweep_kind("MEM_DATA_HI", 0);
+    sweep_offsets(offsets);
+    foreach (offsets[i])
+      sweep_memory_write(kind, memory_tones[i], offsets[i]);
+
+    kind = add_sweep_kind("PIXEL_DATA", 2);
+    sweep_offsets(offsets);
+    foreach (offsets[i])
+      sweep_pixel_write(kind, pixel_tones[i], offsets[i]);
+
+    kind = add_sweep_kind("SNAPSHOT", 0);
+    sweep_offsets(offsets);
+    foreach (offsets[i])
+      sweep_snapshot(kind, offsets[i]);
+
+    kind = add_sweep_kind("SNAPSHOT", 2);
+    sweep_offsets(offsets);
+    foreach (offsets[i])
+      sweep_snapshot(kind, offsets[i]);
+
+    foreach (sweep_tally[i]) begin
+      text = {text, $sformatf("%s%s node %0d done %0d refused %0d", i == 0 ? "" : ", ", sweep_tally[i].name,
+                              sweep_tally[i].node, sweep_tally[i].done, sweep_tally[i].refused)};
+      if (sweep_tally[i].done == 0 || sweep_tally[i].refused == 0)
+        fail($sformatf("%s sweep at node %0d gave %0d done and %0d refused writes", sweep_tally[i].name,
+                       sweep_tally[i].node, sweep_tally[i].done, sweep_tally[i].refused));
+      else
+        text = {text, $sformatf(" (refused up to %0.1f ns, done from %0.1f ns)", sweep_tally[i].refused_to,
+                                sweep_tally[i].done_from)};
+    end
+    note({"write sweep: ", text});
+    board.pixels_dirty[1] = 1;
+    // RING_REFUSED is left to the refused_reset run
+    ring_refused_known = 0;
+
+    // each swept coefficient word fits a pulse, and each swept threshold fires only if lowered
+    set_lane_running(0, 1);
+    set_lane_running(1, 1);
+    ring_period = 50.0;
+    ring_cycles(20);
+    enable_with_probes(4'h3, "lanes 0 and 1 after the write sweep");
+    for (int k = 0; k < 2; k++)
+      start[k] = board.open[k].first_hi + 1;
+    foreach (memory_tones[i])
+      add_pulse(0, memory_tones[i], start[0] + 2 * i, SWEEP_AMPLITUDE);
+    foreach (pixel_tones[i])
+      add_pulse(1, pixel_tones[i], start[1] + 2 * i, SWEEP_AMPLITUDE);
+    for (int k = 0; k < 2; k++)
+      if (tone_time(k, start[k] + 2 * SWEEP_POINTS + 24, 0) > end_time)
+        end_time = tone_time(k, start[k] + 2 * SWEEP_POINTS + 24, 0);
+    wait_until(end_time);
+    final_checks(4'h3, 0);
+  endtask
+
   // Pixel state of several lanes goes out interleaved by lane, so each node sees a request every few
   // packets and the fast ring refuses none of them.
   task automatic load_pixels_fast(bit [3:0] lanes);
@@ -4389,6 +4636,11 @@ module tb_dipper_pep;
       test_reset_writes();
       judge_step();
     end
+    if (write_sweep_after) begin
+      new_step("write sweep");
+      test_write_sweep();
+      judge_step();
+    end
     if (mark_stops_after) begin
       new_step("mark stops");
       test_mark_stops();
@@ -4427,6 +4679,8 @@ module tb_dipper_pep;
       refused_reset_after = 1;
     if ($test$plusargs("reset_writes"))
       reset_writes_after = 1;
+    if ($test$plusargs("write_sweep"))
+      write_sweep_after = 1;
     if ($test$plusargs("mark_stops"))
       mark_stops_after = 1;
     if ($test$plusargs("three_stops"))
@@ -4453,6 +4707,7 @@ module tb_dipper_pep;
       "ring_rules": selected = 1;
       "aborts": selected = 1;
       "refused_reset", "reset_writes", "mark_stops", "three_stops": selected = 1;
+      "write_sweep": selected = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -4480,6 +4735,7 @@ module tb_dipper_pep;
   initial begin wait (selected); if (test_name == "aborts") begin test_aborts(); finish_run(); end end
   initial begin wait (selected); if (test_name == "refused_reset") begin test_refused_reset(); finish_run(); end end
   initial begin wait (selected); if (test_name == "reset_writes") begin test_reset_writes(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "write_sweep") begin test_write_sweep(); finish_run(); end end
   initial begin wait (selected); if (test_name == "mark_stops") begin test_mark_stops(); finish_run(); end end
   initial begin wait (selected); if (test_name == "three_stops") begin test_three_stops(); finish_run(); end end
 
