@@ -320,7 +320,7 @@ route-top: global-route-top
 eco-top: route-top
 	@$(STAMP) $(TOP_DIR)/5_3_eco.stamp --log $(TOP_DIR)/logs/5_3_eco.log \
 		--inputs $(TOP_DIR)/5_2_route.odb $(LANE_VIEWS) $(TOP_SDC) $(FLOW_LIB) flow/dipper_pep/setup.tcl \
-		flow/dipper_pep/eco.tcl \
+		flow/dipper_pep/parasitics.tcl flow/dipper_pep/eco.tcl \
 		--settings "$(TOOL_VERSIONS)" "$(TOP_LAYOUT_ENV)" \
 		--outputs $(TOP_DIR)/5_3_eco.odb $(TOP_DIR)/5_3_eco.def -- \
 		env $(TOP_LAYOUT_ENV) $(call layout,flow/dipper_pep/eco.tcl)
@@ -332,7 +332,7 @@ TOP_GDS_CELLS = $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(TOP_MACROS)
 finish-top: eco-top
 	@$(STAMP) $(TOP_DIR)/6_final.stamp --log $(TOP_DIR)/logs/6_final.log \
 		--inputs $(TOP_DIR)/5_3_eco.odb $(LANE_VIEWS) $(TOP_SDC) $(FLOW_LIB) flow/dipper_pep/setup.tcl \
-		flow/dipper_pep/finish.tcl \
+		flow/dipper_pep/parasitics.tcl flow/dipper_pep/finish.tcl \
 		--settings "$(TOOL_VERSIONS)" "$(TOP_LAYOUT_ENV)" \
 		--outputs $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v -- \
 		env $(TOP_LAYOUT_ENV) $(call layout,flow/dipper_pep/finish.tcl)

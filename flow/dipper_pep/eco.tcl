@@ -1,10 +1,12 @@
 source flow/dipper_pep/setup.tcl
+source flow/dipper_pep/parasitics.tcl
 open_stage $design 5_2_route $signal_layers
 set reports $::env(LEVEL_DIR)/reports
 set dir $::env(LEVEL_DIR)
+use_lef_cut_resistance
 
-# repair on extracted wires; sign-off reads the slow corner with the largest RC, about 10%
-# above the nominal rules used here, which cost the fitters' worst paths 0.17 ns, hence the margins
+# repair on extracted wires; sign-off reads the slow corner with 12% more capacitance than the
+# nominal rules used here, which cost the fitters' worst paths 0.17 ns, hence the margins
 extract_routed $dir/5_3_eco.spef
 read_constraints_after_tree ""
 read_spef $dir/5_3_eco.spef
@@ -37,8 +39,10 @@ detailed_route -output_drc $reports/5_3_eco.drc.rpt -verbose 1
 set hold_floor 0.05
 for {set round 1} {1} {incr round} {
     extract_routed $dir/5_3_eco_limits.spef
-    set violators [limit_violators $reports/5_3_eco.limits_round$round.rpt]
     set hold [sta::worst_slack -min]
+    read_spef [slow_capacitance_spef $dir/5_3_eco_limits.spef]
+    set violators [limit_violators $reports/5_3_eco.limits_round$round.rpt]
+    read_spef $dir/5_3_eco_limits.spef
     puts [format "eco round %d: %d limit violators, hold %.3f ns" $round [llength $violators] $hold]
     if {$round > 1 && ![llength $violators] && $hold >= $hold_floor} break
     if {$round == 4} {

@@ -1,5 +1,7 @@
 source flow/dipper_pep/setup.tcl
+source flow/dipper_pep/parasitics.tcl
 open_stage $design 5_3_eco $signal_layers
+use_lef_cut_resistance
 set reports $::env(LEVEL_DIR)/reports
 set dir $::env(LEVEL_DIR)
 
@@ -22,5 +24,6 @@ write_stage_reports 6_final $reports
 write_stage_summary 6_final $reports/6_final.summary \
     [dict create antenna_violations [check_antennas -report_file $reports/6_final.antenna.rpt]] $partition
 
-# the stage stands only with every limit met
+# the stage stands only with every limit met, on the slow corner's capacitance
+read_spef [slow_capacitance_spef $dir/6_final.spef]
 check_limits $reports/6_final.limits.rpt
