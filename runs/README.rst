@@ -1151,3 +1151,123 @@ the clock tree. Area is the standard-cell area without fill, in um2.
      - 0
      - 543,220
      - SIGNOFF PASS; power 91.279 mW
+   * - 114
+     - pep_lane
+     - clean sign-off at 5f35995
+     - +1.025
+     - 0
+     - +0.062
+     - \-
+     - 0
+     - 406,783
+     - SIGNOFF PASS
+   * - 115
+     - dipper_pep
+     - clean sign-off at 5f35995
+     - +1.278
+     - 0
+     - +0.121
+     - \-
+     - 0
+     - 529,407
+     - SIGNOFF FAIL: slew of A_DIN[27] of coefficient macros 0 and 1, 0.629 ns against 0.595 ns; `ring writes across a core reset <28-ring-replay-4-3.rst>`_
+   * - 116
+     - pep_lane_126
+     - clean sign-off at 5f35995
+     - +1.025
+     - 0
+     - +0.062
+     - \-
+     - 0
+     - 406,783
+     - SIGNOFF PASS
+   * - 117
+     - dipper_pep
+     - top rebuilt from its ECO stage, sign-off at bec8268
+     - +1.269
+     - 0
+     - +0.121
+     - \-
+     - 0
+     - 533,111
+     - SIGNOFF PASS; power 92.366 mW
+   * - 118
+     - dipper_pep_126
+     - top rebuilt from its ECO stage, sign-off at bec8268
+     - +0.479
+     - 0
+     - +0.121
+     - \-
+     - 0
+     - 533,111
+     - SIGNOFF PASS; power 90.400 mW
+   * - 119
+     - pep_lane_compact
+     - clean sign-off at bec8268
+     - +1.195
+     - 0
+     - +0.068
+     - \-
+     - 0
+     - 404,221
+     - SIGNOFF PASS
+   * - 120
+     - dipper_pep_compact
+     - clean sign-off at bec8268
+     - +1.094
+     - 0
+     - +0.129
+     - \-
+     - 0
+     - 550,705
+     - SIGNOFF PASS; power 93.478 mW
+   * - 121
+     - pep_lane_compact_126
+     - clean sign-off at bec8268
+     - +1.195
+     - 0
+     - +0.068
+     - \-
+     - 0
+     - 404,221
+     - SIGNOFF PASS
+   * - 122
+     - dipper_pep_compact_126
+     - clean sign-off at bec8268
+     - +0.304
+     - 0
+     - +0.129
+     - \-
+     - 0
+     - 550,705
+     - SIGNOFF PASS; power 91.514 mW
+   * - 123
+     - dipper_pep
+     - ECO (failed), scratch copy with a delay buffer at the event memory's clock pin
+     - \-
+     - \-
+     - +0.136
+     - \-
+     - \-
+     - \-
+     - four rounds left the event memory's A_REN at 0.46 ns against 0.38 ns (fast); not kept
+   * - 124
+     - dipper_pep
+     - release run at bec8268
+     - +1.269
+     - 0
+     - +0.121
+     - \-
+     - 0
+     - 533,111
+     - SIGNOFF PASS; power 92.366 mW
+   * - 125
+     - dipper_pep_126
+     - release run at bec8268
+     - +0.479
+     - 0
+     - +0.121
+     - \-
+     - 0
+     - 533,111
+     - SIGNOFF PASS; power 90.400 mW
