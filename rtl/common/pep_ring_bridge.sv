@@ -10,6 +10,8 @@ module pep_ring_bridge #(
     output logic                     core_side_rst_n,
     input  logic                     request_valid,
     input  logic [REQUEST_WIDTH-1:0] request_data,
+    output logic [REQUEST_WIDTH-1:0] held_data,
+    input  logic [REQUEST_WIDTH-1:0] replay_data,
     output logic                     request_busy,
     output logic                     request_taken,
     output logic                     restarted,
@@ -24,11 +26,10 @@ module pep_ring_bridge #(
     logic [REQUEST_WIDTH-1:0] request_hold_q;
     logic                     acknowledge_sync;
     logic                     running_q;
-    logic                     restarted_q;
-    logic                     replayed_q;
     logic [4:0]               recent_q;
     logic                     replay_q;
     logic                     accept;
+    logic                     replay;
     logic                     ring_hold_clk;
 
     logic                     request_sync;
@@ -78,44 +79,45 @@ module pep_ring_bridge #(
         if (!ring_side_rst_n) begin
             request_toggle_q <= 1'b0;
             running_q        <= 1'b0;
-            restarted_q      <= 1'b0;
-            replayed_q       <= 1'b0;
             recent_q         <= 5'd0;
             replay_q         <= 1'b0;
         end else if (!core_up) begin
             request_toggle_q <= 1'b0;
             running_q        <= 1'b0;
-            restarted_q      <= 1'b0;
-            replayed_q       <= 1'b0;
             recent_q         <= 5'd0;
             replay_q         <= replay_q || recent_q != 5'd0;
         end else begin
-            running_q   <= 1'b1;
-            restarted_q <= !running_q;
-            replayed_q  <= !running_q && replay_q;
-            recent_q    <= {recent_q[3:0], accept};
-            replay_q    <= 1'b0;
+            running_q <= 1'b1;
+            recent_q  <= {recent_q[3:0], accept};
+            replay_q  <= 1'b0;
             if (accept || replay_q) begin
                 request_toggle_q <= !request_toggle_q;
             end
         end
     end
 
+    // The restart marks the first ring edge at which the core side is back, the edge that passes a held
+    // word across again, so that what this end takes or counts on that edge is kept by every register
+    // that the restart clears.
+    assign replay        = core_up && replay_q;
     assign request_taken = accept;
-    assign restarted     = restarted_q;
-    assign replayed      = replayed_q;
+    assign restarted     = core_up && !running_q;
+    assign replayed      = replay;
 
     pep_clock_gate u_ring_hold_gate (
         .clk        (ring_clk),
-        .enable     (accept),
+        .enable     (accept || replay),
         .test_enable(test_mode),
         .gated_clk  (ring_hold_clk)
     );
 
     // the held word has no reset, because clearing it while the core end samples it could pass a mixed word
+    // the word passed across again is the node's, which may renew the ring-side fields of the held word
     always_ff @(posedge ring_hold_clk) begin
-        request_hold_q <= request_data;
+        request_hold_q <= accept ? request_data : replay_data;
     end
+
+    assign held_data = request_hold_q;
 
     // the core end clears its toggle within a core reset, so this copy is back at zero before the ring end restarts
     pep_sync2 u_acknowledge_sync (

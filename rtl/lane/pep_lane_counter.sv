@@ -24,7 +24,8 @@ module pep_lane_counter #(
         if (!rst_n) begin
             value_q <= '0;
         end else if (clear) begin
-            value_q <= '0;
+            // an event on the clearing edge is the first of the new count
+            value_q <= WIDTH'(increment);
         end else begin
             value_q <= value_q + 1'b1;
         end

@@ -37,6 +37,9 @@ module pep_lane_registers (
     logic                     core_side_rst_n;
     logic                     request_valid;
     logic [REQUEST_WIDTH-1:0] request_data;
+    logic [REQUEST_WIDTH-1:0] held_data;
+    logic [REQUEST_WIDTH-1:0] replay_data;
+    logic [31:0]              refused_count;
     logic                     request_busy;
     logic                     request_taken;
     logic                     restarted;
@@ -121,6 +124,8 @@ module pep_lane_registers (
         .core_side_rst_n(core_side_rst_n),
         .request_valid  (request_valid),
         .request_data   (request_data),
+        .held_data      (held_data),
+        .replay_data    (replay_data),
         .request_busy   (request_busy),
         .request_taken  (request_taken),
         .restarted      (restarted),
@@ -191,11 +196,16 @@ module pep_lane_registers (
         if (!memory_request) begin
             request_data = {2'b00, 12'h000, enable_q, shift_q, slope_q, holdoff_q};
         end else if (access_addr == SNAPSHOT) begin
-            request_data = {2'b10, 7'd0, ring_refused};
+            request_data = {2'b10, 7'd0, refused_count};
         end else begin
             request_data = {2'b01, pixel_addr_q, write_data};
         end
     end
+
+    // A snapshot carries the count as it stands after the edge's restart, and one passed across again
+    // after a core reset carries the count after that reset.
+    assign refused_count = restarted ? 32'd0 : ring_refused;
+    assign replay_data   = held_data[40] ? {held_data[40:32], refused_count} : held_data;
 
     // the gate is held open in reset, so that its registers clear even in a simulation that starts in reset
     pep_clock_gate u_ring_gate (.clk(ring_clk), .enable(write_strobe || !ring_side_rst_n), .test_enable(test_enable), .gated_clk(config_write_clk));

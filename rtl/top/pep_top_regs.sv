@@ -45,6 +45,8 @@ module pep_top_regs (
     logic                     ring_side_rst_n;
     logic                     request_valid;
     logic [REQUEST_WIDTH-1:0] request_data;
+    logic [REQUEST_WIDTH-1:0] held_data;
+    logic [REQUEST_WIDTH-1:0] replay_data;
     logic                     request_busy;
     logic                     request_taken;
     logic                     restarted;
@@ -64,6 +66,8 @@ module pep_top_regs (
         .core_side_rst_n(),
         .request_valid  (request_valid),
         .request_data   (request_data),
+        .held_data      (held_data),
+        .replay_data    (replay_data),
         .request_busy   (request_busy),
         .request_taken  (request_taken),
         .restarted      (restarted),
@@ -118,6 +122,7 @@ module pep_top_regs (
     logic [11:0] mem_addr_q;
     logic [31:0] mem_data_lo_q;
     logic [31:0] ring_refused_q;
+    logic [31:0] refused_count;
     logic [11:0] mem_addr_next;
     logic        core_write;
     logic        is_snapshot;
@@ -129,9 +134,12 @@ module pep_top_regs (
     assign write_sent    = write_strobe && core_write && !request_busy;
     assign request_valid = write_sent;
 
-    // a snapshot carries the ring-side counter across in place of the low data word
-    assign request_data = {is_snapshot, mem_target_q, mem_addr_q, write_data,
-                           is_snapshot ? ring_refused_q : mem_data_lo_q};
+    // A snapshot carries the ring-side counter across in place of the low data word, as it stands after
+    // the edge's restart, and one passed across again after a core reset carries the count after that reset.
+    assign refused_count = restarted ? 32'd0 : ring_refused_q;
+    assign request_data  = {is_snapshot, mem_target_q, mem_addr_q, write_data,
+                            is_snapshot ? refused_count : mem_data_lo_q};
+    assign replay_data   = held_data[77] ? {held_data[77:32], refused_count} : held_data;
 
     // templates count words, coefficients count macros 0 to 5 of each pixel
     always_comb begin
@@ -168,7 +176,8 @@ module pep_top_regs (
         if (!ring_side_rst_n) begin
             ring_refused_q <= 32'd0;
         end else if (restarted) begin
-            ring_refused_q <= 32'd0;
+            // a write refused on the restarting edge is the first of the new count
+            ring_refused_q <= 32'(write_strobe && write_refused);
         end else begin
             ring_refused_q <= ring_refused_q + 32'(write_strobe && write_refused);
         end
