@@ -825,10 +825,8 @@ Clock structure
 ``core_clk`` enters at the notch's inner corner. The top builds a balanced
 trunk to the four partitions' ``core_clk`` pins (each 1.3 to 1.5 mm away),
 its own registers and its eight macros, and allows for the latency that the
-partition's timing views give. After the tree, a buffer in front of each
-partition's ``core_clk`` pin moves the partition about 0.13 ns later, since
-the tree lands the top's registers about 0.2 ns after the partition's and
-the partition's memories come earlier still. Insertion delay must not exceed 5.1 ns and
+partition's timing views give. Each partition's ``core_clk`` pin is driven
+straight from a leaf of that tree. Insertion delay must not exceed 5.1 ns and
 skew must not exceed 0.8 ns over every core register and macro clock pin of
 both levels, measured flat. Each lane clock reaches only its partition's
 capture registers and the write side of the elastic buffer (about 1,150
@@ -1161,8 +1159,8 @@ every 50 um and TopMetal2 straps every 60 um at the top, Metal5 and
 TopMetal1 in the partition), and the chip grid joins at the TopMetal2 strap
 ends: 48 VDD and 49 VSS straps, with their ends on the west edge, on the
 east edge below the notch and on the notch's west edge above it. The core
-clock's trunk, the buffer in front of each partition's clock pin and the
-core reset tree are built by the same stages as on the standard outline.
+clock's trunk and the core reset tree are built by the same stages as on
+the standard outline.
 
 Scan
 ----

@@ -19,14 +19,6 @@ foreach lane {0 1 2 3} {
 if {[llength $lane_clock_buffers] != 4} { stage_fail "expected one tree buffer on each lane clock: $lane_clock_buffers" }
 remove_buffers {*}$lane_clock_buffers
 
-# The tree brings the top's registers about 0.2 ns after the partitions' registers, whose memories
-# come 0.15 ns earlier still, which left 0.81 ns of flat skew. A buffer in front of each partition's
-# clock pin moves the whole partition about 0.13 ns later.
-foreach lane {0 1 2 3} {
-    insert_buffer -load_pins [get_pins u_lane${lane}/core_clk] -buffer_cell sg13g2_buf_2 \
-        -buffer_name partition_clock_delay -net_name partition_clock_delay
-}
-
 read_constraints_after_tree -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
