@@ -261,6 +261,8 @@ module tb_dipper_pep;
   bit refused_reset_after = 0;
   bit reset_writes_after = 0;
   bit write_sweep_after = 0;
+  bit snapshot_restart_after = 0;
+  bit replay_count_after = 0;
   bit mark_stops_after = 0;
   bit three_stops_after = 0;
   bit step_following = 0;
@@ -286,7 +288,7 @@ module tb_dipper_pep;
       end
     end
     if (ring_rules_after || aborts_after || overflow_after || refused_reset_after || reset_writes_after ||
-        write_sweep_after || mark_stops_after || three_stops_after)
+        write_sweep_after || snapshot_restart_after || replay_count_after || mark_stops_after || three_stops_after)
       run_steps_after();
 `ifdef TB_N_FITTERS
     check_fitters();
@@ -4123,10 +4125,9 @@ module tb_dipper_pep;
   localparam int SWEEP_POINTS = 20;
   localparam int SWEEP_AMPLITUDE = 9000;
 
-  // ring edges from the one that samples a status byte off ring_din to the one at which node 0 or
-  // node 2 takes it
+  // ring edges from the one that samples a status byte off ring_din to the one at which a node takes it
   function automatic int take_edges(int node);
-    return node == 0 ? 2 : 6;
+    return 2 + 2 * node;
   endfunction
 
   // falls from three ring cycles before the take edge to one after it, from a phase drawn per kind so
@@ -4360,6 +4361,229 @@ module tb_dipper_pep;
         end_time = tone_time(k, start[k] + 2 * SWEEP_POINTS + 24, 0);
     wait_until(end_time);
     final_checks(4'h3, 0);
+  endtask
+
+  // snapshots swept across the rise of a core reset
+
+  localparam int RESTART_POINTS = 25;
+
+  // with every lane and processing disabled since a core reset, a held bank shows these values
+  function automatic int bank_probe(int node);
+    return node == 0 ? TOP_STATUS : LANE_SLOTS_FREE;
+  endfunction
+
+  function automatic int bank_after_reset(int node);
+    return node == 0 ? 32'h0000_0101 : 32'h0000_ffff;
+  endfunction
+
+  typedef struct {
+    int node;
+    int done;
+    int refused;
+    int third_edge;
+    int third_done;
+  } restart_tally_t;
+
+  restart_tally_t restart_tally[$];
+
+  function automatic int add_restart_node(int node);
+    restart_tally_t tally;
+    tally.node = node;
+    tally.done = 0;
+    tally.refused = 0;
+    tally.third_edge = 0;
+    tally.third_done = 0;
+    restart_tally.push_back(tally);
+    return restart_tally.size() - 1;
+  endfunction
+
+  // The bank is read 16 ring cycles after the packet returned and once more 40 cycles later. A done
+  // SNAPSHOT must show the bank both times, and a refused one leaves the bank that the reset cleared.
+  task automatic check_restart_bank(int node, bit done, string label);
+    int value;
+    for (int i = 0; i < 2; i++) begin
+      ring_cycles(i == 0 ? 16 : 40);
+      ring_read(node, bank_probe(node), value);
+      if (done && value != bank_after_reset(node))
+        fail($sformatf("node %0d 0x%04h reads 0x%08h after a done SNAPSHOT %s (read %0d)", node, bank_probe(node),
+                       value, label, i + 1));
+      else if (!done && value != 0)
+        fail($sformatf("node %0d 0x%04h reads 0x%08h after a refused SNAPSHOT %s (read %0d)", node, bank_probe(node),
+                       value, label, i + 1));
+    end
+  endtask
+
+  // A SNAPSHOT whose node takes its status byte with core_rst_n rising offset ns from that take edge,
+  // after 200 to 300 ns low. Up to the second ring edge after the rise the write must be refused. Node 0
+  // has no configuration to copy, so it must take the write from the fourth edge on. On the third edge,
+  // the first at which the ring end is back, either status passes, with 2 ns of margin at each end.
+  task automatic snapshot_at_rise(int kind, real offset);
+    int node = restart_tally[kind].node;
+    int status;
+    int edge_number = 0;
+    real edge_time;
+    real rise;
+    bit done;
+    string label;
+    ring_period = 50.0;
+    rise = real'(take_edges(node)) * ring_period + offset;
+    write_across_core_reset(node, REG_SNAPSHOT, 0, rise - random_real(200.0, 300.0), rise, status, edge_time);
+    done = status >= 0 && status[0] && !status[2];
+    while (real'(edge_number) * ring_period < -offset)
+      edge_number++;
+    label = $sformatf("to node %0d with core_rst_n rising %0.1f ns from its take edge", node, offset);
+    if (status < 0 || !status[0] || status[1] || status[7:3] != 0)
+      fail($sformatf("SNAPSHOT %s: status %0d", label, status));
+    else if (offset > -98.0 && done)
+      fail($sformatf("SNAPSHOT %s taken before the third ring edge after the rise", label));
+    else if (node == 0 && offset < -152.0 && !done)
+      fail($sformatf("SNAPSHOT %s refused on the fourth ring edge after the rise", label));
+    if (done)
+      restart_tally[kind].done++;
+    else
+      restart_tally[kind].refused++;
+    if (offset < -102.0 && offset > -148.0) begin
+      restart_tally[kind].third_edge++;
+      if (done)
+        restart_tally[kind].third_done++;
+    end
+    if (board_verbose)
+      note($sformatf("SNAPSHOT %s, ring edge %0d after the rise: status 0x%02h", label, edge_number, status & 8'hff));
+    ring_period = ring_load_period;
+    check_restart_bank(node, done, label);
+  endtask
+
+  task automatic test_snapshot_restart();
+    int nodes[3] = '{0, 1, 2};
+    string text = "";
+
+    watchdog_ns = $realtime + 1.0e6;
+    // no lane runs, so the model has no episode to judge
+    board_checks = 0;
+    start_lanes();
+    power_up();
+    hold_lane_clocks(1);
+    restart_tally.delete();
+
+    // rises from four ring cycles before the take edge to one after it, from a phase drawn per node so
+    // that no rise meets a ring edge
+    foreach (nodes[n]) begin
+      int kind = add_restart_node(nodes[n]);
+      real phase = random_real(0.5, SWEEP_STEP - 0.5);
+      for (int i = 0; i < RESTART_POINTS; i++)
+        snapshot_at_rise(kind, -200.0 + phase + real'(i) * SWEEP_STEP);
+    end
+
+    foreach (restart_tally[i]) begin
+      text = {text, $sformatf("%snode %0d done %0d refused %0d, third edge after the rise %0d (done %0d)",
+                              i == 0 ? "" : ", ", restart_tally[i].node, restart_tally[i].done,
+                              restart_tally[i].refused, restart_tally[i].third_edge, restart_tally[i].third_done)};
+      if (restart_tally[i].done == 0 || restart_tally[i].refused == 0)
+        fail($sformatf("SNAPSHOT sweep at node %0d gave %0d done and %0d refused writes", restart_tally[i].node,
+                       restart_tally[i].done, restart_tally[i].refused));
+      if (restart_tally[i].third_edge == 0)
+        fail($sformatf("SNAPSHOT sweep at node %0d put no take on the third ring edge after the rise",
+                       restart_tally[i].node));
+    end
+    note({"snapshot restart: ", text});
+    ring_period = 50.0;
+    if (board.received.size() != 0)
+      fail($sformatf("%0d events arrived with every lane disabled", board.received.size()));
+  endtask
+
+  // a snapshot passed across again after a core reset
+
+  // RING_REFUSED is set by a refused write, at a lane node a SNAPSHOT that meets the configuration copy
+  // after a core reset and at node 0 back-to-back snapshots on the fast ring. MEM_WRITES is set by a
+  // core-domain write, so that a bank taken before the next reset can be told from one taken after it.
+  task automatic counts_before_reset(int node);
+    int addresses[$];
+    int values[$];
+    int found;
+    ring_period = 50.0;
+    if (node == 0) begin
+      int ids[$];
+      ring_period = fast_ring_period;
+      ring_cycles(8);
+      for (int i = 0; i < 4; i++)
+        ids.push_back(u_ring.send(1, 0, REG_SNAPSHOT, i));
+      foreach (ids[i]) begin
+        int status;
+        int ignored;
+        u_ring.wait_packet(ids[i], status, ignored);
+      end
+      ring_period = ring_load_period;
+      ring_cycles(8);
+      ring_write(0, REG_MEM_ADDR, 0);
+      ring_write(0, REG_MEM_DATA_LO, random_word());
+      ring_write(0, REG_MEM_DATA_HI, random_word());
+      addresses = '{TOP_MEM_WRITES, TOP_RING_REFUSED};
+    end else begin
+      refuse_at_release(node, RELEASE_LATEST, found);
+      ring_write(node, REG_PIXEL_ADDR, 0);
+      ring_write(node, REG_PIXEL_DATA, 20000);
+      addresses = '{LANE_MEM_WRITES, LANE_RING_REFUSED};
+    end
+    ring_period = ring_load_period;
+    read_bank(node, addresses, values, 0);
+    if (values[0] == 0 || values[1] == 0)
+      fail($sformatf("node %0d MEM_WRITES %0d and RING_REFUSED %0d before the reset, expected both above 0", node,
+                     values[0], values[1]));
+  endtask
+
+  // A SNAPSHOT that its node takes on the last ring edge before core_rst_n falls offset ns later is passed
+  // across again after the reset, so its bank must hold the counts after the reset.
+  task automatic snapshot_before_fall(int node, real offset);
+    int status;
+    int probe;
+    int writes;
+    int refused;
+    real edge_time;
+    real fall;
+    ring_period = 50.0;
+    fall = real'(take_edges(node)) * ring_period + offset;
+    write_across_core_reset(node, REG_SNAPSHOT, 0, fall, fall + random_real(200.0, 300.0), status, edge_time);
+    ring_cycles(40);
+    ring_period = ring_load_period;
+    ring_read(node, bank_probe(node), probe);
+    ring_read(node, node == 0 ? TOP_MEM_WRITES : LANE_MEM_WRITES, writes);
+    ring_read(node, node == 0 ? TOP_RING_REFUSED : LANE_RING_REFUSED, refused);
+    note($sformatf("SNAPSHOT to node %0d with core_rst_n falling %0.1f ns after its take edge: status 0x%02h, 0x%04h 0x%08h, MEM_WRITES %0d, RING_REFUSED %0d",
+                   node, offset, status & 8'hff, bank_probe(node), probe, writes,
+                   refused));
+    if (status != 8'h01)
+      fail($sformatf("SNAPSHOT to node %0d taken on the last ring edge before core_rst_n fell: status %0d", node,
+                     status));
+    else if (probe != bank_after_reset(node))
+      fail($sformatf("node %0d 0x%04h reads 0x%08h after a SNAPSHOT passed across again after a core reset", node,
+                     bank_probe(node), probe));
+    else if (writes != 0)
+      fail($sformatf("node %0d MEM_WRITES %0d after a SNAPSHOT passed across again after a core reset, so its bank was taken before the reset",
+                     node, writes));
+    if (refused != 0)
+      fail($sformatf("node %0d RING_REFUSED %0d after a SNAPSHOT passed across again after a core reset, expected 0",
+                     node, refused));
+  endtask
+
+  task automatic test_replay_count();
+    int nodes[2] = '{1, 0};
+
+    watchdog_ns = $realtime + 1.0e6;
+    // no lane runs, so the model has no episode to judge
+    board_checks = 0;
+    start_lanes();
+    power_up();
+    hold_lane_clocks(1);
+    // a fall early in the ring cycle cuts the request off before the core takes the snapshot, and a late
+    // one lets the core take it before its reset
+    foreach (nodes[i])
+      for (int late = 0; late < 2; late++) begin
+        counts_before_reset(nodes[i]);
+        snapshot_before_fall(nodes[i], late ? random_real(25.0, 49.0) : random_real(1.0, 25.0));
+      end
+    ring_period = 50.0;
+    if (board.received.size() != 0)
+      fail($sformatf("%0d events arrived with every lane disabled", board.received.size()));
   endtask
 
   // Pixel state of several lanes goes out interleaved by lane, so each node sees a request every few
@@ -4641,6 +4865,16 @@ module tb_dipper_pep;
       test_write_sweep();
       judge_step();
     end
+    if (snapshot_restart_after) begin
+      new_step("snapshot restart");
+      test_snapshot_restart();
+      judge_step();
+    end
+    if (replay_count_after) begin
+      new_step("replay count");
+      test_replay_count();
+      judge_step();
+    end
     if (mark_stops_after) begin
       new_step("mark stops");
       test_mark_stops();
@@ -4681,6 +4915,10 @@ module tb_dipper_pep;
       reset_writes_after = 1;
     if ($test$plusargs("write_sweep"))
       write_sweep_after = 1;
+    if ($test$plusargs("snapshot_restart"))
+      snapshot_restart_after = 1;
+    if ($test$plusargs("replay_count"))
+      replay_count_after = 1;
     if ($test$plusargs("mark_stops"))
       mark_stops_after = 1;
     if ($test$plusargs("three_stops"))
@@ -4707,7 +4945,7 @@ module tb_dipper_pep;
       "ring_rules": selected = 1;
       "aborts": selected = 1;
       "refused_reset", "reset_writes", "mark_stops", "three_stops": selected = 1;
-      "write_sweep": selected = 1;
+      "write_sweep", "snapshot_restart", "replay_count": selected = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -4736,6 +4974,8 @@ module tb_dipper_pep;
   initial begin wait (selected); if (test_name == "refused_reset") begin test_refused_reset(); finish_run(); end end
   initial begin wait (selected); if (test_name == "reset_writes") begin test_reset_writes(); finish_run(); end end
   initial begin wait (selected); if (test_name == "write_sweep") begin test_write_sweep(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "snapshot_restart") begin test_snapshot_restart(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "replay_count") begin test_replay_count(); finish_run(); end end
   initial begin wait (selected); if (test_name == "mark_stops") begin test_mark_stops(); finish_run(); end end
   initial begin wait (selected); if (test_name == "three_stops") begin test_three_stops(); finish_run(); end end
 
