@@ -19,7 +19,30 @@ foreach lane {0 1 2 3} {
 if {[llength $lane_clock_buffers] != 4} { stage_fail "expected one tree buffer on each lane clock: $lane_clock_buffers" }
 remove_buffers {*}$lane_clock_buffers
 
+# The partitions' registers land about 0.1 ns ahead of the top's, and their memories 0.3 ns ahead.
+# A strong buffer in front of each partition's clock pin moves the whole partition about 0.1 ns later.
+foreach lane {0 1 2 3} {
+    insert_buffer -load_pins [get_pins u_lane${lane}/core_clk] -buffer_cell sg13g2_buf_8 \
+        -buffer_name partition_clock_delay -net_name partition_clock_delay
+}
+
 read_constraints_after_tree -placement
+
+# The tree can land one partition's pin 0.1 ns or more ahead of the others, which flat timing reads as
+# skew. Such a pin gets further buffers in front until it is within 0.05 ns of the latest.
+proc partition_pin_arrival {lane} {
+    return [clock_arrival_at [get_pins u_lane${lane}/core_clk] slow core_clk]
+}
+set latest [tcl::mathfunc::max {*}[lmap lane {0 1 2 3} { partition_pin_arrival $lane }]]
+foreach lane {0 1 2 3} {
+    for {set stage 1} {$stage <= 3 && $latest - [partition_pin_arrival $lane] > 0.05} {incr stage} {
+        insert_buffer -load_pins [get_pins u_lane${lane}/core_clk] -buffer_cell sg13g2_buf_8 \
+            -buffer_name partition_clock_delay -net_name partition_clock_delay
+        estimate_parasitics -placement
+    }
+    puts [format "u_lane%d core_clk pin at %.3f ns, latest %.3f ns" $lane [partition_pin_arrival $lane] $latest]
+}
+
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 write_flat_clock_arrivals $reports/4_cts.tree_clocks $partition $partition_clocks

@@ -6,6 +6,19 @@ set reports $::env(LEVEL_DIR)/reports
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
     -sink_clustering_size 8 {*}$clock_tree_options
 
+# The tree clocks the memories about 0.2 ns ahead of the registers, since they sit on short branches
+# of their own. A buffer in front of each memory's clock pins moves it about 0.1 ns later, for the
+# top's flat skew.
+set memories {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend memories [$inst getName] }
+}
+if {[llength $memories] != 3} { stage_fail "expected three memories: $memories" }
+foreach memory $memories {
+    insert_buffer -load_pins [get_pins -quiet [list $memory/A_CLK $memory/B_CLK]] -buffer_cell sg13g2_buf_2 \
+        -buffer_name memory_clock_delay -net_name memory_clock_delay
+}
+
 # port budgets count from the mean arrival once the tree stands, so the constraints are read again
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
