@@ -202,6 +202,33 @@ proc check_routing_notched {drc_report antenna_report notch_x notch_y} {
     }
 }
 
+# The load pins that a long wire still leaves over their slew limit after a repair get a buffer of
+# their own beside them, which repair_design does not place on a routed net.
+proc buffer_far_loads {violators buffer} {
+    set nets [dict create]
+    foreach violator $violators {
+        if {![regexp {^max slew: (\S+)$} $violator -> name]} continue
+        set pin [get_pins $name]
+        if {[get_property $pin direction] ne "input"} continue
+        dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    dict for {net pins} $nets {
+        set xs {}
+        set ys {}
+        foreach pin $pins {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            lassign [[$inst findITerm [get_name [$pin port]]] getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        insert_buffer -load_pins $pins -buffer_cell $buffer -location [list [microns $x] [microns $y]] \
+            -buffer_name eco_far_load -net_name eco_far_load
+    }
+    puts "eco: [dict size $nets] nets buffered beside their slew violators: [dict keys $nets]"
+}
+
 # a weak gate of the worst paths of one clock that drives a long wire gets a buffer beside it,
 # where the library has no stronger twin of the gate
 proc buffer_weak_drivers {clock paths min_cap buffer} {
