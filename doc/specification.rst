@@ -825,8 +825,12 @@ Clock structure
 ``core_clk`` enters at the notch's inner corner. The top builds a balanced
 trunk to the four partitions' ``core_clk`` pins (each 1.3 to 1.5 mm away),
 its own registers and its eight macros, and allows for the latency that the
-partition's timing views give. Each partition's ``core_clk`` pin is driven
-straight from a leaf of that tree. Insertion delay must not exceed 5.1 ns and
+partition's timing views give. After the tree, a buffer in front of each
+partition's ``core_clk`` pin moves the partition about 0.1 ns later, and a
+pin that the tree lands more than 0.05 ns ahead of the latest partition pin
+gets one or more further buffers. The partition's own tree clocks its
+memories about 0.2 ns ahead of its registers, so a buffer in front of each
+memory's clock pins moves it about 0.1 ns later. Insertion delay must not exceed 5.1 ns and
 skew must not exceed 0.8 ns over every core register and macro clock pin of
 both levels, measured flat. Each lane clock reaches only its partition's
 capture registers and the write side of the elastic buffer (about 1,150
@@ -1159,8 +1163,8 @@ every 50 um and TopMetal2 straps every 60 um at the top, Metal5 and
 TopMetal1 in the partition), and the chip grid joins at the TopMetal2 strap
 ends: 48 VDD and 49 VSS straps, with their ends on the west edge, on the
 east edge below the notch and on the notch's west edge above it. The core
-clock's trunk and the core reset tree are built by the same stages as on
-the standard outline.
+clock's trunk, the buffers in front of the partitions' clock pins and the
+core reset tree are built by the same stages as on the standard outline.
 
 Scan
 ----
