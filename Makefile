@@ -635,7 +635,7 @@ bench-seeds:
 			extra=; test $$run = midcapture && extra=+model_case; test $$run = collision && extra=+queue_drops; \
 			test $$run = laneclock && extra=+aborts; test $$run = backpressure && extra=+overflow; \
 			test $$run = ring && extra=+ring_rules; test $$run = resets && extra=+refused_reset; \
-			test $$run = reset_sweep && extra='+reset_writes +write_sweep +snapshot_restart +replay_count'; \
+			test $$run = reset_sweep && extra='+reset_writes +write_sweep +snapshot_restart +replay_count +snapshot_count'; \
 			test $$run = rejoin && extra=+mark_stops; test $$run = deskew && extra=+three_stops; \
 			( timeout $(BENCH_TIMEOUT) $(call bench_sim,$(SEEDS_DIR)/files.f,tb_dipper_pep, \
 				+test=$$run +seed=$$seed +period_ns=$(CORE_PERIOD_NS) $$extra) > $(SEEDS_DIR)/$${run}_$$seed.log 2>&1; \

@@ -90,7 +90,7 @@
       "+test=workload",
       "+test=deskew +three_stops",
       "+test=resets +refused_reset",
-      "+test=reset_sweep +reset_writes +write_sweep +snapshot_restart +replay_count",
+      "+test=reset_sweep +reset_writes +write_sweep +snapshot_restart +replay_count +snapshot_count",
       "+test=randstart +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=laneclock +aborts",
       "+test=backpressure +overflow",

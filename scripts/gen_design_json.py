@@ -23,7 +23,7 @@ BENCH_PLUSARGS = [
     "+test=workload",
     "+test=deskew +three_stops",
     "+test=resets +refused_reset",
-    "+test=reset_sweep +reset_writes +write_sweep +snapshot_restart +replay_count",
+    "+test=reset_sweep +reset_writes +write_sweep +snapshot_restart +replay_count +snapshot_count",
     "+test=randstart +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
     "+test=laneclock +aborts",
     "+test=backpressure +overflow",
@@ -32,7 +32,8 @@ BENCH_PLUSARGS = [
     # the sign-off list takes twelve runs at most, so the model case follows midcapture and the
     # stall-and-drop case follows collision, since the goals on the workload run forbid drops;
     # the other steps (aborts, overflow, ring rules, refused reset, reset writes, write sweep, snapshot
-    # restart, replay count, mark stops and three stops) follow runs of their own after a second power-up
+    # restart, replay count, snapshot count, mark stops and three stops) follow runs of their own after a
+    # second power-up
     "+test=midcapture +model_case",
     "+test=rejoin +mark_stops",
     "+test=ring +ring_rules",

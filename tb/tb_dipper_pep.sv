@@ -263,6 +263,7 @@ module tb_dipper_pep;
   bit write_sweep_after = 0;
   bit snapshot_restart_after = 0;
   bit replay_count_after = 0;
+  bit snapshot_count_after = 0;
   bit mark_stops_after = 0;
   bit three_stops_after = 0;
   bit step_following = 0;
@@ -288,7 +289,8 @@ module tb_dipper_pep;
       end
     end
     if (ring_rules_after || aborts_after || overflow_after || refused_reset_after || reset_writes_after ||
-        write_sweep_after || snapshot_restart_after || replay_count_after || mark_stops_after || three_stops_after)
+        write_sweep_after || snapshot_restart_after || replay_count_after || snapshot_count_after ||
+        mark_stops_after || three_stops_after)
       run_steps_after();
 `ifdef TB_N_FITTERS
     check_fitters();
@@ -4586,6 +4588,99 @@ module tb_dipper_pep;
       fail($sformatf("%0d events arrived with every lane disabled", board.received.size()));
   endtask
 
+  // a write refused behind a SNAPSHOT that is still crossing
+
+  // The core end takes the held word three core cycles after the request at the earliest (two
+  // synchronizer stages and one more register), 23.7 ns at 7.905 ns. The write right behind a SNAPSHOT
+  // reaches the node eight ring cycles after it, and its count reaches the held word one ring edge later,
+  // so the ring runs at 2 ns per byte to bring both inside that time. At 4 ns per byte they come after
+  // the take.
+  localparam real COUNT_RING_PERIOD = 2.0;
+  localparam int COUNT_ROUNDS = 4;
+
+  // A SNAPSHOT with a second one right behind it, which its node must refuse as pending. The bank of the
+  // first must hold the RING_REFUSED count from before it, without the refusal behind it.
+  task automatic snapshot_then_refusal(int node, output bit crossed);
+    int first;
+    int second;
+    int first_status;
+    int second_status;
+    int ignored;
+    int counted;
+    int probe;
+    int refused;
+    real spacing;
+
+    crossed = 0;
+    ring_period = COUNT_RING_PERIOD;
+    ring_cycles(8 + random_range(0, 15));
+    counted = expected_ring_refused[node];
+    first = u_ring.send(1, node, REG_SNAPSHOT, 0);
+    second = u_ring.send(1, node, REG_SNAPSHOT, 0);
+    u_ring.wait_packet(first, first_status, ignored);
+    u_ring.wait_packet(second, second_status, ignored);
+    if (first_status < 0 || second_status < 0)
+      return;
+    spacing = u_ring.sent_time[second] - u_ring.sent_time[first];
+    if (first_status[2:0] != 3'b001) begin
+      fail($sformatf("SNAPSHOT to idle node %0d: status 0x%02h", node, first_status & 8'hff));
+      return;
+    end
+    if (second_status[2]) begin
+      expected_ring_refused[node]++;
+      // a count could reach the held word one ring edge after the node takes the status byte
+      crossed = spacing + ring_period < 3.0 * core_period;
+    end
+
+    ring_period = ring_load_period;
+    ring_cycles(16);
+    ring_read(node, bank_probe(node), probe);
+    ring_read(node, node == 0 ? TOP_RING_REFUSED : LANE_RING_REFUSED, refused);
+    note($sformatf("SNAPSHOT to node %0d with a SNAPSHOT %0.1f ns behind it: status 0x%02h and 0x%02h, RING_REFUSED %0d before and %0d in the bank",
+                   node, spacing, first_status & 8'hff, second_status & 8'hff, counted, refused));
+    if (probe != bank_after_reset(node))
+      fail($sformatf("node %0d 0x%04h reads 0x%08h after a SNAPSHOT with another right behind it", node,
+                     bank_probe(node), probe));
+    if (refused != counted)
+      fail($sformatf("node %0d RING_REFUSED %0d in the bank of a SNAPSHOT taken with %0d refusals counted",
+                     node, refused, counted));
+  endtask
+
+  task automatic test_snapshot_count();
+    int nodes[2] = '{0, 1};
+    int crossing[2] = '{0, 0};
+    int values[$];
+    string text = "";
+
+    watchdog_ns = $realtime + 1.0e6;
+    // no lane runs, so the model has no episode to judge
+    board_checks = 0;
+    start_lanes();
+    power_up();
+    hold_lane_clocks(1);
+
+    foreach (nodes[i]) begin
+      int addresses[$] = '{nodes[i] == 0 ? TOP_RING_REFUSED : LANE_RING_REFUSED};
+      for (int round = 0; round < COUNT_ROUNDS; round++) begin
+        bit crossed;
+        snapshot_then_refusal(nodes[i], crossed);
+        crossing[i] += crossed;
+      end
+      read_bank(nodes[i], addresses, values, 0);
+      if (values[0] != expected_ring_refused[nodes[i]])
+        fail($sformatf("node %0d RING_REFUSED %0d, expected %0d", nodes[i], values[0],
+                       expected_ring_refused[nodes[i]]));
+      text = {text, $sformatf("%snode %0d RING_REFUSED %0d, refusals while the SNAPSHOT crossed %0d of %0d",
+                              i == 0 ? "" : ", ", nodes[i], values[0], crossing[i], COUNT_ROUNDS)};
+      if (crossing[i] == 0)
+        fail($sformatf("no write to node %0d was refused while the SNAPSHOT ahead of it crossed", nodes[i]));
+    end
+    note({"snapshot count: ", text});
+    ring_period = 50.0;
+    if (board.received.size() != 0)
+      fail($sformatf("%0d events arrived with every lane disabled", board.received.size()));
+  endtask
+
   // Pixel state of several lanes goes out interleaved by lane, so each node sees a request every few
   // packets and the fast ring refuses none of them.
   task automatic load_pixels_fast(bit [3:0] lanes);
@@ -4875,6 +4970,11 @@ module tb_dipper_pep;
       test_replay_count();
       judge_step();
     end
+    if (snapshot_count_after) begin
+      new_step("snapshot count");
+      test_snapshot_count();
+      judge_step();
+    end
     if (mark_stops_after) begin
       new_step("mark stops");
       test_mark_stops();
@@ -4919,6 +5019,8 @@ module tb_dipper_pep;
       snapshot_restart_after = 1;
     if ($test$plusargs("replay_count"))
       replay_count_after = 1;
+    if ($test$plusargs("snapshot_count"))
+      snapshot_count_after = 1;
     if ($test$plusargs("mark_stops"))
       mark_stops_after = 1;
     if ($test$plusargs("three_stops"))
@@ -4945,7 +5047,7 @@ module tb_dipper_pep;
       "ring_rules": selected = 1;
       "aborts": selected = 1;
       "refused_reset", "reset_writes", "mark_stops", "three_stops": selected = 1;
-      "write_sweep", "snapshot_restart", "replay_count": selected = 1;
+      "write_sweep", "snapshot_restart", "replay_count", "snapshot_count": selected = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -4976,6 +5078,7 @@ module tb_dipper_pep;
   initial begin wait (selected); if (test_name == "write_sweep") begin test_write_sweep(); finish_run(); end end
   initial begin wait (selected); if (test_name == "snapshot_restart") begin test_snapshot_restart(); finish_run(); end end
   initial begin wait (selected); if (test_name == "replay_count") begin test_replay_count(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "snapshot_count") begin test_snapshot_count(); finish_run(); end end
   initial begin wait (selected); if (test_name == "mark_stops") begin test_mark_stops(); finish_run(); end end
   initial begin wait (selected); if (test_name == "three_stops") begin test_three_stops(); finish_run(); end end
 
