@@ -119,7 +119,10 @@ synth-lane: $(LANE_SYNTH_DIR)/files.f
 LANE_FLOORPLAN := flow/pep_lane/floorplan$(OUTLINE_SUFFIX).tcl
 TOP_FLOORPLAN  := flow/dipper_pep/floorplan$(OUTLINE_SUFFIX).tcl
 
-LANE_LAYOUT_ENV = LEVEL_DIR=$(LANE_DIR) SDC_FILE=$(LANE_SDC) CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS) MACROS="$(LANE_MACROS)"
+# The compact partition's tree had a leaf reach across a memory, and its wire detoured 1.5 mm round
+# it, so there a leaf spans at most 100 um, as at the top.
+LANE_CLOCK_SETTINGS := $(if $(OUTLINE_SUFFIX), CLOCK_CLUSTER_DIAMETER=100)
+LANE_LAYOUT_ENV = LEVEL_DIR=$(LANE_DIR) SDC_FILE=$(LANE_SDC) CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS) MACROS="$(LANE_MACROS)"$(LANE_CLOCK_SETTINGS)
 
 floorplan-lane: synth-lane
 	@$(STAMP) $(LANE_DIR)/2_floorplan.stamp --log $(LANE_DIR)/logs/2_floorplan.log \

@@ -2,9 +2,14 @@ source flow/pep_lane/setup.tcl
 open_stage $design 3_place $signal_layers
 set reports $::env(LEVEL_DIR)/reports
 
-# the library's fanout limit of 8 binds the leaves too
+# the library's fanout limit of 8 binds the leaves too; where the outline asks for it, a leaf spans
+# at most the given diameter, or it can reach across a memory and its wire detours round it
+set cluster_options {}
+if {[info exists ::env(CLOCK_CLUSTER_DIAMETER)]} {
+    set cluster_options [list -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER)]
+}
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-    -sink_clustering_size 8 {*}$clock_tree_options
+    -sink_clustering_size 8 {*}$cluster_options {*}$clock_tree_options
 
 # The tree clocks the memories about 0.2 ns ahead of the registers, since they sit on short branches
 # of their own. A buffer in front of each memory's clock pins moves it about 0.1 ns later, for the
