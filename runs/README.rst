@@ -1271,3 +1271,173 @@ the clock tree. Area is the standard-cell area without fill, in um2.
      - 0
      - 533,111
      - SIGNOFF PASS; power 90.400 mW
+   * - 126
+     - dipper_pep
+     - ECO (failed), first layout from the repaired RTL, at 77f371c
+     - \-
+     - \-
+     - +0.132
+     - \-
+     - \-
+     - \-
+     - four rounds left A_DIN[38] of coefficient memories 0 and 1 at 0.39 ns against 0.38 ns (fast); `snapshots at the restart <29-snapshot-restart-4-4.rst>`_
+   * - 127
+     - dipper_pep
+     - finish (failed), no partition clock buffers
+     - +0.196
+     - 0
+     - +0.197
+     - \-
+     - \-
+     - \-
+     - flow's flat timing at 7.905 ns without fill: core skew 0.852 ns against 0.8 ns
+   * - 128
+     - dipper_pep
+     - finish, memory clock buffers and a sg13g2_buf_8 at each partition pin
+     - +0.181
+     - 0
+     - +0.188
+     - \-
+     - \-
+     - \-
+     - core skew 0.704 ns
+   * - 129
+     - dipper_pep
+     - finish, a further buffer at u_lane3's pin
+     - +0.078
+     - 0
+     - +0.188
+     - \-
+     - \-
+     - \-
+     - core skew 0.617 ns; setup too thin for the fill
+   * - 130
+     - dipper_pep_compact
+     - finish, as run 129
+     - +0.040
+     - 0
+     - +0.226
+     - \-
+     - \-
+     - \-
+     - core skew 0.647 ns
+   * - 131
+     - dipper_pep
+     - finish (failed), ECO on the slow corner's capacitance
+     - -0.063
+     - \-
+     - +0.188
+     - \-
+     - \-
+     - \-
+     - a round's limit repair left a sg13g2_buf_1 on a long detour
+   * - 132
+     - dipper_pep
+     - finish at 1d68eb6, setup repaired in every ECO round
+     - +0.203
+     - 0
+     - +0.188
+     - \-
+     - 0
+     - 532,100
+     - core skew 0.618 ns; rebuilt from empty folders at 23da5c5 with the same routed DEF
+   * - 133
+     - dipper_pep_compact
+     - finish at 1d68eb6
+     - +0.297
+     - 0
+     - +0.226
+     - \-
+     - 0
+     - \-
+     - core skew 0.676 ns
+   * - 134
+     - pep_lane
+     - record run at 4c27b04
+     - +1.225
+     - 0
+     - +0.041
+     - \-
+     - 0
+     - 404,811
+     - SIGNOFF PASS; power 20.669 mW
+   * - 135
+     - dipper_pep
+     - record run at 4c27b04
+     - +1.048
+     - 0
+     - +0.090
+     - \-
+     - 0
+     - 532,078
+     - SIGNOFF PASS; power 92.735 mW
+   * - 136
+     - pep_lane_126
+     - record run at 4c27b04
+     - +1.090
+     - 0
+     - +0.041
+     - \-
+     - 0
+     - 404,811
+     - SIGNOFF PASS; power 20.015 mW
+   * - 137
+     - dipper_pep_126
+     - record run at 23da5c5
+     - +0.258
+     - 0
+     - +0.090
+     - \-
+     - 0
+     - 532,078
+     - SIGNOFF PASS; power 90.809 mW
+   * - 138
+     - pep_lane_compact
+     - record run at 23da5c5
+     - +1.256
+     - 0
+     - +0.073
+     - \-
+     - 0
+     - 407,050
+     - SIGNOFF FAIL: clock slew 158.37 ps against 150 ps at u_trigger.write_low_q[31] (typical corner); its leaf wire detoured 1,481 um round a memory
+   * - 139
+     - dipper_pep_compact
+     - finish at 44d6739, the partition's leaves at most 100 um across
+     - +0.189
+     - 0
+     - +0.227
+     - \-
+     - 0
+     - 552,600
+     - core skew 0.649 ns; the partition's worst clock slew 92 ps in the flow's extraction (slow)
+   * - 140
+     - pep_lane
+     - release run at 23da5c5
+     - +1.225
+     - 0
+     - +0.041
+     - \-
+     - 0
+     - 404,811
+     - SIGNOFF PASS; 28 of 30 mutants, the held-word gate's caught by ``snapshot_count``
+   * - 141
+     - pep_lane_compact
+     - record run at 44d6739
+     - +1.347
+     - 0
+     - +0.089
+     - \-
+     - 0
+     - 409,428
+     - SIGNOFF PASS; power 21.524 mW; worst clock slew 56.9 ps
+   * - 142
+     - dipper_pep_compact
+     - record run at 44d6739
+     - +1.057
+     - 0
+     - +0.090
+     - \-
+     - 0
+     - 552,557
+     - SIGNOFF FAIL: goals, workload power 96.240 mW against 95.4 mW; every other check passed
