@@ -1,5 +1,5 @@
 Snapshots at the crossing's restart and the core clock balance, release 4.4
-==========================================================================
+===========================================================================
 
 Release 4.3 left two faults where the ring end of a ring-to-core handshake
 restarts after a core reset, and its layouts missed the core clock skew of
