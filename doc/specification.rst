@@ -1165,6 +1165,8 @@ ends: 48 VDD and 49 VSS straps, with their ends on the west edge, on the
 east edge below the notch and on the notch's west edge above it. The core
 clock's trunk, the buffers in front of the partitions' clock pins and the
 core reset tree are built by the same stages as on the standard outline.
+The compact partition's tree builder keeps each leaf within 100 um, as the
+top's does, because one leaf reached across a memory there.
 
 Scan
 ----
